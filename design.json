@@ -14,6 +14,7 @@
     "rtl/mrd_acs.sv",
     "rtl/mrd_survivor.sv",
     "rtl/mrd_stream_out.sv",
+    "rtl/mrd_sample_fifo.sv",
     "rtl/mrd_noise_estimator.sv",
     "rtl/mrd_registers.sv",
     "rtl/mrd_ring_node.sv",

@@ -36,12 +36,15 @@ module mrd
 
   // RESETS
   logic core_rst;
+  logic core_rst_port;
   logic ring_rst;
+  logic ring_rst_port;
 
   mrd_reset_sync u_core_reset (
     .clk       (core_clk),
     .rst_n     (core_rst_n),
     .test_mode (test_mode),
+    .rst_port  (core_rst_port),
     .rst       (core_rst)
   );
 
@@ -49,6 +52,7 @@ module mrd
     .clk       (ring_clk),
     .rst_n     (ring_rst_n),
     .test_mode (test_mode),
+    .rst_port  (ring_rst_port),
     .rst       (ring_rst)
   );
 
@@ -63,6 +67,7 @@ module mrd
   mrd_stream_in u_stream_in (
     .clk           (core_clk),
     .rst           (core_rst),
+    .rst_port      (core_rst_port),
     .scan_en       (scan_en),
     .s_axis_tdata  (s_axis_tdata),
     .s_axis_tuser  (s_axis_tuser),
@@ -238,6 +243,7 @@ module mrd
   mrd_stream_out u_stream_out (
     .clk           (core_clk),
     .rst           (core_rst),
+    .rst_port      (core_rst_port),
     .scan_en       (scan_en),
     .dec_valid     (dec_valid),
     .dec_bit       (dec_bit),
