@@ -62,17 +62,16 @@ module mrd_branch_metric
     return term;
   endfunction
 
-  // LANE ENABLES
+  // STAGE 1 CONTROL
+  (* keep *) logic  stage1_valid;
+  logic             stage1_first;
+  logic             stage1_last;
+  logic             stage1_clk;
+  logic             mask_clk;
   logic [LANES-1:0] lane_mask;
   logic [LANES-1:0] position_mask;
 
   assign position_mask = in_first ? in_mask : lane_mask;
-
-  // STAGE 1 CONTROL
-  (* keep *) logic stage1_valid;
-  logic            stage1_first;
-  logic            stage1_last;
-  logic            stage1_clk;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -93,11 +92,25 @@ module mrd_branch_metric
     if (rst) begin
       stage1_first <= 1'b0;
       stage1_last <= 1'b0;
-      lane_mask <= '0;
     end else begin
       stage1_first <= in_first;
       stage1_last <= in_last;
-      lane_mask <= position_mask;
+    end
+  end
+
+  // Lane enables, loaded at a sector's first position only
+  mrd_clock_gate u_mask_gate (
+    .clk         (stage1_clk),
+    .enable      ((in_valid & in_first) | rst),
+    .test_enable (scan_en),
+    .gclk        (mask_clk)
+  );
+
+  always_ff @(posedge mask_clk) begin
+    if (rst) begin
+      lane_mask <= '0;
+    end else begin
+      lane_mask <= in_mask;
     end
   end
 

@@ -32,20 +32,14 @@ module mrd_whiten
   localparam logic signed [SCALED_BITS-1:0] W_MAX = SCALED_BITS'((1 << (W_BITS - 1)) - 1);
   localparam logic signed [SCALED_BITS-1:0] W_MIN = -SCALED_BITS'(1 << (W_BITS - 1));
 
-  // LANE ENABLES
-  // The mask register follows every valid position, so it holds the sector's
-  // mask once the first position has passed.
-  logic [LANES-1:0] lane_mask;
-  logic [LANES-1:0] position_mask;
-
-  assign position_mask = in_first ? in_mask : lane_mask;
-
   // STAGE 1 CONTROL
   (* keep *) logic             stage1_valid;
   (* keep *) logic [LANES-1:0] row_load;
   logic                        stage1_first;
   logic                        stage1_last;
   logic                        stage1_clk;
+  logic                        mask_clk;
+  logic [LANES-1:0]            lane_mask;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -60,7 +54,7 @@ module mrd_whiten
     if (rst) begin
       row_load <= '0;
     end else begin
-      row_load <= {LANES{in_valid}} & (position_mask | {LANES{in_first}});
+      row_load <= {LANES{in_valid}} & (lane_mask | {LANES{in_first}});
     end
   end
 
@@ -75,20 +69,32 @@ module mrd_whiten
     if (rst) begin
       stage1_first <= 1'b0;
       stage1_last <= 1'b0;
-      lane_mask <= '0;
     end else begin
       stage1_first <= in_first;
       stage1_last <= in_last;
-      lane_mask <= position_mask;
+    end
+  end
+
+  // Lane enables, loaded at a sector's first position only
+  mrd_clock_gate u_mask_gate (
+    .clk         (stage1_clk),
+    .enable      ((in_valid & in_first) | rst),
+    .test_enable (scan_en),
+    .gclk        (mask_clk)
+  );
+
+  always_ff @(posedge mask_clk) begin
+    if (rst) begin
+      lane_mask <= '0;
+    end else begin
+      lane_mask <= in_mask;
     end
   end
 
   // PRODUCTS
   // A product switches only while its row and column lanes are both used.
-  // Each product keeps its own enable flop, so that the isolation gates sit
-  // next to their multiplier and stay off the mask fanout. Every product loads
-  // at a sector's first position, so that those of unused lanes hold zero for
-  // the rest of the sector.
+  // Every product loads at a sector's first position, so that those of unused
+  // lanes hold zero for the rest of the sector.
   logic signed [PRODUCT_BITS-1:0] product [PRODUCTS];
 
   for (genvar i = 0; i < LANES; i++) begin : g_row
@@ -103,13 +109,14 @@ module mrd_whiten
       logic                           product_clk;
       logic signed [PRODUCT_BITS-1:0] value;
 
+      // Own enable flop, which keeps the isolation off the mask fanout
       assign live = in_first ? (in_mask[i] & in_mask[j]) : held_live;
 
-      always_ff @(posedge stage1_clk) begin
+      always_ff @(posedge mask_clk) begin
         if (rst) begin
           held_live <= 1'b0;
         end else begin
-          held_live <= live;
+          held_live <= in_mask[i] & in_mask[j];
         end
       end
 
@@ -140,6 +147,7 @@ module mrd_whiten
 
   // STAGE 2 CONTROL
   logic stage2_clk;
+  logic output_mask_clk;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -160,10 +168,23 @@ module mrd_whiten
     if (rst) begin
       out_first <= 1'b0;
       out_last <= 1'b0;
-      out_mask <= '0;
     end else begin
       out_first <= stage1_first;
       out_last <= stage1_last;
+    end
+  end
+
+  mrd_clock_gate u_output_mask_gate (
+    .clk         (stage2_clk),
+    .enable      ((stage1_valid & stage1_first) | rst),
+    .test_enable (scan_en),
+    .gclk        (output_mask_clk)
+  );
+
+  always_ff @(posedge output_mask_clk) begin
+    if (rst) begin
+      out_mask <= '0;
+    end else begin
       out_mask <= lane_mask;
     end
   end
