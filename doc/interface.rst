@@ -323,37 +323,49 @@ other nodes pass unchanged.
      - any
      - unchanged
 
-The access starts when byte 3 arrives. The core performs or refuses it as a unit, and its result
-leaves in bytes 8 and 9 of the same frame.
+Byte ``k`` of a frame is on ``ring_in_*`` in ring cycle ``k`` and leaves in cycle ``k + 2``. The
+access is issued when byte 3 arrives, in cycle 3. The core performs or refuses it as a unit and
+acknowledges it by cycle 7 at the latest. Its outcome is fixed when byte 8 is loaded into the
+output register, at the end of cycle 9, so bytes 8 and 9 always agree. Read data therefore returns
+in byte 8 of the same frame.
 
-* ``DONE``: the access was performed; byte 8 holds the read data.
-* ``REFUSED``: the core did not perform it, because the core was in reset or because a write to an
-  RW* register came during a sector.
-* ``BUSY``: an earlier access was still open, so this one was dropped and firmware must repeat it.
-  The held address and data of the open access are not changed.
-* ``PENDING``: the access was still open when byte 9 left, for example during a long core reset.
-  It completes or is refused later, and the next frame may see ``BUSY``.
+* ``DONE``: the access was performed. Byte 8 holds the read data, or 0 for a write.
+* ``REFUSED``: the core did not perform the access, because the core was in reset or because a
+  write to an RW* register came during a sector. Byte 8 is 0.
+* ``BUSY``: an earlier access was still open when byte 3 arrived, so this one was dropped and
+  firmware must repeat it. The held address and data of the open access are not changed.
+* ``PENDING``: the access was issued but not acknowledged when byte 8 left. This happens only when
+  the core clock is stopped or much slower than specified. The access finishes later, and the next
+  frame may see ``BUSY``.
 
-A frame for this node shorter than four bytes makes no access. A frame that ends after byte 3 but
-before byte 9 makes its access and reports nothing. Firmware leaves at least four idle ring cycles
-between frames for this node to avoid ``BUSY``.
+Exactly one status bit is set in byte 9 of a frame that reached byte 3. A frame for this node
+shorter than four bytes makes no access. A frame that ends after byte 3 but before byte 9 makes
+its access and reports nothing. Byte 0 of a frame for this node must come at least 8 ring cycles
+after byte 0 of the previous frame that issued an access, or it may see ``BUSY``. A 10-byte frame
+followed by one idle cycle always meets this.
 
 Resets
 ------
 
-Each reset is asynchronous at its port and synchronized inside its own domain.
+Each reset is asynchronous at its port and synchronized inside its own domain. The logic behind a
+reset port is in reset from the third rising edge of its clock after the port falls until the third
+rising edge after the port rises. No port accepts or offers a transfer in that time. A transfer
+offered after that, for example a ring frame whose byte 0 arrives in the next cycle, is handled
+normally.
 
 A core reset clears the datapath, the window buffer's state, any beat held on ``m_axis``, every
-register to its reset value and the estimator. While it is asserted, ``s_axis_tready`` and
-``m_axis_tvalid`` are low. The ring keeps forwarding. An open ring access is refused, or completed
-if the core had already acknowledged it, and never repeated. The first beat accepted after the
-reset starts a new sector, so the retry DMA must restart at a sector's first beat, and the decoder
-must discard the part of a sector that it received before the reset.
+register to its reset value and the estimator. While it acts, ``s_axis_tready`` and
+``m_axis_tvalid`` are low. The ring keeps forwarding every frame with the same latency. A ring
+access that the core has not yet acknowledged is refused, an access already acknowledged keeps its
+read data, and no access is performed twice. The first beat accepted after the reset starts a new
+sector, so the retry DMA must restart at a sector's first beat, and the decoder must discard the
+part of a sector that it received before the reset.
 
-A ring reset sets ``ring_out_valid`` low and drops frames while it is asserted. An open access is
-abandoned. The core completes it if it has already started, and nothing is reported. The sector in
-progress and every register are untouched. After the reset, a frame may start in the first ring
-cycle.
+A ring reset sets ``ring_out_valid`` low and drops the bytes in flight and the rest of a frame that
+was under way. An open access is abandoned and reports nothing. If the core had already seen its
+request, the core completes it, so a write can still take effect. The node issues no new access
+until the core's acknowledge of the abandoned one has fallen, so the first frame after a ring reset
+may see ``BUSY``. The sector in progress and every register are untouched.
 
 Ordering and conflicts
 ----------------------
@@ -371,7 +383,7 @@ Ordering and conflicts
    * - a second frame while an access is open
      - dropped, ``BUSY``; the open access is unchanged
    * - ring access during a core reset
-     - ``REFUSED``, or ``PENDING`` if the reset outlasts the frame
+     - ``REFUSED``, with no effect on any register
    * - core reset while a decision beat waits on ``m_axis``
      - beat withdrawn; the sector is lost
    * - mask change between back-to-back sectors

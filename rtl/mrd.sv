@@ -326,6 +326,7 @@ module mrd
   mrd_ring_node u_ring_node (
     .clk            (ring_clk),
     .rst            (ring_rst),
+    .rst_port       (ring_rst_port),
     .scan_en        (scan_en),
     .ring_in_valid  (ring_in_valid),
     .ring_in_data   (ring_in_data),

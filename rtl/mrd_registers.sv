@@ -33,8 +33,6 @@ module mrd_registers
 );
 
   // ADDRESS MAP
-  localparam logic [15:0] ADDR_ID = 16'h0000;
-  localparam logic [15:0] ADDR_VERSION = 16'h0001;
   localparam logic [15:0] ADDR_CONTROL = 16'h0002;
   localparam logic [15:0] ADDR_STATUS = 16'h0003;
   localparam logic [15:0] ADDR_LENGTH_LOW = 16'h0004;
@@ -50,6 +48,23 @@ module mrd_registers
   localparam logic [COUNT_BITS-1:0] LENGTH_RESET = COUNT_BITS'(EST_MAX);
   localparam logic [COEF_BITS-1:0] COEF_ONE = COEF_BITS'(128);
 
+  localparam int PRODUCT_BITS = $clog2(PRODUCTS);
+  localparam int PATTERN_BITS = $clog2(PATTERNS);
+  localparam int LANE_BITS = $clog2(LANES);
+
+  // Bytes per block, and rows of 16 bytes per block for the read mux
+  localparam int CONTROL_BYTES = 6;
+  localparam int COEF_BYTES = 2 * PRODUCTS;
+  localparam int TARGET_BYTES = 2 * LANES * PATTERNS;
+  localparam int XPROD_BYTES = 4 * PRODUCTS;
+  localparam int SUM_BYTES = 4 * LANES * PATTERNS;
+  localparam int COUNT_BYTES = 2 * PATTERNS;
+  localparam int COEF_ROWS = (COEF_BYTES + 15) / 16;
+  localparam int TARGET_ROWS = (TARGET_BYTES + 15) / 16;
+  localparam int XPROD_ROWS = (XPROD_BYTES + 15) / 16;
+  localparam int SUM_ROWS = (SUM_BYTES + 15) / 16;
+  localparam int COUNT_ROWS = (COUNT_BYTES + 15) / 16;
+
   // Identity matrix, 1.0 on the diagonal
   function automatic logic [COEF_BITS-1:0] coef_reset(input int k);
     logic [COEF_BITS-1:0] value;
@@ -61,15 +76,6 @@ module mrd_registers
     end
     return value;
   endfunction
-
-  localparam int PRODUCT_BITS = $clog2(PRODUCTS);
-  localparam int PATTERN_BITS = $clog2(PATTERNS);
-  localparam int LANE_BITS = $clog2(LANES);
-  localparam int COEF_INDEX_BITS = $clog2(2 * PRODUCTS);
-  localparam int TARGET_INDEX_BITS = $clog2(2 * LANES * PATTERNS);
-  localparam int XPROD_INDEX_BITS = $clog2(4 * PRODUCTS);
-  localparam int SUM_INDEX_BITS = $clog2(4 * LANES * PATTERNS);
-  localparam int COUNT_INDEX_BITS = $clog2(2 * PATTERNS);
 
   // HANDSHAKE
   logic request_seen;
@@ -134,6 +140,7 @@ module mrd_registers
   logic [15:0] xprod_offset;
   logic [15:0] sum_offset;
   logic [15:0] count_offset;
+  logic hit_control_block;
   logic hit_control;
   logic hit_status;
   logic hit_length_low;
@@ -151,15 +158,16 @@ module mrd_registers
   assign sum_offset = command_addr - SUM_BASE;
   assign count_offset = command_addr - COUNT_BASE;
 
+  assign hit_control_block = command_addr[15:4] == 12'h000;
   assign hit_control = command_addr == ADDR_CONTROL;
   assign hit_status = command_addr == ADDR_STATUS;
   assign hit_length_low = command_addr == ADDR_LENGTH_LOW;
   assign hit_length_high = command_addr == ADDR_LENGTH_HIGH;
-  assign hit_coef = coef_offset < 16'(2 * PRODUCTS);
-  assign hit_target = target_offset < 16'(2 * LANES * PATTERNS);
-  assign hit_xprod = xprod_offset < 16'(4 * PRODUCTS);
-  assign hit_sum = sum_offset < 16'(4 * LANES * PATTERNS);
-  assign hit_count = count_offset < 16'(2 * PATTERNS);
+  assign hit_coef = coef_offset < 16'(COEF_BYTES);
+  assign hit_target = target_offset < 16'(TARGET_BYTES);
+  assign hit_xprod = xprod_offset < 16'(XPROD_BYTES);
+  assign hit_sum = sum_offset < 16'(SUM_BYTES);
+  assign hit_count = count_offset < 16'(COUNT_BYTES);
 
   // Registers that a sector in progress reads
   assign hit_protected = hit_length_low | hit_length_high | hit_coef | hit_target;
@@ -176,27 +184,65 @@ module mrd_registers
   assign target_lane = target_offset[LANE_BITS:1];
   assign target_high = target_offset[0];
 
-  // WRITE STROBES
+  // WRITE DECODE
+  // Decoded in the first access cycle and registered with the read select, so that the
+  // write in the second cycle is a short path from flops to the group clock gates.
   logic write_valid;
-  logic write_refused;
+  logic write_blocked;
   logic write_allowed;
-  logic coef_write;
-  logic target_write;
-  logic control_write;
+  logic stage_clk;
+  logic write_refused;
+  logic write_coef;
+  logic write_target;
+  logic write_length_low;
+  logic write_length_high;
+  logic write_status;
+  logic write_control;
 
   assign write_valid = stage1_valid & command_write;
-  assign write_refused = write_valid & hit_protected & sector_active;
-  assign write_allowed = write_valid & ~write_refused;
-  assign coef_write = write_allowed & hit_coef;
-  assign target_write = write_allowed & hit_target;
-  assign control_write = (write_allowed & (hit_length_low | hit_length_high | hit_status)) | write_refused;
+  assign write_blocked = hit_protected & sector_active;
+  assign write_allowed = write_valid & ~write_blocked;
+
+  mrd_clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (stage1_valid),
+    .test_enable (scan_en),
+    .gclk        (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
+    write_refused <= write_valid & write_blocked;
+    write_coef <= write_allowed & hit_coef;
+    write_target <= write_allowed & hit_target;
+    write_length_low <= write_allowed & hit_length_low;
+    write_length_high <= write_allowed & hit_length_high;
+    write_status <= write_allowed & hit_status & command_wdata[4];
+    write_control <= write_allowed & hit_control & command_wdata[0];
+  end
+
+  // WRITE STROBES
+  logic coef_strobe;
+  logic target_strobe;
+  logic length_low_strobe;
+  logic length_high_strobe;
+  logic dropped_set;
+  logic dropped_clear;
+  logic control_strobe;
+
+  assign coef_strobe = stage2_valid & write_coef;
+  assign target_strobe = stage2_valid & write_target;
+  assign length_low_strobe = stage2_valid & write_length_low;
+  assign length_high_strobe = stage2_valid & write_length_high;
+  assign dropped_set = stage2_valid & write_refused;
+  assign dropped_clear = stage2_valid & write_status;
+  assign control_strobe = length_low_strobe | length_high_strobe | dropped_set | dropped_clear;
 
   // COEFFICIENTS
   logic coef_clk;
 
   mrd_clock_gate u_coef_gate (
     .clk         (clk),
-    .enable      (coef_write | rst),
+    .enable      (coef_strobe | rst),
     .test_enable (scan_en),
     .gclk        (coef_clk)
   );
@@ -207,7 +253,7 @@ module mrd_registers
     always_ff @(posedge coef_clk) begin
       if (rst) begin
         value <= coef_reset(k);
-      end else if (coef_write && coef_product == PRODUCT_BITS'(k)) begin
+      end else if (coef_strobe && coef_product == PRODUCT_BITS'(k)) begin
         if (coef_high) begin
           value[COEF_BITS-1:8] <= command_wdata[COEF_BITS-9:0];
         end else begin
@@ -224,7 +270,7 @@ module mrd_registers
     logic pattern_write;
     logic pattern_clk;
 
-    assign pattern_write = target_write & (target_pattern == PATTERN_BITS'(p));
+    assign pattern_write = target_strobe & (target_pattern == PATTERN_BITS'(p));
 
     mrd_clock_gate u_target_gate (
       .clk         (clk),
@@ -258,7 +304,7 @@ module mrd_registers
 
   mrd_clock_gate u_control_gate (
     .clk         (clk),
-    .enable      (control_write | rst),
+    .enable      (control_strobe | rst),
     .test_enable (scan_en),
     .gclk        (control_clk)
   );
@@ -268,17 +314,17 @@ module mrd_registers
       est_length <= LENGTH_RESET;
       write_dropped <= 1'b0;
     end else begin
-      if (write_allowed && hit_length_low) begin
+      if (length_low_strobe) begin
         est_length[7:0] <= command_wdata;
       end
 
-      if (write_allowed && hit_length_high) begin
+      if (length_high_strobe) begin
         est_length[COUNT_BITS-1:8] <= command_wdata[COUNT_BITS-9:0];
       end
 
-      if (write_refused) begin
+      if (dropped_set) begin
         write_dropped <= 1'b1;
-      end else if (write_allowed && hit_status && command_wdata[4]) begin
+      end else if (dropped_clear) begin
         write_dropped <= 1'b0;
       end
     end
@@ -288,24 +334,47 @@ module mrd_registers
     if (rst) begin
       est_start <= 1'b0;
     end else begin
-      est_start <= write_valid & hit_control & command_wdata[0];
+      est_start <= stage2_valid & write_control;
     end
+  end
+
+  // READ DECODE
+  // The byte's column and its row of 16 bytes within the block are registered one-hot, so
+  // that the read in the second access cycle is an AND-OR of flop outputs. This came out
+  // smaller than a mux tree indexed by the address, at the same timing.
+  logic [15:0] column_select;
+  logic control_row;
+  logic [COEF_ROWS-1:0] coef_rows;
+  logic [TARGET_ROWS-1:0] target_rows;
+  logic [XPROD_ROWS-1:0] xprod_rows;
+  logic [SUM_ROWS-1:0] sum_rows;
+  logic [COUNT_ROWS-1:0] count_rows;
+
+  always_ff @(posedge stage_clk) begin
+    column_select <= 16'h0001 << command_addr[3:0];
+    control_row <= hit_control_block;
+    coef_rows <= hit_coef ? COEF_ROWS'(1) << coef_offset[7:4] : '0;
+    target_rows <= hit_target ? TARGET_ROWS'(1) << target_offset[7:4] : '0;
+    xprod_rows <= hit_xprod ? XPROD_ROWS'(1) << xprod_offset[7:4] : '0;
+    sum_rows <= hit_sum ? SUM_ROWS'(1) << sum_offset[7:4] : '0;
+    count_rows <= hit_count ? COUNT_ROWS'(1) << count_offset[7:4] : '0;
   end
 
   // READ BYTES
   // Each array is indexed by the address offset within its block. High bytes read sign-extended.
-  logic [7:0] status_byte;
-  logic [7:0] length_low_byte;
-  logic [7:0] length_high_byte;
-  logic [7:0] coef_bytes [2*PRODUCTS];
-  logic [7:0] target_bytes [2*LANES*PATTERNS];
-  logic [7:0] xprod_bytes [4*PRODUCTS];
-  logic [7:0] sum_bytes [4*LANES*PATTERNS];
-  logic [7:0] count_bytes [2*PATTERNS];
+  logic [7:0] control_bytes [CONTROL_BYTES];
+  logic [7:0] coef_bytes [COEF_BYTES];
+  logic [7:0] target_bytes [TARGET_BYTES];
+  logic [7:0] xprod_bytes [XPROD_BYTES];
+  logic [7:0] sum_bytes [SUM_BYTES];
+  logic [7:0] count_bytes [COUNT_BYTES];
 
-  assign status_byte = {3'b000, write_dropped, est_done, est_running, est_armed, sector_active};
-  assign length_low_byte = est_length[7:0];
-  assign length_high_byte = {{(16-COUNT_BITS){1'b0}}, est_length[COUNT_BITS-1:8]};
+  assign control_bytes[0] = ID_VALUE;
+  assign control_bytes[1] = VERSION_VALUE;
+  assign control_bytes[2] = 8'h00;
+  assign control_bytes[3] = {3'b000, write_dropped, est_done, est_running, est_armed, sector_active};
+  assign control_bytes[4] = est_length[7:0];
+  assign control_bytes[5] = {{(16-COUNT_BITS){1'b0}}, est_length[COUNT_BITS-1:8]};
 
   for (genvar k = 0; k < PRODUCTS; k++) begin : gen_product_bytes
     logic [15:0] coef_word;
@@ -350,91 +419,40 @@ module mrd_registers
   end
 
   // READ MUX
-  // The wide result select and the small configuration select are registered apart and
-  // joined only when the acknowledge is raised, one cycle later.
-  logic [COEF_INDEX_BITS-1:0] coef_index_read;
-  logic [TARGET_INDEX_BITS-1:0] target_index_read;
-  logic [XPROD_INDEX_BITS-1:0] xprod_index_read;
-  logic [SUM_INDEX_BITS-1:0] sum_index_read;
-  logic [COUNT_INDEX_BITS-1:0] count_index_read;
-  logic [7:0] config_byte;
-  logic [7:0] result_byte;
-
-  assign coef_index_read = coef_offset[COEF_INDEX_BITS-1:0];
-  assign target_index_read = target_offset[TARGET_INDEX_BITS-1:0];
-  assign xprod_index_read = xprod_offset[XPROD_INDEX_BITS-1:0];
-  assign sum_index_read = sum_offset[SUM_INDEX_BITS-1:0];
-  assign count_index_read = count_offset[COUNT_INDEX_BITS-1:0];
+  logic [7:0] read_byte;
 
   always_comb begin
-    config_byte = 8'h00;
+    read_byte = 8'h00;
 
-    if (command_addr == ADDR_ID) begin
-      config_byte = ID_VALUE;
+    for (int i = 0; i < CONTROL_BYTES; i++) begin
+      read_byte = read_byte | ({8{control_row & column_select[i]}} & control_bytes[i]);
     end
 
-    if (command_addr == ADDR_VERSION) begin
-      config_byte = VERSION_VALUE;
+    for (int i = 0; i < COEF_BYTES; i++) begin
+      read_byte = read_byte | ({8{coef_rows[i/16] & column_select[i%16]}} & coef_bytes[i]);
     end
 
-    if (hit_status) begin
-      config_byte = status_byte;
+    for (int i = 0; i < TARGET_BYTES; i++) begin
+      read_byte = read_byte | ({8{target_rows[i/16] & column_select[i%16]}} & target_bytes[i]);
     end
 
-    if (hit_length_low) begin
-      config_byte = length_low_byte;
+    for (int i = 0; i < XPROD_BYTES; i++) begin
+      read_byte = read_byte | ({8{xprod_rows[i/16] & column_select[i%16]}} & xprod_bytes[i]);
     end
 
-    if (hit_length_high) begin
-      config_byte = length_high_byte;
+    for (int i = 0; i < SUM_BYTES; i++) begin
+      read_byte = read_byte | ({8{sum_rows[i/16] & column_select[i%16]}} & sum_bytes[i]);
     end
 
-    if (hit_coef) begin
-      config_byte = coef_bytes[coef_index_read];
+    for (int i = 0; i < COUNT_BYTES; i++) begin
+      read_byte = read_byte | ({8{count_rows[i/16] & column_select[i%16]}} & count_bytes[i]);
     end
-
-    if (hit_target) begin
-      config_byte = target_bytes[target_index_read];
-    end
-  end
-
-  always_comb begin
-    result_byte = 8'h00;
-
-    if (hit_xprod) begin
-      result_byte = xprod_bytes[xprod_index_read];
-    end
-
-    if (hit_sum) begin
-      result_byte = sum_bytes[sum_index_read];
-    end
-
-    if (hit_count) begin
-      result_byte = count_bytes[count_index_read];
-    end
-  end
-
-  logic read_clk;
-  logic [7:0] config_read;
-  logic [7:0] result_read;
-  logic refuse_pending;
-
-  mrd_clock_gate u_read_gate (
-    .clk         (clk),
-    .enable      (stage1_valid),
-    .test_enable (scan_en),
-    .gclk        (read_clk)
-  );
-
-  always_ff @(posedge read_clk) begin
-    config_read <= config_byte;
-    result_read <= result_byte;
-    refuse_pending <= write_refused;
   end
 
   // RESPONSE
   // Loaded only when the acknowledge rises and never cleared by reset, so the ring side
   // takes the data of its own access even when a core reset starts during the acknowledge.
+  // The read data is taken in the same cycle as the write, the second of the access.
   logic response_clk;
 
   mrd_clock_gate u_response_gate (
@@ -449,8 +467,8 @@ module mrd_registers
       rdata <= 8'h00;
       refused <= 1'b1;
     end else begin
-      rdata <= config_read | result_read;
-      refused <= refuse_pending;
+      rdata <= read_byte;
+      refused <= write_refused;
     end
   end
 

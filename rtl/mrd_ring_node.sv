@@ -4,6 +4,7 @@ module mrd_ring_node
 (
   input  logic clk,
   input  logic rst,
+  input  logic rst_port,
   input  logic scan_en,
 
   // Ring
@@ -27,7 +28,7 @@ module mrd_ring_node
   localparam logic [3:0] BYTE_WDATA = 4'd3;
   localparam logic [3:0] BYTE_RDATA = 4'd8;
   localparam logic [3:0] BYTE_STATUS = 4'd9;
-  localparam logic [3:0] BYTE_LAST = 4'd10;
+  localparam logic [3:0] BYTE_LIMIT = 4'd10;
 
   // INPUT FRAME
   // After a reset the rest of a frame already under way is dropped, so that its tail is
@@ -48,11 +49,11 @@ module mrd_ring_node
     end
   end
 
-  // Index of the byte at the input, held at BYTE_LAST from byte 10 on
+  // Index of the byte at the input, held at BYTE_LIMIT from byte 10 on
   always_ff @(posedge clk) begin
     if (!accept) begin
       byte_index <= BYTE_COMMAND;
-    end else if (byte_index != BYTE_LAST) begin
+    end else if (byte_index != BYTE_LIMIT) begin
       byte_index <= byte_index + 4'd1;
     end
   end
@@ -85,7 +86,7 @@ module mrd_ring_node
       forward_valid <= accept;
       slot_rdata <= accept & frame_match & (byte_index == BYTE_RDATA);
       slot_status <= accept & frame_match & (byte_index == BYTE_STATUS);
-      ring_out_valid <= forward_valid;
+      ring_out_valid <= forward_valid & ~rst_port;
     end
   end
 
@@ -197,7 +198,7 @@ module mrd_ring_node
 
   always_ff @(posedge clk) begin
     if (slot_rdata) begin
-      status_held <= {frame_issued & ~done, frame_busy, frame_done & response_refused, frame_done};
+      status_held <= {frame_issued & ~done, frame_busy, frame_done & response_refused, frame_done & ~response_refused};
     end
   end
 
