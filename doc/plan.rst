@@ -1,0 +1,216 @@
+Nzara-MRD plan
+==============
+
+Nzara-MRD re-detects a failed HDD sector from two to four rereads. For every bit position it takes
+one 8-bit equalized sample per read, whitens the four samples jointly, computes 16 branch metrics
+and runs an 8-state Viterbi detector at one position per core clock (900 MHz). The decisions go to
+the LDPC decoder. A noise estimator collects the statistics that firmware needs to retrain the
+whitening matrix and the targets. The block is one flat level, ``mrd``, on ASAP7.
+
+What is seen at the ports and registers is specified in ``interface.rst``. This document gives the
+structure behind it, the clocking, the floorplan and the budgets, with the sizes derived.
+
+Data flow
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 24 40 16
+
+   * - unit
+     - module
+     - holds
+     - stages
+   * - sample input
+     - ``mrd_stream_in``
+     - skid buffer, sector-first flag, read mask of the sector
+     - 1
+   * - window buffer
+     - ``mrd_window_buffer``, ``mrd_sram_256x64``
+     - four ``fakeram_256x64``, read-data and lane registers
+     - 2
+   * - sequencer
+     - ``mrd_sequencer``
+     - half ownership, write pointer, half records, credits
+     -
+   * - whitening
+     - ``mrd_whiten``
+     - 10 products, row sums, rounding, saturation
+     - 2
+   * - branch metrics
+     - ``mrd_branch_metric``
+     - 64 lane terms, 16 sums
+     - 2
+   * - detector
+     - ``mrd_acs``
+     - 8 path metrics of 11 bits, registered decisions
+     - 1 (loop)
+   * - survivor
+     - ``mrd_survivor``
+     - 8 x 48 register exchange, best-state tree, flush
+     - 1 + 2
+   * - decision output
+     - ``mrd_stream_out``
+     - 32-bit packer, beat FIFO
+     - 1
+   * - noise estimator
+     - ``mrd_noise_estimator``
+     - sample FIFO, residuals, 10 cross-products, per-pattern sums and counts
+     - 3
+   * - registers
+     - ``mrd_registers``
+     - configuration, status, results, core side of the ring handshake
+     -
+   * - ring node
+     - ``mrd_ring_node``
+     - frame decode and forward, ring side of the handshake
+     -
+   * - wrappers
+     - ``mrd_clock_gate``, ``mrd_sync``, ``mrd_reset_sync``
+     - kit clock gate, two-flop synchronizer, reset synchronizer
+     -
+
+The pipeline is driven by valid bits and has no global stall. Each stage loads only when its valid
+bit is set, and every alignment is counted in positions. A sector's first position carries a
+sector-start marker and the sector's read mask, and each unit loads its lane enables from them, so
+a new mask takes effect in a unit exactly when the new sector reaches it.
+
+Window buffer
+~~~~~~~~~~~~~
+
+Half 0 is SRAMs 0 and 1, half 1 is SRAMs 2 and 3. A half holds 1,024 positions in 512 words: word
+``w`` lies in SRAM ``2h + (w >> 8)`` at address ``w mod 256``, and each word is one input beat. The
+writer fills one half at one beat per cycle while the detector reads the other at one position per
+cycle, one SRAM read every two positions. A half changes owner only when the writer has filled it
+or taken ``tlast`` and the reader has released it, so no SRAM sees two accesses in one cycle.
+
+Throughput
+~~~~~~~~~~
+
+A 32,768-position sector takes 512 cycles for the first fill, then 32,768 cycles at one position
+per cycle, then the pipeline latency and the 48-position flush, about 70 cycles. That is about
+33,350 cycles, or 37 us at 900 MHz, against the limit of 36,000 cycles. The next sector's first
+window fills during the last window of the current one, but its first position enters the
+detector only after the current sector's last decision has left the survivor, which costs about
+70 cycles a sector.
+
+Flow control
+~~~~~~~~~~~~
+
+The sequencer issues a position only while fewer than 128 positions are in flight between its read
+port and the decision stream. Every position gives exactly one decision, and the output packer and
+its four-beat FIFO hold 160 bits, so the output can never overflow and no enable has to travel back
+through the pipeline in one cycle.
+
+Arithmetic
+----------
+
+* Whitening: products are 8 x 10 bits signed (18 bits), row sums 20 bits, results 9 bits.
+* Branch metrics: the clamped difference has 7 bits, its square shifted by 6 lies in 0 to 64, and
+  four terms sum to at most 256, clamped to 255.
+* Path metrics: with memory 3 and a largest branch metric of 255, survivor metrics spread by at
+  most 3 x 255 = 765. Since 765 + 255 = 1020 < 1024, the sign of the 11-bit difference compares
+  candidates exactly, and path metrics never need normalizing.
+* Survivors: registered decisions drive the register exchange one cycle after the ACS, which keeps
+  the fanout of each decision to 48 multiplexers out of the ACS loop. The column shifted out and
+  the path metrics of the same step pass the two stages of the best-state tree together.
+* Noise estimator: ``|r_i r_j| <= 2^16``, so 4,096 positions sum to at most 2^28 and the 30-bit
+  accumulators cannot overflow. ``|w| <= 256`` gives sums within 2^20 in 21 bits, and counts reach
+  4,096 in 13 bits.
+
+The estimator's whitened samples wait in a 64-entry FIFO, written at the whitening output and read
+once per decision. Positions in flight between those two points never exceed 48 in the exchange
+plus the 6 stages of branch metrics, ACS and tree, so 64 entries cannot overflow. A FIFO writes
+one entry per position, where a 48-entry shift line would clock 1,728 flops per position.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 20 20 30
+
+   * - clock
+     - port
+     - ``func``
+     - ``shift``
+     - domain
+   * - ``core_clk``
+     - ``core_clk``
+     - 1.111 ns, uncertainty 33 ps setup, 8 ps hold
+     - 10 ns
+     - everything but the ring node
+   * - ``ring_clk``
+     - ``ring_clk``
+     - 5 ns, uncertainty 150 ps setup, 8 ps hold
+     - 10 ns
+     - ring node
+
+The clocks are asynchronous. The requirements give no hold uncertainty for the ring and shift
+clocks, so we hold them to the core's 8 ps. Mode ``func`` has ``test_mode = 0`` and
+``scan_en = 0``, mode ``shift`` has both at 1, and each mode has its own SDC.
+
+Each reset enters its own domain through ``mrd_reset_sync`` and is then used as a synchronous reset,
+because the kit's scan flops have no reset pin. The synchronized reset is ORed into every clock
+gate enable, so it reaches flops behind closed gates. ``test_mode`` holds it inactive during scan.
+
+Register access crosses between the clocks by a four-phase request and acknowledge handshake. The
+levels pass through ``mrd_sync``. Address, write data, read data and the refused flag are held
+stable while the other side sees the level. Each crossing path is bounded by one core period with
+``set_max_delay -ignore_clock_latency``.
+
+Power
+-----
+
+Clock gates come in two levels: a unit gate per pipeline stage, driven by that stage's valid bit,
+and below it lane gates and register-group gates (coefficients, each target pattern, each
+estimator pattern). Every gate is the kit's ICG behind ``mrd_clock_gate``, with its test enable on
+``scan_en``.
+
+A whitening product ``c_ij * x_j`` is live only when lanes ``i`` and ``j`` are both used, so two
+reads switch three of the ten products whichever two lanes they use. An unused lane's whitened
+sample, branch-metric terms, residuals and products are held at zero.
+
+Power is measured on three sustained runs of the testbench: four reads (``workload``), two reads on
+lanes 0 and 1 (``two_reads``), and ``idle`` with the clock running and no stream. The targets are
+idle at most 15% and two reads at most 65% of four-read standard-cell power.
+
+Floorplan
+---------
+
+To be derived from the first synthesis.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - item
+     - budget
+     - basis
+   * - ACS loop
+     - slack at least -55 ps after placement, positive at sign-off
+     - SS, scan flops, 33 ps uncertainty, 5% derates
+   * - sample input
+     - 500 ps outside, flop at the pin
+     - slack at SS with clock latency and derates
+   * - decision output
+     - 445 ps outside, flop at the pin
+     - slack at SS with clock latency and derates
+   * - cells
+     - about 50,000 placed
+     - requirements' estimate
+   * - utilization
+     - 53% of the L less SRAMs and halos
+     - project's floorplan check
+   * - power
+     - idle at most 15%, two reads at most 65% of four reads
+     - project's power script, three runs
+   * - IR drop
+     - 3% per rail
+     - sign-off ``ir``
+   * - throughput
+     - 36,000 cycles per 4 KiB sector
+     - bench figure ``sector_cycles``
