@@ -247,7 +247,7 @@ values read sign-extended to the full slot. Unlisted addresses read as zero and 
      - ``EST_LENGTH``
      - RW*
      - 4096
-     - 13 bits, 1 to 4096 positions; 0 means 4096
+     - 13 bits, 1 to 4096 positions; 0 and values above 4096 mean 4096
    * - 0x0010 + 2k
      - ``COEF[k]``
      - RW*

@@ -51,7 +51,7 @@ class Settings:
         for vector in self.target:
             if len(vector) != LANES or not all(fits_signed(t, W_BITS) for t in vector):
                 raise ValueError("targets must be signed values of 9 bits, four a pattern")
-        if not 0 <= self.est_length <= EST_MAX:
+        if not 0 <= self.est_length < (1 << COUNT_BITS):
             raise ValueError(f"EST_LENGTH {self.est_length} out of range")
 
     @property
@@ -206,7 +206,9 @@ class EstimatorResult:
 
 
 def counted_length(est_length):
-    return EST_MAX if est_length == 0 else est_length
+    if est_length == 0 or est_length > EST_MAX:
+        return EST_MAX
+    return est_length
 
 
 def decided_pattern(decisions, position, memory):
