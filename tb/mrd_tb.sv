@@ -589,12 +589,15 @@ module mrd_tb;
   // Every edge compares ring_out with ring_in of two cycles before and collects the returned frames.
   longint ring_cycle;
   logic   ring_in_valid_history [0:2];
+  logic   ring_in_dropped_history [0:2];
   logic [7:0] ring_in_data_history [0:2];
   int     ring_in_index_history [0:2];
   bit     ring_in_ours_history [0:2];
   logic   ring_reset_history [0:RESET_SYNC_EDGES+3];
+  int     ring_reset_edges = 0;
   int     ring_in_index;
   bit     ring_in_ours;
+  bit     ring_in_dropped;
   int     ring_out_index;
   longint ring_out_start;
   logic [8*RING_FRAME_BYTES-1:0] ring_out_bytes [longint];
@@ -605,11 +608,13 @@ module mrd_tb;
     ring_cycle = 0;
     ring_in_index = -1;
     ring_in_ours = 1'b0;
+    ring_in_dropped = 1'b0;
     ring_out_index = -1;
     ring_out_start = -1;
     ring_bytes_checked = 0;
     for (int i = 0; i <= 2; i++) begin
       ring_in_valid_history[i] = 1'b0;
+      ring_in_dropped_history[i] = 1'b0;
       ring_in_data_history[i] = '0;
       ring_in_index_history[i] = -1;
       ring_in_ours_history[i] = 1'b0;
@@ -651,14 +656,32 @@ module mrd_tb;
     end
     ring_reset_history[0] = ring_rst_n;
 
+    // A frame with a byte sampled while the node is in reset is dropped to its end (Resets section).
+    // Those are the edges after the third one that sees ring_rst_n low, up to the third that sees it high.
+    if (ring_in_valid !== 1'b1) begin
+      ring_in_dropped = 1'b0;
+    end else if (ring_reset_history[RESET_SYNC_EDGES] !== 1'b1) begin
+      ring_in_dropped = 1'b1;
+    end
+    for (int i = 2; i > 0; i--) begin
+      ring_in_dropped_history[i] = ring_in_dropped_history[i - 1];
+    end
+    ring_in_dropped_history[0] = ring_in_dropped;
+
     // Forwarding check away from ring reset edges
     strict = 1'b1;
     in_reset = 1'b1;
     for (int i = 0; i <= RESET_SYNC_EDGES + 3; i++) begin
       if (ring_reset_history[i] !== 1'b1) strict = 1'b0;
     end
-    for (int i = 0; i <= RESET_SYNC_EDGES + 1; i++) begin
-      if (ring_reset_history[i] !== 1'b0) in_reset = 1'b0;
+    // Counted from real samples only, since the state before the first edge is unknown
+    if (ring_rst_n === 1'b0) begin
+      ring_reset_edges++;
+    end else begin
+      ring_reset_edges = 0;
+    end
+    if (ring_reset_edges < RESET_SYNC_EDGES + 2) begin
+      in_reset = 1'b0;
     end
     if (in_reset && ring_out_valid !== 1'b0) begin
       fail($sformatf("ring_out_valid is %b during ring reset at ring cycle %0d", ring_out_valid, ring_cycle));
@@ -666,9 +689,10 @@ module mrd_tb;
     if (strict) begin
       if ($isunknown(ring_out_valid)) begin
         fail($sformatf("ring_out_valid unknown at ring cycle %0d", ring_cycle));
-      end else if (ring_out_valid !== ring_in_valid_history[2]) begin
-        fail($sformatf("ring_out_valid %b at ring cycle %0d, ring_in_valid two cycles before was %b",
-                       ring_out_valid, ring_cycle, ring_in_valid_history[2]));
+      end else if (ring_out_valid !== (ring_in_valid_history[2] & ~ring_in_dropped_history[2])) begin
+        fail($sformatf("ring_out_valid %b at ring cycle %0d, ring_in_valid two cycles before was %b (%s)",
+                       ring_out_valid, ring_cycle, ring_in_valid_history[2],
+                       ring_in_dropped_history[2] ? "tail of a frame cut by a ring reset" : "frame forwarded"));
       end else if (ring_out_valid) begin
         bit slot;
         slot = ring_in_ours_history[2] && (ring_in_index_history[2] == 8 || ring_in_index_history[2] == 9);
@@ -1043,6 +1067,40 @@ module mrd_tb;
     reg_expect_masked(ADDRESS_STATUS, SECTOR_ACTIVE, 8'h00, "SECTOR_ACTIVE after the last sector");
   endtask
 
+  // TEST: LENGTHS
+  // The last sector is counted after the others, so that its counted run does not start with traffic
+  task automatic test_lengths();
+    int last;
+
+    load_case("lengths");
+    check(sector_count >= 2 && block_count == 2,
+          $sformatf("case lengths: %0d sectors and %0d estimate blocks, expected 2 blocks", sector_count, block_count));
+    last = sector_count - 1;
+    reset_all();
+    apply_config();
+    reg_write(ADDRESS_CONTROL, 8'h01);
+    for (int s = 0; s < last; s++) queue_sector(s);
+    fork
+      wait_sectors(last, "case lengths before its last sector");
+      begin
+        wait_est_done("lengths sector 0");
+        check_estimate_block(0, "lengths sector 0");
+      end
+    join
+
+    reg_write(ADDRESS_CONTROL, 8'h01);
+    reg_expect(ADDRESS_STATUS, EST_ARMED, "STATUS after EST_START before the last sector");
+    queue_sector(last);
+    wait_sectors(sector_count, "case lengths, last sector");
+    wait_est_done("lengths last sector");
+    check_estimate_block(1, "lengths last sector");
+
+    wait_stream_idle();
+    check(sectors_completed == sector_count,
+          $sformatf("case lengths: %0d of %0d sectors completed", sectors_completed, sector_count));
+    reg_expect(ADDRESS_STATUS, EST_DONE, "STATUS after the last sector");
+  endtask
+
   // TEST: IDLE
   task automatic test_idle();
     longint idle_end;
@@ -1380,10 +1438,51 @@ module mrd_tb;
     ring_unlock();
   endtask
 
+  // Ring reset released while a frame for another node still arrives. From byte 1 on the frame
+  // repeats a write frame for this node, shifted by phase, so that its tail would make a write
+  // whichever byte were taken as a first byte.
+  localparam int TAIL_RESET_BYTE = 2;
+  localparam int TAIL_RELEASE_BYTE = 9;
+  localparam int TAIL_BYTES = 24;
+
+  task automatic ring_reset_released_in_frame(input int phase, input logic [7:0] value);
+    logic [7:0] pattern [4];
+    logic [6:0] node;
+    int length;
+
+    pattern[0] = {1'b1, RING_NODE_ID};
+    pattern[1] = ADDRESS_EST_LENGTH_LO[15:8];
+    pattern[2] = ADDRESS_EST_LENGTH_LO[7:0];
+    pattern[3] = value;
+    node = RING_NODE_ID + 7'd5;
+    length = TAIL_RELEASE_BYTE + TAIL_BYTES;
+
+    ring_lock();
+    @(negedge ring_clk);
+    while (ring_cycle - ring_last_byte_cycle < RING_IDLE_CYCLES) @(negedge ring_clk);
+    for (int i = 0; i < length; i++) begin
+      ring_in_valid = 1'b1;
+      ring_in_data = (i == 0) ? {1'b1, node} : pattern[(i - 1 + phase) % 4];
+      if (i == TAIL_RELEASE_BYTE) begin
+        ring_rst_n = 1'b1;
+      end
+      if (i == TAIL_RESET_BYTE) begin
+        #(0.9);
+        ring_rst_n = 1'b0;
+      end
+      @(negedge ring_clk);
+    end
+    ring_in_valid = 1'b0;
+    ring_in_data = 8'($urandom);
+    ring_last_byte_cycle = ring_cycle;
+    ring_unlock();
+  endtask
+
   task automatic test_ring_reset();
     logic [7:0] data;
     logic [7:0] status;
     logic [7:0] coef_value;
+    logic [7:0] length_value;
     int cuts [6] = '{1, 3, 4, 6, 8, 11};
     int resets_in_traffic;
 
@@ -1423,6 +1522,17 @@ module mrd_tb;
     wait_est_done("sector 1 after ring resets");
     check_estimate_block(0, "sector 1 counted through ring resets");
     wait_stream_idle();
+
+    // The tail of a frame cut by a ring reset is dropped, not taken as a new frame. No sector is
+    // active, so a write taken from the tail would show in EST_LENGTH_LO.
+    length_value = configured(ADDRESS_EST_LENGTH_LO, 8'h00);
+    for (int phase = 0; phase < 4; phase++) begin
+      ring_reset_released_in_frame(phase, ~length_value);
+      ring_access_gap(1'b0, ADDRESS_EST_LENGTH_LO, 8'h00, 1, data, status);
+      check(status == RING_DONE && data == length_value,
+            $sformatf("read after a ring reset released in mid-frame (phase %0d): status %s data %h, expected DONE %h",
+                      phase, status_name(status), data, length_value));
+    end
   endtask
 
   // TEST: REGISTERS
@@ -1574,7 +1684,9 @@ module mrd_tb;
     check(busy_count > 0, "no back-to-back frame was reported BUSY");
   endtask
 
-  // Frames for other nodes and short frames
+  localparam int LONG_FRAME_BYTES = 40;
+
+  // Frames for other nodes, short frames and long frames
   task automatic test_registers_ring_frames();
     logic [7:0] frame [$];
     logic [7:0] bytes [RING_FRAME_BYTES];
@@ -1620,6 +1732,48 @@ module mrd_tb;
     ring_unlock();
     check(length == 16 && bytes[8] == ID_VALUE && bytes[9] == RING_DONE,
           $sformatf("sixteen-byte read of ID: %0d bytes, data %h, status %h", length, bytes[8], bytes[9]));
+
+    // Long frames, one for another node and one for this node, whose bytes from 12 on repeat a
+    // write frame for this node every four bytes. They pass unchanged and make no access.
+    reg_read(ADDRESS_EST_LENGTH_LO, old_value);
+    for (int ours = 0; ours < 2; ours++) begin
+      bit same;
+      frame.delete();
+      if (ours) begin
+        frame.push_back({1'b0, RING_NODE_ID});
+        frame.push_back(ADDRESS_ID[15:8]);
+        frame.push_back(ADDRESS_ID[7:0]);
+      end else begin
+        frame.push_back({1'b1, RING_NODE_ID + 7'd9});
+        frame.push_back(ADDRESS_EST_LENGTH_LO[15:8]);
+        frame.push_back(ADDRESS_EST_LENGTH_LO[7:0]);
+      end
+      for (int i = 3; i < 12; i++) frame.push_back(8'($urandom));
+      for (int i = 12; i < LONG_FRAME_BYTES; i++) begin
+        case (i % 4)
+          0: frame.push_back({1'b1, RING_NODE_ID});
+          1: frame.push_back(ADDRESS_EST_LENGTH_LO[15:8]);
+          2: frame.push_back(ADDRESS_EST_LENGTH_LO[7:0]);
+          default: frame.push_back(~old_value);
+        endcase
+      end
+      ring_lock();
+      ring_send(frame, RING_IDLE_CYCLES, start);
+      ring_returned(start, LONG_FRAME_BYTES, bytes, length);
+      ring_unlock();
+
+      same = (length == LONG_FRAME_BYTES);
+      for (int i = 0; i < RING_FRAME_BYTES; i++) begin
+        if (!(ours && i >= 8) && bytes[i] !== frame[i]) same = 1'b0;
+      end
+      check(same, $sformatf("%0d-byte frame (for this node %0d) came back as %0d bytes, changed",
+                            LONG_FRAME_BYTES, ours, length));
+      if (ours) begin
+        check(bytes[8] == ID_VALUE && bytes[9] == RING_DONE,
+              $sformatf("%0d-byte read of ID: data %h, status %h", LONG_FRAME_BYTES, bytes[8], bytes[9]));
+      end
+      reg_expect(ADDRESS_EST_LENGTH_LO, old_value, "EST_LENGTH_LO after a long frame holding write frames");
+    end
   endtask
 
   task automatic test_registers();
@@ -1725,7 +1879,7 @@ module mrd_tb;
         test_stalls_long();
       end
       "lengths": begin
-        run_case_stream("lengths");
+        test_lengths();
       end
       "masks": begin
         run_case_stream("masks");

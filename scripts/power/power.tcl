@@ -1,0 +1,101 @@
+set platform $::env(PLATFORM_DIR)
+set design $::env(POWER_DESIGN)
+set step $::env(POWER_STEP)
+
+# LIBRARIES
+# Power is taken at the typical corner, only for the threshold flavours that the design uses
+suppress_msg 1212
+foreach flavour $::env(POWER_FLAVOURS) {
+  foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_*_${flavour}VT_TT_*.lib*] {
+    read_liberty $lib
+  }
+}
+read_liberty $platform/lib/NLDM/fakeram_256x64.lib
+
+# DESIGN
+if {[file extension $design] == ".odb"} {
+  read_db $design
+} else {
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach flavour {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+  }
+  read_lef $platform/lef/fakeram_256x64.lef
+  read_verilog $design
+  link_design mrd
+}
+set block [ord::get_db_block]
+
+# PARASITICS
+# A SPEF names nets as the database does, so it is read before the renaming below
+set parasitics none
+if {$step == "analysis"} {
+  if {$::env(POWER_SPEF) != ""} {
+    read_spef $::env(POWER_SPEF)
+    set parasitics "SPEF [file tail $::env(POWER_SPEF)]"
+  } elseif {[file extension $design] == ".odb"} {
+    source $platform/setRC.tcl
+    estimate_parasitics -placement
+    set parasitics "placement estimate"
+  }
+}
+
+# INSTANCE NAMES
+# The SAIF reader takes no '/' inside a name, escaped or not, so flattened names get '.' in its place.
+# The simulated netlist is written after the same renaming, so both sides agree.
+set renamed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string first / $name] < 0} {
+    continue
+  }
+  set new_name [string map {\\/ . / .} $name]
+  if {[$block findInst $new_name] != "NULL"} {
+    puts "POWER ERROR renaming $name to $new_name meets an existing instance"
+    exit 1
+  }
+  $inst rename $new_name
+  incr renamed
+}
+puts "instances renamed for the SAIF reader: $renamed"
+
+if {$step == "netlist"} {
+  write_verilog $::env(POWER_NETLIST)
+  exit 0
+}
+
+# ACTIVITY
+read_sdc $::env(POWER_SDC)
+read_saif -scope $::env(POWER_SCOPE) $::env(POWER_SAIF)
+set annotation_file $::env(POWER_OUT)/annotation.txt
+report_activity_annotation > $annotation_file
+set annotated 0
+set pins 0
+set stream [open $annotation_file]
+foreach line [split [read $stream] "\n"] {
+  if {[llength $line] == 2 && [string is integer [lindex $line 1]]} {
+    incr pins [lindex $line 1]
+    if {[lindex $line 0] == "saif"} {
+      set annotated [lindex $line 1]
+    }
+  }
+}
+close $stream
+
+# POWER
+report_power > $::env(POWER_OUT)/power.rpt
+set power [sta::design_power [sta::cmd_scene]]
+lassign [lrange $power 0 3] total_internal total_switching total_leakage total
+lassign [lrange $power 16 19] macro_internal macro_switching macro_leakage macro
+
+set stream [open $::env(POWER_OUT)/result.txt w]
+puts $stream "parasitics $parasitics"
+puts $stream "pins $pins"
+puts $stream "annotated $annotated"
+puts $stream "clock_period [get_property [get_clocks core_clk] period]"
+puts $stream "internal_mw [expr {($total_internal - $macro_internal) * 1e3}]"
+puts $stream "switching_mw [expr {($total_switching - $macro_switching) * 1e3}]"
+puts $stream "leakage_mw [expr {($total_leakage - $macro_leakage) * 1e3}]"
+puts $stream "cells_mw [expr {($total - $macro) * 1e3}]"
+puts $stream "macro_mw [expr {$macro * 1e3}]"
+close $stream

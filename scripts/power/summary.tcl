@@ -1,0 +1,102 @@
+lassign $argv out design given
+
+# SPECIFICATION LIMITS (percent)
+set idle_limit 15
+set two_reads_limit 65
+
+# Activity must reach 95% of the pins, clock pins included, or the figures rest on defaults
+set annotation_limit 95
+
+set runs {workload two_reads idle}
+set keys {parasitics pins annotated clock_period internal_mw switching_mw leakage_mw cells_mw macro_mw}
+set status 0
+
+proc fail {message} {
+  puts "POWER FAIL: $message"
+  exit 1
+}
+
+# FIGURES
+foreach run $runs {
+  set stream [open $out/$run/result.txt]
+  foreach line [split [read $stream] "\n"] {
+    if {[llength $line] >= 2} {
+      set figure($run,[lindex $line 0]) [lrange $line 1 end]
+    }
+  }
+  close $stream
+  foreach key $keys {
+    if {![info exists figure($run,$key)]} {
+      fail "no figure $key for the $run run"
+    }
+    if {$key != "parasitics" && ![string is double -strict $figure($run,$key)]} {
+      fail "figure $key of the $run run is not a number: $figure($run,$key)"
+    }
+  }
+
+  # Simulated runs give their window; an activity file taken as it is gives none
+  set window($run) {}
+  if {$run ni $given && [file exists $out/$run/window.txt]} {
+    set stream [open $out/$run/window.txt]
+    set window($run) [string trim [read $stream]]
+    close $stream
+    if {[llength $window($run)] != 3} {
+      fail "the $run window is not known"
+    }
+  }
+}
+
+# TABLE
+puts ""
+puts "Standard-cell power at TT, parasitics: $figure(workload,parasitics), design [file tail $design]"
+puts ""
+puts [format "%-10s %10s %10s %10s %10s %10s %10s %8s" run internal switching leakage cells SRAMs annotated cycles]
+puts [format "%-10s %10s %10s %10s %10s %10s %10s %8s" "" mW mW mW mW mW "pins %" ""]
+set notes {}
+foreach run $runs {
+  set share [expr {$figure($run,pins) > 0 ? 100.0 * $figure($run,annotated) / $figure($run,pins) : 0.0}]
+  set cycles [expr {[llength $window($run)] == 3 ? [lindex $window($run) 2] : "given"}]
+  puts [format "%-10s %10.3f %10.3f %10.3f %10.3f %10.3f %10.1f %8s" $run $figure($run,internal_mw) \
+    $figure($run,switching_mw) $figure($run,leakage_mw) $figure($run,cells_mw) $figure($run,macro_mw) $share $cycles]
+  if {$share < $annotation_limit} {
+    lappend notes "$run: $figure($run,annotated) of $figure($run,pins) pins annotated, below $annotation_limit%"
+    set status 1
+  }
+
+  # The runs must clock the core at the constraint's period, within 1%
+  if {[llength $window($run)] == 3} {
+    lassign $window($run) open close cycles
+    set period [expr {double($close - $open) / $cycles}]
+    if {abs($period - $figure($run,clock_period)) > 0.01 * $figure($run,clock_period)} {
+      lappend notes [format "%s: core clock period %.1f ps in the window, %s ps in the constraints" $run $period \
+        $figure($run,clock_period)]
+      set status 1
+    }
+  }
+}
+foreach note $notes {
+  puts "   $note"
+}
+
+# RATIOS
+puts ""
+puts [format "%-30s %9s %8s %8s" ratio measured limit verdict]
+set full $figure(workload,cells_mw)
+foreach {label run limit} [list idle/four-read idle $idle_limit two-read/four-read two_reads $two_reads_limit] {
+  set ratio [expr {$full > 0 ? 100.0 * $figure($run,cells_mw) / $full : 1000.0}]
+  if {$ratio <= $limit} {
+    set verdict pass
+  } else {
+    set verdict FAIL
+    set status 1
+  }
+  puts [format "%-30s %8.1f%% %7s%% %8s" "$label cell power" $ratio $limit $verdict]
+}
+
+puts ""
+if {$status == 0} {
+  puts "POWER PASS"
+} else {
+  puts "POWER FAIL"
+}
+exit $status
