@@ -61,6 +61,17 @@ def with_mask(sector, mask):
     return Sector(samples, mask, sector.written, mask)
 
 
+def zero_run_sector(rng, positions, mask, last_value):
+    samples = []
+    for n in range(positions):
+        value = last_value if n == positions - 1 else 0
+        x = []
+        for lane in range(mrd_model.LANES):
+            x.append(value if mrd_model.lane_active(mask, lane) else int(rng.integers(-128, 128)))
+        samples.append(x)
+    return Sector(samples, mask, None, mask)
+
+
 def extreme_samples(rng, source, positions):
     written = source.write_bits(rng, positions)
     recorded, _ = source.read_samples(rng, written)
@@ -120,19 +131,24 @@ def two_reads_case(source, states):
 def lengths_case(source, states):
     seed = 102
     rng = numpy.random.default_rng(seed)
-    layout = [(2, 0b1111), (46, 0b1111), (48, 0b0011), (50, 0b1111), (2, 0b0101), (1024, 0b1111), (1026, 0b1110)]
+    layout = [(2, 0b1111), (46, 0b1111), (48, 0b0011), (50, 0b1111), (2, 0b0101), (1024, 0b1111), (1026, 0b1110),
+              (40, 0b1101), (300, 0b1011)]
     sectors = [recorded_sector(rng, source, n, mask, filler="random") for n, mask in layout]
     return Case(
         name="lengths",
         seed=seed,
         purpose="Sectors around the survivor depth of 48 and the window of 1,024 positions: 2, 46, 48, 50, "
-        "2, 1,024 and 1,026 positions. Every sector must give exactly N decisions with tlast on its last "
-        "beat. Bytes of unused lanes are random. The coefficients and targets are those of four reads, so the "
-        "sector with mask 1110 loses whitening terms and detects worse. The estimator counts sector 0 only "
-        "(2 positions).",
+        "2, 1,024, 1,026, 40 and 300 positions. Every sector must give exactly N decisions with tlast on its "
+        "last beat. Bytes of unused lanes are random. The coefficients and targets are those of four reads, so "
+        "the sectors with masks 1110, 1101 and 1011 lose whitening terms and detect worse. The estimator counts "
+        "sector 0 (2 positions) and sector 8 (300 positions). The 2,238 positions before sector 8 are twice an "
+        "odd number, so its counted run starts at an offset from the start of traffic that no power of two "
+        "above 2 divides. With mask 1011, sector 8 also has exactly one of lanes 2 and 3 in use.",
         settings=source.settings(4096),
         sectors=sectors,
-        counted=[0],
+        counted=[0, 8],
+        bench="The bench writes CONTROL = 1 (EST_START) before traffic and sends sectors 0 to 7 back to back. "
+        "After reading sector 0's results it writes EST_START again and only then sends sector 8.",
     )
 
 
@@ -145,6 +161,13 @@ def masks_case(source, states):
         sector = recorded_sector(rng, source, n, mask, filler="random")
         sector.tuser_rest = mask ^ 0b0110
         sectors.append(sector)
+
+    # Each sector drops one lane that the one before it used
+    for mask in (0b1111, 0b1011, 0b1110, 0b1101, 0b0101):
+        sector = zero_run_sector(rng, 64, mask, -64)
+        sector.tuser_rest = mask ^ 0b0110
+        sectors.append(sector)
+
     return Case(
         name="masks",
         seed=seed,
@@ -152,11 +175,15 @@ def masks_case(source, states):
         "window is detected while the next one fills with another mask. Bytes of unused lanes are random, "
         "and tuser on every beat after a sector's first carries a different mask (mask XOR 0110), which "
         "must be ignored. The coefficients and targets are those of four reads, so a sector whose lanes are not "
-        "lanes 0 to k loses whitening terms and detects worse (mask 1000 most). The estimator counts the "
-        "first 1,000 positions of sector 0.",
+        "lanes 0 to k loses whitening terms and detects worse (mask 1000 most). Sectors 6 to 10 are not a "
+        "recording: 64 positions of zero samples on the used lanes, the last one at -64, with masks 1111, 1011, "
+        "1110, 1101 and 0101. Each drops a lane that the sector before used, and paths tie on the zero "
+        "samples, so the decisions depend on the dropped lane adding nothing to the metrics of the first "
+        "position. The estimator counts the first 1,000 positions of sector 0.",
         settings=source.settings(1000),
         sectors=sectors,
         counted=[0],
+        check=check_dropped_lanes,
     )
 
 
@@ -274,7 +301,36 @@ def check_saturations(case, results):
     missing = [name for name in required if hits[name] == 0]
     if missing:
         raise RuntimeError(f"saturation case misses: {', '.join(missing)}")
-    return [f"{name}: {hits[name]}" for name in required]
+    lines = ["Saturations reached (lane or pattern events over all sectors):"]
+    return lines + [f"    {name}: {hits[name]}" for name in required]
+
+
+# DROPPED LANE CHECK
+# A lane that the previous sector used must be dropped from the first position's metrics.
+# The case is kept only if, for every lane, the previous sector's last terms of that lane
+# added there would change some decision.
+def check_dropped_lanes(case, results):
+    settings = case.settings
+    lines = []
+    for lane in range(mrd_model.LANES):
+        changed = 0
+        for index in range(1, len(case.sectors)):
+            before = case.sectors[index - 1]
+            sector = case.sectors[index]
+            if mrd_model.lane_active(sector.mask, lane) or not mrd_model.lane_active(before.mask, lane):
+                continue
+            w_before = results[index - 1].whitened[-1][lane]
+            w = results[index].whitened[0]
+            metrics = [list(row) for row in results[index].metrics]
+            for p, vector in enumerate(settings.target):
+                left = mrd_model.distance_term(mrd_model.lane_distance(w_before, vector[lane]))
+                metrics[0][p] = min(mrd_model.BM_MAX, mrd_model.branch_metric_sum(w, sector.mask, vector) + left)
+            decisions = mrd_model.trellis(metrics, settings.states)
+            changed += sum(1 for a, b in zip(decisions, results[index].decisions) if a != b)
+        if changed == 0:
+            raise RuntimeError(f"masks case: terms left over on lane {lane} would change no decision")
+        lines.append(f"    lane {lane}: {changed} decisions")
+    return ["Decisions that change if a dropped lane's last terms were added at the next sector's start:"] + lines
 
 
 # FILE WRITING
@@ -418,8 +474,7 @@ def write_case(folder, case, source, states):
         meta += estimator_summary(case, case.sectors[case.counted[0]], first_estimate)
         meta.append("")
     if census:
-        meta.append("Saturations reached (lane or pattern events over all sectors):")
-        meta += ["    " + line for line in census]
+        meta += census
         meta.append("")
 
     (folder / "meta.txt").write_text("\n".join(meta))
