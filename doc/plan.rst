@@ -54,9 +54,9 @@ Data flow
      - 32-bit packer, beat FIFO
      - 1
    * - noise estimator
-     - ``mrd_noise_estimator``
-     - sample FIFO, residuals, 10 cross-products, per-pattern sums and counts
-     - 3
+     - ``mrd_noise_estimator``, ``mrd_sample_fifo``
+     - sample store, residuals, 10 cross-products, per-pattern sums and counts
+     - 4
    * - registers
      - ``mrd_registers``
      - configuration, status, results, core side of the ring handshake
@@ -97,10 +97,11 @@ detector only after the current sector's last decision has left the survivor, wh
 Flow control
 ~~~~~~~~~~~~
 
-The sequencer issues a position only while fewer than 128 positions are in flight between its read
-port and the decision stream. Every position gives exactly one decision, and the output packer and
-its four-beat FIFO hold 160 bits, so the output can never overflow and no enable has to travel back
-through the pipeline in one cycle.
+The sequencer issues a position only while fewer than 128 credits are out. A position takes one
+credit, the last position of a sector also takes the padding of its last beat, and every beat taken
+by the decoder returns 32. Every position gives exactly one decision, and the output packer and its
+four-beat buffer hold 160 bits, so the output can never overflow, even with many short sectors
+behind a stalled decoder, and no enable has to travel back through the pipeline in one cycle.
 
 Arithmetic
 ----------
@@ -178,7 +179,51 @@ idle at most 15% and two reads at most 65% of four-read standard-cell power.
 Floorplan
 ---------
 
-To be derived from the first synthesis.
+The outline is an L: a square of side ``S`` with a north-east notch 0.4 S wide and 0.45 S tall
+that holds the read channel's data converter. The notch has no rows, no pins and no straps, and
+every routing layer is blocked over it.
+
+The side follows from the first placed synthesis. Its starting cell area is 7,336 um2, with the
+synthesis buffers removed and every flop counted as a scan flop. The SRAM block with its 2.5 um
+keep-outs takes 3,541 um2. The core is kept 2.16 um inside the die, so its area is
+``(S - 4.32)^2 - 0.18 S^2``, and a starting utilization of 53% of the core less the SRAM block gives
+``S = 150.4 um``. The notch is then 60.2 x 67.8 um from (90.23, 82.62). The placed design measures
+53.5%.
+
+.. image:: images/mrd_placement.png
+
+* SRAMs: a 2 x 2 block in the south-west corner, flush with the core's west and south edges. The
+  west column is mirrored so that its pins face east, the east column faces west, and the 10 um
+  channel between them holds the write-data, address and read-data logic.
+* Data flows east along the south leg: whitening beside the SRAM block, branch metrics in the
+  middle, and the ACS and survivor in a 34 x 34 um placement region on the south edge, next to the
+  decision pins.
+* The west leg above the SRAMs holds the input skid buffer at the ``s_axis_*`` pins, the noise
+  estimator, the registers, the sequencer and the ring node at its north edge.
+* Pins: ``s_axis_*``, ``core_clk`` and ``core_rst_n`` on the west edge above the SRAM block,
+  ``m_axis_*`` on the south edge east of the SRAMs, ``ring_*`` on the north edge of the west leg, and
+  the test pins on the south edge west of the decision pins.
+
+A rectilinear die was tried first, but global placement diverges as soon as a placement region
+exists on it, so the die is the bounding square and the notch is made of the missing rows and the
+blockages. The hand-off LEF must therefore give the L as its outline, with no obstruction in the
+notch (not built yet).
+
+Power grid
+~~~~~~~~~~
+
+M1 and M2 carry the rails. M9 straps of 1.6 um on a 10.8 um pitch are the block's supply pins and
+reach the rails through via stacks two cuts wide, whose landings on M3 to M7 are each under 2 um
+long, so M3 to M7 stay free for signals. M8 straps of the same width join M9 only. The SRAMs' M4
+supply stripes are reached from the M9 straps that cross them.
+
+Scan
+~~~~
+
+Every flop becomes an ``SDFH`` scan flop after the floorplan. Eight chains are stitched by location
+after global placement: chains 0 to 6 on ``core_clk`` with about 1,050 flops each, and chain 7 on
+``ring_clk`` with 74. A synchronizer's first stage always sits directly ahead of its second stage,
+so no chain ends on it. The scan flop has only an inverted output, so every stage inverts.
 
 Budgets
 -------

@@ -93,7 +93,6 @@ module mrd
   logic       rd_last;
   logic [3:0] rd_mask;
   logic       beat_accepted;
-  logic [5:0] beat_bits;
   logic       dec_valid;
   logic       dec_bit;
   logic       dec_first;
@@ -119,7 +118,6 @@ module mrd
     .rd_last       (rd_last),
     .rd_mask       (rd_mask),
     .beat_accepted (beat_accepted),
-    .beat_bits     (beat_bits),
     .dec_valid     (dec_valid),
     .dec_last      (dec_last),
     .sector_active (sector_active)
@@ -252,8 +250,7 @@ module mrd
     .m_axis_tlast  (m_axis_tlast),
     .m_axis_tvalid (m_axis_tvalid),
     .m_axis_tready (m_axis_tready),
-    .beat_accepted (beat_accepted),
-    .beat_bits     (beat_bits)
+    .beat_accepted (beat_accepted)
   );
 
   // NOISE ESTIMATOR

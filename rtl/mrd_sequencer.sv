@@ -28,7 +28,6 @@ module mrd_sequencer
 
   // Credits from the stream output
   input  logic             beat_accepted,
-  input  logic [5:0]       beat_bits,
 
   // Decisions from the survivor
   input  logic             dec_valid,
@@ -42,12 +41,6 @@ module mrd_sequencer
   localparam int BEAT_BITS = 32;
   localparam int PAD_BITS = $clog2(BEAT_BITS);
   localparam int CREDIT_BITS = $clog2(CREDITS + BEAT_BITS);
-
-  // Every accepted beat returns a whole beat of credits, padding included,
-  // so the count of real bits in it is not needed here.
-  logic [5:0] unused_beat_bits;
-
-  assign unused_beat_bits = beat_bits;
 
   logic [1:0]                  full;
   logic [1:0][WORD_BITS-1:0]   half_last_word;

@@ -17,8 +17,7 @@ module mrd_stream_out (
   input  logic        m_axis_tready,
 
   // Credits to the sequencer
-  output logic        beat_accepted,
-  output logic [5:0]  beat_bits
+  output logic        beat_accepted
 );
 
   localparam int BYTES = 4;
@@ -32,7 +31,6 @@ module mrd_stream_out (
   logic [BYTES-1:0][7:0] pack_data;
   logic                  pack_full;
   logic                  pack_last;
-  logic [5:0]            pack_bits;
   logic                  complete;
   logic                  push;
   logic                  index_clock;
@@ -115,10 +113,8 @@ module mrd_stream_out (
   always_ff @(posedge pack_clock) begin
     if (rst) begin
       pack_last <= 1'b0;
-      pack_bits <= '0;
     end else begin
       pack_last <= dec_last;
-      pack_bits <= {1'b0, bit_index} + 1'b1;
     end
   end
 
@@ -137,10 +133,8 @@ module mrd_stream_out (
   logic                              out_valid;
   logic [31:0]                       out_data;
   logic                              out_last;
-  logic [5:0]                        out_bits;
   logic [BUFFER_BEATS-1:0][31:0]     buffer_data;
   logic [BUFFER_BEATS-1:0]           buffer_last;
-  logic [BUFFER_BEATS-1:0][5:0]      buffer_bits;
   logic [1:0]                        head;
   logic [1:0]                        tail;
   logic [1:0]                        count;
@@ -195,15 +189,12 @@ module mrd_stream_out (
     if (rst) begin
       out_data <= '0;
       out_last <= 1'b0;
-      out_bits <= '0;
     end else if (from_buffer) begin
       out_data <= buffer_data[head];
       out_last <= buffer_last[head];
-      out_bits <= buffer_bits[head];
     end else begin
       out_data <= pack_data;
       out_last <= pack_last;
-      out_bits <= pack_bits;
     end
   end
 
@@ -211,7 +202,6 @@ module mrd_stream_out (
     logic        entry_clock;
     logic [31:0] data;
     logic        last;
-    logic [5:0]  bits;
 
     mrd_clock_gate u_entry_gate (
       .clk         (clk),
@@ -224,42 +214,22 @@ module mrd_stream_out (
       if (rst) begin
         data <= '0;
         last <= 1'b0;
-        bits <= '0;
       end else begin
         data <= pack_data;
         last <= pack_last;
-        bits <= pack_bits;
       end
     end
 
     assign buffer_data[entry] = data;
     assign buffer_last[entry] = last;
-    assign buffer_bits[entry] = bits;
   end
 
   // CREDIT RETURN
-  logic accepted_clock;
-
   always_ff @(posedge clk) begin
     if (rst) begin
       beat_accepted <= 1'b0;
     end else begin
       beat_accepted <= pop;
-    end
-  end
-
-  mrd_clock_gate u_accepted_gate (
-    .clk         (clk),
-    .enable      (pop | rst),
-    .test_enable (scan_en),
-    .gclk        (accepted_clock)
-  );
-
-  always_ff @(posedge accepted_clock) begin
-    if (rst) begin
-      beat_bits <= '0;
-    end else begin
-      beat_bits <= out_bits;
     end
   end
 

@@ -1,0 +1,109 @@
+FLOW_HOME ?= /opt/orfs/flow
+WORK_HOME ?= build/flow
+FLOW_VARIANT ?= base
+NUM_CORES ?= 8
+DESIGN_CONFIG := flow/config.mk
+VERILOG_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+export VERILOG_FILES
+
+RESULTS := $(WORK_HOME)/results/asap7/mrd/$(FLOW_VARIANT)
+REPORTS := $(WORK_HOME)/reports/asap7/mrd/$(FLOW_VARIANT)
+STAMPS := $(WORK_HOME)/stamps/$(FLOW_VARIANT)
+
+# CELLS BARRED
+# The platform's list, plus DFFHQx4, which Yosys would map every flop to and which has no scan twin.
+# The platform sets DONT_USE_CELLS itself, so only make's command line overrides it.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# Synthesis maps everything to LVT and leaves SLVT to timing repair. The flops become RVT when the
+# floorplan swaps them for scan flops.
+SYNTH_DONT_USE := $(DONT_USE) *_ASAP7_75t_R *_ASAP7_75t_SL
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(DESIGN_CONFIG) \
+  WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
+
+# STAGE INPUTS
+# A stage is redone when the content of its inputs changes: each stamp holds their hashes and is
+# rewritten only when they differ. Constraints enter after synthesis, which reads only the clock period.
+FLOW_SDC := flow/mrd_flow.sdc
+SYNTH_INPUTS := $(VERILOG_FILES) $(DESIGN_CONFIG) flow/synth.mk
+CONSTRAINT_INPUTS := $(RESULTS)/1_2_yosys.v $(FLOW_SDC) $(wildcard constraints/*.sdc)
+FLOORPLAN_INPUTS := $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.sdc $(DESIGN_CONFIG) flow/floorplan.mk \
+  flow/outline.tcl flow/notch.tcl flow/floorplan.tcl flow/pins.tcl flow/scan_insert.tcl flow/pdn.tcl
+PLACE_INPUTS := $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc $(DESIGN_CONFIG) flow/place.mk \
+  flow/placement.tcl flow/notch.tcl flow/scan_stitch.tcl flow/resize.tcl flow/detail_place.tcl
+
+.PHONY: all synth floorplan place image report check-floorplan flow-checks ci-flow clean-flow FORCE
+all: place
+
+$(STAMPS)/synth.hash: FORCE
+	@scripts/stamp.sh $@ "$(SYNTH_DONT_USE)" $(SYNTH_INPUTS)
+
+$(STAMPS)/constraints.hash: $(RESULTS)/1_2_yosys.v FORCE
+	@scripts/stamp.sh $@ "" $(CONSTRAINT_INPUTS)
+
+$(STAMPS)/floorplan.hash: $(RESULTS)/1_synth.odb FORCE
+	@scripts/stamp.sh $@ "$(DONT_USE)" $(FLOORPLAN_INPUTS)
+
+$(STAMPS)/place.hash: $(RESULTS)/2_floorplan.odb FORCE
+	@scripts/stamp.sh $@ "$(DONT_USE)" $(PLACE_INPUTS)
+
+# SYNTHESIS
+synth: $(RESULTS)/1_synth.odb
+
+$(RESULTS)/1_2_yosys.v: $(STAMPS)/synth.hash
+	$(ORFS) DONT_USE_CELLS="$(SYNTH_DONT_USE)" do-yosys-canonicalize do-yosys
+
+$(RESULTS)/1_synth.odb: $(STAMPS)/constraints.hash
+	cp $(FLOW_SDC) $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth
+
+# FLOORPLAN, SCAN FLOPS, PINS, DETECTOR REGION, POWER GRID
+floorplan: $(RESULTS)/2_floorplan.odb
+
+$(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.hash
+	$(ORFS) do-floorplan
+
+# GLOBAL PLACEMENT, SCAN CHAINS, SETUP REPAIR, DETAILED PLACEMENT
+place: $(RESULTS)/3_place.odb
+
+$(RESULTS)/3_place.odb: $(STAMPS)/place.hash
+	$(ORFS) do-place
+	$(MAKE) --no-print-directory image
+
+# PICTURE OF THE PLACEMENT
+# Qt here writes JPEG but not PNG
+image:
+	mkdir -p $(REPORTS)
+	LAYOUT_DB=$(RESULTS)/3_place.odb LAYOUT_IMAGE=$(REPORTS)/placement.jpg QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -gui -exit scripts/save_layout_image.tcl
+	convert $(REPORTS)/placement.jpg $(WORK_HOME)/$(FLOW_VARIANT)_placement.png
+
+# CHECKS AND RECORD
+# On the database as it stands; ci-flow builds it first
+report:
+	$(ORFS) run RUN_SCRIPT=scripts/flow_report.tcl RUN_LOG_NAME_STEM=flow_report
+
+check-floorplan:
+	status=0; \
+	$(ORFS) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_2 CHECK_STAGE=2_floorplan || status=1; \
+	$(ORFS) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_3 CHECK_STAGE=3_place || status=1; \
+	exit $$status
+
+# Each set of constraints is checked, and the target fails if any failed
+flow-checks:
+	status=0; \
+	$(ORFS) run RUN_SCRIPT=scripts/check_flow.tcl RUN_LOG_NAME_STEM=check_flow || status=1; \
+	$(ORFS) run RUN_SCRIPT=scripts/check_flow.tcl RUN_LOG_NAME_STEM=check_flow_func CHECK_SDC=constraints/mrd_func.sdc || status=1; \
+	$(ORFS) run RUN_SCRIPT=scripts/check_flow.tcl RUN_LOG_NAME_STEM=check_flow_shift CHECK_SDC=constraints/mrd_shift.sdc || status=1; \
+	exit $$status
+
+ci-flow: place
+	status=0; \
+	$(MAKE) --no-print-directory -k flow-checks check-floorplan report || status=1; \
+	signoff run signoff/mrd.toml --early $(RESULTS)/3_place.odb --out build/signoff/mrd.ci-flow -j $(NUM_CORES) || status=1; \
+	exit $$status
+
+clean-flow:
+	rm -rf $(RESULTS) $(REPORTS) $(STAMPS) $(WORK_HOME)/logs/asap7/mrd/$(FLOW_VARIANT) \
+	  $(WORK_HOME)/objects/asap7/mrd/$(FLOW_VARIANT)

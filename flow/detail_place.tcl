@@ -1,0 +1,3 @@
+# SUPPLIES
+# Buffers that repair added since the grid was built join the rails by the grid's connection rules
+global_connect

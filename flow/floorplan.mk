@@ -1,0 +1,27 @@
+# Outline of the L (um) and the fractions of it that the notch takes
+export OUTLINE_WIDTH = 150.4
+export OUTLINE_HEIGHT = 150.4
+export NOTCH_WIDTH_FRACTION = 0.40
+export NOTCH_HEIGHT_FRACTION = 0.45
+export OUTLINE_MARGIN = 2.16
+
+# SRAM keep-out, and the channel between the two columns (um)
+export SRAM_KEEPOUT = 2.5
+export SRAM_CHANNEL = 10.0
+export MACRO_ROWS_HALO_X = $(SRAM_KEEPOUT)
+export MACRO_ROWS_HALO_Y = $(SRAM_KEEPOUT)
+
+# Density of the detector's own cells in its region, and the gap (um) between the region and the
+# decision pins
+export DETECTOR_REGION_DENSITY = 0.5
+export DETECTOR_REGION_GAP = 4
+
+export PRE_FLOORPLAN_TCL = flow/outline.tcl
+export POST_FLOORPLAN_TCL = flow/floorplan.tcl
+export PDN_TCL = flow/pdn.tcl
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+
+# ABC's buffers are dropped before any placement, and placement buffers by wire instead. Setup repair
+# at the floorplan, the alternative, has no wires to work from and only spins.
+export REMOVE_ABC_BUFFERS = 1

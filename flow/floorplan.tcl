@@ -1,0 +1,97 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+
+# NOTCH
+# The notch belongs to the data converter: the die's corner beyond the L-shaped core. It gets no
+# rows, since the core leaves it out, and an obstruction on every routing layer, so that no wire or
+# strap enters it. Its hard placement blockage is added after global placement (placement.tcl).
+source flow/notch.tcl
+set die [$block getDieArea]
+set notch [notch_box $block]
+puts "Notch [lmap value $notch { expr {$value / double($dbu)} }]"
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] eq "ROUTING"} {
+    odb::dbObstruction_create $block $layer {*}$notch
+  }
+}
+
+# SRAMS
+# A 2 x 2 block in the south-west corner of the core. Every SRAM pin is on the master's west edge,
+# so the west column is mirrored to face east and the east column faces west, across one channel
+# that holds the write data, address and read multiplexer logic.
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
+    lappend srams [list [$inst getName] $inst]
+  }
+}
+set srams [lmap entry [lsort -dictionary -index 0 $srams] { lindex $entry 1 }]
+if {[llength $srams] != 4} {
+  error "expected four fakeram_256x64 instances, found [llength $srams]"
+}
+
+set sram_width [[[lindex $srams 0] getMaster] getWidth]
+set sram_height [[[lindex $srams 0] getMaster] getHeight]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set channel [expr {round($::env(SRAM_CHANNEL) * $dbu)}]
+set west_x [$core xMin]
+set east_x [expr {$west_x + int(ceil(double($sram_width + $channel) / $site_width)) * $site_width}]
+set south_y [$core yMin]
+set north_y [expr {$south_y + $sram_height}]
+
+# Half 0 in the west column, half 1 in the east, first SRAM of each half to the south
+foreach inst $srams x [list $west_x $west_x $east_x $east_x] y [list $south_y $north_y $south_y $north_y] \
+    orient {MY MY R0 R0} {
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+  puts "[$inst getName] at [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $orient"
+}
+
+# SCAN FLOPS AND PINS
+source flow/scan_insert.tcl
+source flow/pins.tcl
+
+# DETECTOR REGION
+# The add-compare-select array and the survivor exchange are one recursion with wide fanout, so they
+# are kept together in a region against the south edge, just west of the decision pins, where the
+# output packer sits. It is sized for a density of one half, so that repair and the clock tree find
+# room.
+set detector_cells {}
+set detector_area 0.0
+foreach inst [$block getInsts] {
+  if {[string match {u_acs[./]*} [$inst getName]] || [string match {u_survivor[./]*} [$inst getName]]} {
+    lappend detector_cells $inst
+    set master [$inst getMaster]
+    set detector_area [expr {$detector_area + double([$master getWidth]) * [$master getHeight]}]
+  }
+}
+if {![llength $detector_cells]} {
+  error "no cells of u_acs or u_survivor found by name"
+}
+
+set decision_west [$die xMax]
+foreach bterm [$block getBTerms] {
+  if {[string match m_axis_* [$bterm getName]]} {
+    set decision_west [expr {min($decision_west, [[[lindex [$bterm getBPins] 0] getBBox] xMin])}]
+  }
+}
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set side [expr {sqrt($detector_area / $::env(DETECTOR_REGION_DENSITY))}]
+set width [expr {int(ceil($side / $site_width)) * $site_width}]
+set height [expr {int(ceil($side / $row_height)) * $row_height}]
+set gap [expr {round($::env(DETECTOR_REGION_GAP) * $dbu)}]
+set region_x [expr {[$core xMin] + int(($decision_west - $gap - $width - [$core xMin]) / $site_width) * $site_width}]
+set region_y [$core yMin]
+
+set region [odb::dbRegion_create $block detector]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region $region_x $region_y [expr {$region_x + $width}] [expr {$region_y + $height}]
+set group [odb::dbGroup_create $region detector]
+foreach inst $detector_cells {
+  $group addInst $inst
+}
+puts "Detector region: [llength $detector_cells] cells, [format %.0f [expr {$detector_area / $dbu / $dbu}]] um2,\
+  [format %.1f [expr {$width / double($dbu)}]] x [format %.1f [expr {$height / double($dbu)}]] um\
+  at ([format %.1f [expr {$region_x / double($dbu)}]], [format %.1f [expr {$region_y / double($dbu)}]])"

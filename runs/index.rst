@@ -1,0 +1,79 @@
+Runs
+====
+
+One line per run of the flow. Figures are at the slow corner (SS, 0.63 V, 100 C) with scan flops,
+clock gates, 5% derates and 33 ps setup uncertainty. Before the clock tree, clocks are ideal.
+Area is standard-cell area without taps, and cells are placed standard cells without taps and
+end caps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - synthesis
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS slow / fast (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - cells
+   * - place-1 (18:01)
+     - working tree, not committed as such
+     - detailed placement
+     - -591.3
+     - -10,197
+     - -1.5 (fast)
+     - 0.099 (placement)
+     - n/a
+     - 7,482
+     - 53,216
+   * - place-2 (18:49)
+     - working tree, not committed as such
+     - detailed placement
+     - +51.7
+     - 0
+     - -0.3 (fast)
+     - 0.099 (placement)
+     - n/a
+     - 7,533
+     - 53,730
+   * - place-3 (19:14)
+     - working tree of 18:15, not committed as such
+     - detailed placement
+     - +56.5
+     - 0
+     - 9.7 / -0.6
+     - 0.099 (placement)
+     - n/a
+     - 7,542
+     - 53,853
+   * - place-4 (19:46)
+     - as place-3
+     - detailed placement
+     - +60.2
+     - 0
+     - 9.7 / -0.6
+     - 0.099 (placement)
+     - n/a
+     - 7,542
+     - 53,853
+   * - trial-route
+     - placement of place-1, detector region removed
+     - detailed routing (running)
+     - see record
+     - see record
+     - see record
+     - 0 (global route)
+     - see record
+     - see record
+     - see record
+
+Records of the runs that decided something:
+
+* ``first-synthesis.rst``: cell count and the number of trellis states
+* ``placement.rst``: the placed design against the -55 ps budget
+* ``power-placement.rst``: the three power runs at placement
+* ``function.rst``: bench, coverage, mutants and gate-level simulation in the sign-off tool
+* ``trial-route.rst``: the first pass through clock tree and routing

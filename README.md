@@ -5,42 +5,75 @@ rereads it up to four times, and the block detects it again jointly from one 8-b
 per read and bit position: a 4x4 whitening front end, 16 pattern-dependent branch metrics and an
 8-state Viterbi detector with a 48-deep register exchange, at one position per 900 MHz core clock.
 A noise estimator gives firmware the statistics for new whitening coefficients and targets. The
-block is one flat level on ASAP7 with four 256x64 SRAMs, fine-grained clock gating and operand
-isolation of unused read lanes.
+block is one flat level, `mrd`, on ASAP7 with four 256x64 SRAMs, two-level clock gating and
+operand isolation of unused read lanes.
 
-Layout picture and results: not yet available; this section is filled from the first placed run.
+![Placed design: SRAM block in the south-west, detector region on the south edge, notch for the data converter in the north-east](doc/images/mrd_placement.png)
 
 ## Status
 
-Open: the flow stops at placement so far; scan stitching, clock tree, routing, GDS, sign-off and
-the hand-off views are not built yet, so nothing is signed off.
+The design is **not signed off**. The full design is synthesized and placed on its L-shaped
+floorplan at 1,111 ps with positive setup slack. The bench passes on the RTL and on the synthesized
+netlist, and coverage and mutants pass. Scan chains are stitched at placement. Clock tree, routing,
+GDS, the hand-off views and the full sign-off run are open; a first trial through clock tree and
+detailed routing is recorded in runs/. `signoff/pending` lists every sign-off item that cannot pass
+yet, with its reason.
+
+## Targets and results
+
+Figures come from the runs named in the last column (records in runs/), on the RTL of commit
+`HEAD` unless the record says otherwise.
+
+| target | limit | measured | run |
+|---|---|---|---|
+| core clock | 1,111 ps at SS, 5% OCV | setup WNS +60.2 ps at placement, ideal clocks | place-4 |
+| placement budget | WNS at least -55 ps | +60.2 ps | place-4 |
+| hold | non-negative at SS and FF | not judged before the clock tree | open |
+| ring clock | 5 ns | met at placement | place-4 |
+| throughput | at most 36,000 cycles per 4 KiB sector | 33,340 cycles | signoff bench |
+| cells | about 50,000 placed (ceiling 100,000) | 53,853 | place-4 |
+| starting utilization | 53% of the L less SRAMs and halos | 53.5% | place-4 |
+| SLVT | at most 25% of cells | 0% | place-4 |
+| idle power | at most 15% of four reads | 1.1% (placement estimate) | power at placement |
+| two-read power | at most 65% of four reads | 64.5% (placement estimate) | power at placement |
+| routing layers | signals M1 to M7, power M8 and M9 | floorplan check passes | place-4 |
+| static IR drop | at most 3% per rail | not measured | open |
+| sign-off | SIGNOFF PASS | lock, design, bench, coverage, mutants, size pass; rest open | signoff function runs |
 
 ## Layout of the repository
 
 | folder | content |
 |---|---|
 | rtl/ | SystemVerilog RTL, one module a file, top `mrd` |
-| tb/ | self-checking testbench `mrd_tb`, four-state reset check, simulation models of the kit's clock gate and SRAM |
+| tb/ | self-checking testbench `mrd_tb`, four-state reset check, harnesses for power and scan, simulation models of the kit's clock gate and SRAM |
 | model/ | bit-exact reference model, signal source and case generator |
 | tests/cases/ | test inputs and expected outputs written by `model/gen_cases.py` |
 | constraints/ | SDC for the modes `func` and `shift` |
 | flow/ | flow configuration and the floorplan, pin, power grid, scan and placement scripts |
-| scripts/ | the project's own checks |
-| signoff/ | sign-off configuration, locked limits and open items |
+| scripts/ | the project's own checks: floorplan, flow constraints, power, SLVT share, scan shift, four-state reset |
+| signoff/ | sign-off configuration, the specification's limits and the open items |
 | doc/ | plan, interface specification, design review |
 | runs/ | table of runs and records of the decisive ones |
 
 ## Tools
 
 The project needs OpenROAD with OpenROAD-flow-scripts, Yosys with read_slang, Verilator 5,
-Icarus Verilog, Python 3 with NumPy, and the sign-off command `signoff`, which judges the design.
+Icarus Verilog, ImageMagick, Python 3 with NumPy, and the sign-off command `signoff`, which judges
+the design. Only `signoff run` giving SIGNOFF PASS signs the design off.
 
 ## Commands
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the CI test: model self-check, case regeneration, signoff lock, design, bench and mutants, four-state reset check, flow through global placement with its checks |
+| `bash .ci/run` | the CI test: model self-check, case regeneration, signoff lock, design, bench and mutants, four-state reset check, flow through global placement with its checks and `signoff run --early` |
 | `make place` | synthesis, floorplan and placement into build/flow |
+| `make ci-flow` | `make place`, the flow's checks, the floorplan check and `signoff run --early` |
+| `scripts/power/power.sh DB` | power of the three bench runs on a database, with the idle and two-read ratios |
+| `scripts/vt_share.sh DB` | SLVT share against 25% |
+| `scripts/scan_shift.sh DB` | shift simulation through every scan chain |
 | `scripts/xcheck.sh` | four-state Icarus run: no control output unknown after reset |
 | `python3 model/check_model.py` | self-check of the reference model |
 | `python3 model/gen_cases.py` | regenerates tests/cases |
+
+build/ is best made a link to a folder outside the checkout, since a flow run fills several
+gigabytes.
