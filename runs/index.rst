@@ -61,14 +61,14 @@ end caps.
      - 53,853
    * - trial-route
      - placement of place-1, detector region removed
-     - detailed routing (running)
-     - see record
-     - see record
-     - see record
+     - global routing; detailed routing stopped in its first iteration
+     - -844.0 (stock tree, no repair)
+     - -84,282
+     - -963 (slow, scan shift)
      - 0 (global route)
-     - see record
-     - see record
-     - see record
+     - 10,688 at 30% of the first iteration
+     - n/a
+     - n/a
 
 Records of the runs that decided something:
 
