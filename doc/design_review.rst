@@ -42,13 +42,14 @@ or flow run that covers each finding.
      - high
      - The synchronized reset is ORed into every gate enable. A core reset clears the output beat.
        No port accepts or offers a transfer during its reset.
-     - four-state reset simulation; bench ``core_reset``
+     - four-state reset simulation ``scripts/xcheck.sh``; bench ``core_reset``
    * - R5
      - The two-read power target was met only inside an estimator pass.
      - high
      - Power runs are whole back-to-back sectors with the estimator on for 4,096 positions of each.
        Lane isolation and gating cut the fixed share.
-     - power script on ``workload``, ``two_reads``, ``idle``
+     - power script on ``workload``, ``two_reads``, ``idle`` (run at placement; the routed run
+       is open)
    * - R6
      - Isolation by input lane leaves an unused lane's row switching, seven multipliers instead of
        three at two reads.
@@ -61,17 +62,17 @@ or flow run that covers each finding.
      - medium
      - Budgets are slack in the full sign-off setup: at least -55 ps after placement, positive at
        sign-off.
-     - placement timing report at SS
+     - placement timing report at SS (run place-4: +60.2 ps)
    * - R8
      - Straps on M5 and M6 take a fifth of two signal layers.
      - medium
      - M1 and M2 rails and an M8 and M9 mesh joined by via stacks, nothing on M3 to M7.
-     - floorplan check; sign-off ``ir``
+     - floorplan check (passes); sign-off ``ir`` (open until routing)
    * - R9
      - A notch made only of blockages gives a hand-off LEF that covers the data converter.
      - medium
      - The hand-off LEF gives the L as its outline, with no obstruction in the notch.
-     - check of the written LEF
+     - check of the written LEF (open: the hand-off views are not built yet)
    * - R10
      - A core reset during the acknowledge of a ring read clears the held data while the ack is
        still crossing, so the ring takes zero data without an error. A short reset can repeat an
