@@ -326,13 +326,7 @@ check {$high_pins == 0} "no signal pin above $top_layer ($high_pins)"
 
 # DETECTOR REGION AND SCAN CHAINS
 # Both are made after global placement
-if {$stage eq "2_floorplan"} {
-  if {$failures} {
-    error "$failures floorplan checks failed on $stage"
-  }
-  puts "Floorplan checks passed on $stage"
-  return
-}
+if {$stage ne "2_floorplan"} {
 
 set region [$block findRegion detector]
 check {$region ne "NULL"} "detector region"
@@ -396,23 +390,28 @@ proc follow_buffers {net} {
   }
 }
 proc reaches_port {net port} {
-  while {1} {
+  # Every buffer branch is followed, since the last flop's output may also feed logic through buffers
+  set pending [list $net]
+  set seen [dict create]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
     foreach bterm [$net getBTerms] {
       if {[$bterm getName] eq $port} {
         return 1
       }
     }
-    set next ""
     foreach iterm [next_loads $net] {
       if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-        set next [[[$iterm getInst] findITerm Y] getNet]
+        lappend pending [[[$iterm getInst] findITerm Y] getNet]
       }
     }
-    if {$next eq ""} {
-      return 0
-    }
-    set net $next
   }
+  return 0
 }
 
 set core_registers [lmap cell [all_registers -clock [get_clocks core_clk] -cells -edge_triggered] { [sta::sta_to_db_inst $cell] getName }]
@@ -473,6 +472,8 @@ foreach inst [$block getInsts] {
   }
 }
 check {[dict size $on_chain] == $scan_flops} "every scan flop on a chain ([dict size $on_chain] of $scan_flops)"
+
+}
 
 if {$failures} {
   error "$failures floorplan checks failed on $stage"
