@@ -77,3 +77,4 @@ Records of the runs that decided something:
 * ``power-placement.rst``: the three power runs at placement
 * ``function.rst``: bench, coverage, mutants and gate-level simulation in the sign-off tool
 * ``trial-route.rst``: the first pass through clock tree and routing
+* ``review-faults.rst``: each high review finding's fix taken out, and the run that fails

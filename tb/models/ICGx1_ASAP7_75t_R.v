@@ -8,10 +8,11 @@ module ICGx1_ASAP7_75t_R (
 
   reg enable_latched;
 
-  // Latch transparent while the clock is low
+  // Latch transparent while the clock is low. An unknown enable counts as closed, so that a
+  // four-state run shows a register that only a reset behind a closed gate would clear.
   always @(CLK or ENA or SE) begin
     if (!CLK) begin
-      enable_latched = ENA | SE;
+      enable_latched = (ENA === 1'b1) | (SE === 1'b1);
     end
   end
 
