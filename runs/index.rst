@@ -59,6 +59,16 @@ end caps.
      - n/a
      - 7,542
      - 53,853
+   * - place-5 (clean-checkout CI)
+     - commit 8e76ce2
+     - detailed placement
+     - -18.1
+     - -18.1
+     - 9.6 / -0.7
+     - 0.100 (placement)
+     - n/a
+     - 7,678
+     - 55,262
    * - trial-route
      - placement of place-1, detector region removed
      - global routing; detailed routing stopped in its first iteration

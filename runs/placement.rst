@@ -26,6 +26,12 @@ placement is a setup slack of at least -55 ps at the slow corner, with scan flop
      - 9.7 / -0.6
      - 53,853
      - 7,542
+   * - place-5
+     - -18.1
+     - -18.1
+     - 9.6 / -0.7
+     - 55,262
+     - 7,678
 
 The first run's paths were not kept, so its cause is not recorded. Between the first and the last
 run, synthesis was restricted to LVT logic (with RVT allowed, ABC had mapped 42,000 of 58,000 cells
@@ -70,6 +76,36 @@ Lines from ``flow_record.txt``:
 * Branch metrics, +62 ps: whitened sample through the saturated difference and the square.
 * Survivor +162, estimator +179, ACS +184 (branch metric, add, compare, select into the path
   metric), decision output +208.
+
+Placement of commit 8e76ce2
+---------------------------
+
+place-5 is the flow step of a CI run from a clean checkout of commit 8e76ce2, whose RTL has the
+final noise estimator and the decision output without its dead credit count. Before the repair that
+now follows detailed placement, legalization had turned the best-state tree into the worst path:
+
+::
+
+   0* | ... | -149.656 | -1909.0 | -2005.9 | 26 | u_survivor/held_pm\[11\]$_DFF_P_/D
+  23* | ... |  -15.460 |   -37.1 |   -61.7 | 26 | u_survivor/held_pm\[7\]$_DFF_P_/D
+
+The path runs from a path-metric flop of the ACS through two levels of modulo compares of the
+best-state tree into its first register, about 1,030 ps of logic on small cells, and placement in
+the detector region had stretched its fanout nets. After repair and a second legalization the
+record reads:
+
+::
+
+   setup WNS slow -18.1 ps
+   hold WNS slow 9.6 ps, fast -0.7 ps
+   cells 55262 (flops 7424, clock gates 267, SLVT 0.0%)
+     -18.1  u_acs/out_pm[46]$_DFF_P_/QN -> u_survivor/held_pm[11]$_DFF_P_/D
+       0.2  u_acs/out_pm[30]$_DFF_P_/QN -> u_survivor/held_pm[7]$_DFF_P_/D
+
+This meets the placement budget of -55 ps, with no margin for the clock tree. The first tree stage
+does two of the three compare levels, so moving one level into the second stage is the RTL fix if
+the tree does not leave room. The starting utilization of this RTL is 54.4%, inside the check's
+band of 53 +- 2% but above 53%. A side of 151.9 um would restore 53%.
 
 What failed or went unchecked
 -----------------------------

@@ -13,32 +13,32 @@ operand isolation of unused read lanes.
 ## Status
 
 The design is **not signed off**. The full design is synthesized and placed on its L-shaped
-floorplan at 1,111 ps with positive setup slack. The bench passes on the RTL and on the synthesized
-netlist, and coverage and mutants pass. Scan chains are stitched at placement. Clock tree, routing,
-GDS, the hand-off views and the full sign-off run are open; a first trial through clock tree and
-detailed routing is recorded in runs/. `signoff/pending` lists every sign-off item that cannot pass
-yet, with its reason.
+floorplan at 1,111 ps and meets the placement budget. The bench passes on the RTL and on the
+synthesized netlist, coverage and mutants pass, and CI passes from a clean checkout. Scan chains
+are stitched at placement. Clock tree, routing, GDS, the hand-off views and the full sign-off run
+are open; trials of the clock tree and of global routing are recorded in runs/. `signoff/pending`
+lists every sign-off item that cannot pass yet, with its reason.
 
 ## Targets and results
 
-Figures come from the runs named in the last column (records in runs/), on the RTL of commit
-`HEAD` unless the record says otherwise.
+Figures come from the runs named in the last column (records in runs/). place-5 is the flow step
+of a CI run from a clean checkout of commit 8e76ce2, whose RTL is the RTL of this commit.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock | 1,111 ps at SS, 5% OCV | setup WNS +60.2 ps at placement, ideal clocks | place-4 |
-| placement budget | WNS at least -55 ps | +60.2 ps | place-4 |
+| core clock | 1,111 ps at SS, 5% OCV | setup WNS -18.1 ps at placement, ideal clocks | place-5 |
+| placement budget | WNS at least -55 ps | -18.1 ps | place-5 |
 | hold | non-negative at SS and FF | not judged before the clock tree | open |
-| ring clock | 5 ns | met at placement | place-4 |
-| throughput | at most 36,000 cycles per 4 KiB sector | 33,340 cycles | signoff bench |
-| cells | about 50,000 placed (ceiling 100,000) | 53,853 | place-4 |
-| starting utilization | 53% of the L less SRAMs and halos | 53.5% | place-4 |
-| SLVT | at most 25% of cells | 0% | place-4 |
-| idle power | at most 15% of four reads | 1.1% (placement estimate) | power at placement |
-| two-read power | at most 65% of four reads | 64.5% (placement estimate) | power at placement |
-| routing layers | signals M1 to M7, power M8 and M9 | floorplan check passes | place-4 |
+| ring clock | 5 ns | met at placement | place-5 |
+| throughput | at most 36,000 cycles per 4 KiB sector | 33,340 cycles | signoff bench, commit 8e76ce2 |
+| cells | about 50,000 placed (ceiling 100,000) | 55,262 | place-5 |
+| starting utilization | 53% of the L less SRAMs and halos | 54.4% (side 150.4 um; 151.9 um would give 53%) | place-5 |
+| SLVT | at most 25% of cells | 0% | place-5 |
+| idle power | at most 15% of four reads | 1.1% (placement estimate, earlier RTL) | power at placement |
+| two-read power | at most 65% of four reads | 64.5% (placement estimate, earlier RTL) | power at placement |
+| routing layers | signals M1 to M7, power M8 and M9 | floorplan check passes | place-5 |
 | static IR drop | at most 3% per rail | not measured | open |
-| sign-off | SIGNOFF PASS | lock, design, bench, coverage, mutants, size pass; rest open | signoff function runs |
+| sign-off | SIGNOFF PASS | lock, design, bench, coverage, mutants, size pass; gatesim passes on the synthesized netlist; the rest is open | signoff function runs |
 
 ## Layout of the repository
 
@@ -65,7 +65,7 @@ the design. Only `signoff run` giving SIGNOFF PASS signs the design off.
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the CI test: model self-check, case regeneration, signoff lock, design, bench and mutants, four-state reset check, flow through global placement with its checks and `signoff run --early` |
+| `bash .ci/run` | the CI test, about 45 minutes: model self-check, case regeneration, signoff lock, design, bench and mutants, four-state reset check and its deliberate faults, flow through placement with its checks and `signoff run --early` |
 | `make place` | synthesis, floorplan and placement into build/flow |
 | `make ci-flow` | `make place`, the flow's checks, the floorplan check and `signoff run --early` |
 | `scripts/power/power.sh DB` | power of the three bench runs on a database, with the idle and two-read ratios |
