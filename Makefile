@@ -32,8 +32,13 @@ FLOORPLAN_INPUTS := $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.sdc $(DESIGN_CONFI
   flow/outline.tcl flow/notch.tcl flow/floorplan.tcl flow/pins.tcl flow/scan_insert.tcl flow/pdn.tcl
 PLACE_INPUTS := $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc $(DESIGN_CONFIG) flow/place.mk \
   flow/placement.tcl flow/notch.tcl flow/scan_stitch.tcl flow/resize.tcl flow/detail_place.tcl
+CTS_INPUTS := $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(DESIGN_CONFIG) flow/cts.mk flow/clock_tree.tcl \
+  flow/post_cts.tcl $(FLOW_SDC) $(wildcard constraints/*.sdc)
+ROUTE_INPUTS := $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc $(DESIGN_CONFIG) flow/route.mk flow/global_route.tcl
+FINAL_INPUTS := $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(DESIGN_CONFIG) flow/finish.mk flow/final_report.tcl \
+  flow/final_timing.tcl
 
-.PHONY: all synth floorplan place image report check-floorplan flow-checks ci-flow clean-flow FORCE
+.PHONY: all synth floorplan place cts route final image report check-floorplan flow-checks ci-flow clean-flow FORCE
 all: place
 
 $(STAMPS)/synth.hash: FORCE
@@ -47,6 +52,15 @@ $(STAMPS)/floorplan.hash: $(RESULTS)/1_synth.odb FORCE
 
 $(STAMPS)/place.hash: $(RESULTS)/2_floorplan.odb FORCE
 	@scripts/stamp.sh $@ "$(DONT_USE)" $(PLACE_INPUTS)
+
+$(STAMPS)/cts.hash: $(RESULTS)/3_place.odb FORCE
+	@scripts/stamp.sh $@ "$(DONT_USE)" $(CTS_INPUTS)
+
+$(STAMPS)/route.hash: $(RESULTS)/4_cts.odb FORCE
+	@scripts/stamp.sh $@ "$(DONT_USE)" $(ROUTE_INPUTS)
+
+$(STAMPS)/final.hash: $(RESULTS)/5_route.odb FORCE
+	@scripts/stamp.sh $@ "$(DONT_USE)" $(FINAL_INPUTS)
 
 # SYNTHESIS
 synth: $(RESULTS)/1_synth.odb
@@ -70,6 +84,29 @@ place: $(RESULTS)/3_place.odb
 $(RESULTS)/3_place.odb: $(STAMPS)/place.hash
 	$(ORFS) do-place
 	$(MAKE) --no-print-directory image
+
+# CLOCK TREE AND TIMING REPAIR
+cts: $(RESULTS)/4_cts.odb
+
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts.hash
+	$(ORFS) do-cts
+
+# GLOBAL ROUTE, DETAILED ROUTE, FILLERS
+# The global route is kept as a database of its own, so that a failed detailed route starts from it
+route: $(RESULTS)/5_route.odb
+
+$(RESULTS)/5_1_grt.odb: $(STAMPS)/route.hash
+	$(ORFS) do-5_1_grt
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# EXTRACTION, FINAL REPORT, GDS
+final: $(RESULTS)/6_final.gds
+
+$(RESULTS)/6_final.gds: $(STAMPS)/final.hash
+	$(ORFS) do-finish
+	$(ORFS) do-gds
 
 # PICTURE OF THE PLACEMENT
 # Qt here writes JPEG but not PNG

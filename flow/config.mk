@@ -28,3 +28,6 @@ export MAX_ROUTING_LAYER = M7
 include flow/synth.mk
 include flow/floorplan.mk
 include flow/place.mk
+include flow/cts.mk
+include flow/route.mk
+include flow/finish.mk

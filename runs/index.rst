@@ -79,6 +79,16 @@ end caps.
      - 10,688 at 30% of the first iteration
      - n/a
      - n/a
+   * - cts3
+     - placement of 20:16, commit 8e76ce2's RTL
+     - global routing
+     - -70.4
+     - -1,503
+     - -166.3 / -111.6 (not repaired)
+     - 0 (global route)
+     - n/a
+     - n/a
+     - n/a
 
 Records of the runs that decided something:
 
@@ -86,5 +96,6 @@ Records of the runs that decided something:
 * ``placement.rst``: the placed design against the -55 ps budget
 * ``power-placement.rst``: the three power runs at placement
 * ``function.rst``: bench, coverage, mutants and gate-level simulation in the sign-off tool
-* ``trial-route.rst``: the first pass through clock tree and routing
+* ``trial-route.rst``: the first pass through the stock clock tree and routing
+* ``clock-tree.rst``: the first designed clock tree, with setup repair, and global routing
 * ``review-faults.rst``: each high review finding's fix taken out, and the run that fails

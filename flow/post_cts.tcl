@@ -1,0 +1,184 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# CLOCK NETS BELOW A NET
+# Nets reached through clock buffers alone, and with the clock gates too
+proc clock_nets_below {root through_gates} {
+  set nets [list $root]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set output NULL
+      if {[string match BUF* $master]} {
+        set output [$inst findITerm Y]
+      } elseif {$through_gates && [string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        set output [$inst findITerm GCLK]
+      }
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend nets [$output getNet]
+      }
+    }
+  }
+  return $nets
+}
+
+proc is_register {inst} {
+  set master [$inst getMaster]
+  return [expr {[$master isSequential] && [$master getType] ne "BLOCK" && ![string match ICG* [$master getName]]}]
+}
+
+# SRAM CLOCK PINS
+# The four clock pins sit in the channel between the SRAM columns. One buffer there drives them, fed
+# from the net above the free leaf nearest to them, so that they arrive with the registers and load no
+# register's leaf. A net is free when no clock gate stands between it and the SRAMs' old clock net.
+set sram_pins {}
+set sum_x 0
+set sum_y 0
+foreach {name net_name} $::sram_clocks {
+  set pin [[$block findInst $name] findITerm clk]
+  lassign [$pin getAvgXY] found x y
+  lappend sram_pins $pin
+  incr sum_x $x
+  incr sum_y $y
+}
+set center_x [expr {$sum_x / [llength $sram_pins]}]
+set center_y [expr {$sum_y / [llength $sram_pins]}]
+
+set feed ""
+set feed_distance 0
+foreach net [clock_nets_below [$block findNet [lindex $::sram_clocks 1]] 0] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set leaf 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [is_register [$iterm getInst]]} {
+      set leaf 1
+    }
+  }
+  lassign [[$driver getInst] getLocation] x y
+  set distance [expr {abs($x - $center_x) + abs($y - $center_y)}]
+  if {$leaf && ($feed eq "" || $distance < $feed_distance)} {
+    set feed [[[$driver getInst] findITerm A] getNet]
+    set feed_distance $distance
+  }
+}
+if {$feed eq ""} {
+  error "no free leaf of the SRAMs' clock net"
+}
+
+set sram_net [odb::dbNet_create $block sram_clock]
+set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_R] sram_clock_buffer]
+$buffer setLocation $center_x $center_y
+$buffer setPlacementStatus PLACED
+[$buffer findITerm A] connect $feed
+[$buffer findITerm Y] connect $sram_net
+foreach pin $sram_pins {
+  $pin connect $sram_net
+}
+puts "SRAM clock buffer at [expr {$center_x / double($dbu)}] [expr {$center_y / double($dbu)}] um, fed from [$feed getName]"
+
+# CONSTRAINTS ON THE BUILT TREE
+# Port budgets now count from the registers' mean arrival
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc $::env(CLOCK_TREE_SDC)
+
+# PADDING BELOW THE MEDIAN
+# The builder pads the shallow branches to match its own estimate of each gate's subtree, which is
+# longer than the subtree proves to be, so the free and shallow registers come late. A delay buffer
+# is taken out, from the root down, while every register below it stays at or above the median
+# latency of the slow corner.
+set latency [dict create]
+foreach {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
+  dict set latency [sta::sta_to_db_inst [$pin instance]] [sta::time_sta_ui [dict get $corners slow]]
+}
+set sorted [lsort -real [dict values $latency]]
+set median [lindex $sorted [expr {[llength $sorted] / 2}]]
+set buffer_delay 31.0
+
+set removed 0
+foreach net [clock_nets_below [$block findNet core_clk] 1] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match delaybuf* [[$driver getInst] getName]]} {
+    continue
+  }
+  set registers {}
+  foreach below [clock_nets_below $net 1] {
+    foreach iterm [$below getITerms] {
+      if {[$iterm isInputSignal] && [dict exists $latency [$iterm getInst]]} {
+        lappend registers [$iterm getInst]
+      }
+    }
+  }
+  if {![llength $registers]} {
+    continue
+  }
+  set earliest [tcl::mathfunc::min {*}[lmap inst $registers { dict get $latency $inst }]]
+  if {$earliest - $buffer_delay < $median} {
+    continue
+  }
+  set inst [$driver getInst]
+  set input [[$inst findITerm A] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+  foreach register $registers {
+    dict set latency $register [expr {[dict get $latency $register] - $buffer_delay}]
+  }
+  incr removed
+}
+puts "Delay buffers taken out: $removed, median latency [format %.1f $median] ps"
+
+estimate_parasitics -placement
+read_sdc $::env(CLOCK_TREE_SDC)
+
+# TREE AND TIMING
+proc report_timing_state {label} {
+  puts "TIMING $label"
+  foreach scene {slow fast} {
+    set setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] max]]
+    set total [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene $scene] max]]
+    set hold [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] min]]
+    puts [format "  %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $scene $setup $total $hold]
+    foreach side {max min} {
+      set path [lindex [find_timing_paths -from [all_registers] -to [all_registers] -path_delay $side -scenes $scene \
+        -sort_by_slack] 0]
+      puts [format "  %s, register to register, %s: %.1f ps, %s to %s" $scene $side [get_property $path slack] \
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    }
+  }
+}
+
+foreach scene {slow fast} {
+  report_clock_latency -clocks {core_clk ring_clk} -scenes $scene -include_internal_latency -digits 1
+}
+report_clock_skew -setup -digits 1
+report_clock_skew -hold -digits 1
+report_timing_state "after the tree"
+report_checks -path_delay max -scenes slow -group_path_count 3 -fields {fanout cap slew} -digits 1
+report_checks -path_delay min -scenes fast -group_path_count 3 -fields {fanout cap slew} -digits 1
+
+# REPAIR
+# Setup and hold at both corners, with the hold margin of the stage's settings
+repair_timing_helper
+
+# LEGALIZATION AND SUPPLIES
+detailed_placement
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+report_timing_state "after repair"
+report_checks -path_delay max -scenes slow -group_path_count 3 -fields {fanout cap slew} -digits 1
+report_checks -path_delay min -scenes fast -group_path_count 3 -fields {fanout cap slew} -digits 1

@@ -1,0 +1,69 @@
+Clock tree and global routing, first designed tree
+==================================================
+
+After the stock trial, the clock-tree stage was written for the gated structure: a BUFx12 tree
+with sink clustering, clock wires estimated on M5, the four SRAM clock pins taken off the tree and
+driven after it by one BUFx12 in the SRAM channel, the constraints read again once the tree is
+built, then setup repair and legalization. The runs started from the placement of 20:16 (the RTL of
+commit 8e76ce2 before the repair after legalization was added).
+
+The runs read a copy of the flow's constraints with one more line,
+``set_false_path -setup -from [get_ports scan_en]``. Without it, repair after the tree stalled at
+-485 ps on 2,784 endpoints and made TNS worse (-87 ns to -540 ns): ``scan_en``'s input delay of
+555 ps counts from a reference register's 770 ps of latency, and its paths to the ring clock's scan
+enables are bounded by the 1,111 ps maximum delay, which no repair can meet. The committed
+constraints do not have that line yet. It is safe in the flow's SDC because both sign-off modes hold
+``scan_en`` constant by case analysis, and hold stays timed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slow
+     - fast
+   * - setup WNS / TNS after the tree, before repair (ps)
+     - -267.9 / -9,819
+     - +347.3 / 0
+   * - hold WNS after the tree, before repair (ps)
+     - -167.6
+     - -110.9
+   * - setup WNS / TNS after repair and legalization (ps)
+     - -18.0 / -26.4
+     - +347.3 / 0
+   * - setup WNS / TNS at global route, hold not repaired (ps)
+     - -70.4 / -1,503
+     - +353.7 / 0
+   * - hold WNS at global route (ps)
+     - -166.3
+     - -111.6
+   * - insertion delay of core_clk, registers and SRAM pins (ps)
+     - 604 to 919
+     - 303 to 486
+   * - insertion delay / skew of ring_clk (ps)
+     - 204 to 261 / 57
+     - 100 to 127 / 28
+
+Global routing had no overflow (M2 45%, M3 48%, M4 29%, 488,155 um) and found no antenna
+violation. Detailed routing was not started, because setup at global route was worse than -50 ps and
+hold was not repaired.
+
+Causes found
+------------
+
+* Skew. The registers alone spread over 604 to 865 ps, about 260 ps, against 735 ps with the stock
+  tree. The tree builder takes each gate's own subtree as its insertion delay and pads shallower
+  branches to match, and its estimate is too long, so ungated registers come 140 to 200 ps late.
+  The estimator's three levels of gates are the deepest. A trim of delay buffers after the tree
+  removed only 5 buffers on this placement.
+* Gating check. The worst setup path before repair, -267.9 ps, runs from the core reset
+  synchronizer (clock at 853 ps) into the enable of the estimator's control gate (clock at 237 ps),
+  which is early because two more levels of gates hang below it. The reset term in that enable is
+  the cause. After repair it is the last setup failure at -7.4 ps.
+* Hold. Repair found 3,217 endpoints and stayed at TNS -6,659 ps for over 400 iterations while it
+  added 2,495 buffers, with WNS stuck at -139.9 ps on a scan link from an estimator sum register
+  (clock at 307 ps) into a target register of the register file (clock at 456 ps). Chains that
+  cross between units whose clocks differ by about 150 ps cause most of these endpoints.
+
+Next steps, in this order: the ``scan_en`` setup false path in the flow's constraints, chains
+stitched within one unit or gate domain, a shallower gate hierarchy in the estimator with its reset
+term taken out of the deepest enables, and then hold repair, detailed routing and the final stage.
