@@ -73,7 +73,11 @@ pass on that copy.
   reset in the enable. With a copy of the clock gate model that takes an unknown enable as closed
   (``(ENA === 1'b1) | (SE === 1'b1)``), the unchanged RTL passes (``XCHECK PASS 1223 checks``) and
   the copy fails (``XCHECK FAIL core reset: core control output unknown tready=0 tvalid=0
-  tlast=x``). We propose that model for ``scripts/xcheck.sh``.
+  tlast=x``). The simulation model of the clock gate now works that way, and
+  ``tests/faults/xcheck_faults.sh`` shows the four-state check catching such a gate.
+
+The bench check with a quiet survivor before the core reset is not written yet, so the bench alone
+still misses this fault.
 
 Two other changes pass every run we tried, and we hold both to be equivalent to the RTL:
 
