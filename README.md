@@ -40,6 +40,22 @@ of a CI run from a clean checkout of commit 8e76ce2, whose RTL is the RTL of thi
 | static IR drop | at most 3% per rail | not measured | open |
 | sign-off | SIGNOFF PASS | lock, design, bench, coverage, mutants, size pass; gatesim passes on the synthesized netlist; the rest is open | signoff function runs |
 
+## Open work
+
+* Clock tree: add the setup false path from `scan_en` to the flow's constraints (both sign-off
+  modes hold it constant), stitch scan chains within one unit or gate domain so that hold repair
+  converges, and make the estimator's gate hierarchy shallower (runs/clock-tree.rst).
+* Hold repair, detailed routing, fill, extraction, GDS, the hand-off views (GDS, LEF with the L
+  outline, Liberty, netlist, SPEF, SDC) and a full `make signoff` run.
+* Power and IR drop on the routed database; SLVT share and scan shift on the final netlist.
+* Die side 151.9 um to bring the starting utilization back to 53%.
+* RTL timing margin: the whitening isolation enables are decoded from the window buffer's
+  sector-first flag in the same cycle, and the survivor's first tree stage does two of three
+  compare levels.
+* A bench check with the survivor quiet before a core reset (runs/review-faults.rst).
+* Coverage joins CI at RTL freeze, which is not declared yet. CI takes about 45 minutes against
+  the 20-minute aim, most of it in the flow through placement.
+
 ## Layout of the repository
 
 | folder | content |
