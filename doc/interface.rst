@@ -148,7 +148,7 @@ Every sector gives exactly ``N`` decisions in position order, in ``ceil(N/32)`` 
 beat ``k`` is the decision for position ``32k+i``. The last beat of a sector has ``tlast`` set and
 its bits above the sector's last position are zero. ``tdata`` and ``tlast`` hold while ``tvalid``
 is high and ``tready`` low. Backpressure on ``m_axis_tready`` of any length is allowed. It stops the
-detector once 128 positions are in flight, and later the sample stream.
+detector once at most 128 decisions are in flight or waiting, and later the sample stream.
 
 Detection
 ---------
