@@ -35,6 +35,7 @@ PLACE_INPUTS := $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc $(DESIGN_C
 CTS_INPUTS := $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(DESIGN_CONFIG) flow/cts.mk flow/clock_tree.tcl \
   flow/post_cts.tcl $(FLOW_SDC) $(wildcard constraints/*.sdc)
 ROUTE_INPUTS := $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc $(DESIGN_CONFIG) flow/route.mk flow/global_route.tcl
+ECO_INPUTS := $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_1_grt.sdc $(DESIGN_CONFIG) flow/eco.tcl
 FINAL_INPUTS := $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(DESIGN_CONFIG) flow/finish.mk flow/final_report.tcl \
   flow/final_timing.tcl
 
@@ -58,6 +59,9 @@ $(STAMPS)/cts.hash: $(RESULTS)/3_place.odb FORCE
 
 $(STAMPS)/route.hash: $(RESULTS)/4_cts.odb FORCE
 	@scripts/stamp.sh $@ "$(DONT_USE)" $(ROUTE_INPUTS)
+
+$(STAMPS)/eco.hash: $(RESULTS)/5_3_fillcell.odb FORCE
+	@scripts/stamp.sh $@ "$(DONT_USE)" $(ECO_INPUTS)
 
 $(STAMPS)/final.hash: $(RESULTS)/5_route.odb FORCE
 	@scripts/stamp.sh $@ "$(DONT_USE)" $(FINAL_INPUTS)
@@ -98,8 +102,14 @@ route: $(RESULTS)/5_route.odb
 $(RESULTS)/5_1_grt.odb: $(STAMPS)/route.hash
 	$(ORFS) do-5_1_grt
 
-$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell
+
+# ECO: setup and hold left after routing, repaired on extracted parasitics (flow/eco.tcl)
+$(RESULTS)/5_route.odb: $(STAMPS)/eco.hash
+	$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
+	cp $(RESULTS)/5_1_grt.sdc $(RESULTS)/5_route.sdc
 
 # EXTRACTION, FINAL REPORT, GDS
 final: $(RESULTS)/6_final.gds
@@ -144,3 +154,9 @@ ci-flow: place
 clean-flow:
 	rm -rf $(RESULTS) $(REPORTS) $(STAMPS) $(WORK_HOME)/logs/asap7/mrd/$(FLOW_VARIANT) \
 	  $(WORK_HOME)/objects/asap7/mrd/$(FLOW_VARIANT)
+
+# HAND-OFF VIEWS AND SIGN-OFF
+-include flow/handoff.mk
+
+# OWN CHECKS ON THE ROUTED DATABASE
+-include flow/checks.mk

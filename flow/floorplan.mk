@@ -1,6 +1,6 @@
 # Outline of the L (um) and the fractions of it that the notch takes
-export OUTLINE_WIDTH = 150.4
-export OUTLINE_HEIGHT = 150.4
+export OUTLINE_WIDTH = 151.9
+export OUTLINE_HEIGHT = 151.9
 export NOTCH_WIDTH_FRACTION = 0.40
 export NOTCH_HEIGHT_FRACTION = 0.45
 export OUTLINE_MARGIN = 2.16

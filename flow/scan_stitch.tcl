@@ -56,6 +56,8 @@ proc second_stage {inst} {
   error "synchronizer stage [$inst getName] drives no second stage"
 }
 
+# A unit is a flop, or a synchronizer's two stages, with its clock domain: the net on its clock
+# pin, which is the root clock or one clock gate's output
 proc chain_units {flops} {
   set first_stages [dict create]
   foreach inst $flops {
@@ -68,39 +70,93 @@ proc chain_units {flops} {
     if {[regexp {[./]stage1(\$.*)?$} [$inst getName]]} {
       continue
     }
+    set domain [[[$inst findITerm CLK] getNet] getName]
     if {[dict exists $first_stages [$inst getName]]} {
-      lappend units [list {*}[flop_center $inst] [list [dict get $first_stages [$inst getName]] $inst]]
+      lappend units [list {*}[flop_center $inst] $domain [list [dict get $first_stages [$inst getName]] $inst]]
     } else {
-      lappend units [list {*}[flop_center $inst] [list $inst]]
+      lappend units [list {*}[flop_center $inst] $domain [list $inst]]
     }
   }
   return $units
 }
 
-# ORDER BY LOCATION
-# A domain's flops are cut into vertical stripes of equal count, one a chain. Within a stripe the
-# chain runs in bands 5 um tall, west to east and back, from south to north.
+# Serpentine order in bands 5 um tall, west to east and back, from south to north
+proc serpentine {units} {
+  upvar 1 band band
+  set ordered {}
+  foreach unit $units {
+    lassign $unit x y
+    set row [expr {$y / $band}]
+    set key [expr {$row % 2 ? -$x : $x}]
+    lappend ordered [list $row $key $unit]
+  }
+  return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $ordered]] { lindex $entry 2 }]
+}
+
+# ORDER BY CLOCK DOMAIN, THEN BY LOCATION
+# Hold between two flops of one chain depends on the difference of their clock arrivals, which is
+# small under one clock gate and up to 150 ps between gates of different units. Each chain therefore
+# takes whole clock domains where it can: the domains are sorted by the x of their centroid and dealt
+# out to the chains in that order, in equal counts of flops, so that a domain is cut at most where
+# one chain ends. Within a chain the domains follow in serpentine order of their centroids, and
+# the flops of each domain in serpentine order.
 set band [expr {5 * $dbu}]
 set chains {}
+set domain_changes 0
 foreach clock [lsort -unique $chain_clocks] {
   set chain_count [llength [lsearch -all $chain_clocks $clock]]
-  set units [lsort -integer -index 0 [chain_units [dict get $domain_flops $clock]]]
+  set units [chain_units [dict get $domain_flops $clock]]
   set per_chain [expr {int(ceil([llength $units] / double($chain_count)))}]
+
+  set by_domain [dict create]
+  foreach unit $units {
+    dict lappend by_domain [lindex $unit 2] $unit
+  }
+  set domains {}
+  dict for {domain members} $by_domain {
+    set sum_x 0
+    set sum_y 0
+    foreach unit $members {
+      incr sum_x [lindex $unit 0]
+      incr sum_y [lindex $unit 1]
+    }
+    set count [llength $members]
+    lappend domains [list [expr {$sum_x / $count}] [expr {$sum_y / $count}] $domain [serpentine $members]]
+  }
+
+  # Deal the domains out in order of x, cutting a domain only at a chain's end
+  set stream {}
+  foreach domain [lsort -integer -index 0 $domains] {
+    lappend stream {*}[lmap unit [lindex $domain 3] { list [lindex $domain 0] [lindex $domain 1] [lindex $domain 2] $unit }]
+  }
   for {set stripe 0} {$stripe < $chain_count} {incr stripe} {
-    set ordered {}
-    foreach unit [lrange $units [expr {$stripe * $per_chain}] [expr {($stripe + 1) * $per_chain - 1}]] {
-      lassign $unit x y
-      set row [expr {$y / $band}]
-      set key [expr {$row % 2 ? -$x : $x}]
-      lappend ordered [list $row $key [lindex $unit 2]]
+    set part [lrange $stream [expr {$stripe * $per_chain}] [expr {($stripe + 1) * $per_chain - 1}]]
+    # The chain's pieces of domains, in serpentine order of their centroids
+    set piece_units [dict create]
+    set centroids {}
+    foreach entry $part {
+      lassign $entry x y domain unit
+      if {![dict exists $piece_units $domain]} {
+        lappend centroids [list $x $y $domain]
+      }
+      dict lappend piece_units $domain $unit
     }
     set flops {}
-    foreach unit [lsort -integer -index 0 [lsort -integer -index 1 $ordered]] {
-      lappend flops {*}[lindex $unit 2]
+    set previous_domain ""
+    foreach centroid [serpentine $centroids] {
+      set domain [lindex $centroid 2]
+      foreach unit [dict get $piece_units $domain] {
+        lappend flops {*}[lindex $unit 3]
+      }
+      if {$previous_domain ne ""} {
+        incr domain_changes
+      }
+      set previous_domain $domain
     }
     lappend chains $clock $flops
   }
 }
+puts "Scan links between clock domains: $domain_changes"
 
 # PORT NETS
 # buffer_ports may already stand between a scan port and the core

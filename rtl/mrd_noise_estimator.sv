@@ -458,9 +458,11 @@ module mrd_noise_estimator
       logic                lane_clock;
       logic [SUM_BITS-1:0] sum_register;
 
+      // On the control clock, not the pattern clock, so that the estimator has two levels of
+      // gates like every other unit: the enable is the pattern gate's ANDed with the lane's
       mrd_clock_gate u_lane_gate (
-        .clk         (pattern_clock),
-        .enable      (lane_active[l] | clear),
+        .clk         (control_clock),
+        .enable      ((valid_residual & pattern_select[p] & lane_active[l]) | clear),
         .test_enable (scan_en),
         .gclk        (lane_clock)
       );

@@ -350,7 +350,7 @@ if {$region ne "NULL"} {
 }
 
 # Each chain is traced from its scan_in through the netlist, each flop's QN to the next SI, to its
-# scan_out. Buffers on the way are passed.
+# scan_out. Buffers on the way are passed, between flops too.
 proc second_stage {inst} {
   set net [[$inst findITerm QN] getNet]
   for {set depth 0} {$depth < 3 && $net ne "NULL"} {incr depth} {
@@ -422,10 +422,17 @@ for {set index 0} {$index < 8} {incr index} {
   set net [follow_buffers [[$block findBTerm "scan_in\[$index\]"] getNet]]
   set flops {}
   while {1} {
+    # Repair may have buffered a long link, so buffers between two flops are passed too
     set scan_inputs {}
-    foreach iterm [next_loads $net] {
-      if {[[$iterm getMTerm] getName] eq "SI"} {
-        lappend scan_inputs $iterm
+    set pending [list $net]
+    while {[llength $pending]} {
+      set pending [lassign $pending link]
+      foreach iterm [next_loads $link] {
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+          lappend scan_inputs $iterm
+        } elseif {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+          lappend pending [[[$iterm getInst] findITerm Y] getNet]
+        }
       }
     }
     if {[llength $scan_inputs] != 1} {

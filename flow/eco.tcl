@@ -1,0 +1,111 @@
+# ECO ON THE ROUTED DATABASE
+# Setup and hold left after detailed routing are repaired on extracted parasitics. Only the nets whose
+# pins changed or moved lose their wires; the router then routes them and the new nets again.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_1_grt.sdc
+
+set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+
+proc report_timing_state {label} {
+  foreach scene {slow fast} {
+    set setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] max]]
+    set total [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene $scene] max]]
+    set hold [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] min]]
+    puts [format "ECO %s, %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $label $scene $setup $total $hold]
+  }
+}
+
+# PIN SIGNATURE OF EVERY NET
+# Instance, pin, location and orientation of each pin on the net
+proc net_signatures {} {
+  set signatures [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,][$inst getOrient]:[[$inst getMaster] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins "port/[$bterm getName]"
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+
+# TIMING ON EXTRACTED PARASITICS
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+report_timing_state "before repair"
+report_checks -path_delay max -scenes slow -group_path_count 5 -fields {fanout cap slew} -digits 1
+report_checks -path_delay min -scenes fast -group_path_count 5 -fields {fanout cap slew} -digits 1
+
+# Nothing to do when both corners meet
+set met 1
+foreach scene {slow fast} {
+  foreach side {max min} {
+    if {[sta::worst_slack_scene [sta::find_scene $scene] $side] < 0} {
+      set met 0
+    }
+  }
+}
+if {$met} {
+  puts "ECO: timing met on extracted parasitics, database unchanged"
+  orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+  return
+}
+
+# REPAIR
+set before [net_signatures]
+remove_fillers
+# Guides for every net from the placement as routed, then repair on their parasitics
+global_route
+global_route -start_incremental
+estimate_parasitics -global_routing
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+
+# Wires of the nets whose pins changed or moved
+set destroyed 0
+set after [net_signatures]
+dict for {name pins} $after {
+  if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
+    continue
+  }
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+}
+puts "ECO: wires taken off $destroyed nets, [expr {[dict size $after] - [dict size $before]}] nets more than before"
+global_route -end_incremental
+
+# ROUTE, ANTENNAS, FILL
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
+detailed_route {*}$route_args
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  repair_antennas
+  detailed_route {*}$route_args
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+if {![design_is_routed]} {
+  error "ECO left unrouted nets"
+}
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+report_timing_state "after repair"
+report_checks -path_delay max -scenes slow -group_path_count 5 -fields {fanout cap slew} -digits 1
+report_checks -path_delay min -scenes fast -group_path_count 5 -fields {fanout cap slew} -digits 1
+
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
