@@ -40,3 +40,80 @@ each changes no output for any input:
   row sum is then always 64 and rounds to the zero already held.
 
 After the new tests the tool caught 29 of 30 mutants over all modules and 19 of 20 in control logic.
+
+Estimator lane gates on the control clock
+-----------------------------------------
+
+The estimator's lane gates now hang on the control clock, each with the enable of its pattern gate
+ANDed into its own, instead of below the pattern gate. The change is meant to be cycle-equivalent,
+so we ran the function checks and the four-state reset check on it with the bench unchanged:
+
+::
+
+   signoff run signoff/mrd.toml --only lock,design,bench,coverage,mutants --out build/verif2/signoff-fn -j 4
+   XCHECK_OUT=build/verif2/xcheck scripts/xcheck.sh
+
+::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 20 s
+   PASS  coverage     3 of 3 items passed, 154 s
+   PASS  bench        15 of 15 items passed, 158 s
+   PASS  mutants      2 of 2 items passed, 502 s
+   XCHECK PASS 1223 checks
+
+Coverage reached 795 of 795 lines and 322 of 322 branches. The mutant draw is the same as before,
+with 29 of 30 caught over all modules and 19 of 20 in control logic, and its two survivors are the
+two described above. The run took 8 min 25 s on four cores and the four-state check 1 s.
+
+Core reset with the streams stopped
+-----------------------------------
+
+``core_reset`` has a third core reset in mid-sector. The decision stream is held until the sample
+stream has been stopped for 200 cycles, which by the Decision stream section of the interface
+specification means that the detector has stopped before it. The reset then comes, and sector 1
+is sent after it and its decisions are compared with the model's. The check and the fault it was
+written for are in ``review-faults.rst``. The same run then gave:
+
+::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 15 s
+   PASS  coverage     3 of 3 items passed, 132 s
+   PASS  bench        15 of 15 items passed, 179 s
+   PASS  mutants      2 of 2 items passed, 461 s
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - bench before
+     - bench with the stopped reset
+   * - ``core_reset`` simulated time
+     - 181.2 us
+     - 215.5 us
+   * - ``core_reset`` checks
+     - 3,840
+     - 4,415
+   * - all eleven runs, simulation time in the tool
+     - 21.9 s
+     - 20.0 s
+   * - lines covered
+     - 795 of 795
+     - 795 of 795
+   * - branches covered
+     - 322 of 322
+     - 322 of 322
+   * - mutants caught, all and control
+     - 29 of 30, 19 of 20
+     - 29 of 30, 19 of 20
+   * - whole run on four cores
+     - 8 min 25 s
+     - 7 min 43 s
+
+The simulation times differ by less than the load on the machine moves them, and ``core_reset``
+took 4.5 s against 4.4 s of wall time. Coverage already passed by a wide margin, so no test was
+added for it, and CI now runs the coverage check with lock, design, bench and mutants. The checks
+run side by side, and the whole run took about as long as the mutants alone. We have not timed a
+CI run with it.

@@ -3,10 +3,12 @@ Faults against the high review findings
 
 For each high finding of the design review that names a bench run, we took the fix out of a copy
 of the RTL and ran the named run. The RTL, the bench and the cases were not changed. Each change
-is a few lines, and ``tests/faults/review_faults.sh`` applies the five of the table to fresh
+is a few lines, and ``tests/faults/review_faults.sh`` applies the six of the table to fresh
 copies under ``build/faults/review``, builds them with Verilator, runs the named runs and fails
-unless every one of them fails. It prints one line per finding and takes about 12 minutes, with
-two builds of two threads at a time. R5 is covered by power runs and has no bench run.
+unless every one of them fails. Findings named as arguments are checked alone. It prints one line
+per finding and takes about 13 minutes, with two builds of two threads at a time. R5 is covered by
+power runs and has no bench run. R4b is a second fault against R4, found by the search described
+below.
 
 .. list-table::
    :header-rows: 1
@@ -41,6 +43,12 @@ two builds of two threads at a time. R5 is covered by power runs and has no benc
        flag.
      - ``core_reset``
      - ``read during core reset: status PENDING, expected REFUSED``
+   * - R4b
+     - The reset is taken out of the clock gate enables of the decision packer's bit counter and
+       bytes and of the decision output register.
+     - ``core_reset``
+     - ``case resets sector 1 decision beat 0 of 128: got tdata 8300b1be tlast 0, expected
+       f5d58300 tlast 0``
 
 Notes on the failures:
 
@@ -57,9 +65,9 @@ Notes on the failures:
 Changes that the checks do not see
 ----------------------------------
 
-We first took the reset out of the clock gate enables of the decision output, the bit counter of
-the packer and the output register. ``core_reset``, ``workload`` and ``scripts/xcheck.sh`` all
-pass on that copy.
+We first took the reset out of the clock gate enables of the packer's bytes, the bit counter of
+the packer and the output register, which is fault R4b above. ``core_reset``, ``workload`` and
+``scripts/xcheck.sh`` all passed on that copy.
 
 * In both core resets of ``core_reset`` the decision stream is still moving. The bit counter held
   24 and 6 when the reset arrived, and a decision was valid in the first cycle of the reset. That
@@ -76,8 +84,21 @@ pass on that copy.
   tlast=x``). The simulation model of the clock gate now works that way, and
   ``tests/faults/xcheck_faults.sh`` shows the four-state check catching such a gate.
 
-The bench check with a quiet survivor before the core reset is not written yet, so the bench alone
-still misses this fault.
+The bench check is now written. ``core_reset`` holds ``m_axis_tready`` low in mid-sector until
+``s_axis_tready`` has stayed low for 200 cycles with a beat offered. The Decision stream section
+of the interface specification says that backpressure stops the detector before the sample stream,
+so nothing moves inside the block when the core reset comes. Sector 1 follows the reset, and its
+decisions are compared with the model's. In our runs the streams stopped after 652 cycles of
+``m_axis_tready`` low. On the R4b copy the first beat of sector 1 fails as in the table: its low
+16 bits are left over from sector 0 and its high 16 bits are sector 1's first 16 decisions, so the
+bit counter rested at 16. The unchanged bench had passed on the same copy (``R4b SURVIVED
+core_reset: BENCH PASS``). The new check adds 34 us of simulated time to ``core_reset`` and needs no
+estimator readout, because the two earlier resets of the run cover the estimator.
+
+Only the bit counter's gate shows at the ports. A copy with the reset taken out of the byte and
+output register gates alone passes ``core_reset`` with the new check. The stale bytes are
+overwritten before their beat is complete, and the output register is reloaded before
+``m_axis_tvalid`` rises again. The four-state check catches the output register's gate.
 
 Two other changes pass every run we tried, and we hold both to be equivalent to the RTL:
 

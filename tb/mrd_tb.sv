@@ -1302,25 +1302,56 @@ module mrd_tb;
                                            offset_ns, access_name(write), after, PROBE_RESET));
   endtask
 
+  // Ways to cut sector 0
+  localparam int CUT_HELD_BEAT = 0;
+  localparam int CUT_MOVING = 1;
+  localparam int CUT_STOPPED = 2;
+
+  // Cycles of s_axis_tready low with a beat offered that show the detector has stopped
+  localparam int STOPPED_CYCLES = 200;
+  localparam int STOP_LIMIT_CYCLES = 20000;
+
   // Sector 0 of case resets cut by a core reset
-  task automatic cut_sector_zero(input bit hold_beat);
+  task automatic cut_sector_zero(input int cut);
     int held_cycles;
+    int stopped_cycles;
+    int waited_cycles;
     logic [7:0] data;
     logic [7:0] status;
 
     queue_sector(0);
     wait (sink_sector == 0 && sink_beat >= sector_decision_beats[0] / 2 || sectors_completed > 0);
     @(negedge core_clk);
-    if (hold_beat) begin
+    if (cut == CUT_HELD_BEAT) begin
       sink_hold = 1'b1;
       held_cycles = 0;
       while (held_cycles < 20) begin
         @(negedge core_clk);
         if (m_axis_tvalid) held_cycles++;
       end
-    end else begin
+    end else if (cut == CUT_MOVING) begin
       sink_stall_percent = 20;
       source_gap_percent = 10;
+    end else begin
+      // The detector stops first and the sample stream later (Decision stream section), so once
+      // s_axis_tready has stayed low no decision moves inside the block. The reset then finds
+      // decisions of a part-filled beat at rest, which a reset that misses the packer leaves there.
+      sink_hold = 1'b1;
+      stopped_cycles = 0;
+      waited_cycles = 0;
+      while (stopped_cycles < STOPPED_CYCLES && waited_cycles < STOP_LIMIT_CYCLES) begin
+        @(negedge core_clk);
+        waited_cycles++;
+        if (s_axis_tvalid === 1'b1 && s_axis_tready === 1'b0) begin
+          stopped_cycles++;
+        end else begin
+          stopped_cycles = 0;
+        end
+      end
+      check(stopped_cycles >= STOPPED_CYCLES,
+            $sformatf("core reset: sample stream not stopped after %0d cycles of m_axis_tready low", waited_cycles));
+      check(m_axis_tvalid === 1'b1, "core reset: no decision beat waiting after the streams stopped");
+      $display("core reset with the streams stopped: m_axis_tready low for %0d cycles", waited_cycles);
     end
     check(sectors_completed == 0, "core reset: sector 0 ended before the reset");
     check(source_sector == 0, "core reset: sector 0 input already complete at the reset");
@@ -1354,15 +1385,19 @@ module mrd_tb;
     check(source_stray_accepts == 0, $sformatf("%0d sample beats taken outside a sector", source_stray_accepts));
   endtask
 
-  // Sector 1 of case resets from its first beat, with its estimator block
-  task automatic resets_sector_one(input string what);
+  // Sector 1 of case resets from its first beat, with or without its estimator block
+  task automatic resets_sector_one(input string what, input bit with_estimate);
     apply_config();
-    reg_write(ADDRESS_CONTROL, 8'h01);
+    if (with_estimate) begin
+      reg_write(ADDRESS_CONTROL, 8'h01);
+    end
     sectors_completed = 0;
     queue_sector(1);
     wait_sectors(1, what);
-    wait_est_done(what);
-    check_estimate_block(0, what);
+    if (with_estimate) begin
+      wait_est_done(what);
+      check_estimate_block(0, what);
+    end
   endtask
 
   task automatic test_core_reset();
@@ -1374,14 +1409,20 @@ module mrd_tb;
 
     // Reset with a decision beat held on m_axis, then the next sector exact
     apply_config();
-    cut_sector_zero(1'b1);
-    resets_sector_one("sector 1 after a core reset with a held beat");
+    cut_sector_zero(CUT_HELD_BEAT);
+    resets_sector_one("sector 1 after a core reset with a held beat", 1'b1);
 
     // Reset with both streams moving
     apply_config();
     sectors_completed = 0;
-    cut_sector_zero(1'b0);
-    resets_sector_one("sector 1 after a core reset in moving traffic");
+    cut_sector_zero(CUT_MOVING);
+    resets_sector_one("sector 1 after a core reset in moving traffic", 1'b1);
+
+    // Reset with both streams stopped by a held beat, then the next sector's decisions exact
+    apply_config();
+    sectors_completed = 0;
+    cut_sector_zero(CUT_STOPPED);
+    resets_sector_one("sector 1 after a core reset with the streams stopped", 1'b0);
 
     // Core reset at each phase of a ring access
     phase_done = 0;
@@ -1394,7 +1435,7 @@ module mrd_tb;
     check(phase_done > 0 && phase_refused > 0, "core reset sweep saw only one outcome");
 
     // Detection after all the resets
-    resets_sector_one("sector 1 after the core reset sweep");
+    resets_sector_one("sector 1 after the core reset sweep", 1'b1);
     wait_stream_idle();
   endtask
 

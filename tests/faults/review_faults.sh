@@ -9,6 +9,9 @@
 # product sums, so the sums stay stale through a core reset and bench run core_reset must fail.
 # Deliberate test bug R10: a core reset clears the register file's acknowledge and read data,
 # so bench run core_reset must fail.
+# Deliberate test bug R4b: the reset is taken out of the clock gate enables of the decision
+# packer's bit counter and bytes and of the output register, so a core reset that comes while the
+# detector is stopped in mid-beat leaves the packer there and bench run core_reset must fail.
 set -u
 cd "$(dirname "$0")/../.."
 work=${FAULTS_WORK:-build/faults/review}
@@ -57,6 +60,16 @@ elif finding == "R10":
     edit("mrd_registers.sv",
          "    .enable      (respond),\n",
          "    .enable      (respond | rst),\n")
+elif finding == "R4b":
+    edit("mrd_stream_out.sv",
+         "    .enable      (dec_valid | rst),\n",
+         "    .enable      (dec_valid),\n")
+    edit("mrd_stream_out.sv",
+         "      .enable      ((dec_valid & (current | (dec_last & above))) | rst),\n",
+         "      .enable      (dec_valid & (current | (dec_last & above))),\n")
+    edit("mrd_stream_out.sv",
+         "    .enable      (load_out | rst),\n",
+         "    .enable      (load_out),\n")
 else:
     sys.exit("unknown finding " + finding)
 PY
@@ -70,6 +83,7 @@ runs_of() {
     R3) echo lengths ;;
     R4) echo core_reset ;;
     R10) echo core_reset ;;
+    R4b) echo core_reset ;;
   esac
 }
 
@@ -116,8 +130,8 @@ check_finding() {
   echo "$verdict$line" > "$folder/result"
 }
 
-# Two findings at a time, two build threads each
-findings="R1 R2 R3 R4 R10"
+# Two findings at a time, two build threads each; arguments pick some of them
+findings=${*:-R1 R2 R3 R4 R10 R4b}
 set -- $findings
 while [ $# -gt 0 ]; do
   check_finding "$1" &
