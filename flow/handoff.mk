@@ -1,0 +1,64 @@
+# HAND-OFF VIEWS
+# The views are made from the final database as it stands, as the checks are, and the signoff target
+# builds that database first. VIEWS_PARASITICS = estimate lets the scripts run on an unrouted
+# database, and the views' check then fails on purpose.
+VIEWS_DIR := $(WORK_HOME)/views/$(FLOW_VARIANT)
+VIEWS_REPORTS := $(REPORTS)/views
+VIEWS_DATABASE ?= $(RESULTS)/6_final.odb
+VIEWS_GDS ?= $(RESULTS)/6_final.gds
+VIEWS_PARASITICS ?= extract
+VIEWS_MODES := func shift
+VIEWS_CORNERS := slow fast
+
+VIEWS_RUN = $(ORFS) run VIEWS_DIR=$(VIEWS_DIR) VIEWS_REPORTS=$(VIEWS_REPORTS) \
+  VIEWS_DATABASE=$(VIEWS_DATABASE) VIEWS_PARASITICS=$(VIEWS_PARASITICS)
+
+.PHONY: views check-views signoff
+
+# Every session runs even when an earlier one failed, and the check then names what is missing
+views:
+	rm -rf $(VIEWS_DIR) $(VIEWS_REPORTS)
+	mkdir -p $(VIEWS_DIR) $(VIEWS_REPORTS)
+	status=0; \
+	cp $(VIEWS_GDS) $(VIEWS_DIR)/mrd.gds || status=1; \
+	$(VIEWS_RUN) RUN_SCRIPT=flow/views/physical.tcl RUN_LOG_NAME_STEM=views_physical || status=1; \
+	for mode in $(VIEWS_MODES); do \
+	  for step in write reread; do \
+	    $(VIEWS_RUN) RUN_SCRIPT=flow/views/constraints.tcl RUN_LOG_NAME_STEM=views_$${mode}_sdc_$$step \
+	      VIEWS_MODE=$$mode VIEWS_STEP=$$step || status=1; \
+	  done; \
+	done; \
+	for corner in $(VIEWS_CORNERS); do \
+	  $(VIEWS_RUN) RUN_SCRIPT=flow/views/timing_model.tcl RUN_LOG_NAME_STEM=views_model_$$corner \
+	    VIEWS_CORNER=$$corner || status=1; \
+	done; \
+	$(MAKE) --no-print-directory check-views || status=1; \
+	exit $$status
+
+check-views:
+	python3 flow/views/check_views.py $(VIEWS_DIR) $(VIEWS_REPORTS)
+
+# SIGN-OFF
+# From a clean checkout: the flow through GDS, the views, the command in full and the project's own
+# checks. Every part runs even when an earlier one failed, and later parts then see the database as
+# it stands. The command counts as passed only with SIGNOFF PASS, because OPEN and PARTIAL also
+# exit with 0.
+SIGNOFF_OUT := build/signoff/mrd
+
+signoff:
+	@status=0; summary=""; \
+	for part in final views; do \
+	  if $(MAKE) --no-print-directory $$part; then result=PASS; else result=FAIL; status=1; fi; \
+	  summary="$$summary$$result  make $$part\n"; \
+	done; \
+	rm -f $(SIGNOFF_OUT)/report.json; \
+	signoff run signoff/mrd.toml --out $(SIGNOFF_OUT) -j $(NUM_CORES); code=$$?; \
+	verdict=$$(python3 -c "import json; print(json.load(open('$(SIGNOFF_OUT)/report.json'))['verdict'])" 2>/dev/null || echo none); \
+	if [ $$code -eq 0 ] && [ "$$verdict" = PASS ]; then result=PASS; else result=FAIL; status=1; fi; \
+	summary="$$summary$$result  signoff run signoff/mrd.toml (verdict $$verdict, exit $$code)\n"; \
+	for part in check-floorplan power vt-share scan-shift; do \
+	  if $(MAKE) --no-print-directory $$part; then result=PASS; else result=FAIL; status=1; fi; \
+	  summary="$$summary$$result  make $$part\n"; \
+	done; \
+	echo; echo "SUMMARY"; printf "%b" "$$summary"; \
+	exit $$status
