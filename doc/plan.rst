@@ -165,8 +165,11 @@ Power
 
 Clock gates come in two levels: a unit gate per pipeline stage, driven by that stage's valid bit,
 and below it lane gates and register-group gates (coefficients, each target pattern, each
-estimator pattern). Every gate is the kit's ICG behind ``mrd_clock_gate``, with its test enable on
-``scan_en``.
+estimator pattern). No gate hangs below a second-level gate: the estimator's sums per pattern and
+lane are gated on the estimator's control clock by the pattern and lane enables together, because a
+third level put the control gate's clock 270 ps ahead of the registers that drive its enable (the
+clock-tree record in runs/). Every gate is the kit's ICG behind ``mrd_clock_gate``, with its test
+enable on ``scan_en``.
 
 A whitening product ``c_ij * x_j`` is live only when lanes ``i`` and ``j`` are both used, so two
 reads switch three of the ten products whichever two lanes they use. An unused lane's whitened
@@ -187,8 +190,9 @@ The side follows from the first placed synthesis. Its starting cell area is 7,33
 synthesis buffers removed and every flop counted as a scan flop. The SRAM block with its 2.5 um
 keep-outs takes 3,541 um2. The core is kept 2.16 um inside the die, so its area is
 ``(S - 4.32)^2 - 0.18 S^2``, and a starting utilization of 53% of the core less the SRAM block gives
-``S = 150.4 um``. The notch is then 60.2 x 67.8 um from (90.23, 82.62). The placed design measures
-53.5%.
+``S = 150.4 um``. The full RTL came out larger, and the side is now ``S = 151.9 um``, for which the
+floorplan check measures a starting utilization of 53.2%. The notch is 0.40 S x 0.45 S at the
+north-east corner, on the site and row grid.
 
 .. image:: images/mrd_placement.png
 
@@ -206,8 +210,9 @@ keep-outs takes 3,541 um2. The core is kept 2.16 um inside the die, so its area 
 
 A rectilinear die was tried first, but global placement diverges as soon as a placement region
 exists on it, so the die is the bounding square and the notch is made of the missing rows and the
-blockages. The hand-off LEF must therefore give the L as its outline, with no obstruction in the
-notch (not built yet).
+blockages. The hand-off LEF therefore gives the L as an ``OVERLAP`` polygon, the LEF standard's
+outline of a rectilinear block, with its obstructions cut back to the L, so that nothing of the
+block lies in the notch on any layer.
 
 Power grid
 ~~~~~~~~~~
@@ -220,9 +225,13 @@ supply stripes are reached from the M9 straps that cross them.
 Scan
 ~~~~
 
-Every flop becomes an ``SDFH`` scan flop after the floorplan. Eight chains are stitched by location
-after global placement: chains 0 to 6 on ``core_clk`` with about 1,050 flops each, and chain 7 on
-``ring_clk`` with 74. A synchronizer's first stage always sits directly ahead of its second stage,
+Every flop becomes an ``SDFH`` scan flop after the floorplan. Eight chains are stitched after
+global placement: chains 0 to 6 on ``core_clk`` with about 1,050 flops each, and chain 7 on
+``ring_clk`` with 74. A chain takes whole clock domains (the flops behind one gate, or behind none)
+where it can, in order of their location, and each domain's flops in order of theirs. Hold on a
+scan link depends on the difference of the two clocks' arrivals, which is small inside one domain
+and up to 150 ps between units, so the 266 links between domains are the only ones that need hold
+buffers of any size. A synchronizer's first stage always sits directly ahead of its second stage,
 so no chain ends on it. The scan flop has only an inverted output, so every stage inverts.
 
 Budgets
@@ -259,3 +268,17 @@ Budgets
    * - throughput
      - 36,000 cycles per 4 KiB sector
      - bench figure ``sector_cycles``
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 413f165. At that point the bench passed all its runs, coverage was 795
+of 795 lines and 322 of 322 branches and runs in CI, mutants were caught 29 of 30, and the flow met
+setup and hold at global routing after the clock tree and repair. The last change before the freeze
+took the estimator's third level of clock gates away (Power). Two changes that the placement
+reports had suggested, decoding the whitening isolation enables one stage earlier and rebalancing
+the survivor's best-state tree, were not made, because the paths that they shorten met timing
+after repair.
+
+From the freeze on, an RTL change needs a reason from a report, a review or a failing test, and is
+listed here with that reason. None has been made since.
