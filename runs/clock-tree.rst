@@ -67,3 +67,49 @@ Causes found
 Next steps, in this order: the ``scan_en`` setup false path in the flow's constraints, chains
 stitched within one unit or gate domain, a shallower gate hierarchy in the estimator with its reset
 term taken out of the deepest enables, and then hold repair, detailed routing and the final stage.
+
+Second designed tree: run base of commit 413f165
+------------------------------------------------
+
+The next run carried every fix named above: the setup false path from ``scan_en`` in the flow's
+constraints, chains that take whole clock domains (266 links between domains), two levels of gates
+in the estimator, and a die side of 151.9 um. It ran from synthesis to global routing in 36 minutes
+on 8 threads (clock tree and repair 6 minutes, global route with its repair 12 minutes).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slow
+     - fast
+   * - setup WNS / TNS after the tree, before repair (ps)
+     - -92.7 / -2,128
+     - +353.6 / 0
+   * - hold WNS after the tree, before repair (ps)
+     - -118.0
+     - -71.7
+   * - setup WNS / TNS after repair and legalization (ps)
+     - -2.1 / -2.1
+     - +329.0 / 0
+   * - hold WNS after repair (ps)
+     - +18.3
+     - +10.1
+   * - setup WNS / TNS at global route, after its repair (ps)
+     - +0.1 / 0
+     - +322.5 / 0
+   * - hold WNS at global route (ps)
+     - +29.8
+     - +10.1
+   * - insertion delay of core_clk, registers and SRAM pins, before repair (ps)
+     - 490 to 797
+     - 250 to 403
+   * - insertion delay / skew of ring_clk (ps)
+     - 223 to 284 / 61
+     - 108 to 139 / 30
+
+Hold repair found 588 endpoints and converged with 1,076 hold buffers, where the previous tree
+stalled at 3,217 endpoints after 2,495. Global routing had no overflow (M2 46%, M3 45%, M4 30%,
+488,401 um) and found no antenna violation. The gating check from the core reset into the
+estimator's control gate is no longer among the worst paths; the worst setup path after the tree
+runs from the window buffer's sector-first flag into the whitening products, and repair met it.
+Detailed routing started from this database.

@@ -64,6 +64,7 @@ proc chain_loads {net} {
 set on_chain {}
 set table {}
 for {set chain 0} {$chain < $chains} {incr chain} {
+  set chain_flops($chain) {}
   set input [$block findBTerm "scan_in\[$chain\]"]
   if {$input == "NULL" || [$input getNet] == "NULL"} {
     fail "scan_in\[$chain\] is not connected"
@@ -92,6 +93,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       fail "chain $chain meets flop $name a second time"
     }
     dict set on_chain $name $chain
+    lappend chain_flops($chain) $object
     incr length
     incr inversions
     set net [[$object findITerm QN] getNet]
@@ -123,6 +125,19 @@ foreach inst [$block getInsts] {
 puts "scan flops $scan_flops, other flops $other_flops"
 if {[llength $missing] > 0} {
   fail "[llength $missing] scan flops lie on no chain, for example [lrange $missing 0 4]"
+}
+
+# FAULT
+# A chain can be opened for the fault run: the middle flop's scan input is disconnected after the
+# trace, so only the simulation can find it
+if {[info exists ::env(SCAN_BREAK)] && $::env(SCAN_BREAK) != ""} {
+  set broken $::env(SCAN_BREAK)
+  if {![info exists chain_flops($broken)]} {
+    fail "there is no chain $broken to open"
+  }
+  set flop [lindex $chain_flops($broken) [expr {[llength $chain_flops($broken)] / 2}]]
+  [$flop findITerm SI] disconnect
+  puts "scan input of [$flop getName] opened, on chain $broken"
 }
 
 set stream [open $out/chains.txt w]

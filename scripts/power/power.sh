@@ -35,7 +35,7 @@ if [ -z "$design" ] || [ ! -f "$design" ]; then
   exit 2
 fi
 if [ -n "$spef" ] && [ ! -f "$spef" ]; then
-  echo "no parasitics file $spef" >&2
+  echo "POWER FAIL: no parasitics file $spef"
   exit 2
 fi
 for run in "${!given_saif[@]}"; do
@@ -51,6 +51,7 @@ fi
 runs="workload two_reads idle"
 mkdir -p "$out"
 out=$(realpath "$out")
+design_given=$design
 design=$(realpath "$design")
 [ -z "$spef" ] || spef=$(realpath "$spef")
 
@@ -162,6 +163,7 @@ step_end
 # POWER
 step_start "power analysis"
 for run in $runs; do
+  mkdir -p "$out/$run"
   rm -f "$out/$run/result.txt"
   POWER_STEP=analysis POWER_FLAVOURS="$flavours" POWER_SAIF=${saif[$run]} POWER_OUT=$out/$run \
     openroad -no_init -exit -threads 1 scripts/power/power.tcl > "$out/$run/analysis.log" 2>&1 &
@@ -173,4 +175,4 @@ done
 step_end
 
 # RESULTS
-tclsh scripts/power/summary.tcl "$out" "$design" "${!given_saif[*]}"
+tclsh scripts/power/summary.tcl "$out" "$design_given" "${!given_saif[*]}"

@@ -29,10 +29,40 @@ set block [ord::get_db_block]
 # PARASITICS
 # A SPEF names nets as the database does, so it is read before the renaming below
 set parasitics none
+set unannotated 0
 if {$step == "analysis"} {
   if {$::env(POWER_SPEF) != ""} {
     read_spef $::env(POWER_SPEF)
     set parasitics "SPEF [file tail $::env(POWER_SPEF)]"
+
+    # Every driver of a net with loads must have parasitics. The tree's dummy loads drive nothing
+    # and are the usual drivers left without them.
+    set annotation_file $::env(POWER_OUT)/parasitics.txt
+    report_parasitic_annotation -report_unannotated > $annotation_file
+    set stream [open $annotation_file]
+    foreach line [split [read $stream] "\n"] {
+      if {![regexp {^ (\S+)$} $line -> name]} {
+        continue
+      }
+      set pin [get_pins -quiet $name]
+      if {$pin != ""} {
+        set net [get_nets -quiet -of_objects $pin]
+      } elseif {[get_ports -quiet $name] != ""} {
+        set net [get_nets -quiet $name]
+      } else {
+        incr unannotated
+        continue
+      }
+      if {$net == ""} {
+        continue
+      }
+      set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+      set outputs [get_ports -quiet -of_objects $net -filter "direction == output"]
+      if {[llength $loads] + [llength $outputs] > 0} {
+        incr unannotated
+      }
+    }
+    close $stream
   } elseif {[file extension $design] == ".odb"} {
     source $platform/setRC.tcl
     estimate_parasitics -placement
@@ -90,6 +120,7 @@ lassign [lrange $power 16 19] macro_internal macro_switching macro_leakage macro
 
 set stream [open $::env(POWER_OUT)/result.txt w]
 puts $stream "parasitics $parasitics"
+puts $stream "unannotated $unannotated"
 puts $stream "pins $pins"
 puts $stream "annotated $annotated"
 puts $stream "clock_period [get_property [get_clocks core_clk] period]"

@@ -8,7 +8,7 @@ set two_reads_limit 65
 set annotation_limit 95
 
 set runs {workload two_reads idle}
-set keys {parasitics pins annotated clock_period internal_mw switching_mw leakage_mw cells_mw macro_mw}
+set keys {parasitics unannotated pins annotated clock_period internal_mw switching_mw leakage_mw cells_mw macro_mw}
 set status 0
 
 proc fail {message} {
@@ -48,7 +48,7 @@ foreach run $runs {
 
 # TABLE
 puts ""
-puts "Standard-cell power at TT, parasitics: $figure(workload,parasitics), design [file tail $design]"
+puts "Standard-cell power at TT of $design, parasitics: $figure(workload,parasitics)"
 puts ""
 puts [format "%-10s %10s %10s %10s %10s %10s %10s %8s" run internal switching leakage cells SRAMs annotated cycles]
 puts [format "%-10s %10s %10s %10s %10s %10s %10s %8s" "" mW mW mW mW mW "pins %" ""]
@@ -58,6 +58,10 @@ foreach run $runs {
   set cycles [expr {[llength $window($run)] == 3 ? [lindex $window($run) 2] : "given"}]
   puts [format "%-10s %10.3f %10.3f %10.3f %10.3f %10.3f %10.1f %8s" $run $figure($run,internal_mw) \
     $figure($run,switching_mw) $figure($run,leakage_mw) $figure($run,cells_mw) $figure($run,macro_mw) $share $cycles]
+  if {$figure($run,unannotated) > 0} {
+    lappend notes "$run: $figure($run,unannotated) drivers of loaded nets have no parasitics in the SPEF"
+    set status 1
+  }
   if {$share < $annotation_limit} {
     lappend notes "$run: $figure($run,annotated) of $figure($run,pins) pins annotated, below $annotation_limit%"
     set status 1
@@ -84,6 +88,7 @@ puts [format "%-30s %9s %8s %8s" ratio measured limit verdict]
 set full $figure(workload,cells_mw)
 foreach {label run limit} [list idle/four-read idle $idle_limit two-read/four-read two_reads $two_reads_limit] {
   set ratio [expr {$full > 0 ? 100.0 * $figure($run,cells_mw) / $full : 1000.0}]
+  set ratios($run) $ratio
   if {$ratio <= $limit} {
     set verdict pass
   } else {
@@ -94,9 +99,7 @@ foreach {label run limit} [list idle/four-read idle $idle_limit two-read/four-re
 }
 
 puts ""
-if {$status == 0} {
-  puts "POWER PASS"
-} else {
-  puts "POWER FAIL"
-}
+set verdict [expr {$status == 0 ? "PASS" : "FAIL"}]
+puts [format "POWER %s: four reads %.3f mW, two reads %.1f%% (limit %s%%), idle %.1f%% (limit %s%%), parasitics %s" \
+  $verdict $full $ratios(two_reads) $two_reads_limit $ratios(idle) $idle_limit $figure(workload,parasitics)]
 exit $status

@@ -74,6 +74,7 @@ module mrd_scan_shift_harness;
   initial begin
     int shifts;
     int failed;
+    int shortest;
     int seed;
 
     if (!$value$plusargs("seed=%d", seed)) begin
@@ -120,13 +121,16 @@ module mrd_scan_shift_harness;
     end
 
     failed = 0;
+    shortest = longest;
     $display("chain  length  inverted  bits checked  errors");
     for (int c = 0; c < CHAINS; c++) begin
       $display("%5d  %6d  %8d  %12d  %6d", c, length[c], inverted[c], checked[c], errors[c]);
       if (errors[c] > 0 || checked[c] == 0) failed++;
+      if (length[c] < shortest) shortest = length[c];
     end
     if (failed == 0) begin
-      $display("SCAN SHIFT PASS: %0d shifts, every chain delivered every bit", shifts);
+      $display("SCAN SHIFT PASS: %0d chains of %0d to %0d flops, %0d shifts, every chain delivered every bit", CHAINS,
+               shortest, longest, shifts);
     end else begin
       $display("SCAN SHIFT FAIL: %0d of %0d chains lost or changed bits", failed, CHAINS);
     end
