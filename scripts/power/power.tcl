@@ -118,6 +118,40 @@ set power [sta::design_power [sta::cmd_scene]]
 lassign [lrange $power 0 3] total_internal total_switching total_leakage total
 lassign [lrange $power 16 19] macro_internal macro_switching macro_leakage macro
 
+# POWER BY UNIT
+# SRAMs, clock buffers and gates, hold buffers, and the rest by the top-level instance that they
+# belong to
+set unit_power [dict create]
+foreach cell [get_cells *] {
+  set name [get_full_name $cell]
+  if {[get_property $cell liberty_cell] eq ""} {
+    continue
+  }
+  set master [get_property $cell ref_name]
+  if {[string match fakeram* $master]} {
+    set unit "SRAMs"
+  } elseif {[string match BUF* $master] && [regexp {^(clkbuf|clkload|delaybuf|sram_clock)} $name]} {
+    set unit "clock buffers"
+  } elseif {[string match ICG* $master]} {
+    set unit "clock gates"
+  } elseif {[string match hold* $name]} {
+    set unit "hold buffers"
+  } elseif {[regexp {^(u_[a-z_]+)} $name -> unit]} {
+  } else {
+    set unit "top level"
+  }
+  set power [sta::instance_power $cell [sta::cmd_scene]]
+  if {![dict exists $unit_power $unit]} {
+    dict set unit_power $unit 0.0
+  }
+  dict set unit_power $unit [expr {[dict get $unit_power $unit] + [lindex $power 3]}]
+}
+set stream [open $::env(POWER_OUT)/units.txt w]
+foreach {unit power} [lsort -stride 2 -index 1 -real -decreasing $unit_power] {
+  puts $stream [format "%-20s %8.3f mW" $unit [expr {$power * 1e3}]]
+}
+close $stream
+
 set stream [open $::env(POWER_OUT)/result.txt w]
 puts $stream "parasitics $parasitics"
 puts $stream "unannotated $unannotated"

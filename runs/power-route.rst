@@ -1,0 +1,102 @@
+Power after the clock tree
+==========================
+
+``make power`` (``scripts/power/power.sh``) ran on the global-routed database of run base of commit
+413f165 (``5_1_grt.odb``), with placement estimates of the wires at the typical corner, since that
+database has no detailed routing to extract. Each run simulates the netlist of the database in
+Verilator and takes activity over one sector period of 32,826 core cycles, in which the estimator
+counts its 4,096 positions. Every pin was annotated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - internal (mW)
+     - switching (mW)
+     - leakage (mW)
+     - standard cells (mW)
+     - ratio
+     - limit
+   * - ``workload``, four reads
+     - 9.348
+     - 7.046
+     - 0.051
+     - 16.444
+     -
+     -
+   * - ``two_reads``
+     - 6.362
+     - 4.778
+     - 0.057
+     - 11.196
+     - 68.1%, fails
+     - at most 65%
+   * - ``idle``
+     - 0.521
+     - 0.310
+     - 0.067
+     - 0.897
+     - 5.5%
+     - at most 15%
+
+The SRAMs add 10.2 mW in every run and are left out of the ratios. At placement, without a clock
+tree, the same script had given 64.5% on an earlier RTL.
+
+Where the power goes
+--------------------
+
+The script now also sums the power of each cell by the unit that it belongs to (``units.txt`` of each
+run). In milliwatts, from the same runs, with the sample store split out of the estimator by a
+one-off copy of the script:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - four reads
+     - two reads
+     - idle
+   * - branch metrics
+     - 4.945
+     - 2.870
+     - 0.019
+   * - clock buffers
+     - 2.708
+     - 2.162
+     - 0.619
+   * - whitening
+     - 2.364
+     - 0.993
+     - 0.017
+   * - estimator sample store
+     - 2.031
+     - 1.683
+     - 
+   * - estimator, the rest
+     - 0.793
+     - 0.451
+     - 0.022 (with the store)
+   * - survivor
+     - 1.148
+     - 1.137
+     - 0.004
+   * - ACS
+     - 0.967
+     - 0.905
+     - 0.004
+
+Two findings follow. The estimator's sample store takes 1.7 mW at two reads although it stores only
+one position in eight: its 64-entry read multiplexer follows the read pointer, which moves on every
+decision, and so switches over stale entries whenever the detector runs. The target multiplexer of
+the estimator's take stage does the same with the decided bits. Second, the clock tree is 2.2 mW at
+two reads and 1.6 mW of it does not scale with the lanes; the tree is built of BUFx12 throughout.
+
+Change tried
+------------
+
+The RTL change that the first finding calls for holds both multiplexers' selects at zero while the
+estimator has no counted position to take (``read_waiting`` and ``read_active`` both low); the
+selected data is only loaded on a take, when one of them is high, so the function is unchanged. It
+passed signoff lock, design, bench, coverage (795 of 795 lines... see below) and mutants in a
+separate work tree, and is not yet in the committed RTL. Its flow run (variant lp, with the clock
+tree allowed BUFx4 and BUFx6f besides BUFx12) is recorded below.
