@@ -46,6 +46,26 @@ report_timing_state "before repair"
 report_checks -path_delay max -scenes slow -group_path_count 5 -fields {fanout cap slew} -digits 1
 report_checks -path_delay min -scenes fast -group_path_count 5 -fields {fanout cap slew} -digits 1
 
+# An ECO repairs the timing of a clean route. On a route that still breaks the rules it is left
+# out, since its own routing would run into the same violations; the report names them.
+set violations 0
+set drc_report $::env(REPORTS_DIR)/5_route_drc.rpt
+if {![file exists $drc_report]} {
+  error "no detailed-routing report $drc_report"
+}
+set stream [open $drc_report]
+foreach line [split [read $stream] "\n"] {
+  if {[string match "violation type:*" [string trim $line]]} {
+    incr violations
+  }
+}
+close $stream
+if {$violations > 0} {
+  puts "ECO: left out, the route has $violations violations in [file tail $drc_report]; database unchanged"
+  orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+  return
+}
+
 # Nothing to do when both corners meet
 set met 1
 foreach scene {slow fast} {

@@ -96,7 +96,8 @@ Change tried
 
 The RTL change that the first finding calls for holds both multiplexers' selects at zero while the
 estimator has no counted position to take (``read_waiting`` and ``read_active`` both low); the
-selected data is only loaded on a take, when one of them is high, so the function is unchanged. It
-passed signoff lock, design, bench, coverage (795 of 795 lines... see below) and mutants in a
-separate work tree, and is not yet in the committed RTL. Its flow run (variant lp, with the clock
-tree allowed BUFx4 and BUFx6f besides BUFx12) is recorded below.
+selected data is only loaded on a take, when one of them is high, so the function is unchanged. In
+a separate work tree it passed signoff lock, design, bench (15 of 15), coverage (100% of lines and
+of branches) and mutants (29 of 30, 19 of 20 in control, the same two equivalent survivors). It is
+not yet in the committed RTL. Its flow run (variant lp: the change, and a clock tree allowed BUFx4
+and BUFx6f besides BUFx12) is recorded below.

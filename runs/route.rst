@@ -1,0 +1,43 @@
+Detailed routing of run base of 413f165
+=======================================
+
+Full detailed route, stopped
+----------------------------
+
+``make route`` started the stock detailed router on the global-routed database of run base
+(setup +0.1 ps, hold +29.8 / +10.1 ps, no overflow) with 8 threads, while other runs shared the
+machine. The first pass over the whole design took 55 minutes and left 25,109 violations, nearly
+all on M2 and M3, the layers of pin access:
+
+::
+
+   [INFO DRT-0199]   Number of violations = 25109.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0    306      0    192      0     12      0      3      0
+   EOL                  0   1422      0    301      0    177      0     17      0      4      0      0
+   Metal Spacing       40    603      0   1793      0    501      0    149      0    136      0      0
+   Recheck             13   3364      0   2122      0    563      0     99      0      8      0      0
+   Short                0   2092    104   1244     17    297     29     96      0     24      4      5
+   eolKeepOut           0   7374      0   1046      0    830      0     87      0     29      0      6
+   Total wire length = 392728 um.
+
+The second pass reached 70% after 62 minutes with 14,489 violations left. At that rate the route
+would have needed several more hours of passes, more than the session had left, and a router that
+is stopped writes nothing. We stopped it.
+
+Cause, as far as it is known: the violations sit where cells are densest. The global placer packs
+cells to its target density of 0.62 while the core's average is 53%, so pin access on M2 is crowded
+in the packed areas. The power grid's via stacks from the M2 rails to the M9 straps (5,502 of them,
+two cuts wide, every 0.54 um along each strap) take M3 to M8 tracks along every strap, which the
+V3 and V4 cut-spacing violations point to, but they are a small share. Left to try in the next
+placement: a global target density near the average utilization, so that no area is packed above
+it, and cell padding for pin access.
+
+Routed pass with one router iteration
+-------------------------------------
+
+So that every later stage and every sign-off check runs once on a routed database, the route was
+redone from the same global route with ``DETAILED_ROUTE_END_ITERATION=0`` and
+``SKIP_ANTENNA_REPAIR_POST_DRT=1`` on make's command line: one pass of the router, no repair of its
+violations. The committed flow keeps the stock number of passes. The ECO stage leaves a route with
+violations unchanged (``flow/eco.tcl``), since its own routing would meet the same violations.
