@@ -63,7 +63,7 @@ close $stream
 if {$violations > 0} {
   puts "ECO: left out, the route has $violations violations in [file tail $drc_report]; database unchanged"
   orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
-  return
+  exit 0
 }
 
 # Nothing to do when both corners meet
@@ -78,7 +78,7 @@ foreach scene {slow fast} {
 if {$met} {
   puts "ECO: timing met on extracted parasitics, database unchanged"
   orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
-  return
+  exit 0
 }
 
 # REPAIR

@@ -39,26 +39,31 @@ check-views:
 	python3 flow/views/check_views.py $(VIEWS_DIR) $(VIEWS_REPORTS)
 
 # SIGN-OFF
-# From a clean checkout: the flow through GDS, the views, the command in full and the project's own
-# checks. Every part runs even when an earlier one failed, and later parts then see the database as
-# it stands. The command counts as passed only with SIGNOFF PASS, because OPEN and PARTIAL also
-# exit with 0.
+# From a clean checkout: the flow through GDS, then the command in full side by side with the views
+# and the project's own checks, which each take a few threads. Every part runs even when an earlier
+# one failed, and later parts then see the database as it stands. The command counts as passed only
+# with SIGNOFF PASS, because OPEN and PARTIAL also exit with 0. Its output goes to
+# build/signoff/mrd.log, since a run empties its own folder.
 SIGNOFF_OUT := build/signoff/mrd
 
 signoff:
 	@status=0; summary=""; \
-	for part in final views; do \
+	if $(MAKE) --no-print-directory final; then result=PASS; else result=FAIL; status=1; fi; \
+	summary="$$summary$$result  make final\n"; \
+	rm -f $(SIGNOFF_OUT)/report.json $(SIGNOFF_OUT).code; \
+	mkdir -p $(dir $(SIGNOFF_OUT)); \
+	( signoff run signoff/mrd.toml --out $(SIGNOFF_OUT) -j $(NUM_CORES) $(SIGNOFF_ARGS) > $(SIGNOFF_OUT).log 2>&1; \
+	  echo $$? > $(SIGNOFF_OUT).code ) & \
+	command=$$!; \
+	for part in views check-floorplan power vt-share scan-shift; do \
 	  if $(MAKE) --no-print-directory $$part; then result=PASS; else result=FAIL; status=1; fi; \
 	  summary="$$summary$$result  make $$part\n"; \
 	done; \
-	rm -f $(SIGNOFF_OUT)/report.json; \
-	signoff run signoff/mrd.toml --out $(SIGNOFF_OUT) -j $(NUM_CORES); code=$$?; \
+	wait $$command; \
+	code=$$(cat $(SIGNOFF_OUT).code 2>/dev/null || echo none); \
 	verdict=$$(python3 -c "import json; print(json.load(open('$(SIGNOFF_OUT)/report.json'))['verdict'])" 2>/dev/null || echo none); \
-	if [ $$code -eq 0 ] && [ "$$verdict" = PASS ]; then result=PASS; else result=FAIL; status=1; fi; \
-	summary="$$summary$$result  signoff run signoff/mrd.toml (verdict $$verdict, exit $$code)\n"; \
-	for part in check-floorplan power vt-share scan-shift; do \
-	  if $(MAKE) --no-print-directory $$part; then result=PASS; else result=FAIL; status=1; fi; \
-	  summary="$$summary$$result  make $$part\n"; \
-	done; \
+	tail -1 $(SIGNOFF_OUT).log; \
+	if [ "$$code" = 0 ] && [ "$$verdict" = PASS ]; then result=PASS; else result=FAIL; status=1; fi; \
+	summary="$$summary$$result  signoff run signoff/mrd.toml (verdict $$verdict, exit $$code, log $(SIGNOFF_OUT).log)\n"; \
 	echo; echo "SUMMARY"; printf "%b" "$$summary"; \
 	exit $$status

@@ -19,6 +19,18 @@ gui::set_display_controls "Misc/Instances/Blockages" visible true
 gui::set_display_controls "Misc/Regions" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
 
+# ROUTED VIEW
+# With LAYOUT_VIEW=route the signal wires on M3 to M7 show instead of the supply mesh
+if {[info exists ::env(LAYOUT_VIEW)] && $::env(LAYOUT_VIEW) eq "route"} {
+  gui::set_display_controls "Nets/Power" visible false
+  gui::set_display_controls "Nets/Ground" visible false
+  gui::set_display_controls "Layers/M8" visible false
+  gui::set_display_controls "Layers/M9" visible false
+  gui::set_display_controls "Nets/Signal" visible true
+  gui::set_display_controls "Nets/Clock" visible true
+  gui::set_display_controls "Instances/Physical/*" visible false
+}
+
 # Qt here writes JPEG but not PNG, so the caller converts
 set die [$block getDieArea]
 set margin 2000
