@@ -89,6 +89,40 @@ end caps.
      - n/a
      - n/a
      - n/a
+   * - base of 413f165, global route
+     - commit 413f165 (frozen RTL)
+     - global routing after the tree and repair
+     - +0.1 (global-route parasitics)
+     - 0
+     - 29.8 / 10.1
+     - 0 (global route)
+     - n/a
+     - 8,116
+     - 58,268
+   * - base of 413f165, full route
+     - commit 413f165
+     - detailed routing stopped at 70% of its second pass
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 25,109 after the first pass, 14,489 at 70% of the second
+     - n/a
+     - n/a
+   * - base of 413f165, one-pass route
+     - commit 413f165
+     - GDS and a full sign-off run
+     - -7.8 (extracted, sign-off)
+     - -12.4
+     - 25.2 / 7.6
+     - 0 (global route)
+     - 25,109 (router)
+     - 8,116
+     - 58,268
+
+The area and cell figures of the last three rows come from ``make report`` on the global-routed and
+the final database; the slack of that report uses placement estimates of the wires and is not
+given here.
 
 Records of the runs that decided something:
 
@@ -99,3 +133,6 @@ Records of the runs that decided something:
 * ``trial-route.rst``: the first pass through the stock clock tree and routing
 * ``clock-tree.rst``: the first designed clock tree, with setup repair, and global routing
 * ``review-faults.rst``: each high review finding's fix taken out, and the run that fails
+* ``route.rst``: the full detailed route that was stopped, and the one-pass route that followed
+* ``power-route.rst``: power after the clock tree, by unit, and the estimator's multiplexer
+* ``signoff.rst``: the first full sign-off run, on the one-pass route

@@ -101,3 +101,25 @@ a separate work tree it passed signoff lock, design, bench (15 of 15), coverage 
 of branches) and mutants (29 of 30, 19 of 20 in control, the same two equivalent survivors). It is
 not yet in the committed RTL. Its flow run (variant lp: the change, and a clock tree allowed BUFx4
 and BUFx6f besides BUFx12) is recorded below.
+
+What the change did
+-------------------
+
+Run lp (the change, and the tree with smaller buffers) gave at global routing 16.107 mW at four
+reads and 67.7% at two reads, against 16.444 mW and 68.1% for base. The estimator fell from 2.134
+to 1.825 mW at two reads, and the clock buffers rose from 2.162 to 2.235 mW, so the smaller buffers
+are not kept.
+
+A per-cell listing of the estimator in run lp then showed why the change did so little. Synthesis
+had rebuilt the 64-entry read multiplexer with ``read_pointer[0]`` driving its first level directly
+(1,159 loads), so the held select acts only further down and the first level still switches on
+every decision; the target multiplexer likewise has ``dec_bit`` at its first level. Power of the
+synthesized netlists without layout, with the estimator's cells left out, gives a two-read ratio of
+62.7%, so the estimator's read side is the whole of the miss. Isolating the store's write data as
+well (tried in the same work tree; bench, coverage and mutants pass) saves 0.6 mW at four reads but
+only 0.3 mW at two, which raises the ratio.
+
+The fix that follows is a registered read select: a 6-bit copy of the read pointer behind its own
+clock gate, loaded only while the estimator counts, so that no pointer bit reaches the multiplexer
+otherwise; and the target lookup moved behind ``taken_pattern``. Both are RTL changes after the
+freeze with this record as their reason, and need a new flow run.

@@ -41,3 +41,21 @@ redone from the same global route with ``DETAILED_ROUTE_END_ITERATION=0`` and
 ``SKIP_ANTENNA_REPAIR_POST_DRT=1`` on make's command line: one pass of the router, no repair of its
 violations. The committed flow keeps the stock number of passes. The ECO stage leaves a route with
 violations unchanged (``flow/eco.tcl``), since its own routing would meet the same violations.
+
+The pass took 42 minutes on 12 threads and gave the same 25,109 violations as the first pass of
+the full route, as the router is deterministic at a fixed thread count. Then:
+
+* ECO stage, on the parasitics that OpenROAD extracts: setup WNS +110.6 ps at SS, hold -72.5 ps at
+  SS and -49.5 ps at FF before it stopped on the violations, leaving the database unchanged. These
+  figures are from a single extraction for both corners and are not the final report's.
+* Final report, with the SPEF read for each corner: setup WNS -7.8 ps and TNS -12.4 ps at SS, hold
+  +25.2 ps at SS and +5.3 ps at FF. Sign-off's own extraction gave the same setup and +7.6 ps of
+  hold at FF.
+* GDS written (``6_final.gds``); the SRAMs are black boxes with no layout.
+
+.. image:: ../doc/images/mrd_route.png
+
+The picture shows the signal wires on M3 to M7 without the supply mesh. Sign-off's routing check
+counts 41,802 markers. Binned in squares of 20 um, the densest lie at x = 60 to 80 um and y = 80
+to 120 um (3,203 and 2,701), where the estimator and the register file meet and the wires are
+densest, but the markers are spread over both legs of the L.

@@ -64,12 +64,6 @@ modes = ["func"]
 reason = "asynchronous resets, each into the two-flop mrd_reset_sync of its own domain"
 
 [[crossing]]
-scheme = "static"
-from = ["core_rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "test_mode holds both synchronized resets inactive in scan shift"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_ring_node.req"]
 to = ["u_registers.u_request_sync.stage1"]

@@ -1,0 +1,80 @@
+First full sign-off run
+=======================
+
+``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` ran on the routed pass of run base of commit
+413f165 (one router iteration, runs/route.rst), with the database, GDS and netlist already built
+(``make final`` had nothing to do). ``signoff run signoff/mrd.toml`` ran in full, both modes and
+every corner, in 33 minutes beside the views and the project's own checks.
+
+Verdict: ``SIGNOFF FAIL``. Every check ran. Fifteen checks failed only because their rows in
+``signoff/pending`` were still there although nothing failed under them; those rows are removed.
+What failed on the design itself:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - cause
+   * - slack
+     - setup -7.8 ps at SS in func, 3 of 15,407 endpoints; hold +7.6 ps worst (FF)
+     - window buffer samples into the whitening products; no ECO on a route with violations
+   * - clocks
+     - port skew 69.7 ps at one of 201 port registers (limit 55.6 ps); clock slew up to 113 ps at
+       TT on 34 of 7,424 clock pins (limit 60 ps)
+     - the tree is built for skew, not yet for the slew limit
+   * - routing
+     - 42 of 46 items fail, spacing and shorts on M1 to M6
+     - one router pass
+   * - drc
+     - 22 of 24 items fail in the sampled windows; 20 M2 wires of the database missing from the GDS
+     - one router pass; the missing wires are not yet explained
+   * - lvs
+     - 1,157 shorts; the same 20 missing wires
+     - one router pass
+   * - ir
+     - VDD 27.96% (196 mV, cells in the SRAM channel), VSS 7.88% (SRAM 2), limit 3%
+     - the SRAM block and its channel reach the M9 straps through too few connections
+   * - crossings
+     - the static entry for ``core_rst_n`` and ``ring_rst_n`` in mode shift matched nothing, since
+       sign-off does not search mode shift
+     - configuration; the entry is removed and ``--only crossings`` then passed
+
+Checks that passed on the routed design: lock, design, bench, coverage, mutants, gatesim (the final
+netlist from three random starts and all ones), size, equiv, rtl, structure, placement, macros,
+grid, antenna (the kit has no antenna rules), power, corners, parasitics, electrical, sdc,
+constrained, exceptions and goals (``bench_sector_cycles`` 33,340). Not applicable: frozen,
+rebuilt, levels, faults. ``--record`` wrote ``runs/signoff.csv``.
+
+Slack by mode and corner, from the run's figures (ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup SS
+     - hold SS
+     - setup TT
+     - hold TT
+     - setup FF
+     - hold FF
+   * - func
+     - -0.0078
+     - +0.0252
+     - +0.2316
+     - +0.0156
+     - +0.3285
+     - +0.0076
+   * - shift
+     - +0.9168
+     - +0.0252
+     - +0.9809
+     - +0.0156
+     - +1.0161
+     - +0.0076
+
+The power check gave 36.68 mW at TT on the four-read workload, of which 20.25 mW in the SRAMs'
+Liberty and the stated 2.5 mW each, so 16.43 mW of standard cells (clock 2.97 mW).
+
+The views (``make views``) were built and their check passed; ``make check-floorplan`` passed.
+The own power, SLVT and scan-shift checks on the routed database are in the section below.

@@ -8,50 +8,59 @@ A noise estimator gives firmware the statistics for new whitening coefficients a
 block is one flat level, `mrd`, on ASAP7 with four 256x64 SRAMs, two-level clock gating and
 operand isolation of unused read lanes.
 
-![Placed design: SRAM block in the south-west, detector region on the south edge, notch for the data converter in the north-east](doc/images/mrd_placement.png)
+![Routed design: SRAM block in the south-west, detector region on the south edge, notch for the data converter in the north-east; signal wires on M3 to M7](doc/images/mrd_route.png)
 
 ## Status
 
-The design is **not signed off**. The full design (RTL frozen at commit 413f165) is synthesized,
-placed on its L-shaped floorplan, given its clock tree and globally routed at 1,111 ps with setup
-and hold met at both corners. Detailed routing of that database is the open step: it is slow
-(25,109 violations after the first of its passes, 55 minutes on 8 threads), so GDS, the hand-off
-views of the routed design, the routed power figures and the full sign-off run are still open.
-The bench, coverage and mutants pass on the frozen RTL, and CI passes from a clean checkout.
-At global routing the two-read power is 68.1% of four-read power, over the specification's 65%;
-the cause is found and an RTL fix is under test (runs/power-route.rst). `signoff/pending` lists
-every sign-off item that cannot pass yet, with its reason.
+The design is **not signed off**. The full design, with its RTL frozen at commit 413f165, has been
+taken through clock tree, global routing, one pass of the detailed router, GDS, the hand-off views
+and a full sign-off run (`make signoff`, recorded in runs/signoff.rst). Setup and hold were met at
+global routing. The detailed route is not clean: a full route was stopped in its second pass after
+two hours, and the route that went on to GDS had one router pass, so routing, DRC and LVS fail on
+its 25,109 violations. The other open items are setup short by 7.8 ps on three endpoints, the clock
+slew and one port register's skew, static IR drop around the SRAM block (28% on VDD against 3%),
+and two-read power (68.1% against 65%), whose cause is found (runs/power-route.rst).
+`signoff/pending` lists each with its figure.
 
 ## Targets and results
 
 Figures come from the runs named in the last column (records in runs/). Run base of 413f165 is the
-flow of commit 413f165 from synthesis to global routing; its RTL is the frozen RTL.
+flow of commit 413f165 (its RTL is the frozen RTL) with the changes to the flow, checks and records
+that later commits made; the routed figures are from its one-pass route.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock | 1,111 ps at SS, 5% OCV | setup WNS +0.1 ps at global routing (global-route parasitics, propagated clocks) | base of 413f165 |
-| hold | non-negative at SS and FF | +29.8 ps SS, +10.1 ps FF at global routing | base of 413f165 |
-| ring clock | 5 ns | met at global routing | base of 413f165 |
-| throughput | at most 36,000 cycles per 4 KiB sector | 33,340 cycles | signoff bench on the RTL of 413f165 |
-| cells | about 50,000 placed (ceiling 100,000) | 58,268 at global routing, with the clock tree and hold buffers; 8,116 um2 | base of 413f165 |
+| core clock | 1,111 ps at SS, 5% OCV | setup WNS -7.8 ps, 3 endpoints (extracted); +0.1 ps at global routing | sign-off on base of 413f165 |
+| hold | non-negative at SS and FF | +25.2 ps at SS, +7.6 ps at FF (extracted) | sign-off on base of 413f165 |
+| ring clock | 5 ns | met | sign-off on base of 413f165 |
+| scan shift | 100 MHz, both corners | setup +917 ps, hold +7.6 ps | sign-off on base of 413f165 |
+| throughput | at most 36,000 cycles per 4 KiB sector | 33,340 cycles | sign-off bench |
+| cells | about 50,000 placed (ceiling 100,000) | 58,268 with the clock tree and hold buffers; 8,116 um2 | base of 413f165 |
 | starting utilization | 53% of the L less SRAMs and halos | 53.2% (side 151.9 um) | floorplan check, base of 413f165 |
-| SLVT | at most 25% of cells | 0.3% at global routing | vt-share, base of 413f165 |
+| SLVT | at most 25% of cells | 0.3% | vt-share, base of 413f165 |
 | idle power | at most 15% of four reads | 5.5% at global routing (wire estimates) | power, base of 413f165 |
 | two-read power | at most 65% of four reads | 68.1% at global routing (wire estimates): **missed** | power, base of 413f165 |
-| routing layers | signals M1 to M7, power M8 and M9 | floorplan check passes | base of 413f165 |
-| static IR drop | at most 3% per rail | not measured: needs the routed database | open |
-| coverage | 90% of lines and branches | 100% and 100% | signoff coverage on the RTL of 413f165 |
-| sign-off | SIGNOFF PASS | lock, design, bench, coverage, mutants pass; the rest needs the routed database | signoff function runs |
+| routing layers | signals M1 to M7, power M8 and M9 | M2 to M7 for signals, M8 and M9 straps | floorplan check, sign-off routing |
+| detailed route | no violation | 25,109 after one router pass: **open** | base of 413f165, runs/route.rst |
+| static IR drop | at most 3% per rail | VDD 27.96%, VSS 7.88%: **missed** | sign-off ir on base of 413f165 |
+| coverage | 90% of lines and branches | 100% and 100% | sign-off coverage |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass, crossings passes after a fix to its configuration, and slack, clocks, routing, drc, lvs and ir are open | sign-off on base of 413f165 |
 
 ## Open work
 
-* Detailed routing of run base, then the scripted ECO on the routed database, fill, extraction,
-  GDS, the hand-off views (`make views`) and the full sign-off run (`make signoff`).
-* Two-read power: the estimator's sample-store and target multiplexers switch on every decision
-  even while the estimator is idle (1.7 mW of 11.2 mW at two reads). The fix holds their selects
-  while nothing is counted; it passes the bench, coverage and mutants in a work tree and is being
-  measured in the flow before it is committed as an RTL change after the freeze.
-* Static IR drop with the flip-chip feed points of `make bumps`, on the routed database.
+In this order, each from the run records:
+
+* Detailed routing (runs/route.rst). The router's violations are pin access on M2 and M3 where the
+  global placer packed cells to its target density of 0.62 against an average of 53%. Next
+  placement: a target density near the average and cell padding for pin access; judge the
+  router's first pass before a full route.
+* Static IR drop (runs/signoff.rst). The SRAM block and the cells in its channel reach the M9
+  straps through too few connections: straps over the SRAM block and its channel, and feed points
+  nearer than 71 um per rail.
+* Two-read power (runs/power-route.rst): a registered read select for the estimator's sample store
+  and the target lookup behind the take register, as RTL changes after the freeze.
+* Clock tree: the slew limit of 60 ps at TT and the skew of the port registers.
+* The ECO stage on a clean route for the last setup paths, then `make signoff` again.
 * CI takes about 45 minutes against the 20-minute aim, most of it in the flow through placement.
 
 ## Layout of the repository
