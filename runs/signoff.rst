@@ -77,4 +77,31 @@ The power check gave 36.68 mW at TT on the four-read workload, of which 20.25 mW
 Liberty and the stated 2.5 mW each, so 16.43 mW of standard cells (clock 2.97 mW).
 
 The views (``make views``) were built and their check passed; ``make check-floorplan`` passed.
-The own power, SLVT and scan-shift checks on the routed database are in the section below.
+
+The project's own checks on the routed database, in the same run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``make power`` (SPEF of the final database, TT)
+     - four reads 16.572 mW, two reads 11.316 mW (68.3%, fails the limit of 65%), idle 0.894 mW
+       (5.4%)
+   * - ``make vt-share``
+     - SLVT 0.3% of cells, passes
+   * - ``make scan-shift``
+     - eight chains of 74 to 1,052 flops, 1,308 shifts, every chain delivered every bit, passes
+
+``make signoff`` ended with its summary and exit status 2:
+
+::
+
+   SUMMARY
+   PASS  make final
+   PASS  make views
+   PASS  make check-floorplan
+   FAIL  make power
+   PASS  make vt-share
+   PASS  make scan-shift
+   FAIL  signoff run signoff/mrd.toml (verdict FAIL, exit 1, log build/signoff/mrd.log)

@@ -19,7 +19,7 @@ global routing. The detailed route is not clean: a full route was stopped in its
 two hours, and the route that went on to GDS had one router pass, so routing, DRC and LVS fail on
 its 25,109 violations. The other open items are setup short by 7.8 ps on three endpoints, the clock
 slew and one port register's skew, static IR drop around the SRAM block (28% on VDD against 3%),
-and two-read power (68.1% against 65%), whose cause is found (runs/power-route.rst).
+and two-read power (68.3% against 65%), whose cause is found (runs/power-route.rst).
 `signoff/pending` lists each with its figure.
 
 ## Targets and results
@@ -38,8 +38,8 @@ that later commits made; the routed figures are from its one-pass route.
 | cells | about 50,000 placed (ceiling 100,000) | 58,268 with the clock tree and hold buffers; 8,116 um2 | base of 413f165 |
 | starting utilization | 53% of the L less SRAMs and halos | 53.2% (side 151.9 um) | floorplan check, base of 413f165 |
 | SLVT | at most 25% of cells | 0.3% | vt-share, base of 413f165 |
-| idle power | at most 15% of four reads | 5.5% at global routing (wire estimates) | power, base of 413f165 |
-| two-read power | at most 65% of four reads | 68.1% at global routing (wire estimates): **missed** | power, base of 413f165 |
+| idle power | at most 15% of four reads | 5.4% (routed, extracted parasitics) | make power on base of 413f165 |
+| two-read power | at most 65% of four reads | 68.3% (routed, extracted parasitics; four reads 16.57 mW): **missed** | make power on base of 413f165 |
 | routing layers | signals M1 to M7, power M8 and M9 | M2 to M7 for signals, M8 and M9 straps | floorplan check, sign-off routing |
 | detailed route | no violation | 25,109 after one router pass: **open** | base of 413f165, runs/route.rst |
 | static IR drop | at most 3% per rail | VDD 27.96%, VSS 7.88%: **missed** | sign-off ir on base of 413f165 |
