@@ -222,6 +222,12 @@ reach the rails through via stacks two cuts wide, whose landings on M3 to M7 are
 long, so M3 to M7 stay free for signals. M8 straps of the same width join M9 only. The SRAMs' M4
 supply stripes are reached from the M9 straps that cross them.
 
+The first static drop analysis on the routed database (feed points on a 50 um flip-chip array,
+2.5 mW per SRAM) gave 27.96% on VDD, at the cells in the channel between the SRAM columns, and
+7.88% on VSS, at an SRAM, against the limit of 3% (runs/signoff.rst). The grid over the SRAM block
+has no M8 straps and the channel's rows reach M9 through one narrow piece, so the SRAM block and
+its channel need straps of their own and more connections to M9.
+
 Scan
 ~~~~
 

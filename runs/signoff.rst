@@ -105,3 +105,24 @@ The project's own checks on the routed database, in the same run:
    PASS  make vt-share
    PASS  make scan-shift
    FAIL  signoff run signoff/mrd.toml (verdict FAIL, exit 1, log build/signoff/mrd.log)
+
+Hand-off views
+--------------
+
+``make views`` wrote into ``build/flow/views/base/``: ``mrd.gds`` (98 MB), ``mrd.lef``,
+``mrd.v`` and ``mrd_power.v`` (with supply pins), ``mrd_slow.spef`` and ``mrd_fast.spef`` (one
+extraction, since the kit has one set of RC rules), ``mrd_func.sdc`` and ``mrd_shift.sdc``
+(self-contained), and ``mrd_slow.lib`` (0.63 V, 100 C) and ``mrd_fast.lib`` (0.77 V, 0 C), each
+written in a session with only its corner loaded. Their check passed. The LEF gives the L as its
+outline:
+
+::
+
+   MACRO mrd
+     FOREIGN mrd 0 0 ;
+     CLASS BLOCK ;
+     SIZE 151.902 BY 152.01 ;
+   ...
+       LAYER OVERLAP ;
+        POLYGON 0 0 151.902 0 151.902 83.7 91.152 83.7 91.152 152.01 0 152.01 ;
+
