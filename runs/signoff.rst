@@ -92,6 +92,9 @@ The project's own checks on the routed database, in the same run:
      - SLVT 0.3% of cells, passes
    * - ``make scan-shift``
      - eight chains of 74 to 1,052 flops, 1,308 shifts, every chain delivered every bit, passes
+   * - ``make scan-shift-fault`` (after the run)
+     - chain 3 opened in the simulated final netlist: the shift failed on that chain alone, as it
+       must
 
 ``make signoff`` ended with its summary and exit status 2:
 
