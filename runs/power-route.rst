@@ -123,3 +123,24 @@ The fix that follows is a registered read select: a 6-bit copy of the read point
 clock gate, loaded only while the estimator counts, so that no pointer bit reaches the multiplexer
 otherwise; and the target lookup moved behind ``taken_pattern``. Both are RTL changes after the
 freeze with this record as their reason, and need a new flow run.
+
+Routed figures and what the fix can reach
+-----------------------------------------
+
+On the routed database with its SPEF (runs/signoff.rst) the ratio is 68.3%: 16.572 mW at four
+reads and 11.316 mW at two, of which the estimator takes 2.912 and 2.235 mW and the clock buffers
+2.690 and 2.149 mW. Taking the estimator out altogether would give (11.316 - 2.235) / (16.572 -
+2.912) = 66.5%, and taking out the clock buffers as well 63.2%. So the estimator fix alone cannot
+meet 65%: the clock tree's share that does not scale with the lanes has to fall as well, or the
+survivor's older columns have to move at half rate as the plan lists.
+
+The registered read select is written and verified on the branch ``estimator-read-select`` (not on
+the main line, since no flow has run on it): a 6-bit copy of the read pointer behind its own clock
+gate, loaded from a start and on every pop while the estimator reads, with an assertion that it
+equals the pointer whenever a take can happen (seen to fail with the start load taken out). It
+passes signoff lock, design, bench, coverage (801 of 801 lines, 326 of 326 branches) and mutants
+(29 of 30, 19 of 20) and the four-state check. In its synthesized netlist the read pointer has 38
+loads instead of 4,017, and the estimator's power without layout falls from 20.3 to 3.8 mW at four
+reads and from 28.0 to 4.3 mW at two. Those synthesis figures have no buffering and no tree and
+are only good for the direction of a change.
+

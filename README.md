@@ -57,8 +57,10 @@ In this order, each from the run records:
 * Static IR drop (runs/signoff.rst). The SRAM block and the cells in its channel reach the M9
   straps through too few connections: straps over the SRAM block and its channel, and feed points
   nearer than 71 um per rail.
-* Two-read power (runs/power-route.rst): a registered read select for the estimator's sample store
-  and the target lookup behind the take register, as RTL changes after the freeze.
+* Two-read power (runs/power-route.rst): the registered read select for the estimator's sample
+  store (branch `estimator-read-select`, verified on the bench, not yet through the flow), and a
+  smaller fixed share of the clock tree or the half-rate survivor columns, since the estimator
+  alone cannot bring the ratio under 65%.
 * Clock tree: the slew limit of 60 ps at TT and the skew of the port registers.
 * The ECO stage on a clean route for the last setup paths, then `make signoff` again.
 * CI takes about 45 minutes against the 20-minute aim, most of it in the flow through placement.
