@@ -20,7 +20,8 @@ two hours, and the route that went on to GDS had one router pass, so routing, DR
 its 25,109 violations. The other open items are setup short by 7.8 ps on three endpoints, the clock
 slew and one port register's skew, static IR drop around the SRAM block (28% on VDD against 3%),
 and two-read power (68.3% against 65%), whose cause is found (runs/power-route.rst).
-`signoff/pending` lists each with its figure.
+`signoff/pending` lists each with its figure. CI passed from a clean checkout of commit cf4d2c0
+(6 of 6 steps, 37 minutes); the later commits change records and documents only.
 
 ## Targets and results
 
