@@ -21,7 +21,7 @@ its 25,109 violations. The other open items are setup short by 7.8 ps on three e
 slew and one port register's skew, static IR drop around the SRAM block (28% on VDD against 3%),
 and two-read power (68.3% against 65%), whose cause is found (runs/power-route.rst).
 `signoff/pending` lists each with its figure. CI passed from a clean checkout of commit cf4d2c0
-(6 of 6 steps, 37 minutes); the later commits change records and documents only.
+(6 of 6 steps, 38 minutes); the later commits change records and documents only.
 
 ## Targets and results
 
