@@ -64,7 +64,7 @@ In this order, each from the run records:
   alone cannot bring the ratio under 65%.
 * Clock tree: the slew limit of 60 ps at TT and the skew of the port registers.
 * The ECO stage on a clean route for the last setup paths, then `make signoff` again.
-* CI takes about 45 minutes against the 20-minute aim, most of it in the flow through placement.
+* CI takes about 40 minutes against the 20-minute aim, most of it in the flow through placement.
 
 ## Layout of the repository
 
@@ -91,7 +91,7 @@ the design. Only `signoff run` giving SIGNOFF PASS signs the design off.
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the CI test, about 45 minutes: model self-check, case regeneration, signoff lock, design, bench, coverage and mutants, four-state reset check and its deliberate faults, flow through placement with its checks and `signoff run --early` |
+| `bash .ci/run` | the CI test, about 40 minutes: model self-check, case regeneration, signoff lock, design, bench, coverage and mutants, four-state reset check and its deliberate faults, flow through placement with its checks and `signoff run --early` |
 | `make place` | synthesis, floorplan and placement into build/flow |
 | `make ci-flow` | `make place`, the flow's checks, the floorplan check and `signoff run --early` |
 | `make cts`, `make route`, `make final` | clock tree and repair; global route, detailed route and the ECO stage; fill, extraction and GDS |
