@@ -25,9 +25,9 @@ The second pass reached 70% after 62 minutes with 14,489 violations left. At tha
 would have needed several more hours of passes, more than the session had left, and a router that
 is stopped writes nothing. We stopped it.
 
-Cause, as far as it is known: the violations sit where cells are densest. The global placer packs
-cells to its target density of 0.62 while the core's average is 53%, so pin access on M2 is crowded
-in the packed areas. The power grid's via stacks from the M2 rails to the M9 straps (5,502 of them,
+Likely cause, not yet checked against a density map: the global placer packs cells up to its
+target density of 0.62 while the core's average is 53%, so pin access on M2 is crowded wherever
+it packed them. The power grid's via stacks from the M2 rails to the M9 straps (5,502 of them,
 two cuts wide, every 0.54 um along each strap) take M3 to M8 tracks along every strap, which the
 V3 and V4 cut-spacing violations point to, but they are a small share. Left to try in the next
 placement: a global target density near the average utilization, so that no area is packed above
