@@ -25,9 +25,13 @@ The second pass reached 70% after 62 minutes with 14,489 violations left. At tha
 would have needed several more hours of passes, more than the session had left, and a router that
 is stopped writes nothing. We stopped it.
 
-Likely cause, not yet checked against a density map: the global placer packs cells up to its
-target density of 0.62 while the core's average is 53%, so pin access on M2 is crowded wherever
-it packed them. The power grid's via stacks from the M2 rails to the M9 straps (5,502 of them,
+Likely cause: the global placer packs cells up to its target density of 0.62 while the core's
+average is 53%, so pin access on M2 is crowded wherever it packed them. A one-off count on the
+global-routed database and sign-off's routing markers of the one-pass route (below), in squares of
+10 um with cells in them, supports this in part: by quartile of local cell density the squares
+average 122 markers (density 0.07 to 0.48), 260 (0.48 to 0.56), 312 (0.56 to 0.61) and 334 (0.61
+to 0.77), a correlation of 0.43. Squares of average density have many markers too, so density is
+not the whole cause. The power grid's via stacks from the M2 rails to the M9 straps (5,502 of them,
 two cuts wide, every 0.54 um along each strap) take M3 to M8 tracks along every strap, which the
 V3 and V4 cut-spacing violations point to, but they are a small share. Left to try in the next
 placement: a global target density near the average utilization, so that no area is packed above
