@@ -101,16 +101,18 @@ module mrd_noise_estimator
     .ENTRIES (ENTRIES),
     .WIDTH   (LANES * W_BITS)
   ) u_sample_fifo (
-    .clk        (clk),
-    .rst        (rst),
-    .scan_en    (scan_en),
-    .push       (w_valid),
-    .store      (store),
-    .push_data  (w),
-    .push_index (write_index),
-    .pop        (dec_valid),
-    .pop_data   (stored_sample),
-    .pop_index  (read_index)
+    .clk         (clk),
+    .rst         (rst),
+    .scan_en     (scan_en),
+    .push        (w_valid),
+    .store       (store),
+    .push_data   (w),
+    .push_index  (write_index),
+    .pop         (dec_valid),
+    .read_start  (start),
+    .read_follow (read_waiting | read_active),
+    .pop_data    (stored_sample),
+    .pop_index   (read_index)
   );
 
   // READ SIDE

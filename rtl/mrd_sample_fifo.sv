@@ -14,6 +14,8 @@ module mrd_sample_fifo #(
   output logic [INDEX_BITS-1:0] push_index,
 
   input  logic                  pop,         // decision leaves the survivor
+  input  logic                  read_start,  // pop_data wanted from the next cycle on
+  input  logic                  read_follow, // pop_data wanted in this cycle
   output logic [WIDTH-1:0]      pop_data,
   output logic [INDEX_BITS-1:0] pop_index
 );
@@ -94,7 +96,33 @@ module mrd_sample_fifo #(
     assign entry[e] = entry_register;
   end
 
-  assign pop_data = entry[pop_index];
+  // READ SELECT
+
+  // The read multiplexer takes its select from a copy of the read pointer that follows it only
+  // while the estimator reads, so that it does not switch on the positions that are not counted.
+  // A start loads the pointer's next value, and from then on every pop does the same.
+  logic                  select_clock;
+  logic [INDEX_BITS-1:0] pop_index_next;
+  logic [INDEX_BITS-1:0] read_select;
+
+  assign pop_index_next = pop ? pop_index + 1'b1 : pop_index;
+
+  mrd_clock_gate u_select_gate (
+    .clk         (clk),
+    .enable      (read_start | (read_follow & pop) | rst),
+    .test_enable (scan_en),
+    .gclk        (select_clock)
+  );
+
+  always_ff @(posedge select_clock) begin
+    if (rst) begin
+      read_select <= '0;
+    end else begin
+      read_select <= pop_index_next;
+    end
+  end
+
+  assign pop_data = entry[read_select];
 
   // CHECKS
 
@@ -102,6 +130,12 @@ module mrd_sample_fifo #(
   occupancy_within_entries : assert property (
     @(posedge clk) disable iff (rst)
     (write_pointer - read_pointer) <= (INDEX_BITS + 1)'(ENTRIES)
+  );
+
+  // Every take reads the entry of its own position
+  select_follows_pointer : assert property (
+    @(posedge clk) disable iff (rst)
+    !read_follow || (read_select == pop_index)
   );
 
   store_with_push : assert property (
