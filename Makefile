@@ -34,7 +34,8 @@ PLACE_INPUTS := $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc $(DESIGN_C
   flow/placement.tcl flow/notch.tcl flow/scan_stitch.tcl flow/resize.tcl flow/detail_place.tcl
 CTS_INPUTS := $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(DESIGN_CONFIG) flow/cts.mk flow/clock_tree.tcl \
   flow/post_cts.tcl $(FLOW_SDC) $(wildcard constraints/*.sdc)
-ROUTE_INPUTS := $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc $(DESIGN_CONFIG) flow/route.mk flow/global_route.tcl
+ROUTE_INPUTS := $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc $(DESIGN_CONFIG) flow/route.mk flow/global_route_pre.tcl \
+  flow/global_route.tcl
 ECO_INPUTS := $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_1_grt.sdc $(DESIGN_CONFIG) flow/eco.tcl
 FINAL_INPUTS := $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(DESIGN_CONFIG) flow/finish.mk flow/final_report.tcl \
   flow/final_timing.tcl

@@ -4,6 +4,41 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# M9 STRAP PATTERN
+# The straps come in VDD and VSS pairs, 1.0 um apart, one pair centred on each SRAM column's centre
+# line and one on the channel between the columns. An SRAM's supply current enters its M4 stripes at
+# the macro's centre, and the channel's rails are only as long as the channel is wide, so each of
+# them needs a strap of both nets close by. The pitch is the distance between the column centres
+# divided so that it stays within 14 um; the pattern then repeats over the whole core.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set sram_centers {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "BLOCK"} {
+    set box [$inst getBBox]
+    lappend sram_centers [expr {([$box xMin] + [$box xMax]) / 2}]
+  }
+}
+set sram_centers [lsort -integer -unique $sram_centers]
+if {[llength $sram_centers] != 2} {
+  error "expected the SRAMs in two columns, found column centres at {$sram_centers}"
+}
+lassign $sram_centers west_center east_center
+set strap_width 1.6
+set strap_spacing 1.0
+set divisions 1
+while {($east_center - $west_center) / double($divisions) > 14.0 * $dbu} {
+  incr divisions
+}
+set strap_pitch_dbu [expr {($east_center - $west_center) / $divisions}]
+set strap_pitch [expr {double($strap_pitch_dbu) / $dbu}]
+set core_x0 [[$block getCoreArea] xMin]
+# pdngen measures the offset to the centre line of the pair's first strap
+set first_dbu [expr {$west_center - round(($strap_spacing + $strap_width) / 2.0 * $dbu) - $core_x0}]
+set strap_offset [expr {double($first_dbu % $strap_pitch_dbu) / $dbu}]
+puts [format "M9 straps: pairs every %.3f um, first strap centred %.3f um from the core edge, column centres %.3f and %.3f um" \
+  $strap_pitch $strap_offset [expr {double($west_center) / $dbu}] [expr {double($east_center) / $dbu}]]
+
 # RAILS AND M9 STRAPS
 # M1 and M2 rails under every row. M3 to M7 are left to signals, so the rails climb to the M9 straps
 # by via stacks two cuts wide, where each strap crosses a rail of its net. The straps are the block's
@@ -11,14 +46,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch \
+  -offset $strap_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M9} -max_columns 2 -cut_pitch {0.114 0.114}
 
 # SRAMS
-# Each SRAM's M4 supply stripes run east-west under the M9 straps and are joined where they cross
+# Each SRAM's M4 supply stripes run east-west under the M9 straps and are joined where they cross, by
+# stacks as wide as the strap: the centre pair carries each SRAM's current up from one stripe.
 define_pdn_grid -name sram -macro -cells fakeram_256x64 -voltage_domains CORE -halo {2.5 2.5 2.5 2.5}
-add_pdn_connect -grid sram -layers {M4 M9} -max_columns 2 -cut_pitch {0.114 0.114}
+add_pdn_connect -grid sram -layers {M4 M9} -cut_pitch {0.114 0.114}
 
 # M8 STRAPS
 # M8 runs parallel to the rails, so it joins the mesh from above only. A grid of its own, built last, keeps

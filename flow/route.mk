@@ -1,6 +1,7 @@
 # GLOBAL ROUTE
 # The stock steps repair design and timing on global-route parasitics and look for antennas; the hook
 # reports the outcome at each corner.
+export PRE_GLOBAL_ROUTE_TCL = flow/global_route_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = flow/global_route.tcl
 
 # FILL
