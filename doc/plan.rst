@@ -287,4 +287,13 @@ the survivor's best-state tree, were not made, because the paths that they short
 after repair.
 
 From the freeze on, an RTL change needs a reason from a report, a review or a failing test, and is
-listed here with that reason. None has been made since.
+listed here with that reason. Changes since the freeze:
+
+* Estimator sample store, registered read select (``mrd_sample_fifo``). Reason: the power report of
+  the routed database of 413f165 (runs/power-route.rst) put two-read power at 68.3% of four-read
+  power against the limit of 65%, and the estimator's share at two reads (2.24 mW) came from its
+  read multiplexer, whose select followed the read pointer on every decision, counted or not. The
+  select is now a copy of the pointer, loaded through its own clock gate only when a read starts
+  and on each take while the estimator reads; the assertion ``select_follows_pointer`` holds it
+  equal to the pointer whenever data is taken. Bench, coverage and mutants passed on the change
+  before it entered the flow.
