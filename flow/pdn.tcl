@@ -59,7 +59,11 @@ add_pdn_connect -grid sram -layers {M4 M9} -cut_pitch {0.114 0.114}
 
 # M8 STRAPS
 # M8 runs parallel to the rails, so it joins the mesh from above only. A grid of its own, built last, keeps
-# the rail and SRAM stacks first: an M8 strap gives way around each stack of the other net.
+# the rail and SRAM stacks first: an M8 strap gives way around each stack of the other net. Where an
+# M8 strap crosses an M9 strap of its net, the rails' own stacks already rise through it, so the
+# crossing gets one row of V8 cuts on the strap's centre line, which lies halfway between two rails
+# (an offset of 7.5 rows): a full array there put 2,484 pairs of V8 cuts closer than the 57 nm that
+# the rules allow, against the rail stacks' cuts.
 define_pdn_grid -name mesh -voltage_domains CORE
-add_pdn_stripe -grid mesh -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
-add_pdn_connect -grid mesh -layers {M8 M9} -cut_pitch {0.114 0.114}
+add_pdn_stripe -grid mesh -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.025
+add_pdn_connect -grid mesh -layers {M8 M9} -max_rows 1 -cut_pitch {0.114 0.114}
