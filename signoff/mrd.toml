@@ -1,10 +1,14 @@
 include = "signoff/mrd.limits.toml"
 design = "design.json"
 
+# The flow variant whose results are judged: signoff run ... -D variant=NAME
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow/results/asap7/mrd/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/mrd/base/6_final.odb"
-gds = "build/flow/results/asap7/mrd/base/6_final.gds"
+synth = "build/flow/results/asap7/mrd/$variant/1_2_yosys.v"
+odb = "build/flow/results/asap7/mrd/$variant/6_final.odb"
+gds = "build/flow/results/asap7/mrd/$variant/6_final.gds"
 
 [[mode]]
 name = "func"
