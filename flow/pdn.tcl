@@ -51,19 +51,28 @@ add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_spacing 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M9} -max_columns 2 -cut_pitch {0.114 0.114}
 
-# SRAMS
-# Each SRAM's M4 supply stripes run east-west under the M9 straps and are joined where they cross, by
-# stacks as wide as the strap: the centre pair carries each SRAM's current up from one stripe.
-define_pdn_grid -name sram -macro -cells fakeram_256x64 -voltage_domains CORE -halo {2.5 2.5 2.5 2.5}
-add_pdn_connect -grid sram -layers {M4 M9} -cut_pitch {0.114 0.114}
-
-# M8 STRAPS
-# M8 runs parallel to the rails, so it joins the mesh from above only. A grid of its own, built last, keeps
-# the rail and SRAM stacks first: an M8 strap gives way around each stack of the other net. Where an
-# M8 strap crosses an M9 strap of its net, the rails' own stacks already rise through it, so the
-# crossing gets one row of V8 cuts on the strap's centre line, which lies halfway between two rails
-# (an offset of 7.5 rows): a full array there put 2,484 pairs of V8 cuts closer than the 57 nm that
-# the rules allow, against the rail stacks' cuts.
+# M8 STRAPS AND THE SECOND SET OF M9 STRAPS
+# M8 runs parallel to the rails, so it joins the mesh from above only. A grid of its own, built after
+# the rails, keeps their stacks first: an M8 strap gives way around each stack of the other net.
+# Where an M8 strap crosses an M9 strap of its net, the rails' own stacks already rise through it, so
+# the crossing gets one row of V8 cuts on the strap's centre line, which lies halfway between two
+# rails (an offset of 7.5 rows): a full array there put 2,484 pairs of V8 cuts closer than the 57 nm
+# that the rules allow, against the rail stacks' cuts.
+# M8 cannot pass over the SRAMs, whose grid owns M5 to M8 there, so over them the M9 straps had no
+# lateral path to a bump but their own length: the straps of the SRAM block ran 70 um to the nearest
+# fed strap, and in an own estimate with the SRAMs at 2.5 mW the drop at their centres was 10% and 7%.
+# This grid therefore adds a second set of M9 pairs halfway between the first, which join the M8
+# straps and, over the SRAMs, the SRAMs' stripes, but not the rails, so that the rails' stacks (and
+# the tracks that they take from M3 to M8) are not doubled. The same estimate then gave 3.1% and 2.7%,
+# with the feed points on the first set of straps left out; sign-off's run is the figure that counts.
 define_pdn_grid -name mesh -voltage_domains CORE
 add_pdn_stripe -grid mesh -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.025
+add_pdn_stripe -grid mesh -layer M9 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch \
+  -offset [expr {$strap_offset + $strap_pitch / 2.0}]
 add_pdn_connect -grid mesh -layers {M8 M9} -max_rows 1 -cut_pitch {0.114 0.114}
+
+# SRAMS
+# Each SRAM's M4 supply stripes run east-west under the M9 straps of both sets and are joined where
+# they cross, by stacks as wide as the strap. Built last, so that the second set is there to join.
+define_pdn_grid -name sram -macro -cells fakeram_256x64 -voltage_domains CORE -halo {2.5 2.5 2.5 2.5}
+add_pdn_connect -grid sram -layers {M4 M9} -cut_pitch {0.114 0.114}
