@@ -40,7 +40,7 @@ ECO_INPUTS := $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_1_grt.sdc $(DESIGN_CONFIG
 FINAL_INPUTS := $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(DESIGN_CONFIG) flow/finish.mk flow/final_report.tcl \
   flow/final_timing.tcl
 
-.PHONY: all synth floorplan place cts route final image report check-floorplan flow-checks ci-flow clean-flow FORCE
+.PHONY: all synth floorplan place cts route final image report clock-report check-floorplan flow-checks ci-flow clean-flow FORCE
 all: place
 
 $(STAMPS)/synth.hash: FORCE
@@ -131,6 +131,10 @@ image:
 # On the database as it stands; ci-flow builds it first
 report:
 	$(ORFS) run RUN_SCRIPT=scripts/flow_report.tcl RUN_LOG_NAME_STEM=flow_report
+
+# Clock slew at the register clock pins and the widest leaves, on REPORT_STAGE (default 4_cts)
+clock-report:
+	$(ORFS) run RUN_SCRIPT=scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report
 
 check-floorplan:
 	status=0; \

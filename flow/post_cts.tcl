@@ -83,6 +83,130 @@ foreach pin $sram_pins {
 }
 puts "SRAM clock buffer at [expr {$center_x / double($dbu)}] [expr {$center_y / double($dbu)}] um, fed from [$feed getName]"
 
+# WIDE LEAVES
+# The builder does not hold a small tree's leaves to its cluster diameter: one leaf of the ungated
+# register tree drove 15 registers spread over 58 x 20 um, and in the routed run of 413f165 their
+# clock slew reached 113 ps at TT against sign-off's 60 ps. A leaf buffer with a register whose clock
+# slew exceeds 45 ps at the slow corner on placement estimates is split: its registers are halved
+# along the wider side until each group is at most 20 um across (at least once), the buffer moves to
+# the first group's centre, and each other group gets a copy of it at its own centre, fed from the
+# same net, so that every register keeps its number of buffers to the root. Leaves under the bound
+# are left alone, since each copy adds clock power.
+set leaf_limit [expr {20 * $dbu}]
+set leaf_slew_bound 45.0
+estimate_parasitics -placement
+
+proc sink_groups {iterms limit} {
+  set points {}
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend points [list $x $y $iterm]
+  }
+  set xs [lmap point $points { lindex $point 0 }]
+  set ys [lmap point $points { lindex $point 1 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $points] < 2 || max($width, $height) <= $limit} {
+    return [list $iterms]
+  }
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set sorted [lsort -integer -index $axis $points]
+  set half [expr {[llength $sorted] / 2}]
+  set first [lmap point [lrange $sorted 0 [expr {$half - 1}]] { lindex $point 2 }]
+  set second [lmap point [lrange $sorted $half end] { lindex $point 2 }]
+  return [concat [sink_groups $first $limit] [sink_groups $second $limit]]
+}
+
+# The builder's dummy loads balance a leaf's capacitance and drive nothing; they stay on the buffer
+proc is_dummy_load {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc group_center {iterms} {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
+}
+
+set split_leaves 0
+set split_buffers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set driver_inst [$driver getInst]
+  if {![string match BUF* [[$driver_inst getMaster] getName]]} {
+    continue
+  }
+  set loads {}
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] eq $driver_inst} {
+      continue
+    }
+    if {[$iterm isInputSignal] && [is_register [$iterm getInst]]} {
+      lappend loads $iterm
+    } elseif {[$iterm isInputSignal] && ![is_dummy_load [$iterm getInst]]} {
+      set leaf 0
+    }
+  }
+  if {!$leaf || [llength $loads] < 2} {
+    continue
+  }
+  set worst_slew 0.0
+  foreach iterm $loads {
+    set worst_slew [expr {max($worst_slew, [get_property [get_pins [$iterm getName]] slew_max])}]
+  }
+  if {$worst_slew <= $leaf_slew_bound} {
+    continue
+  }
+  set xs [lmap iterm $loads { lindex [[$iterm getInst] getLocation] 0 }]
+  set ys [lmap iterm $loads { lindex [[$iterm getInst] getLocation] 1 }]
+  set span [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+  set groups [sink_groups $loads [expr {min($leaf_limit, $span / 2)}]]
+  if {[llength $groups] < 2} {
+    continue
+  }
+  set input [[$driver_inst findITerm A] getNet]
+  lassign [group_center [lindex $groups 0]] x y
+  $driver_inst setLocation $x $y
+  foreach group [lrange $groups 1 end] {
+    set name "leaf_split_$split_buffers"
+    set new_net [odb::dbNet_create $block ${name}_net]
+    $new_net setSigType CLOCK
+    set buffer [odb::dbInst_create $block [$driver_inst getMaster] $name]
+    lassign [group_center $group] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $new_net
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $new_net
+    }
+    incr split_buffers
+  }
+  puts [format "Leaf %s: %d registers, clock slew up to %.1f ps, split in %d groups" [$net getName] \
+    [llength $loads] $worst_slew [llength $groups]]
+  incr split_leaves
+}
+puts "Wide leaves split: $split_leaves, buffers added: $split_buffers"
+
 # CONSTRAINTS ON THE BUILT TREE
 # Port budgets now count from the registers' mean arrival
 estimate_parasitics -placement
