@@ -40,7 +40,7 @@ ECO_INPUTS := $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_1_grt.sdc $(DESIGN_CONFIG
 FINAL_INPUTS := $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(DESIGN_CONFIG) flow/finish.mk flow/final_report.tcl \
   flow/final_timing.tcl
 
-.PHONY: all synth floorplan place cts route final image report clock-report check-floorplan flow-checks ci-flow clean-flow FORCE
+.PHONY: all synth floorplan place cts route final image report clock-report port-skew check-floorplan flow-checks ci-flow clean-flow FORCE
 all: place
 
 $(STAMPS)/synth.hash: FORCE
@@ -135,6 +135,10 @@ report:
 # Clock slew at the register clock pins and the widest leaves, on REPORT_STAGE (default 4_cts)
 clock-report:
 	$(ORFS) run RUN_SCRIPT=scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report
+
+# Clock arrival at the port registers against their mean, on REPORT_STAGE (default 4_cts)
+port-skew:
+	$(ORFS) run RUN_SCRIPT=scripts/port_skew.tcl RUN_LOG_NAME_STEM=port_skew
 
 check-floorplan:
 	status=0; \

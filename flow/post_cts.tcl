@@ -267,6 +267,63 @@ puts "Delay buffers taken out: $removed, median latency [format %.1f $median] ps
 estimate_parasitics -placement
 read_sdc $::env(CLOCK_TREE_SDC)
 
+# EARLY PORT REGISTERS
+# Sign-off holds each register at a port of core_clk to within 55.6 ps (5% of the period) of those
+# registers' mean clock arrival. On this session's base run two of 202 came 95 ps before the mean at
+# the slow corner, on a shallow gated branch. Each port register more than 40 ps early gets
+# buffers on its own clock pin, one for each 31 ps that it lacks.
+set port_registers {}
+foreach path [find_timing_paths -from [all_inputs -no_clocks] -to [all_registers -data_pins] -path_delay max \
+  -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+  lappend port_registers [sta::sta_to_db_inst [[get_property $path endpoint] instance]]
+}
+foreach path [find_timing_paths -from [all_registers -clock_pins] -to [all_outputs] -path_delay max \
+  -group_path_count 100000 -endpoint_path_count 100000] {
+  lappend port_registers [sta::sta_to_db_inst [[get_property $path startpoint] instance]]
+}
+set port_latency [dict create]
+foreach {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  if {$inst in $port_registers} {
+    dict set port_latency $inst [sta::time_sta_ui [dict get $corners slow]]
+  }
+}
+set port_mean [expr {[tcl::mathop::+ {*}[dict values $port_latency]] / [dict size $port_latency]}]
+set delayed 0
+dict for {inst value} $port_latency {
+  set lack [expr {$port_mean - 40.0 - $value}]
+  if {$lack <= 0} {
+    continue
+  }
+  set clock_pin ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isClocked]} {
+      set clock_pin $iterm
+    }
+  }
+  lassign [$inst getLocation] x y
+  for {set index 0} {$index < int(ceil($lack / $buffer_delay))} {incr index} {
+    set name "port_delay_${delayed}_$index"
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_R] $name]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set upstream [$clock_pin getNet]
+    $clock_pin disconnect
+    [$buffer findITerm A] connect $upstream
+    [$buffer findITerm Y] connect $net
+    $clock_pin connect $net
+  }
+  puts [format "Port register %s: %.1f ps against a mean of %.1f ps, %d buffers on its clock pin" [$inst getName] \
+    $value $port_mean [expr {int(ceil($lack / $buffer_delay))}]]
+  incr delayed
+}
+puts "Early port registers delayed: $delayed of [dict size $port_latency]"
+
+estimate_parasitics -placement
+read_sdc $::env(CLOCK_TREE_SDC)
+
 # TREE AND TIMING
 proc report_timing_state {label} {
   puts "TIMING $label"
