@@ -104,211 +104,158 @@ to_ns = "window_end_ns"
 # block's place in the array is not known yet, so a VDD pillar sits half a pitch inside the die's
 # lower-left corner. Written by make bumps (scripts/power/bumps.tcl) from the floorplan's grid.
 sources.VDD = [
-  ["M9", 31.160, 14.123],
-  ["M9", 31.160, 16.101],
-  ["M9", 31.160, 18.078],
-  ["M9", 31.160, 20.056],
-  ["M9", 31.160, 22.034],
-  ["M9", 31.160, 24.011],
-  ["M9", 31.160, 25.989],
-  ["M9", 31.160, 27.966],
-  ["M9", 31.160, 29.944],
-  ["M9", 31.160, 31.922],
-  ["M9", 31.160, 33.899],
-  ["M9", 31.160, 35.877],
-  ["M9", 20.360, 13.393],
-  ["M9", 20.360, 15.328],
-  ["M9", 20.360, 17.262],
-  ["M9", 20.360, 19.197],
-  ["M9", 20.360, 21.131],
-  ["M9", 20.360, 23.066],
-  ["M9", 20.360, 25.000],
-  ["M9", 20.360, 26.934],
-  ["M9", 20.360, 28.869],
-  ["M9", 20.360, 30.803],
-  ["M9", 20.360, 32.738],
-  ["M9", 20.360, 34.672],
-  ["M9", 20.360, 36.607],
-  ["M9", 31.160, 114.123],
-  ["M9", 31.160, 116.101],
-  ["M9", 31.160, 118.078],
-  ["M9", 31.160, 120.056],
-  ["M9", 31.160, 122.034],
-  ["M9", 31.160, 124.011],
-  ["M9", 31.160, 125.989],
-  ["M9", 31.160, 127.966],
-  ["M9", 31.160, 129.944],
-  ["M9", 31.160, 131.922],
-  ["M9", 31.160, 133.899],
-  ["M9", 31.160, 135.877],
-  ["M9", 20.360, 113.393],
-  ["M9", 20.360, 115.328],
-  ["M9", 20.360, 117.262],
-  ["M9", 20.360, 119.197],
-  ["M9", 20.360, 121.131],
-  ["M9", 20.360, 123.066],
-  ["M9", 20.360, 125.000],
-  ["M9", 20.360, 126.934],
-  ["M9", 20.360, 128.869],
-  ["M9", 20.360, 130.803],
-  ["M9", 20.360, 132.738],
-  ["M9", 20.360, 134.672],
-  ["M9", 20.360, 136.607],
-  ["M9", 85.160, 67.718],
-  ["M9", 85.160, 69.539],
-  ["M9", 85.160, 71.359],
-  ["M9", 85.160, 73.180],
-  ["M9", 85.160, 75.000],
-  ["M9", 85.160, 76.820],
-  ["M9", 85.160, 78.641],
-  ["M9", 85.160, 80.461],
-  ["M9", 85.160, 82.282],
-  ["M9", 74.360, 62.516],
-  ["M9", 74.360, 64.437],
-  ["M9", 74.360, 66.358],
-  ["M9", 74.360, 68.278],
-  ["M9", 74.360, 70.199],
-  ["M9", 74.360, 72.119],
-  ["M9", 74.360, 74.040],
-  ["M9", 74.360, 75.960],
-  ["M9", 74.360, 77.881],
-  ["M9", 74.360, 79.801],
-  ["M9", 74.360, 81.722],
-  ["M9", 74.360, 83.642],
-  ["M9", 74.360, 85.563],
-  ["M9", 74.360, 87.484],
-  ["M9", 63.560, 69.963],
-  ["M9", 63.560, 71.642],
-  ["M9", 63.560, 73.321],
-  ["M9", 63.560, 75.000],
-  ["M9", 63.560, 76.679],
-  ["M9", 63.560, 78.358],
-  ["M9", 63.560, 80.037],
-  ["M9", 128.360, 12.960],
-  ["M9", 128.360, 14.812],
-  ["M9", 128.360, 16.665],
-  ["M9", 128.360, 18.517],
-  ["M9", 128.360, 20.369],
-  ["M9", 128.360, 22.222],
-  ["M9", 128.360, 24.074],
-  ["M9", 128.360, 25.926],
-  ["M9", 128.360, 27.778],
-  ["M9", 128.360, 29.631],
-  ["M9", 128.360, 31.483],
-  ["M9", 128.360, 33.335],
-  ["M9", 128.360, 35.188],
-  ["M9", 128.360, 37.040],
-  ["M9", 117.560, 14.955],
-  ["M9", 117.560, 16.782],
-  ["M9", 117.560, 18.608],
-  ["M9", 117.560, 20.434],
-  ["M9", 117.560, 22.261],
-  ["M9", 117.560, 24.087],
-  ["M9", 117.560, 25.913],
-  ["M9", 117.560, 27.739],
-  ["M9", 117.560, 29.566],
-  ["M9", 117.560, 31.392],
-  ["M9", 117.560, 33.218],
-  ["M9", 117.560, 35.045],
+  ["M9", 25.185, 12.501],
+  ["M9", 25.185, 14.424],
+  ["M9", 25.185, 16.347],
+  ["M9", 25.185, 18.270],
+  ["M9", 25.185, 20.193],
+  ["M9", 25.185, 22.116],
+  ["M9", 25.185, 24.039],
+  ["M9", 25.185, 25.961],
+  ["M9", 25.185, 27.884],
+  ["M9", 25.185, 29.807],
+  ["M9", 25.185, 31.730],
+  ["M9", 25.185, 33.653],
+  ["M9", 25.185, 35.576],
+  ["M9", 25.185, 37.499],
+  ["M9", 25.185, 112.501],
+  ["M9", 25.185, 114.424],
+  ["M9", 25.185, 116.347],
+  ["M9", 25.185, 118.270],
+  ["M9", 25.185, 120.193],
+  ["M9", 25.185, 122.116],
+  ["M9", 25.185, 124.039],
+  ["M9", 25.185, 125.961],
+  ["M9", 25.185, 127.884],
+  ["M9", 25.185, 129.807],
+  ["M9", 25.185, 131.730],
+  ["M9", 25.185, 133.653],
+  ["M9", 25.185, 135.576],
+  ["M9", 25.185, 137.499],
+  ["M9", 78.645, 63.043],
+  ["M9", 78.645, 65.036],
+  ["M9", 78.645, 67.029],
+  ["M9", 78.645, 69.022],
+  ["M9", 78.645, 71.014],
+  ["M9", 78.645, 73.007],
+  ["M9", 78.645, 75.000],
+  ["M9", 78.645, 76.993],
+  ["M9", 78.645, 78.986],
+  ["M9", 78.645, 80.978],
+  ["M9", 78.645, 82.971],
+  ["M9", 78.645, 84.964],
+  ["M9", 78.645, 86.957],
+  ["M9", 65.280, 67.141],
+  ["M9", 65.280, 69.105],
+  ["M9", 65.280, 71.070],
+  ["M9", 65.280, 73.035],
+  ["M9", 65.280, 75.000],
+  ["M9", 65.280, 76.965],
+  ["M9", 65.280, 78.930],
+  ["M9", 65.280, 80.895],
+  ["M9", 65.280, 82.859],
+  ["M9", 132.105, 14.716],
+  ["M9", 132.105, 16.585],
+  ["M9", 132.105, 18.455],
+  ["M9", 132.105, 20.325],
+  ["M9", 132.105, 22.195],
+  ["M9", 132.105, 24.065],
+  ["M9", 132.105, 25.935],
+  ["M9", 132.105, 27.805],
+  ["M9", 132.105, 29.675],
+  ["M9", 132.105, 31.545],
+  ["M9", 132.105, 33.415],
+  ["M9", 132.105, 35.284],
+  ["M9", 118.740, 14.180],
+  ["M9", 118.740, 16.148],
+  ["M9", 118.740, 18.115],
+  ["M9", 118.740, 20.082],
+  ["M9", 118.740, 22.049],
+  ["M9", 118.740, 24.016],
+  ["M9", 118.740, 25.984],
+  ["M9", 118.740, 27.951],
+  ["M9", 118.740, 29.918],
+  ["M9", 118.740, 31.885],
+  ["M9", 118.740, 33.852],
+  ["M9", 118.740, 35.820],
 ]
 sources.VSS = [
-  ["M9", 36.560, 70.244],
-  ["M9", 36.560, 72.147],
-  ["M9", 36.560, 74.049],
-  ["M9", 36.560, 75.951],
-  ["M9", 36.560, 77.853],
-  ["M9", 36.560, 79.756],
-  ["M9", 25.760, 62.523],
-  ["M9", 25.760, 64.443],
-  ["M9", 25.760, 66.362],
-  ["M9", 25.760, 68.282],
-  ["M9", 25.760, 70.201],
-  ["M9", 25.760, 72.121],
-  ["M9", 25.760, 74.040],
-  ["M9", 25.760, 75.960],
-  ["M9", 25.760, 77.879],
-  ["M9", 25.760, 79.799],
-  ["M9", 25.760, 81.718],
-  ["M9", 25.760, 83.638],
-  ["M9", 25.760, 85.557],
-  ["M9", 25.760, 87.477],
-  ["M9", 14.960, 67.554],
-  ["M9", 14.960, 69.415],
-  ["M9", 14.960, 71.277],
-  ["M9", 14.960, 73.138],
-  ["M9", 14.960, 75.000],
-  ["M9", 14.960, 76.862],
-  ["M9", 14.960, 78.723],
-  ["M9", 14.960, 80.585],
-  ["M9", 14.960, 82.446],
-  ["M9", 79.760, 13.442],
-  ["M9", 79.760, 15.368],
-  ["M9", 79.760, 17.295],
-  ["M9", 79.760, 19.221],
-  ["M9", 79.760, 21.147],
-  ["M9", 79.760, 23.074],
-  ["M9", 79.760, 25.000],
-  ["M9", 79.760, 26.926],
-  ["M9", 79.760, 28.853],
-  ["M9", 79.760, 30.779],
-  ["M9", 79.760, 32.705],
-  ["M9", 79.760, 34.632],
-  ["M9", 79.760, 36.558],
-  ["M9", 68.960, 14.056],
-  ["M9", 68.960, 16.046],
-  ["M9", 68.960, 18.036],
-  ["M9", 68.960, 20.026],
-  ["M9", 68.960, 22.015],
-  ["M9", 68.960, 24.005],
-  ["M9", 68.960, 25.995],
-  ["M9", 68.960, 27.985],
-  ["M9", 68.960, 29.974],
-  ["M9", 68.960, 31.964],
-  ["M9", 68.960, 33.954],
-  ["M9", 68.960, 35.944],
-  ["M9", 79.760, 113.442],
-  ["M9", 79.760, 115.368],
-  ["M9", 79.760, 117.295],
-  ["M9", 79.760, 119.221],
-  ["M9", 79.760, 121.147],
-  ["M9", 79.760, 123.074],
-  ["M9", 79.760, 125.000],
-  ["M9", 79.760, 126.926],
-  ["M9", 79.760, 128.853],
-  ["M9", 79.760, 130.779],
-  ["M9", 79.760, 132.705],
-  ["M9", 79.760, 134.632],
-  ["M9", 79.760, 136.558],
-  ["M9", 68.960, 114.056],
-  ["M9", 68.960, 116.046],
-  ["M9", 68.960, 118.036],
-  ["M9", 68.960, 120.026],
-  ["M9", 68.960, 122.015],
-  ["M9", 68.960, 124.005],
-  ["M9", 68.960, 125.995],
-  ["M9", 68.960, 127.985],
-  ["M9", 68.960, 129.974],
-  ["M9", 68.960, 131.964],
-  ["M9", 68.960, 133.954],
-  ["M9", 68.960, 135.944],
-  ["M9", 133.760, 66.083],
-  ["M9", 133.760, 68.060],
-  ["M9", 133.760, 70.037],
-  ["M9", 133.760, 72.014],
-  ["M9", 133.760, 73.992],
-  ["M9", 133.760, 75.969],
-  ["M9", 133.760, 77.946],
-  ["M9", 133.760, 79.923],
-  ["M9", 133.760, 81.900],
-  ["M9", 122.960, 62.668],
-  ["M9", 122.960, 64.591],
-  ["M9", 122.960, 66.514],
-  ["M9", 122.960, 68.437],
-  ["M9", 122.960, 70.361],
-  ["M9", 122.960, 72.284],
-  ["M9", 122.960, 74.207],
-  ["M9", 122.960, 76.130],
-  ["M9", 122.960, 78.054],
-  ["M9", 122.960, 79.977],
-  ["M9", 122.960, 81.900],
+  ["M9", 35.950, 68.971],
+  ["M9", 35.950, 70.694],
+  ["M9", 35.950, 72.416],
+  ["M9", 35.950, 74.139],
+  ["M9", 35.950, 75.861],
+  ["M9", 35.950, 77.584],
+  ["M9", 35.950, 79.306],
+  ["M9", 35.950, 81.029],
+  ["M9", 22.585, 62.736],
+  ["M9", 22.585, 64.622],
+  ["M9", 22.585, 66.509],
+  ["M9", 22.585, 68.396],
+  ["M9", 22.585, 70.283],
+  ["M9", 22.585, 72.170],
+  ["M9", 22.585, 74.057],
+  ["M9", 22.585, 75.943],
+  ["M9", 22.585, 77.830],
+  ["M9", 22.585, 79.717],
+  ["M9", 22.585, 81.604],
+  ["M9", 22.585, 83.491],
+  ["M9", 22.585, 85.378],
+  ["M9", 22.585, 87.264],
+  ["M9", 76.045, 12.544],
+  ["M9", 76.045, 14.460],
+  ["M9", 76.045, 16.376],
+  ["M9", 76.045, 18.293],
+  ["M9", 76.045, 20.209],
+  ["M9", 76.045, 22.125],
+  ["M9", 76.045, 24.042],
+  ["M9", 76.045, 25.958],
+  ["M9", 76.045, 27.875],
+  ["M9", 76.045, 29.791],
+  ["M9", 76.045, 31.707],
+  ["M9", 76.045, 33.624],
+  ["M9", 76.045, 35.540],
+  ["M9", 76.045, 37.456],
+  ["M9", 62.680, 22.886],
+  ["M9", 62.680, 24.295],
+  ["M9", 62.680, 25.705],
+  ["M9", 62.680, 27.114],
+  ["M9", 76.045, 112.544],
+  ["M9", 76.045, 114.460],
+  ["M9", 76.045, 116.376],
+  ["M9", 76.045, 118.293],
+  ["M9", 76.045, 120.209],
+  ["M9", 76.045, 122.125],
+  ["M9", 76.045, 124.042],
+  ["M9", 76.045, 125.958],
+  ["M9", 76.045, 127.875],
+  ["M9", 76.045, 129.791],
+  ["M9", 76.045, 131.707],
+  ["M9", 76.045, 133.624],
+  ["M9", 76.045, 135.540],
+  ["M9", 76.045, 137.456],
+  ["M9", 62.680, 122.886],
+  ["M9", 62.680, 124.295],
+  ["M9", 62.680, 125.705],
+  ["M9", 62.680, 127.114],
+  ["M9", 129.505, 63.340],
+  ["M9", 129.505, 65.196],
+  ["M9", 129.505, 67.052],
+  ["M9", 129.505, 68.908],
+  ["M9", 129.505, 70.764],
+  ["M9", 129.505, 72.620],
+  ["M9", 129.505, 74.476],
+  ["M9", 129.505, 76.332],
+  ["M9", 129.505, 78.188],
+  ["M9", 129.505, 80.044],
+  ["M9", 129.505, 81.900],
+  ["M9", 116.140, 66.182],
+  ["M9", 116.140, 68.147],
+  ["M9", 116.140, 70.112],
+  ["M9", 116.140, 72.076],
+  ["M9", 116.140, 74.041],
+  ["M9", 116.140, 76.006],
+  ["M9", 116.140, 77.971],
+  ["M9", 116.140, 79.935],
+  ["M9", 116.140, 81.900],
 ]

@@ -130,7 +130,7 @@ foreach cell [get_cells *] {
   set master [get_property $cell ref_name]
   if {[string match fakeram* $master]} {
     set unit "SRAMs"
-  } elseif {[string match BUF* $master] && [regexp {^(clkbuf|clkload|delaybuf|sram_clock)} $name]} {
+  } elseif {[string match BUF* $master] && [regexp {^(clkbuf|clkload|delaybuf|sram_clock|leaf_split|port_delay)} $name]} {
     set unit "clock buffers"
   } elseif {[string match ICG* $master]} {
     set unit "clock gates"
