@@ -66,7 +66,8 @@ scan-shift-fault:
 	  exit 1; \
 	fi
 
-# Feed points of the bumps that land on the M9 straps, written as signoff's [power] sources
+# Feed points of the bumps that land on the M9 straps, written as signoff's [power] sources into
+# signoff/mrd.toml
 bumps:
 	@test -f $(BUMP_DATABASE) || { echo "BUMPS FAIL: no database $(BUMP_DATABASE)"; exit 1; }
 	@mkdir -p $(CHECKS_REPORTS)
@@ -76,5 +77,7 @@ bumps:
 	  > $(CHECKS_REPORTS)/bumps.rpt 2>&1 || status=$$?; \
 	line=$$(grep -h '^BUMPS \(DONE\|FAIL\)' $(CHECKS_REPORTS)/bumps.rpt | tail -1); \
 	echo "$${line:-BUMPS FAIL: no result, see $(CHECKS_REPORTS)/bumps.rpt}"; \
-	case "$$line" in "BUMPS DONE"*) exit $$status ;; *) exit 1 ;; esac
+	case "$$line" in "BUMPS DONE"*) ;; *) exit 1 ;; esac; \
+	test $$status -eq 0 || exit 1; \
+	python3 scripts/power/bumps_config.py $(CHECKS_REPORTS)/bumps.toml signoff/mrd.toml
 
