@@ -113,3 +113,50 @@ stalled at 3,217 endpoints after 2,495. Global routing had no overflow (M2 46%, 
 estimator's control gate is no longer among the worst paths; the worst setup path after the tree
 runs from the window buffer's sector-first flag into the whitening products, and repair met it.
 Detailed routing started from this database.
+
+Clock slew of wide leaves and early port registers (run v3 of this session)
+---------------------------------------------------------------------------
+
+Sign-off of the routed run of 413f165 failed two clock items: clock slew up to 113 ps at TT on 34
+register clock pins (limit 60 ps), and one port register 69.7 ps from the ports' mean arrival at
+SS (limit 55.6 ps). The first came from leaves that the builder had not held to any diameter: the
+worst leaf of the ungated register tree drove 15 registers spread over 58 x 20 um from one BUFx12.
+The builder's ``-sink_clustering_max_diameter 20`` did not change that leaf: it applies to the
+clustering of large trees, and this tree has 43 registers. Two steps in ``flow/post_cts.tcl`` now
+follow the tree, before timing repair:
+
+* Wide leaves: a leaf buffer with a register whose clock slew exceeds 45 ps at SS (placement
+  estimate, clock wires at M5's resistance) is split, its registers halved along the wider side
+  until each group is at most 20 um across; each further group gets a copy of the buffer at its
+  centre, fed from the same net, so the registers keep their number of buffers to the root.
+* Early port registers: each port register more than 40 ps before the mean of the port registers
+  at SS gets one BUFx12 on its own clock pin for each 31 ps that it lacks.
+
+``make clock-report`` and ``make port-skew`` (``scripts/clock_report.tcl``, ``scripts/port_skew.tcl``)
+give the flow's view of both on any stage. On run v3 after the tree and repair (placement estimates):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before the two steps (base of this session)
+     - run v3
+   * - leaves split / buffers added
+     - 
+     - 7 / 22
+   * - register clock pins over 50 ps at SS / worst
+     - 64 / 93.1 ps
+     - 0 / 44.8 ps
+   * - port registers of core_clk, earliest and latest against the mean at SS
+     - -95.0 / +27.2 ps (2 of 202 over 55.5 ps)
+     - -29.5 / +37.8 ps (none over)
+   * - timing after repair, slow corner
+     - setup -2.3 ps at global route
+     - setup -2.8 ps, hold +20.1 ps (+9.5 ps at FF), 1,168 hold buffers; at global route setup
+       -2.2 ps, hold +19.9 / +10.1 ps
+
+The SRAM clock pins (177 ps at SS on the estimate) are not register pins and sign-off does not hold
+them to the clock slew limit; their buffer is unchanged. The latest port register,
+``u_registers/gen_target[6].gen_lane[1].value[6]``, is of the same group as the one that failed in
+413f165; a register that comes late cannot be moved earlier by these steps, so it is watched at
+sign-off.

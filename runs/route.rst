@@ -63,3 +63,61 @@ The picture shows the signal wires on M3 to M7 without the supply mesh. Sign-off
 counts 41,802 markers. Binned in squares of 20 um, the densest lie at x = 60 to 80 um and y = 80
 to 120 um (3,203 and 2,701), where the estimator and the register file meet and the wires are
 densest, but the markers are spread over both legs of the L.
+
+Spread placement and a global-route reserve on M2 and M3 (this session's runs)
+------------------------------------------------------------------------------
+
+Two causes were put right together in the next placement and global route:
+
+* ``PLACE_DENSITY`` 0.56 in place of 0.62, a little above the placer's utilization of 54%, so that
+  no area is packed far above the average.
+* Layer adjustments for the global route stage only (``flow/global_route_pre.tcl``): 0.50 on M2,
+  0.40 on M3, 0.25 on M4 and 0.15 on M5 to M7, in place of the platform's 0.25 on every layer.
+  The placer's routability mode keeps the platform's values.
+
+The global router then spread the wires upwards (run base of this session, from the same RTL as v3
+below; demand in routing resources):
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - run base of 413f165
+     - this session's base
+   * - M2
+     - 184,447 (45.9%)
+     - 141,809 (53.3% of a smaller reserve)
+   * - M3
+     - 256,481 (45.4%)
+     - 218,613 (50.5%)
+   * - M4
+     - 131,150 (30.5%)
+     - 160,180 (37.1%)
+   * - M5
+     - 65,624 (14.5%)
+     - 97,639 (19.2%)
+   * - M6
+     - 28,586 (8.2%)
+     - 50,343 (12.8%)
+   * - M7
+     - 9,936 (2.9%)
+     - 22,254 (5.8%)
+
+with no overflow, setup -2.3 ps and hold +18.7 / +10.0 ps at global routing. The detailed router's
+first pass on it (8 threads, on a loaded machine) counted fewer violations at each checkpoint than
+the first pass of 413f165 (12 threads): 3,702 against 5,380 at 30%, 7,244 against 10,684 at 60%,
+10,863 against 15,057 at 80%. It was stopped at 80% of that pass, at 35 minutes, when run v3 (the
+same placement with the new power grid and clock-tree fixes) reached the router, which took its
+threads.
+
+A second placement, variant pad, tried cell padding instead (one site each side in global and
+detailed placement, density 0.68). Detailed placement failed:
+
+::
+
+   [WARNING DPL-0011] Padding check failed (2).
+    u_branch_metric/_13202_
+    u_survivor/_2875_
+   [ERROR DPL-0033] detailed placement checks failed.
+
+It was not pursued: the spread placement needs no change to the legalizer's checks.
