@@ -43,7 +43,7 @@ check-views:
 # and the project's own checks, which each take a few threads. Every part runs even when an earlier
 # one failed, and later parts then see the database as it stands. The command counts as passed only
 # with SIGNOFF PASS, because OPEN and PARTIAL also exit with 0. Its output goes to
-# build/signoff/mrd.log, since a run empties its own folder.
+# build/signoff/mrd.log, since a run empties its own folder. It judges the variant that make built.
 SIGNOFF_OUT := build/signoff/mrd
 
 signoff:
@@ -52,7 +52,7 @@ signoff:
 	summary="$$summary$$result  make final\n"; \
 	rm -f $(SIGNOFF_OUT)/report.json $(SIGNOFF_OUT).code; \
 	mkdir -p $(dir $(SIGNOFF_OUT)); \
-	( signoff run signoff/mrd.toml --out $(SIGNOFF_OUT) -j $(NUM_CORES) $(SIGNOFF_ARGS) > $(SIGNOFF_OUT).log 2>&1; \
+	( signoff run signoff/mrd.toml -D variant=$(FLOW_VARIANT) --out $(SIGNOFF_OUT) -j $(NUM_CORES) $(SIGNOFF_ARGS) > $(SIGNOFF_OUT).log 2>&1; \
 	  echo $$? > $(SIGNOFF_OUT).code ) & \
 	command=$$!; \
 	for part in views check-floorplan power vt-share scan-shift; do \
