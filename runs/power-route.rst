@@ -144,3 +144,46 @@ loads instead of 4,017, and the estimator's power without layout falls from 20.3
 reads and from 28.0 to 4.3 mW at two. Those synthesis figures have no buffering and no tree and
 are only good for the direction of a change.
 
+
+The registered read select in the flow (this session's base, at global routing)
+-------------------------------------------------------------------------------
+
+The registered read select (listed in the plan's RTL freeze section) went through the flow in this
+session's run base. ``make power`` on its global-routed database (placement estimates of the wires,
+TT) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - standard cells (mW)
+     - ratio
+     - limit
+   * - ``workload``, four reads
+     - 15.000
+     -
+     -
+   * - ``two_reads``
+     - 9.855
+     - 65.7%, fails
+     - at most 65%
+   * - ``idle``
+     - 0.934
+     - 6.2%
+     - at most 15%
+
+against 16.444 mW and 68.1% for the same stage of 413f165. The estimator fell from 2.134 to 0.896 mW
+at two reads and from 2.824 to 1.493 mW at four. What now holds the ratio up is what runs at the
+full clock rate whatever the number of reads: at two reads the clock buffers take 2.041 mW (2.568
+at four), the survivor 1.131 (1.142) and the ACS 0.907 (0.970).
+
+A one-off split of the clock buffers' power by name (the same activity, analysis step only) shows
+where the tree's fixed share goes, in mW at two reads: leaf buffers 0.409, the levels of the
+register tree 0.261, 0.399, 0.109, 0.282 and 0.135, and the 65 delay buffers (BUFx12) that the
+builder adds to pad the shallower branches 0.366, the same at four reads. 49 of them stand in
+chains of up to 11 (the longest pads the 47 ungated registers from the root). In a trial on the
+same database, giving the inner members of the chains a smaller buffer moved the latency at the
+chains' ends by -53 ps (BUFx4f), -88 ps (BUFx6f), +67 ps (BUFx4) or -36 ps (BUFx3), so a chain of
+fewer, smaller buffers of the same delay is possible. It would save at most about 0.25 mW, about
+half a point of the ratio, and is not yet in the flow; with the tree's new leaf and port buffers
+(run v3), the ratio is expected to stay above 65%.
