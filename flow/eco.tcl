@@ -41,7 +41,19 @@ proc net_signatures {} {
 }
 
 # TIMING ON EXTRACTED PARASITICS
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+# As in the final report: one extraction, written out and read back for each corner. Without
+# define_process_corner the extraction left the corners without parasitics, and the last route
+# of 413f165 read hold -72.5 ps at SS here against +25.2 ps in the final report.
+proc extract_for_corners {name} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(RESULTS_DIR)/$name.spef
+  write_spef $spef
+  foreach scene {slow fast} {
+    read_spef -corner $scene $spef
+  }
+}
+extract_for_corners 5_4_eco_before
 report_timing_state "before repair"
 report_checks -path_delay max -scenes slow -group_path_count 5 -fields {fanout cap slew} -digits 1
 report_checks -path_delay min -scenes fast -group_path_count 5 -fields {fanout cap slew} -digits 1
@@ -123,7 +135,7 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+extract_for_corners 5_4_eco_after
 report_timing_state "after repair"
 report_checks -path_delay max -scenes slow -group_path_count 5 -fields {fanout cap slew} -digits 1
 report_checks -path_delay min -scenes fast -group_path_count 5 -fields {fanout cap slew} -digits 1

@@ -21,7 +21,14 @@ its 25,109 violations. The other open items are setup short by 7.8 ps on three e
 slew and one port register's skew, static IR drop around the SRAM block (28% on VDD against 3%),
 and two-read power (68.3% against 65%), whose cause is found (runs/power-route.rst).
 `signoff/pending` lists each with its figure. CI passed from a clean checkout of commit cf4d2c0
-(6 of 6 steps, 38 minutes); the later commits change records and documents only.
+(6 of 6 steps, 38 minutes).
+
+Since commit 11ab3d9 the flow and one RTL unit have changed: the estimator's registered read
+select (listed under RTL freeze in doc/plan.rst), a spread placement with a global-route reserve on
+M2 and M3 (runs/route.rst), a new power grid for the SRAM block (runs/power-grid.rst), split clock
+leaves and delayed early port registers (runs/clock-tree.rst), and a per-corner extraction in the
+ECO stage. The figures in the table below are still those of run base of 413f165 until the run of
+these changes (v3) is routed and signed off; its partial figures are in the run records.
 
 ## Targets and results
 
