@@ -42,8 +42,9 @@ proc net_signatures {} {
 
 # TIMING ON EXTRACTED PARASITICS
 # As in the final report: one extraction, written out and read back for each corner. Without
-# define_process_corner the extraction left the corners without parasitics, and the last route
-# of 413f165 read hold -72.5 ps at SS here against +25.2 ps in the final report.
+# define_process_corner and the SPEF read per corner, the one-pass route of 413f165 read setup
+# +110.6 ps and hold -72.5 ps at SS here, against -7.8 ps and +25.2 ps with them (the final
+# report's and sign-off's figures), so the repair would have chased hold misses that are not there.
 proc extract_for_corners {name} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
