@@ -121,3 +121,49 @@ detailed placement, density 0.68). Detailed placement failed:
    [ERROR DPL-0033] detailed placement checks failed.
 
 It was not pursued: the spread placement needs no change to the legalizer's checks.
+
+Full detailed route of run v3
+-----------------------------
+
+Run v3 is the committed flow of this session (spread placement, route reserve, the new power grid,
+split clock leaves and delayed early port registers; commits up to cc8b128 for the stages through
+global routing). At global routing it had no overflow, setup -2.2 ps and hold +19.9 / +10.1 ps.
+The stock detailed router ran with 14 threads, the machine otherwise nearly idle. Its passes, from
+the router's own lines:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - violations after it
+     - elapsed (min)
+   * - 0
+     - 19,871
+     - 35
+   * - 1
+     - 3,081
+     - 52
+   * - 2
+     - 2,531
+     - 42
+   * - 3
+     - 196
+     - 29
+   * - 4
+     - 41
+     - 17
+
+The first pass's violations by layer (against 25,109 for 413f165), again mostly pin access on M2:
+
+::
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0    262      0    250      0     13      0     21      0
+   EOL                  0    827      0    181      0    135      0     31      0      5      0      3
+   Metal Spacing       52    441      0    784      0    461      0    292      0    216      0     10
+   Recheck             17   3772      0   2117      0    513      0     96      0      5      0      1
+   Short                0   1117     40    665      8    289     35    150      2     44      9     16
+   eolKeepOut           0   5517      0    608      0    634      0    154      0     54      0     23
+
+Where the first route of 413f165 still had 14,489 violations at 70% of its second pass, this one
+fell to 3,081 after it and kept converging.
