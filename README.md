@@ -27,8 +27,11 @@ Since commit 11ab3d9 the flow and one RTL unit have changed: the estimator's reg
 select (listed under RTL freeze in doc/plan.rst), a spread placement with a global-route reserve on
 M2 and M3 (runs/route.rst), a new power grid for the SRAM block (runs/power-grid.rst), split clock
 leaves and delayed early port registers (runs/clock-tree.rst), and a per-corner extraction in the
-ECO stage. The figures in the table below are still those of run base of 413f165 until the run of
-these changes (v3) is routed and signed off; its partial figures are in the run records.
+ECO stage. Their run, v3, reached global routing with no overflow, setup -2.2 ps and hold +19.9 /
++10.1 ps, and its full detailed route converged pass by pass (19,871, 3,081, 2,531, 196 and 41
+violations after passes 0 to 4; runs/route.rst), where the route of 413f165 could not finish. At
+global routing two-read power fell from 68.1% to 65.7% (runs/power-route.rst). The figures in the
+table below are still those of run base of 413f165 until v3 is signed off.
 
 ## Targets and results
 
