@@ -59,24 +59,69 @@ report_timing_state "before repair"
 report_checks -path_delay max -scenes slow -group_path_count 5 -fields {fanout cap slew} -digits 1
 report_checks -path_delay min -scenes fast -group_path_count 5 -fields {fanout cap slew} -digits 1
 
-# An ECO repairs the timing of a clean route. On a route that still breaks the rules it is left
-# out, since its own routing would run into the same violations; the report names them.
-set violations 0
-set drc_report $::env(REPORTS_DIR)/5_route_drc.rpt
-if {![file exists $drc_report]} {
-  error "no detailed-routing report $drc_report"
-}
-set stream [open $drc_report]
-foreach line [split [read $stream] "\n"] {
-  if {[string match "violation type:*" [string trim $line]]} {
-    incr violations
+# ROUTE REPAIR
+# Violations that the router left are repaired first: the signal nets that they name lose their
+# wires and are routed again from fresh guides, with the rest of the route in place. The ECO goes on
+# to timing only on a clean route; otherwise it writes the database with the repaired route and
+# stops, and the report names what is left.
+proc count_violations {report} {
+  if {![file exists $report]} {
+    error "no detailed-routing report $report"
   }
+  set count 0
+  set nets {}
+  set stream [open $report]
+  foreach line [split [read $stream] "\n"] {
+    set line [string trim $line]
+    if {[string match "violation type:*" $line]} {
+      incr count
+    } elseif {[string match "srcs:*" $line]} {
+      foreach source [lrange [split $line " "] 1 end] {
+        if {[string match "net:*" $source]} {
+          lappend nets [string range $source 4 end]
+        }
+      }
+    }
+  }
+  close $stream
+  return [list $count [lsort -unique $nets]]
 }
-close $stream
+
+lassign [count_violations $::env(REPORTS_DIR)/5_route_drc.rpt] violations violation_nets
 if {$violations > 0} {
-  puts "ECO: left out, the route has $violations violations in [file tail $drc_report]; database unchanged"
-  orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
-  exit 0
+  set ripped {}
+  foreach name $violation_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ {}} $name]]
+    }
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    lappend ripped $net
+  }
+  puts "ECO: the route has $violations violations on [llength $violation_nets] nets; rerouting [llength $ripped] signal nets"
+  global_route
+  global_route -start_incremental
+  foreach net $ripped {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_route_drc.rpt -verbose 1
+  if {![design_is_routed]} {
+    error "ECO left unrouted nets"
+  }
+  lassign [count_violations $::env(REPORTS_DIR)/5_4_eco_route_drc.rpt] violations violation_nets
+  puts "ECO: $violations violations after rerouting"
+  extract_for_corners 5_4_eco_rerouted
+  report_timing_state "after rerouting"
+  if {$violations > 0} {
+    puts "ECO: timing left out, the route still has $violations violations (5_4_eco_route_drc.rpt)"
+    orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+    exit 0
+  }
 }
 
 # Nothing to do when both corners meet
