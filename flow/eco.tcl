@@ -87,7 +87,15 @@ proc count_violations {report} {
   return [list $count [lsort -unique $nets]]
 }
 
+# A route with more violations than this is not one for an ECO (a router pass that was cut short):
+# it is left unchanged, as the report says
+set route_repair_limit 500
 lassign [count_violations $::env(REPORTS_DIR)/5_route_drc.rpt] violations violation_nets
+if {$violations > $route_repair_limit} {
+  puts "ECO: left out, the route has $violations violations in 5_route_drc.rpt, more than $route_repair_limit; database unchanged"
+  orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+  exit 0
+}
 if {$violations > 0} {
   set ripped {}
   foreach name $violation_nets {
