@@ -165,5 +165,33 @@ The first pass's violations by layer (against 25,109 for 413f165), again mostly 
    Short                0   1117     40    665      8    289     35    150      2     44      9     16
    eolKeepOut           0   5517      0    608      0    634      0    154      0     54      0     23
 
-Where the first route of 413f165 still had 14,489 violations at 70% of its second pass, this one
-fell to 3,081 after it and kept converging.
+Passes 5 and 6 left 13 and 11 violations and took 23 and 12 minutes, each on one thread: the
+router was working on the same few places. The report that it wrote after pass 5 names them:
+
+::
+
+   violation type: Metal Spacing
+   	srcs: inst:u_window_buffer/u_sram0/u_macro net:u_window_buffer/sram_rdata\[64\]
+   	bbox = (18.8560, 44.1600) - (18.8800, 44.2080) on Layer M4
+   violation type: Metal Spacing
+   	srcs: inst:u_window_buffer/u_sram2/u_macro net:u_window_buffer/sram_rdata\[192\]
+   	bbox = (28.8900, 44.1600) - (28.9140, 44.2080) on Layer M4
+   violation type: Short
+   	srcs: net:u_registers/_03114_ net:VSS
+   	bbox = (75.9740, 99.3430) - (75.9780, 99.3770) on Layer M3
+
+Two are fixed by the floorplan, not by the router: the SRAM's first output pin (``rd_out[0]``,
+0.048 um above the macro's lower edge) of each upper SRAM sits 48 nm above the obstruction of the
+SRAM below it, since the two SRAMs of a column abut. The router can reach that pin only past that
+obstruction, and so it would have gone on to its 64th pass. The rest are shorts and spacing on M3
+to M6 against the rail stacks of one M9 strap at x = 76 um (6 of 11) and two clock nets. The route
+was therefore stopped in its seventh pass, after 3 hours 47 minutes, and wrote nothing.
+
+Next: a gap between the two SRAMs of each column, wide enough for the pin's spacing to the lower
+SRAM (one row, 0.27 um, is more than enough), and a route with a bounded number of passes
+(``DETAILED_ROUTE_END_ITERATION``) so that a route that stalls on a few violations still writes its
+database for the ECO stage, which now reroutes the nets that the last violations name.
+
+So that sign-off could judge the new power grid, clock tree and power on a routed design in this
+session, the route of v3 was redone with one router pass (``DETAILED_ROUTE_END_ITERATION=0`` on
+make's command line, as for 413f165); its results are in runs/signoff.rst.
