@@ -26,12 +26,17 @@ and two-read power (68.3% against 65%), whose cause is found (runs/power-route.r
 Since commit 11ab3d9 the flow and one RTL unit have changed: the estimator's registered read
 select (listed under RTL freeze in doc/plan.rst), a spread placement with a global-route reserve on
 M2 and M3 (runs/route.rst), a new power grid for the SRAM block (runs/power-grid.rst), split clock
-leaves and delayed early port registers (runs/clock-tree.rst), and a per-corner extraction in the
-ECO stage. Their run, v3, reached global routing with no overflow, setup -2.2 ps and hold +19.9 /
-+10.1 ps, and its full detailed route converged pass by pass (19,871, 3,081, 2,531, 196 and 41
-violations after passes 0 to 4; runs/route.rst), where the route of 413f165 could not finish. At
-global routing two-read power fell from 68.1% to 65.7% (runs/power-route.rst). The figures in the
-table below are still those of run base of 413f165 until v3 is signed off.
+leaves and delayed early port registers (runs/clock-tree.rst), a per-corner extraction in the ECO
+stage, and an ECO that reroutes the nets of the router's last violations. Their run, v3, reached
+global routing with no overflow, setup -2.2 ps and hold +19.9 / +10.1 ps. Its full detailed route
+converged from 19,871 violations after the first pass to 11 after the seventh, where the route of
+413f165 could not finish its second, but two of the last violations come from the floorplan (the
+first output pin of each upper SRAM stands 48 nm above the SRAM below it, which abuts), so the
+router could not end and the route was stopped; it wrote nothing (runs/route.rst). The next run
+needs a gap between the stacked SRAMs and a bounded number of router passes. At global routing
+two-read power fell from 68.1% to 65.7% (runs/power-route.rst). The figures in the table below are
+still those of run base of 413f165; a one-pass route of v3 is being taken through sign-off to judge
+the new grid, clock tree and power.
 
 ## Targets and results
 
@@ -61,18 +66,16 @@ that later commits made; the routed figures are from its one-pass route.
 
 In this order, each from the run records:
 
-* Detailed routing (runs/route.rst). The router's violations are nearly all on M2 and M3, the pin
-  access layers, and are more frequent where the global placer packed cells up to its target
-  density of 0.62 against an average of 53% (correlation 0.43 over 10 um squares). Next placement: a target density near the
-  average and cell padding for pin access; judge the router's first pass before a full route.
-* Static IR drop (runs/signoff.rst). The SRAM block and the cells in its channel reach the M9
-  straps through too few connections: straps over the SRAM block and its channel, and feed points
-  nearer than 71 um per rail.
-* Two-read power (runs/power-route.rst): the registered read select for the estimator's sample
-  store (branch `estimator-read-select`, verified on the bench, not yet through the flow), and a
-  smaller fixed share of the clock tree or the half-rate survivor columns, since the estimator
-  alone cannot bring the ratio under 65%.
-* Clock tree: the slew limit of 60 ps at TT and the skew of the port registers.
+* Detailed routing (runs/route.rst). The spread placement and route reserve made the full route
+  converge; what is left is a gap between the two SRAMs of each column for the upper SRAM's first
+  pin, a bounded number of router passes, and the ECO stage's reroute of the last violations.
+* Static IR drop (runs/power-grid.rst). The new grid estimates 1.5% and 2.1%; sign-off's figure on
+  a routed v3 is to come.
+* Two-read power (runs/power-route.rst): 65.7% at global routing with the read select. The clock
+  tree's fixed share (its 65 delay buffers take 0.37 mW) or the half-rate survivor columns must
+  still come down.
+* Clock tree: the slew limit and port-register skew are handled in the flow for v3 (runs/clock-tree.rst);
+  sign-off's figures on a routed v3 are to come.
 * The ECO stage on a clean route for the last setup paths, then `make signoff` again.
 * CI takes about 40 minutes against the 20-minute aim, most of it in the flow through placement.
 
