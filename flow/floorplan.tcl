@@ -19,7 +19,8 @@ foreach layer [[ord::get_db_tech] getLayers] {
 # SRAMS
 # A 2 x 2 block in the south-west corner of the core. Every SRAM pin is on the master's west edge,
 # so the west column is mirrored to face east and the east column faces west, across one channel
-# that holds the write data, address and read multiplexer logic.
+# that holds the write data, address and read multiplexer logic. The two SRAMs of a column stand
+# SRAM_STACK_GAP apart, so that the upper one's lowest pin can be reached.
 set srams {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
@@ -38,7 +39,8 @@ set channel [expr {round($::env(SRAM_CHANNEL) * $dbu)}]
 set west_x [$core xMin]
 set east_x [expr {$west_x + int(ceil(double($sram_width + $channel) / $site_width)) * $site_width}]
 set south_y [$core yMin]
-set north_y [expr {$south_y + $sram_height}]
+set stack_gap [expr {round($::env(SRAM_STACK_GAP) * $dbu)}]
+set north_y [expr {$south_y + $sram_height + $stack_gap}]
 
 # Half 0 in the west column, half 1 in the east, first SRAM of each half to the south
 foreach inst $srams x [list $west_x $west_x $east_x $east_x] y [list $south_y $north_y $south_y $north_y] \

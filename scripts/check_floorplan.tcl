@@ -144,6 +144,13 @@ if {[llength $west_column] && [llength $east_column]} {
   check {abs($channel - $::env(SRAM_CHANNEL) * $dbu) < [[[lindex [$block getRows] 0] getSite] getWidth]} \
     "channel between the columns [um $channel] um ($::env(SRAM_CHANNEL))"
 }
+foreach column [list $west_column $east_column] {
+  if {[llength $column] == 2} {
+    set boxes [lsort -integer -index 1 [lmap inst $column { list [[$inst getBBox] yMax] [[$inst getBBox] yMin] }]]
+    set gap [expr {[lindex $boxes 1 1] - [lindex $boxes 0 0]}]
+    check {abs($gap - $::env(SRAM_STACK_GAP) * $dbu) < 1} "gap between the SRAMs of a column [um $gap] um ($::env(SRAM_STACK_GAP))"
+  }
+}
 set sram_east [tcl::mathfunc::max {*}[lmap inst $srams { [$inst getBBox] xMax }]]
 set sram_north [tcl::mathfunc::max {*}[lmap inst $srams { [$inst getBBox] yMax }]]
 
