@@ -129,3 +129,48 @@ outline:
        LAYER OVERLAP ;
         POLYGON 0 0 151.902 0 151.902 83.7 91.152 83.7 91.152 152.01 0 152.01 ;
 
+Sign-off of run v3, one router pass
+===================================
+
+``make signoff FLOW_VARIANT=v3 NUM_CORES=12 SIGNOFF_ARGS=--record`` ran on run v3 of this session
+with the route redone in one router pass (runs/route.rst), so that the new power grid, clock tree
+and timing could be judged on a routed, extracted design. The ECO stage, now with a per-corner
+extraction, read setup +0.5 ps and hold +15.3 / +3.7 ps at SS / FF, and left the database
+unchanged because the route had 19,871 violations. The final report gave the same figures.
+
+Verdict: ``SIGNOFF FAIL``, 21 checks passed; failed: slack (only because its pending row had
+nothing left under it; the row is removed) and electrical; open (each under its pending row):
+routing, drc, lvs, ir and clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - run base of 413f165
+     - run v3, one router pass
+   * - slack
+     - setup -7.8 ps at SS, 3 endpoints; hold +7.6 ps (FF)
+     - **passes**: setup +0.5 ps at SS (window buffer sample into the whitening products), hold
+       +15.3 ps at SS and +3.7 ps at FF, scan shift setup +914 ps
+   * - clocks
+     - clock slew 113 ps at TT on 34 pins; port skew 69.7 ps
+     - clock slew **passes** (45.3 ps at TT, none over 60 ps); port skew 57.1 ps at SS against
+       55.6 ps, one register late (``u_registers/gen_target[6].gen_lane[1].value[6]``)
+   * - ir
+     - VDD 27.96%, VSS 7.88%
+     - VDD **passes** at 2.30% (16.1 mV at the centre of SRAM 1); VSS 4.13% (28.9 mV at the centre
+       of SRAM 0), limit 3%
+   * - electrical
+     - passed
+     - max slew 0.353 ns at SS on 17 pins of ``u_registers`` (limit 0.32 ns), and ``scan_in[7]``
+       meets logic with no buffer between; not yet diagnosed
+   * - routing, drc, lvs
+     - one router pass, 25,109 violations; 1,157 shorts; 20 M2 wires missing from the GDS
+     - one router pass, 19,871 violations; 783 shorts; 13 M2 wires missing from the GDS
+
+The own IR estimate of runs/power-grid.rst had given 1.5% and 2.1%; sign-off's drop is higher on
+VSS, at the same SRAM centre that the estimate named, with per-cell power from its own activity.
+
+Checks that passed: lock, placement, size, structure, design, coverage, bench, crossings, grid,
+equiv, macros, parasitics, corners, rtl, constrained, exceptions, sdc, gatesim, mutants, power and
+goals. ``--record`` wrote ``runs/signoff.csv``.
