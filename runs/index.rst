@@ -119,6 +119,36 @@ end caps.
      - 25,109 (router)
      - 8,116
      - 58,268
+   * - v3 of this session, global route
+     - RTL of 413f165 with the estimator's read select
+     - global route
+     - -2.2
+     - -2.2
+     - +19.9 / +10.1
+     - 0
+     - n/a
+     - 
+     - 
+   * - v3, full route
+     - the same
+     - detailed route stopped in pass 7 (11 violations after pass 6)
+     - 
+     - 
+     - 
+     - 0
+     - 11
+     - 
+     - 
+   * - v3, one-pass route
+     - the same
+     - sign-off
+     - +0.5 (extracted)
+     - 0
+     - +15.3 / +3.7 (extracted)
+     - 0
+     - 19,871
+     - 8,131 (sign-off)
+     - 56,012 synthesized
 
 The area and cell figures of the last three rows come from ``make report`` on the global-routed and
 the final database; the slack of that report uses placement estimates of the wires and is not
@@ -135,4 +165,5 @@ Records of the runs that decided something:
 * ``review-faults.rst``: each high review finding's fix taken out, and the run that fails
 * ``route.rst``: the full detailed route that was stopped, and the one-pass route that followed
 * ``power-route.rst``: power after the clock tree, by unit, and the estimator's multiplexer
-* ``signoff.rst``: the first full sign-off run, on the one-pass route
+* ``signoff.rst``: the first full sign-off run, on the one-pass route, and that of run v3
+* ``power-grid.rst``: the causes of the IR drop and the grid that came of them

@@ -187,3 +187,13 @@ chains' ends by -53 ps (BUFx4f), -88 ps (BUFx6f), +67 ps (BUFx4) or -36 ps (BUFx
 fewer, smaller buffers of the same delay is possible. It would save at most about 0.25 mW, about
 half a point of the ratio, and is not yet in the flow; with the tree's new leaf and port buffers
 (run v3), the ratio is expected to stay above 65%.
+
+Run v3, routed
+--------------
+
+``make power`` inside ``make signoff`` on run v3 (the one-pass route, with its extracted SPEF) gave
+four reads 15.112 mW, two reads 9.965 mW, **65.9%** (fails, limit 65%), idle 0.975 mW, 6.5%. At two
+reads the clock buffers take 2.146 mW (2.041 at global routing of base: the split leaves and port
+buffers of v3 and the routed wires), the branch metrics 2.850, the survivor 1.132, the whitening
+0.999, the estimator 0.925 and the ACS 0.909. The miss is 0.14 mW at two reads at the same
+four-read power, or about 0.4 mW cut from what runs at every clock whatever the reads.

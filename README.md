@@ -12,72 +12,61 @@ operand isolation of unused read lanes.
 
 ## Status
 
-The design is **not signed off**. The full design, with its RTL frozen at commit 413f165, has been
-taken through clock tree, global routing, one pass of the detailed router, GDS, the hand-off views
-and a full sign-off run (`make signoff`, recorded in runs/signoff.rst). Setup and hold were met at
-global routing. The detailed route is not clean: a full route was stopped in its second pass after
-two hours, and the route that went on to GDS had one router pass, so routing, DRC and LVS fail on
-its 25,109 violations. The other open items are setup short by 7.8 ps on three endpoints, the clock
-slew and one port register's skew, static IR drop around the SRAM block (28% on VDD against 3%),
-and two-read power (68.3% against 65%), whose cause is found (runs/power-route.rst).
-`signoff/pending` lists each with its figure. CI passed from a clean checkout of commit cf4d2c0
-(6 of 6 steps, 38 minutes).
-
-Since commit 11ab3d9 the flow and one RTL unit have changed: the estimator's registered read
-select (listed under RTL freeze in doc/plan.rst), a spread placement with a global-route reserve on
-M2 and M3 (runs/route.rst), a new power grid for the SRAM block (runs/power-grid.rst), split clock
-leaves and delayed early port registers (runs/clock-tree.rst), a per-corner extraction in the ECO
-stage, and an ECO that reroutes the nets of the router's last violations. Their run, v3, reached
-global routing with no overflow, setup -2.2 ps and hold +19.9 / +10.1 ps. Its full detailed route
-converged from 19,871 violations after the first pass to 11 after the seventh, where the route of
-413f165 could not finish its second, but two of the last violations come from the floorplan (the
-first output pin of each upper SRAM stands 48 nm above the SRAM below it, which abuts), so the
-router could not end and the route was stopped; it wrote nothing (runs/route.rst). The next run
-needs a gap between the stacked SRAMs and a bounded number of router passes. At global routing
-two-read power fell from 68.1% to 65.7% (runs/power-route.rst). The figures in the table below are
-still those of run base of 413f165; a one-pass route of v3 is being taken through sign-off to judge
-the new grid, clock tree and power.
+The design is **not signed off**. Run v3 (the flow of commit cc8b128 for the stages through global
+routing, with the RTL frozen at 413f165 plus the estimator's registered read select listed under
+RTL freeze in doc/plan.rst) went through clock tree, global routing, a full detailed route that
+converged to 11 violations but could not end, and then, for sign-off, a one-pass detailed route,
+GDS, the hand-off views and a full `make signoff` (runs/signoff.rst). On that routed and extracted
+design timing is met at every corner (setup +0.5 ps at SS, hold +3.7 ps at FF), the clock slew and
+the VDD drop pass, and the checks that fail are the route's (routing, DRC, LVS), the VSS drop at the
+centre of one SRAM (4.13% against 3%), one port register's skew (57.1 ps against 55.6 ps), and
+max slew on 17 pins and one unbuffered scan input (electrical). The full route stalled on two
+violations that the floorplan causes (the upper SRAM's first pin 48 nm above the abutting lower
+SRAM); commit 05795ec adds a 0.27 um gap between the stacked SRAMs, which no run has used yet.
+Two-read power is the other open target (runs/power-route.rst). `signoff/pending` lists each miss
+with its figure. CI last passed from a clean checkout of commit cf4d2c0 (6 of 6 steps, 38
+minutes); it has not been run on this session's commits.
 
 ## Targets and results
 
-Figures come from the runs named in the last column (records in runs/). Run base of 413f165 is the
-flow of commit 413f165 (its RTL is the frozen RTL) with the changes to the flow, checks and records
-that later commits made; the routed figures are from its one-pass route.
+Figures come from the runs named in the last column (records in runs/). Run v3 is this session's
+run; its routed figures are from the one-pass route that went to sign-off.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock | 1,111 ps at SS, 5% OCV | setup WNS -7.8 ps, 3 endpoints (extracted); +0.1 ps at global routing | sign-off on base of 413f165 |
-| hold | non-negative at SS and FF | +25.2 ps at SS, +7.6 ps at FF (extracted) | sign-off on base of 413f165 |
-| ring clock | 5 ns | met | sign-off on base of 413f165 |
-| scan shift | 100 MHz, both corners | setup +917 ps, hold +7.6 ps | sign-off on base of 413f165 |
+| core clock | 1,111 ps at SS, 5% OCV | setup WNS +0.5 ps (extracted); -2.2 ps at global routing | sign-off on v3 |
+| hold | non-negative at SS and FF | +15.3 ps at SS, +3.7 ps at FF (extracted) | sign-off on v3 |
+| ring clock | 5 ns | met | sign-off on v3 |
+| scan shift | 100 MHz, both corners | setup +914 ps, hold +15.3 ps | sign-off on v3 |
+| clock slew | 60 ps at TT | 45.3 ps | sign-off on v3 |
+| port-register skew | 5% of the period (55.6 ps) | 57.1 ps at SS, one of 201 registers: **missed** | sign-off on v3 |
 | throughput | at most 36,000 cycles per 4 KiB sector | 33,340 cycles | sign-off bench |
-| cells | about 50,000 placed (ceiling 100,000) | 58,268 with the clock tree and hold buffers; 8,116 um2 | base of 413f165 |
-| starting utilization | 53% of the L less SRAMs and halos | 53.2% (side 151.9 um) | floorplan check, base of 413f165 |
-| SLVT | at most 25% of cells | 0.3% | vt-share, base of 413f165 |
-| idle power | at most 15% of four reads | 5.4% (routed, extracted parasitics) | make power on base of 413f165 |
-| two-read power | at most 65% of four reads | 68.3% (routed, extracted parasitics; four reads 16.57 mW): **missed** | make power on base of 413f165 |
+| cells | about 50,000 placed (ceiling 100,000) | 56,012 synthesized; 8,131 um2 of cells routed | sign-off on v3 |
+| starting utilization | 53% of the L less SRAMs and halos | 53.2% (side 151.9 um) | floorplan check, v3 |
+| SLVT | at most 25% of cells | 0.4% | vt-share, v3 |
+| idle power | at most 15% of four reads | 6.5% (routed, extracted parasitics) | make power on v3 |
+| two-read power | at most 65% of four reads | 65.9% (routed, extracted parasitics; four reads 15.11 mW): **missed** | make power on v3 |
 | routing layers | signals M1 to M7, power M8 and M9 | M2 to M7 for signals, M8 and M9 straps | floorplan check, sign-off routing |
-| detailed route | no violation | 25,109 after one router pass: **open** | base of 413f165, runs/route.rst |
-| static IR drop | at most 3% per rail | VDD 27.96%, VSS 7.88%: **missed** | sign-off ir on base of 413f165 |
+| detailed route | no violation | full route: 11 after 7 passes, stopped (two from the floorplan); one pass: 19,871: **open** | v3, runs/route.rst |
+| static IR drop | at most 3% per rail | VDD 2.30%; VSS 4.13%: **missed** | sign-off ir on v3 |
 | coverage | 90% of lines and branches | 100% and 100% | sign-off coverage |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass, crossings passes after a fix to its configuration, and slack, clocks, routing, drc, lvs and ir are open | sign-off on base of 413f165 |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 21 checks pass; routing, drc, lvs, ir, clocks and electrical are open | sign-off on v3 |
 
 ## Open work
 
 In this order, each from the run records:
 
-* Detailed routing (runs/route.rst). The spread placement and route reserve made the full route
-  converge; what is left is a gap between the two SRAMs of each column for the upper SRAM's first
-  pin, a bounded number of router passes, and the ECO stage's reroute of the last violations.
-* Static IR drop (runs/power-grid.rst). The new grid estimates 1.5% and 2.1%; sign-off's figure on
-  a routed v3 is to come.
-* Two-read power (runs/power-route.rst): 65.7% at global routing with the read select. The clock
-  tree's fixed share (its 65 delay buffers take 0.37 mW) or the half-rate survivor columns must
-  still come down.
-* Clock tree: the slew limit and port-register skew are handled in the flow for v3 (runs/clock-tree.rst);
-  sign-off's figures on a routed v3 are to come.
-* The ECO stage on a clean route for the last setup paths, then `make signoff` again.
-* CI takes about 40 minutes against the 20-minute aim, most of it in the flow through placement.
+* Detailed routing (runs/route.rst): a run with the gap between the stacked SRAMs (commit
+  05795ec) and a bounded number of router passes, so that the route writes its database and the
+  ECO stage reroutes the last violations; then the ECO's timing repair on the clean route.
+* Static IR drop on VSS at the SRAM centres (runs/power-grid.rst, runs/signoff.rst): more cuts or
+  straps on the SRAMs' centre stripes, or M8 joined over the SRAM block.
+* Two-read power (runs/power-route.rst): the clock tree's fixed share (65 delay buffers, 0.37 mW)
+  or the half-rate survivor columns.
+* The late port register of the register file and the electrical misses of run v3
+  (runs/signoff.rst).
+* The 13 M2 wires of the database that the GDS lacks (sign-off's drc and lvs).
+* CI on this session's commits; CI takes about 40 minutes against the 20-minute aim.
 
 ## Layout of the repository
 
