@@ -117,7 +117,8 @@ if {$violations > 0} {
     }
   }
   global_route -end_incremental
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_route_drc.rpt -verbose 1
+  # Bounded like the flow's route, so that a violation the router cannot mend ends the ECO
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_route_drc.rpt -verbose 1 -droute_end_iter 8
   if {![design_is_routed]} {
     error "ECO left unrouted nets"
   }
@@ -132,7 +133,7 @@ if {$violations > 0} {
   }
 }
 
-# Nothing to do when both corners meet
+# Nothing to do when both corners meet and no pin breaks its slew or capacitance limit
 set met 1
 foreach scene {slow fast} {
   foreach side {max min} {
@@ -141,8 +142,15 @@ foreach scene {slow fast} {
     }
   }
 }
+set slew_violations [sta::max_slew_violation_count]
+set cap_violations [sta::max_capacitance_violation_count]
+puts "ECO: $slew_violations max slew and $cap_violations max capacitance violations on extracted parasitics"
+if {$slew_violations > 0 || $cap_violations > 0} {
+  report_check_types -max_slew -max_capacitance -violators -digits 3
+  set met 0
+}
 if {$met} {
-  puts "ECO: timing met on extracted parasitics, database unchanged"
+  puts "ECO: timing and electrical limits met on extracted parasitics, database unchanged"
   orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
   exit 0
 }
@@ -154,6 +162,8 @@ remove_fillers
 global_route
 global_route -start_incremental
 estimate_parasitics -global_routing
+# Slew and capacitance first (with the flow's SLEW_MARGIN), then setup and hold
+repair_design_helper
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -67,12 +67,18 @@ add_pdn_connect -grid core -layers {M2 M9} -max_columns 2 -cut_pitch {0.114 0.11
 # with the feed points on the first set of straps left out; sign-off's run is the figure that counts.
 define_pdn_grid -name mesh -voltage_domains CORE
 add_pdn_stripe -grid mesh -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.025
+# The offset is taken modulo the pitch: pdngen starts the pattern at the offset, so with the first
+# set's offset plus half a pitch (13.74 um, above the pitch) the pair that belongs 0.38 um from the
+# core edge was missing, and in run v3 the west part of the west SRAM column (6.3 um of its 16.7 um
+# width) had no M9 strap over it.
+set mesh_offset [expr {fmod($strap_offset + $strap_pitch / 2.0, $strap_pitch)}]
 add_pdn_stripe -grid mesh -layer M9 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch \
-  -offset [expr {$strap_offset + $strap_pitch / 2.0}]
+  -offset $mesh_offset
 add_pdn_connect -grid mesh -layers {M8 M9} -max_rows 1 -cut_pitch {0.114 0.114}
 
 # SRAMS
 # Each SRAM's M4 supply stripes run east-west under the M9 straps of both sets and are joined where
 # they cross, by stacks as wide as the strap. Built last, so that the second set is there to join.
+# flow/pdn_sram.tcl then joins the M5 level of the stacks under each strap.
 define_pdn_grid -name sram -macro -cells fakeram_256x64 -voltage_domains CORE -halo {2.5 2.5 2.5 2.5}
 add_pdn_connect -grid sram -layers {M4 M9} -cut_pitch {0.114 0.114}

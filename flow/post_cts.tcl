@@ -324,6 +324,50 @@ puts "Early port registers delayed: $delayed of [dict size $port_latency]"
 estimate_parasitics -placement
 read_sdc $::env(CLOCK_TREE_SDC)
 
+# LATE PORT REGISTERS
+# In the routed run v3 one port register of the register file came 57.1 ps after the mean at the
+# slow corner (limit 55.6 ps), which the step above cannot mend. With the early ones delayed, each
+# port register more than 35 ps after the new mean moves its clock pin one level up the tree, onto
+# the input net of its leaf buffer, which takes that buffer's delay off its arrival. The limit is
+# tighter than the early side's since the routed arrival of that register was 15 ps later than the
+# estimate here. A leaf driven by a clock gate or the root is left as it is.
+set port_latency [dict create]
+foreach {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  if {$inst in $port_registers} {
+    dict set port_latency $inst [sta::time_sta_ui [dict get $corners slow]]
+  }
+}
+set port_mean [expr {[tcl::mathop::+ {*}[dict values $port_latency]] / [dict size $port_latency]}]
+set raised 0
+dict for {inst value} $port_latency {
+  if {$value - $port_mean <= 35.0} {
+    continue
+  }
+  set clock_pin ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isClocked]} {
+      set clock_pin $iterm
+    }
+  }
+  set driver [[$clock_pin getNet] getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    puts [format "Port register %s: %.1f ps after a mean of %.1f ps, its leaf is not a buffer, left as it is" \
+      [$inst getName] [expr {$value - $port_mean}] $port_mean]
+    continue
+  }
+  set upstream [[[$driver getInst] findITerm A] getNet]
+  $clock_pin disconnect
+  $clock_pin connect $upstream
+  puts [format "Port register %s: %.1f ps after a mean of %.1f ps, clock pin moved above %s" [$inst getName] \
+    [expr {$value - $port_mean}] $port_mean [[$driver getInst] getName]]
+  incr raised
+}
+puts "Late port registers raised: $raised of [dict size $port_latency]"
+
+estimate_parasitics -placement
+read_sdc $::env(CLOCK_TREE_SDC)
+
 # TREE AND TIMING
 proc report_timing_state {label} {
   puts "TIMING $label"

@@ -159,17 +159,37 @@ foreach clock [lsort -unique $chain_clocks] {
 puts "Scan links between clock domains: $domain_changes"
 
 # PORT NETS
-# buffer_ports may already stand between a scan port and the core
+# buffer_ports may already stand between a scan port and the core. It skips an input that drives
+# nothing yet, and in the routed run v3 scan_in[7] met its chain's first flop unbuffered (sign-off's
+# electrical check wants a buffer at every input), so such a port gets a buffer here, placed at the
+# port; detailed placement legalizes it.
 proc scan_in_net {port} {
   upvar 1 block block
-  set net [[$block findBTerm $port] getNet]
+  set bterm [$block findBTerm $port]
+  set net [$bterm getNet]
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
       return [[$inst findITerm Y] getNet]
     }
   }
-  return $net
+  set name "scan_in_buffer_[string map {[ _ ] {}} $port]"
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] $name]
+  set box [$bterm getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set buffered [odb::dbNet_create $block ${name}_net]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $buffered
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered
+  puts "Input $port had no buffer: $name added"
+  return $buffered
 }
 
 proc connect_scan_out {port net} {
