@@ -45,11 +45,27 @@ proc net_signatures {} {
 # define_process_corner and the SPEF read per corner, the one-pass route of 413f165 read setup
 # +110.6 ps and hold -72.5 ps at SS here, against -7.8 ps and +25.2 ps with them (the final
 # report's and sign-off's figures), so the repair would have chased hold misses that are not there.
+#
+# The extraction runs in a process of its own on a copy of the database, because extract_parasitics
+# drops the router's patches from the database that it reads, and this stage writes its database
+# after extracting.
 proc extract_for_corners {name} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set copy $::env(RESULTS_DIR)/$name.odb
   set spef $::env(RESULTS_DIR)/$name.spef
-  write_spef $spef
+  set script $::env(RESULTS_DIR)/$name.extract.tcl
+  write_db $copy
+  set stream [open $script w]
+  puts $stream "read_db $copy"
+  puts $stream "define_process_corner -ext_model_index 0 X"
+  puts $stream "extract_parasitics -ext_model_file $::env(RCX_RULES)"
+  puts $stream "write_spef $spef"
+  close $stream
+  file delete $spef
+  exec $::env(OPENROAD_EXE) -no_init -exit -threads $::env(NUM_CORES) $script >& $::env(LOG_DIR)/$name.extract.log
+  if {![file exists $spef]} {
+    error "extraction of $name wrote no SPEF, see $::env(LOG_DIR)/$name.extract.log"
+  }
+  file delete $copy
   foreach scene {slow fast} {
     read_spef -corner $scene $spef
   }

@@ -80,3 +80,40 @@ pairs and the M8 straps, whose crossings with M9 get one row of V8 cuts on a lin
 two rails (offset 7.5 rows); the own count of close V8 pairs is then 0. The SRAM stacks are as wide
 as the strap. ``make bumps`` writes the new feed points (159 on VDD, 166 on VSS) into
 ``signoff/mrd.toml``.
+
+Sign-off of run v3 and the grid of run v4
+-----------------------------------------
+
+Sign-off's IR analysis of the one-pass route of run v3 gave 2.30% on VDD and 4.13% on VSS
+(28.9 mV at the centre of SRAM 0), against the own estimate of 1.5% and 2.1%. Reading the grid of
+the v4 floorplan (the same ``flow/pdn.tcl``) showed why SRAM 0 was the worst: the second set of
+M9 pairs was given the offset of the first set plus half a pitch, 13.74 um, which is more than the
+pitch (13.365 um), and pdngen starts a pattern at its offset. The pair that belongs 0.38 um from
+the core edge was therefore never drawn, and over the west SRAM column (x = 2.16 to 18.88 um) the
+first 6.3 um had no strap at all. The M9 straps found over SRAM 0 in the database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - v3 (x, um)
+     - v4 (x, um)
+   * - VSS
+     - 8.42-10.02, 15.10-16.70
+     - 1.74-3.34, 8.42-10.02, 15.10-16.70
+   * - VDD
+     - 11.02-12.62, 17.70-19.30
+     - 4.34-5.94, 11.02-12.62, 17.70-19.30
+
+``flow/pdn.tcl`` now takes the second set's offset modulo the pitch. The east column was not
+affected.
+
+A second change joins the stacks over each SRAM. Sign-off feeds an SRAM's current into one node
+of its supply pins near the macro's centre, so the current climbs from one M4 stripe, and each
+stack from an M4 stripe to an M9 strap has a single V5 cut. ``flow/pdn_sram.tcl`` (after pdngen)
+draws an M5 stripe under every M9 strap that lies wholly over an SRAM, four to an SRAM, which joins
+the M5 pads of all the stacks under that strap. In a one-off probe (OpenROAD's solver on the v4
+floorplan with the four SRAMs at 2.5 mW each and no cell current, fed by the solver's own bump
+pattern, not sign-off's feed points) the stripes took the worst drop from 11.45% to 10.74% on VSS
+and from 11.04% to 10.20% on VDD. The probe's feed is much sparser than sign-off's, so only the
+direction of the change counts. Sign-off's run on v4 gives the figure.

@@ -104,30 +104,30 @@ to_ns = "window_end_ns"
 # block's place in the array is not known yet, so a VDD pillar sits half a pitch inside the die's
 # lower-left corner. Written by make bumps (scripts/power/bumps.tcl) from the floorplan's grid.
 sources.VDD = [
-  ["M9", 31.868, 14.556],
-  ["M9", 31.868, 16.455],
-  ["M9", 31.868, 18.354],
-  ["M9", 31.868, 20.253],
-  ["M9", 31.868, 22.152],
-  ["M9", 31.868, 24.051],
-  ["M9", 31.868, 25.949],
-  ["M9", 31.868, 27.848],
-  ["M9", 31.868, 29.747],
-  ["M9", 31.868, 31.646],
-  ["M9", 31.868, 33.545],
-  ["M9", 31.868, 35.444],
-  ["M9", 18.503, 14.321],
-  ["M9", 18.503, 16.263],
-  ["M9", 18.503, 18.204],
-  ["M9", 18.503, 20.146],
-  ["M9", 18.503, 22.088],
-  ["M9", 18.503, 24.029],
-  ["M9", 18.503, 25.971],
-  ["M9", 18.503, 27.912],
-  ["M9", 18.503, 29.854],
-  ["M9", 18.503, 31.796],
-  ["M9", 18.503, 33.737],
-  ["M9", 18.503, 35.679],
+  ["M9", 31.867, 14.555],
+  ["M9", 31.867, 16.454],
+  ["M9", 31.867, 18.353],
+  ["M9", 31.867, 20.252],
+  ["M9", 31.867, 22.151],
+  ["M9", 31.867, 24.050],
+  ["M9", 31.867, 25.950],
+  ["M9", 31.867, 27.849],
+  ["M9", 31.867, 29.748],
+  ["M9", 31.867, 31.647],
+  ["M9", 31.867, 33.546],
+  ["M9", 31.867, 35.445],
+  ["M9", 18.502, 14.322],
+  ["M9", 18.502, 16.263],
+  ["M9", 18.502, 18.205],
+  ["M9", 18.502, 20.146],
+  ["M9", 18.502, 22.088],
+  ["M9", 18.502, 24.029],
+  ["M9", 18.502, 25.971],
+  ["M9", 18.502, 27.912],
+  ["M9", 18.502, 29.854],
+  ["M9", 18.502, 31.795],
+  ["M9", 18.502, 33.737],
+  ["M9", 18.502, 35.678],
   ["M9", 25.185, 12.501],
   ["M9", 25.185, 14.424],
   ["M9", 25.185, 16.347],
@@ -142,30 +142,30 @@ sources.VDD = [
   ["M9", 25.185, 33.653],
   ["M9", 25.185, 35.576],
   ["M9", 25.185, 37.499],
-  ["M9", 31.868, 114.556],
-  ["M9", 31.868, 116.455],
-  ["M9", 31.868, 118.354],
-  ["M9", 31.868, 120.253],
-  ["M9", 31.868, 122.152],
-  ["M9", 31.868, 124.051],
-  ["M9", 31.868, 125.949],
-  ["M9", 31.868, 127.848],
-  ["M9", 31.868, 129.747],
-  ["M9", 31.868, 131.646],
-  ["M9", 31.868, 133.545],
-  ["M9", 31.868, 135.444],
-  ["M9", 18.503, 114.321],
-  ["M9", 18.503, 116.263],
-  ["M9", 18.503, 118.204],
-  ["M9", 18.503, 120.146],
-  ["M9", 18.503, 122.088],
-  ["M9", 18.503, 124.029],
-  ["M9", 18.503, 125.971],
-  ["M9", 18.503, 127.912],
-  ["M9", 18.503, 129.854],
-  ["M9", 18.503, 131.796],
-  ["M9", 18.503, 133.737],
-  ["M9", 18.503, 135.679],
+  ["M9", 31.867, 114.555],
+  ["M9", 31.867, 116.454],
+  ["M9", 31.867, 118.353],
+  ["M9", 31.867, 120.252],
+  ["M9", 31.867, 122.151],
+  ["M9", 31.867, 124.050],
+  ["M9", 31.867, 125.950],
+  ["M9", 31.867, 127.849],
+  ["M9", 31.867, 129.748],
+  ["M9", 31.867, 131.647],
+  ["M9", 31.867, 133.546],
+  ["M9", 31.867, 135.445],
+  ["M9", 18.502, 114.322],
+  ["M9", 18.502, 116.263],
+  ["M9", 18.502, 118.205],
+  ["M9", 18.502, 120.146],
+  ["M9", 18.502, 122.088],
+  ["M9", 18.502, 124.029],
+  ["M9", 18.502, 125.971],
+  ["M9", 18.502, 127.912],
+  ["M9", 18.502, 129.854],
+  ["M9", 18.502, 131.795],
+  ["M9", 18.502, 133.737],
+  ["M9", 18.502, 135.678],
   ["M9", 25.185, 112.501],
   ["M9", 25.185, 114.424],
   ["M9", 25.185, 116.347],
@@ -180,29 +180,29 @@ sources.VDD = [
   ["M9", 25.185, 133.653],
   ["M9", 25.185, 135.576],
   ["M9", 25.185, 137.499],
-  ["M9", 85.328, 67.959],
-  ["M9", 85.328, 69.719],
-  ["M9", 85.328, 71.479],
-  ["M9", 85.328, 73.240],
-  ["M9", 85.328, 75.000],
-  ["M9", 85.328, 76.760],
-  ["M9", 85.328, 78.521],
-  ["M9", 85.328, 80.281],
-  ["M9", 85.328, 82.041],
-  ["M9", 71.963, 62.875],
-  ["M9", 71.963, 64.740],
-  ["M9", 71.963, 66.605],
-  ["M9", 71.963, 68.471],
-  ["M9", 71.963, 70.336],
-  ["M9", 71.963, 72.202],
-  ["M9", 71.963, 74.067],
-  ["M9", 71.963, 75.933],
-  ["M9", 71.963, 77.798],
-  ["M9", 71.963, 79.664],
-  ["M9", 71.963, 81.529],
-  ["M9", 71.963, 83.395],
-  ["M9", 71.963, 85.260],
-  ["M9", 71.963, 87.125],
+  ["M9", 85.327, 67.957],
+  ["M9", 85.327, 69.718],
+  ["M9", 85.327, 71.479],
+  ["M9", 85.327, 73.239],
+  ["M9", 85.327, 75.000],
+  ["M9", 85.327, 76.761],
+  ["M9", 85.327, 78.521],
+  ["M9", 85.327, 80.282],
+  ["M9", 85.327, 82.043],
+  ["M9", 71.962, 62.875],
+  ["M9", 71.962, 64.740],
+  ["M9", 71.962, 66.606],
+  ["M9", 71.962, 68.471],
+  ["M9", 71.962, 70.336],
+  ["M9", 71.962, 72.202],
+  ["M9", 71.962, 74.067],
+  ["M9", 71.962, 75.933],
+  ["M9", 71.962, 77.798],
+  ["M9", 71.962, 79.664],
+  ["M9", 71.962, 81.529],
+  ["M9", 71.962, 83.394],
+  ["M9", 71.962, 85.260],
+  ["M9", 71.962, 87.125],
   ["M9", 78.645, 63.043],
   ["M9", 78.645, 65.036],
   ["M9", 78.645, 67.029],
@@ -225,20 +225,20 @@ sources.VDD = [
   ["M9", 65.280, 78.930],
   ["M9", 65.280, 80.895],
   ["M9", 65.280, 82.859],
-  ["M9", 125.423, 12.507],
-  ["M9", 125.423, 14.429],
-  ["M9", 125.423, 16.351],
-  ["M9", 125.423, 18.273],
-  ["M9", 125.423, 20.195],
-  ["M9", 125.423, 22.117],
-  ["M9", 125.423, 24.039],
-  ["M9", 125.423, 25.961],
-  ["M9", 125.423, 27.883],
-  ["M9", 125.423, 29.805],
-  ["M9", 125.423, 31.727],
-  ["M9", 125.423, 33.649],
-  ["M9", 125.423, 35.571],
-  ["M9", 125.423, 37.493],
+  ["M9", 125.422, 12.507],
+  ["M9", 125.422, 14.429],
+  ["M9", 125.422, 16.351],
+  ["M9", 125.422, 18.273],
+  ["M9", 125.422, 20.195],
+  ["M9", 125.422, 22.117],
+  ["M9", 125.422, 24.039],
+  ["M9", 125.422, 25.961],
+  ["M9", 125.422, 27.883],
+  ["M9", 125.422, 29.805],
+  ["M9", 125.422, 31.727],
+  ["M9", 125.422, 33.649],
+  ["M9", 125.422, 35.571],
+  ["M9", 125.422, 37.493],
   ["M9", 132.105, 14.716],
   ["M9", 132.105, 16.585],
   ["M9", 132.105, 18.455],
@@ -265,29 +265,29 @@ sources.VDD = [
   ["M9", 118.740, 35.820],
 ]
 sources.VSS = [
-  ["M9", 29.268, 63.251],
-  ["M9", 29.268, 65.209],
-  ["M9", 29.268, 67.167],
-  ["M9", 29.268, 69.126],
-  ["M9", 29.268, 71.084],
-  ["M9", 29.268, 73.042],
-  ["M9", 29.268, 75.000],
-  ["M9", 29.268, 76.958],
-  ["M9", 29.268, 78.916],
-  ["M9", 29.268, 80.874],
-  ["M9", 29.268, 82.833],
-  ["M9", 29.268, 84.791],
-  ["M9", 29.268, 86.749],
-  ["M9", 15.903, 66.427],
-  ["M9", 15.903, 68.332],
-  ["M9", 15.903, 70.237],
-  ["M9", 15.903, 72.142],
-  ["M9", 15.903, 74.047],
-  ["M9", 15.903, 75.953],
-  ["M9", 15.903, 77.858],
-  ["M9", 15.903, 79.763],
-  ["M9", 15.903, 81.668],
-  ["M9", 15.903, 83.573],
+  ["M9", 29.267, 63.251],
+  ["M9", 29.267, 65.209],
+  ["M9", 29.267, 67.167],
+  ["M9", 29.267, 69.125],
+  ["M9", 29.267, 71.084],
+  ["M9", 29.267, 73.042],
+  ["M9", 29.267, 75.000],
+  ["M9", 29.267, 76.958],
+  ["M9", 29.267, 78.916],
+  ["M9", 29.267, 80.875],
+  ["M9", 29.267, 82.833],
+  ["M9", 29.267, 84.791],
+  ["M9", 29.267, 86.749],
+  ["M9", 15.902, 66.428],
+  ["M9", 15.902, 68.333],
+  ["M9", 15.902, 70.238],
+  ["M9", 15.902, 72.143],
+  ["M9", 15.902, 74.048],
+  ["M9", 15.902, 75.952],
+  ["M9", 15.902, 77.857],
+  ["M9", 15.902, 79.762],
+  ["M9", 15.902, 81.667],
+  ["M9", 15.902, 83.572],
   ["M9", 35.950, 68.971],
   ["M9", 35.950, 70.694],
   ["M9", 35.950, 72.416],
@@ -310,30 +310,30 @@ sources.VSS = [
   ["M9", 22.585, 83.491],
   ["M9", 22.585, 85.378],
   ["M9", 22.585, 87.264],
-  ["M9", 82.728, 15.175],
-  ["M9", 82.728, 17.140],
-  ["M9", 82.728, 19.105],
-  ["M9", 82.728, 21.070],
-  ["M9", 82.728, 23.035],
-  ["M9", 82.728, 25.000],
-  ["M9", 82.728, 26.965],
-  ["M9", 82.728, 28.930],
-  ["M9", 82.728, 30.895],
-  ["M9", 82.728, 32.860],
-  ["M9", 82.728, 34.825],
-  ["M9", 69.363, 13.843],
-  ["M9", 69.363, 15.703],
-  ["M9", 69.363, 17.562],
-  ["M9", 69.363, 19.422],
-  ["M9", 69.363, 21.281],
-  ["M9", 69.363, 23.141],
-  ["M9", 69.363, 25.000],
-  ["M9", 69.363, 26.859],
-  ["M9", 69.363, 28.719],
-  ["M9", 69.363, 30.578],
-  ["M9", 69.363, 32.438],
-  ["M9", 69.363, 34.297],
-  ["M9", 69.363, 36.157],
+  ["M9", 82.727, 15.174],
+  ["M9", 82.727, 17.139],
+  ["M9", 82.727, 19.105],
+  ["M9", 82.727, 21.070],
+  ["M9", 82.727, 23.035],
+  ["M9", 82.727, 25.000],
+  ["M9", 82.727, 26.965],
+  ["M9", 82.727, 28.930],
+  ["M9", 82.727, 30.895],
+  ["M9", 82.727, 32.861],
+  ["M9", 82.727, 34.826],
+  ["M9", 69.362, 13.844],
+  ["M9", 69.362, 15.703],
+  ["M9", 69.362, 17.562],
+  ["M9", 69.362, 19.422],
+  ["M9", 69.362, 21.281],
+  ["M9", 69.362, 23.141],
+  ["M9", 69.362, 25.000],
+  ["M9", 69.362, 26.859],
+  ["M9", 69.362, 28.719],
+  ["M9", 69.362, 30.578],
+  ["M9", 69.362, 32.438],
+  ["M9", 69.362, 34.297],
+  ["M9", 69.362, 36.156],
   ["M9", 76.045, 12.544],
   ["M9", 76.045, 14.460],
   ["M9", 76.045, 16.376],
@@ -352,30 +352,30 @@ sources.VSS = [
   ["M9", 62.680, 24.295],
   ["M9", 62.680, 25.705],
   ["M9", 62.680, 27.114],
-  ["M9", 82.728, 115.175],
-  ["M9", 82.728, 117.140],
-  ["M9", 82.728, 119.105],
-  ["M9", 82.728, 121.070],
-  ["M9", 82.728, 123.035],
-  ["M9", 82.728, 125.000],
-  ["M9", 82.728, 126.965],
-  ["M9", 82.728, 128.930],
-  ["M9", 82.728, 130.895],
-  ["M9", 82.728, 132.860],
-  ["M9", 82.728, 134.825],
-  ["M9", 69.363, 113.843],
-  ["M9", 69.363, 115.703],
-  ["M9", 69.363, 117.562],
-  ["M9", 69.363, 119.422],
-  ["M9", 69.363, 121.281],
-  ["M9", 69.363, 123.141],
-  ["M9", 69.363, 125.000],
-  ["M9", 69.363, 126.859],
-  ["M9", 69.363, 128.719],
-  ["M9", 69.363, 130.578],
-  ["M9", 69.363, 132.438],
-  ["M9", 69.363, 134.297],
-  ["M9", 69.363, 136.157],
+  ["M9", 82.727, 115.174],
+  ["M9", 82.727, 117.139],
+  ["M9", 82.727, 119.105],
+  ["M9", 82.727, 121.070],
+  ["M9", 82.727, 123.035],
+  ["M9", 82.727, 125.000],
+  ["M9", 82.727, 126.965],
+  ["M9", 82.727, 128.930],
+  ["M9", 82.727, 130.895],
+  ["M9", 82.727, 132.861],
+  ["M9", 82.727, 134.826],
+  ["M9", 69.362, 113.844],
+  ["M9", 69.362, 115.703],
+  ["M9", 69.362, 117.562],
+  ["M9", 69.362, 119.422],
+  ["M9", 69.362, 121.281],
+  ["M9", 69.362, 123.141],
+  ["M9", 69.362, 125.000],
+  ["M9", 69.362, 126.859],
+  ["M9", 69.362, 128.719],
+  ["M9", 69.362, 130.578],
+  ["M9", 69.362, 132.438],
+  ["M9", 69.362, 134.297],
+  ["M9", 69.362, 136.156],
   ["M9", 76.045, 112.544],
   ["M9", 76.045, 114.460],
   ["M9", 76.045, 116.376],
@@ -394,23 +394,23 @@ sources.VSS = [
   ["M9", 62.680, 124.295],
   ["M9", 62.680, 125.705],
   ["M9", 62.680, 127.114],
-  ["M9", 136.188, 69.425],
-  ["M9", 136.188, 71.152],
-  ["M9", 136.188, 72.878],
-  ["M9", 136.188, 74.605],
-  ["M9", 136.188, 76.332],
-  ["M9", 136.188, 78.058],
-  ["M9", 136.188, 79.785],
-  ["M9", 122.823, 62.691],
-  ["M9", 122.823, 64.590],
-  ["M9", 122.823, 66.490],
-  ["M9", 122.823, 68.389],
-  ["M9", 122.823, 70.288],
-  ["M9", 122.823, 72.188],
-  ["M9", 122.823, 74.087],
-  ["M9", 122.823, 75.986],
-  ["M9", 122.823, 77.886],
-  ["M9", 122.823, 79.785],
+  ["M9", 136.187, 69.423],
+  ["M9", 136.187, 71.150],
+  ["M9", 136.187, 72.877],
+  ["M9", 136.187, 74.604],
+  ["M9", 136.187, 76.331],
+  ["M9", 136.187, 78.058],
+  ["M9", 136.187, 79.785],
+  ["M9", 122.822, 62.691],
+  ["M9", 122.822, 64.591],
+  ["M9", 122.822, 66.490],
+  ["M9", 122.822, 68.389],
+  ["M9", 122.822, 70.288],
+  ["M9", 122.822, 72.188],
+  ["M9", 122.822, 74.087],
+  ["M9", 122.822, 75.986],
+  ["M9", 122.822, 77.886],
+  ["M9", 122.822, 79.785],
   ["M9", 129.505, 63.340],
   ["M9", 129.505, 65.196],
   ["M9", 129.505, 67.052],
