@@ -10,6 +10,28 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
 
+# SUPPLY SHAPES ON SIGNAL LAYERS
+# M3 to M7 belong to signals, so supply wires there may only be the landings of via stacks. The
+# floorplan of run v4 drew M5 stripes over the SRAMs, which the floorplan check rejects; they are
+# taken off here, which leaves the stacks and every signal wire as routed.
+set dbu [$block getDbUnitsPerMicron]
+set removed 0
+foreach name {VDD VSS} {
+  foreach swire [[$block findNet $name] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia]} {
+        continue
+      }
+      set level [[$sbox getTechLayer] getRoutingLevel]
+      if {$level >= 3 && $level <= 7 && max([$sbox getDX], [$sbox getDY]) > 2 * $dbu} {
+        odb::dbSBox_destroy $sbox
+        incr removed
+      }
+    }
+  }
+}
+puts "ECO: supply shapes taken off M3 to M7: $removed"
+
 proc report_timing_state {label} {
   foreach scene {slow fast} {
     set setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] max]]
