@@ -22,7 +22,6 @@ export DETECTOR_REGION_GAP = 4
 export PRE_FLOORPLAN_TCL = flow/outline.tcl
 export POST_FLOORPLAN_TCL = flow/floorplan.tcl
 export PDN_TCL = flow/pdn.tcl
-export POST_PDN_TCL = flow/pdn_sram.tcl
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 

@@ -79,6 +79,5 @@ add_pdn_connect -grid mesh -layers {M8 M9} -max_rows 1 -cut_pitch {0.114 0.114}
 # SRAMS
 # Each SRAM's M4 supply stripes run east-west under the M9 straps of both sets and are joined where
 # they cross, by stacks as wide as the strap. Built last, so that the second set is there to join.
-# flow/pdn_sram.tcl then joins the M5 level of the stacks under each strap.
 define_pdn_grid -name sram -macro -cells fakeram_256x64 -voltage_domains CORE -halo {2.5 2.5 2.5 2.5}
 add_pdn_connect -grid sram -layers {M4 M9} -cut_pitch {0.114 0.114}

@@ -108,12 +108,14 @@ first 6.3 um had no strap at all. The M9 straps found over SRAM 0 in the databas
 ``flow/pdn.tcl`` now takes the second set's offset modulo the pitch. The east column was not
 affected.
 
-A second change joins the stacks over each SRAM. Sign-off feeds an SRAM's current into one node
-of its supply pins near the macro's centre, so the current climbs from one M4 stripe, and each
-stack from an M4 stripe to an M9 strap has a single V5 cut. ``flow/pdn_sram.tcl`` (after pdngen)
-draws an M5 stripe under every M9 strap that lies wholly over an SRAM, four to an SRAM, which joins
-the M5 pads of all the stacks under that strap. In a one-off probe (OpenROAD's solver on the v4
-floorplan with the four SRAMs at 2.5 mW each and no cell current, fed by the solver's own bump
-pattern, not sign-off's feed points) the stripes took the worst drop from 11.45% to 10.74% on VSS
-and from 11.04% to 10.20% on VDD. The probe's feed is much sparser than sign-off's, so only the
-direction of the change counts. Sign-off's run on v4 gives the figure.
+Run v4 also drew an M5 stripe under every M9 strap that lies wholly over an SRAM (four to an
+SRAM), to join the M5 pads of the stacks under each strap: sign-off feeds an SRAM's current into
+one node of its supply pins near the macro's centre, and each stack from an M4 stripe to an M9
+strap has a single V5 cut. In a one-off probe (OpenROAD's solver on the v4 floorplan with the four
+SRAMs at 2.5 mW each and no cell current, fed by the solver's own bump pattern, not sign-off's
+feed points) the stripes took the worst drop from 11.45% to 10.74% on VSS and from 11.04% to
+10.20% on VDD. The floorplan check then failed on them (``FAIL supply straps on M1 M2 M5 M8 M9
+(M1 M2 M8 M9)``, in CI on commit 40cd4c8), since the requirements give M3 to M7 to signals. The
+flow no longer draws them, and the ECO stage takes them off the routed database of run v4, which
+leaves the stacks and the signal wires as routed. More cuts in the stacks' V5 level, a via of our
+own, is the way left to the same end.
