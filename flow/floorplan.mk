@@ -9,8 +9,9 @@ export OUTLINE_MARGIN = 2.16
 export SRAM_KEEPOUT = 2.5
 export SRAM_CHANNEL = 10.0
 # Gap (um) between the two SRAMs of a column: the upper SRAM's first output pin stands 0.048 um above
-# its lower edge, too close to the obstruction of an abutting SRAM below for the router (runs/route.rst)
-export SRAM_STACK_GAP = 0.27
+# its lower edge, too close to the obstruction of an abutting SRAM below for the router (runs/route.rst).
+# It is a multiple of the 48 nm M4 track pitch, so that the upper SRAM's pins stay on their tracks.
+export SRAM_STACK_GAP = 0.288
 export MACRO_ROWS_HALO_X = $(SRAM_KEEPOUT)
 export MACRO_ROWS_HALO_Y = $(SRAM_KEEPOUT)
 

@@ -5,11 +5,11 @@ export PRE_GLOBAL_ROUTE_TCL = flow/global_route_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = flow/global_route.tcl
 
 # DETAILED ROUTE
-# Six router passes (0 to 5). The full route of run v3 took 198 minutes at 14 threads to reach 13
-# violations after its sixth pass and could not end while two of its last 11 came from the floorplan
-# (runs/route.rst); a bounded route writes its database, and the ECO stage reroutes the nets of the
-# violations that are left.
-export DETAILED_ROUTE_END_ITERATION = 5
+# Four router passes (0 to 3). The full route of run v3 took 158 minutes at 14 threads to reach 196
+# violations after its fourth pass, and could not end while two of its last 11 came from the
+# floorplan (runs/route.rst). A bounded route writes its database, and the ECO stage reroutes the
+# nets of the violations that are left.
+export DETAILED_ROUTE_END_ITERATION = 3
 
 # FILL
 # Fillers alone. A decap cell has M1 shapes, and placed after routing it can break spacing to the

@@ -151,6 +151,30 @@ foreach column [list $west_column $east_column] {
     check {abs($gap - $::env(SRAM_STACK_GAP) * $dbu) < 1} "gap between the SRAMs of a column [um $gap] um ($::env(SRAM_STACK_GAP))"
   }
 }
+# Every SRAM signal pin must sit on a track of its layer, or the router cannot reach it: in run v4
+# a gap of 0.27 um put the upper SRAMs' M4 pins 30 nm off the 48 nm grid (DRT-0255)
+set off_track {}
+foreach inst $srams {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set layer [[lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0] getTechLayer]
+    set grid [$block findTrackGrid $layer]
+    set box [$iterm getBBox]
+    if {[$layer getDirection] eq "HORIZONTAL"} {
+      lassign [$grid getGridPatternY 0] origin count step
+      set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+    } else {
+      lassign [$grid getGridPatternX 0] origin count step
+      set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+    }
+    if {($centre - $origin) % $step != 0} {
+      lappend off_track "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+check {![llength $off_track]} "SRAM signal pins on their layer's tracks ([llength $off_track] off: [lrange $off_track 0 3])"
 set sram_east [tcl::mathfunc::max {*}[lmap inst $srams { [$inst getBBox] xMax }]]
 set sram_north [tcl::mathfunc::max {*}[lmap inst $srams { [$inst getBBox] yMax }]]
 
