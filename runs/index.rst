@@ -149,6 +149,16 @@ end caps.
      - 19,871
      - 8,131 (sign-off)
      - 56,012 synthesized
+   * - v4 (88faecb)
+     - the same
+     - global route; the detailed route stopped in pass 0 (DRT-0255, upper SRAM pins off track)
+     - -1.4
+     - -1.4
+     - +24.5 / +10.0
+     - 0
+     - n/a
+     - 11,029 (design area, global route)
+     - 
 
 The area and cell figures of the last three rows come from ``make report`` on the global-routed and
 the final database; the slack of that report uses placement estimates of the wires and is not

@@ -195,3 +195,25 @@ database for the ECO stage, which now reroutes the nets that the last violations
 So that sign-off could judge the new power grid, clock tree and power on a routed design in this
 session, the route of v3 was redone with one router pass (``DETAILED_ROUTE_END_ITERATION=0`` on
 make's command line, as for 413f165); its results are in runs/signoff.rst.
+
+Run v4: the gap off the track grid
+----------------------------------
+
+Run v4 (commit 88faecb) had the 0.27 um gap between the stacked SRAMs. It reached global routing
+with no overflow (setup -1.4 ps, hold +24.5 / +10.0 ps at SS / FF), and the detailed route stopped
+ten minutes into its first pass:
+
+::
+
+   Failed to find a path between pin u_window_buffer/u_sram1/u_macro/rd_out[52] and source aps:
+   ( 616 602 3 ) (Idx) / ( 19950 58380 ) (coords)
+   [ERROR DRT-0255] Maze Route cannot find path of net u_window_buffer/sram_rdata\[116\] in worker of
+   routeBox ( 15960 55860 ) ( 19950 59850 ).
+
+Every failing pin was on SRAM 1, the upper SRAM of the west column. The M4 tracks run every 48 nm
+from y = 0.012 um, and the SRAM's pins are on that pitch inside the macro. The lower SRAM stands at
+y = 2.16 um, so its first pin's centre (2.220 um) lies on a track. The upper one stood at 44.43 um,
+and 0.27 um is not a multiple of 48 nm, so each of its pins was 30 nm off its track. The gap is now
+0.288 um (six tracks), and the floorplan check holds every SRAM signal pin to a track of its layer;
+on the floorplan of v4 it fails with 278 pins off (139 on each upper SRAM). The run with the new gap
+is v5.
