@@ -157,7 +157,7 @@ end caps.
      - +24.5 / +10.0
      - 0
      - n/a
-     - 11,029 (design area, global route)
+     - 8,220 (design area less the SRAMs, global route)
      - 
 
 The area and cell figures of the last three rows come from ``make report`` on the global-routed and
