@@ -12,20 +12,27 @@ operand isolation of unused read lanes.
 
 ## Status
 
-The design is **not signed off**. Run v3 (the flow of commit cc8b128 for the stages through global
-routing, with the RTL frozen at 413f165 plus the estimator's registered read select listed under
-RTL freeze in doc/plan.rst) went through clock tree, global routing, a full detailed route that
-converged to 11 violations but could not end, and then, for sign-off, a one-pass detailed route,
-GDS, the hand-off views and a full `make signoff` (runs/signoff.rst). On that routed and extracted
-design timing is met at every corner (setup +0.5 ps at SS, hold +3.7 ps at FF), the clock slew and
-the VDD drop pass, and the checks that fail are the route's (routing, DRC, LVS), the VSS drop at the
-centre of one SRAM (4.13% against 3%), one port register's skew (57.1 ps against 55.6 ps), and
-max slew on 17 pins and one unbuffered scan input (electrical). The full route stalled on two
-violations that the floorplan causes (the upper SRAM's first pin 48 nm above the abutting lower
-SRAM); commit 05795ec adds a 0.27 um gap between the stacked SRAMs, which no run has used yet.
-Two-read power is the other open target (runs/power-route.rst). `signoff/pending` lists each miss
-with its figure. CI last passed from a clean checkout of commit cf4d2c0 (6 of 6 steps, 38
-minutes); it has not been run on this session's commits.
+The design is **not signed off**. The latest sign-off figures are those of run v3 (the flow of
+commit cc8b128 for the stages through global routing, with the RTL frozen at 413f165 plus the
+estimator's registered read select listed under RTL freeze in doc/plan.rst), whose one-pass route
+went through GDS, the hand-off views and a full `make signoff` (runs/signoff.rst). On that routed
+and extracted design timing is met at every corner (setup +0.5 ps at SS, hold +3.7 ps at FF), the
+clock slew and the VDD drop pass, and the checks that fail are the route's (routing, DRC, LVS),
+the VSS drop at the centre of SRAM 0 (4.13% against 3%), one port register's skew (57.1 ps against
+55.6 ps), and max slew on 17 pins with one unbuffered scan input (electrical). Two-read power is
+the other open target (65.9% against 65%, runs/power-route.rst). `signoff/pending` lists each miss
+with its figure.
+
+Since then the flow has changed for each of those misses: the M9 pair that the grid had left out
+over the west SRAM column is drawn (runs/power-grid.rst), every scan input gets a buffer, slew
+repair keeps a 20% margin, a late port register moves one level up the tree, and the ECO stage
+repairs slew, extracts in a process of its own (extraction drops the router's patches) and reroutes
+the nets of the router's last violations. Run v4 stopped in its first router pass because its
+0.27 um SRAM gap put the upper SRAMs' pins off the M4 tracks (runs/route.rst); the gap is now
+0.288 um and the floorplan check holds SRAM pins to their tracks. Run v5, with the flow of commit
+a982a67, is being routed with four router passes. CI on commit 40cd4c8 passed 5 of 6 steps and
+failed the flow step on M5 supply stripes that the floorplan check rejects (since removed); CI last
+passed in full from a clean checkout of commit cf4d2c0.
 
 ## Targets and results
 
