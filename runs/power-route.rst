@@ -197,3 +197,26 @@ reads the clock buffers take 2.146 mW (2.041 at global routing of base: the spli
 buffers of v3 and the routed wires), the branch metrics 2.850, the survivor 1.132, the whitening
 0.999, the estimator 0.925 and the ACS 0.909. The miss is 0.14 mW at two reads at the same
 four-read power, or about 0.4 mW cut from what runs at every clock whatever the reads.
+
+Half-rate survivor columns, tried
+---------------------------------
+
+The plan's last lever for two-read power, the older survivor columns updated at half rate by a
+two-step exchange, was written and verified in a separate work tree and is not merged. One young
+column keeps the one-step exchange, and columns 3 to 47 (360 flops) sit behind their own clock gate
+and move two positions every second step; on the steps in between the oldest bit is read one row
+back through the stored decisions. It decides the same bits as the frozen module: a Verilator
+comparison cycle by cycle (every sector length from 1 to 98, gaps, abandoned sectors, resets, and
+eight random runs of a million cycles) and an unbounded proof of a miter by 4-step induction (sby
+with yices, under scan_en low and the module's sequencing rule), and both caught three deliberate
+bugs. signoff lock, design, bench (15 of 15), coverage (815 of 815 lines, 336 of 336 branches) and
+mutants (29 of 30, 19 of 20) passed on it.
+
+``make power``'s script on the synthesized netlists (no tree, no wires, TT) put the survivor at
+0.905 mW at two reads before and 0.912 mW after: the path flops fell from 0.460 to 0.357 mW, and
+the larger exchange logic, the extra flops and the new gate took it back. The same analysis left
+the old section's flops at 0.330 mW whatever activity was set on their clock pins, so it does not
+credit a gated flop's clock pin at its own rate; from the flops' figures the half-rate clock would
+save about 0.1 mW more, about 0.2 points of the ratio. The change alone cannot meet 65%, and it is
+left out. How the power script counts the clock pins of gated flops is to be checked, since the
+same count enters every power run.
