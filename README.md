@@ -31,8 +31,9 @@ the nets of the router's last violations. Run v4 stopped in its first router pas
 0.27 um SRAM gap put the upper SRAMs' pins off the M4 tracks (runs/route.rst); the gap is now
 0.288 um and the floorplan check holds SRAM pins to their tracks. Run v5, with the flow of commit
 a982a67, is being routed with four router passes. CI on commit 40cd4c8 passed 5 of 6 steps and
-failed the flow step on M5 supply stripes that the floorplan check rejects (since removed); CI last
-passed in full from a clean checkout of commit cf4d2c0.
+failed the flow step on M5 supply stripes that the floorplan check rejects (since removed). CI
+passed in full (6 of 6 steps) from a clean checkout of commit a982a67 with an empty HOME, in 115
+minutes at one thread (CI_JOBS=1) beside the route of v5.
 
 ## Targets and results
 
