@@ -160,3 +160,35 @@ them to the clock slew limit; their buffer is unchanged. The latest port registe
 ``u_registers/gen_target[6].gen_lane[1].value[6]``, is of the same group as the one that failed in
 413f165; a register that comes late cannot be moved earlier by these steps, so it is watched at
 sign-off.
+
+Smaller delay buffers, tried
+----------------------------
+
+A post-tree step that rebuilds each chain of the builder's delay buffers with smaller cells was
+written and tried on a copy of run v4's clock-tree database, in a separate work tree; it is not
+merged. For each of the 27 chains it times every RVT buffer from BUFx2 to BUFx12 in every place
+(placement estimates, clock wires on M5) and keeps the smallest mix that holds every register's
+arrival within 2.5 ps at SS and 4.5 ps at FF of its old value and the chain's output slew within
+45 ps at SS. A final check of every register (3 ps at SS, 5 ps at FF) was seen to fail on a chain
+forced to BUFx2 (+5.6 ps at SS, -15.4 ps at FF).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (v4 clock-tree database)
+     - before
+     - after
+   * - delay buffers
+     - 85 BUFx12
+     - 33 BUFx12 and 52 smaller, none removed
+   * - delay-buffer power (TT, default activity)
+     - 0.490 mW
+     - 0.374 mW
+   * - setup WNS at SS (after the tree's repair, not repaired again)
+     - -0.8 ps
+     - -4.7 ps
+
+No chain got shorter. A smaller cell slows a stage 2.6 to 2.8 times as much at SS as at FF, so a
+mix that makes up a removed BUFx12 stage (28 ps at SS, 15 ps at FF) at SS ends 5 to 10 ps short at
+FF. The saving, about 0.12 mW in both workloads, would move the two-read ratio by about 0.2 points,
+which is not enough for 65%. ``make power`` was not run on the trial.
