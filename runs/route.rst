@@ -217,3 +217,45 @@ and 0.27 um is not a multiple of 48 nm, so each of its pins was 30 nm off its tr
 0.288 um (six tracks), and the floorplan check holds every SRAM signal pin to a track of its layer;
 on the floorplan of v4 it fails with 278 pins off (139 on each upper SRAM). The run with the new gap
 is v5.
+
+Run v5: four router passes and the ECO's reroute
+------------------------------------------------
+
+Run v5 (commit a982a67: the 0.288 um gap, the v4 fixes, no M5 stripes) reached global routing with
+no overflow, setup -0.5 ps and hold +16.0 / +10.0 ps at SS / FF. Its bounded detailed route (14
+threads) ran into no DRT-0255 and ended after its fourth pass, 2 hours 42 minutes in all:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - v3 violations (minutes)
+     - v5 violations (minutes)
+   * - 0
+     - 19,871 (35)
+     - 19,829 (24)
+   * - 1
+     - 3,081 (52)
+     - 3,661 (47)
+   * - 2
+     - 2,531 (42)
+     - 2,623 (44)
+   * - 3
+     - 196 (29)
+     - 312 (40)
+
+The 312 that were left, by rule and layer:
+
+::
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     M6     V6
+   CutSpcTbl            0      0      0      0     11      0      9      0      0      1
+   EOL                  0      7      0      5      0      4      0      0      0      0
+   Metal Spacing        2     15      0     49      0     27      0      9      7      0
+   Recheck              0      5      0      5      0      0      0      0      0      0
+   Short                0     15      1     44      0      4      0      1      0      0
+   eolKeepOut           0     45      0     17      0     22      0      3      4      0
+
+The ECO stage then read setup +10.0 ps and hold +14.1 / +4.2 ps on extracted parasitics, and,
+with fewer than 500 violations, took the wires off the 183 signal nets that they name and routed
+them again from fresh guides, with the rest of the route in place.
