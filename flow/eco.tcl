@@ -126,8 +126,13 @@ proc count_violations {report} {
 }
 
 # A route with more violations than this is not one for an ECO (a router pass that was cut short):
-# it is left unchanged, as the report says
+# it is left unchanged, as the report says. ECO_ROUTE_REPAIR_LIMIT = 0 leaves every route as it is;
+# the reroute of run v5 stopped on DRT-1231 (a pin of a net it had not touched had lost its access
+# point), which the reroute does not handle yet (runs/route.rst).
 set route_repair_limit 500
+if {[env_var_exists_and_non_empty ECO_ROUTE_REPAIR_LIMIT]} {
+  set route_repair_limit $::env(ECO_ROUTE_REPAIR_LIMIT)
+}
 lassign [count_violations $::env(REPORTS_DIR)/5_route_drc.rpt] violations violation_nets
 if {$violations > $route_repair_limit} {
   puts "ECO: left out, the route has $violations violations in 5_route_drc.rpt, more than $route_repair_limit; database unchanged"
