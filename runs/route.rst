@@ -259,3 +259,17 @@ The 312 that were left, by rule and layer:
 The ECO stage then read setup +10.0 ps and hold +14.1 / +4.2 ps on extracted parasitics, and,
 with fewer than 500 violations, took the wires off the 183 signal nets that they name and routed
 them again from fresh guides, with the rest of the route in place.
+
+The reroute did not finish. At the end of its first pass (16 minutes, 1,306 violations at 40% of
+it) the router stopped:
+
+::
+
+   [ERROR DRT-1231] Pin u_noise_estimator/u_sample_fifo/g_entry\[46\].entry_register\[19\]$_DFF_P_/D
+   does not have access point
+   Error: eco.tcl, 172 DRT-1231
+
+That pin's net was not one of the 183. The ECO stage now takes ``ECO_ROUTE_REPAIR_LIMIT``, and the
+sign-off of v5 ran with it at 0, so the route that went to GDS is the router's own, with its 312
+violations. The reroute has to take the wires off the nets of such pins as well and route again;
+that is not written yet.
