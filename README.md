@@ -26,12 +26,15 @@ with its figure.
 Since then the flow has changed for each of those misses: the M9 pair that the grid had left out
 over the west SRAM column is drawn (runs/power-grid.rst), every scan input gets a buffer, slew
 repair keeps a 20% margin, a late port register moves one level up the tree, and the ECO stage
-repairs slew, extracts in a process of its own (extraction drops the router's patches) and reroutes
-the nets of the router's last violations. Run v4 stopped in its first router pass because its
-0.27 um SRAM gap put the upper SRAMs' pins off the M4 tracks (runs/route.rst); the gap is now
-0.288 um and the floorplan check holds SRAM pins to their tracks. Run v5, with the flow of commit
-a982a67, is being routed with four router passes. CI on commit 40cd4c8 passed 5 of 6 steps and
-failed the flow step on M5 supply stripes that the floorplan check rejects (since removed). CI
+repairs slew, extracts in a process of its own (extraction drops the router's patches) and can
+reroute the nets of the router's last violations. Run v4 stopped in its first router pass because
+its 0.27 um SRAM gap put the upper SRAMs' pins off the M4 tracks (runs/route.rst); the gap is now
+0.288 um and the floorplan check holds SRAM pins to their tracks. Run v5 (the flow of commit
+a982a67) routed with four router passes to 312 violations, where v3's one-pass route had 19,871;
+on its extracted parasitics setup is +10.0 ps at SS and hold +14.1 / +4.2 ps at SS / FF. The ECO's
+reroute of those nets stopped on DRT-1231, so v5 goes to GDS with the router's own route, and its
+`make signoff` is running. Two further levers for two-read power were tried outside the main line
+and left out, since each saves only about 0.1 mW (runs/power-route.rst, runs/clock-tree.rst). CI
 passed in full (6 of 6 steps) from a clean checkout of commit a982a67 with an empty HOME, in 115
 minutes at one thread (CI_JOBS=1) beside the route of v5.
 
