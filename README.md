@@ -67,17 +67,16 @@ run; its routed figures are from the one-pass route that went to sign-off.
 
 In this order, each from the run records:
 
-* Detailed routing (runs/route.rst): a run with the gap between the stacked SRAMs (commit
-  05795ec) and a bounded number of router passes, so that the route writes its database and the
-  ECO stage reroutes the last violations; then the ECO's timing repair on the clean route.
-* Static IR drop on VSS at the SRAM centres (runs/power-grid.rst, runs/signoff.rst): more cuts or
-  straps on the SRAMs' centre stripes, or M8 joined over the SRAM block.
-* Two-read power (runs/power-route.rst): the clock tree's fixed share (65 delay buffers, 0.37 mW)
-  or the half-rate survivor columns.
-* The late port register of the register file and the electrical misses of run v3
-  (runs/signoff.rst).
-* The 13 M2 wires of the database that the GDS lacks (sign-off's drc and lvs).
-* CI on this session's commits; CI takes about 40 minutes against the 20-minute aim.
+* Detailed routing (runs/route.rst): run v5's route ends its fourth pass with 312 violations. The
+  ECO's reroute of their nets must also take off the wires of nets whose pins lose their access
+  point (DRT-1231), or the route needs more passes; then the ECO's timing repair on the clean route.
+* Static IR drop (runs/power-grid.rst): the figure of v5 with the west SRAM column's M9 pair; more
+  cuts in the SRAM stacks' V5 level if VSS still misses.
+* Two-read power (runs/power-route.rst): the estimator's read select, the half-rate survivor and
+  smaller delay buffers together fall short of 65%; how the power script counts the clock pins of
+  gated flops is to be checked first.
+* The electrical and port-skew figures of v5.
+* CI takes up to 40 minutes at eight threads against the 20-minute aim.
 
 ## Layout of the repository
 
