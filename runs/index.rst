@@ -159,6 +159,26 @@ end caps.
      - n/a
      - 8,220 (design area less the SRAMs, global route)
      - 
+   * - v5 (a982a67), global route
+     - the same
+     - global route
+     - -0.5
+     - -0.5
+     - +16.0 / +10.0
+     - 0
+     - n/a
+     - 8,246 (design area less the SRAMs)
+     - 
+   * - v5, four router passes
+     - the same
+     - sign-off
+     - +10.0 (extracted)
+     - 0
+     - +14.1 / +4.2 (extracted)
+     - 0
+     - 312 (router), 225 (sign-off)
+     - 8,168 (sign-off)
+     - 58,851 placed (sign-off)
 
 The area and cell figures of the last three rows come from ``make report`` on the global-routed and
 the final database; the slack of that report uses placement estimates of the wires and is not

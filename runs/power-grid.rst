@@ -119,3 +119,8 @@ feed points) the stripes took the worst drop from 11.45% to 10.74% on VSS and fr
 flow no longer draws them, and the ECO stage takes them off the routed database of run v4, which
 leaves the stacks and the signal wires as routed. More cuts in the stacks' V5 level, a via of our
 own, is the way left to the same end.
+
+Sign-off of run v5, with the missing pair drawn and no M5 stripes, gave VDD 1.93% (13.5 mV at
+SRAM 1) and VSS 3.57% (25.0 mV at the centre of SRAM 0), against 2.30% and 4.13% on v3. VSS still
+misses by 0.57 points at the same node. Next are more cuts in the V5 level of the SRAM stacks
+(a via of our own), which stays within the layer rule.

@@ -174,3 +174,53 @@ VSS, at the same SRAM centre that the estimate named, with per-cell power from i
 Checks that passed: lock, placement, size, structure, design, coverage, bench, crossings, grid,
 equiv, macros, parasitics, corners, rtl, constrained, exceptions, sdc, gatesim, mutants, power and
 goals. ``--record`` wrote ``runs/signoff.csv``.
+
+Sign-off of run v5
+==================
+
+``make signoff FLOW_VARIANT=v5 NUM_CORES=12 SIGNOFF_ARGS=--record ECO_ROUTE_REPAIR_LIMIT=0`` ran on
+run v5 (commit a982a67; its route and the ECO's failed reroute are in runs/route.rst), so the route
+that went to GDS is the router's own after four passes. The ECO stage read setup +10.0 ps and hold
++14.1 / +4.2 ps at SS / FF and left the database as it was.
+
+Verdict: ``SIGNOFF FAIL``, 22 checks passed; failed: clocks and electrical, both only because
+their pending rows had nothing left under them (the rows are removed); open: routing, drc, lvs and
+ir.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - run v3, one router pass
+     - run v5, four router passes
+   * - slack
+     - setup +0.5 ps at SS; hold +15.3 / +3.7 ps
+     - setup +10.0 ps at SS, +229 ps at TT; hold +14.1 ps at SS, +4.2 ps at FF; shift setup +933 ps
+   * - clocks
+     - slew 45.3 ps; port skew 57.1 ps (one register late)
+     - **passes**: slew 44.8 ps at TT (limit 60); port skew 43.7 ps at SS (limit 55.6), no register
+       over
+   * - electrical
+     - max slew 0.353 ns on 17 pins; ``scan_in[7]`` unbuffered
+     - **passes**: worst slew 0.284 ns at SS (limit 0.32), every port buffered
+   * - ir
+     - VDD 2.30%, VSS 4.13%
+     - VDD **passes** at 1.93% (13.5 mV, SRAM 1); VSS 3.57% (25.0 mV at the centre of SRAM 0)
+   * - routing
+     - 19,871 router violations
+     - 312 in the router's report, 225 in sign-off's recheck; 54 shorts in its trace; no opens
+   * - drc
+     - 22 of 24 items failed; 13 M2 wires missing from the GDS
+     - 8 rules at 23 places, nearly all at x = 76 um, y = 91 to 98 um; no wire missing from the GDS
+   * - lvs
+     - 783 shorts
+     - 23 shorts (one joins VDD and VSS through two signal nets); no opens
+
+The 13 M2 wires that the GDS of v3 lacked were the router's patches, which extract_parasitics drops
+from the database that it reads: the ECO stage of v3 wrote its database after extracting. It now
+extracts in a process of its own on a copy. The DRC markers sit where the noise estimator and the
+register file meet under the M9 strap at x = 76 um, in the picture in the README.
+
+Checks that passed: lock, size, placement, structure, design, grid, coverage, bench, macros, equiv,
+parasitics, crossings, slack, corners, exceptions, constrained, sdc, rtl, gatesim, mutants, power
+and goals. ``--record`` wrote ``runs/signoff.csv``.

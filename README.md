@@ -8,74 +8,72 @@ A noise estimator gives firmware the statistics for new whitening coefficients a
 block is one flat level, `mrd`, on ASAP7 with four 256x64 SRAMs, two-level clock gating and
 operand isolation of unused read lanes.
 
-![Routed design: SRAM block in the south-west, detector region on the south edge, notch for the data converter in the north-east; signal wires on M3 to M7](doc/images/mrd_route.png)
+![Run v5 as routed: SRAM block in the south-west, detector region on the south edge, notch for the data converter in the north-east; signal wires on M2 to M7, the router's last markers as white crosses](doc/images/mrd_route.png)
 
 ## Status
 
-The design is **not signed off**. The latest sign-off figures are those of run v3 (the flow of
-commit cc8b128 for the stages through global routing, with the RTL frozen at 413f165 plus the
-estimator's registered read select listed under RTL freeze in doc/plan.rst), whose one-pass route
-went through GDS, the hand-off views and a full `make signoff` (runs/signoff.rst). On that routed
-and extracted design timing is met at every corner (setup +0.5 ps at SS, hold +3.7 ps at FF), the
-clock slew and the VDD drop pass, and the checks that fail are the route's (routing, DRC, LVS),
-the VSS drop at the centre of SRAM 0 (4.13% against 3%), one port register's skew (57.1 ps against
-55.6 ps), and max slew on 17 pins with one unbuffered scan input (electrical). Two-read power is
-the other open target (65.9% against 65%, runs/power-route.rst). `signoff/pending` lists each miss
-with its figure.
+The design is **not signed off**. The latest sign-off is that of run v5 (the flow of commit
+a982a67, with the RTL frozen at 413f165 plus the estimator's registered read select listed under
+RTL freeze in doc/plan.rst), which went through clock tree, global routing, four detailed-router
+passes, GDS, the hand-off views and `make signoff` (runs/signoff.rst). On its routed and
+extracted design timing is met at every corner (setup +10.0 ps at SS, hold +4.2 ps at FF), and the
+clock slew, port-register skew, electrical limits and VDD drop pass. What fails is the route's
+last violations (312 in the router's report, 225 in sign-off's recheck, 23 DRC markers, 23 LVS
+shorts), the VSS drop at the centre of SRAM 0 (3.57% against 3%) and two-read power (65.9% on
+v3 against 65%). `signoff/pending` lists each miss with its figure.
 
-Since then the flow has changed for each of those misses: the M9 pair that the grid had left out
-over the west SRAM column is drawn (runs/power-grid.rst), every scan input gets a buffer, slew
-repair keeps a 20% margin, a late port register moves one level up the tree, and the ECO stage
-repairs slew, extracts in a process of its own (extraction drops the router's patches) and can
-reroute the nets of the router's last violations. Run v4 stopped in its first router pass because
-its 0.27 um SRAM gap put the upper SRAMs' pins off the M4 tracks (runs/route.rst); the gap is now
-0.288 um and the floorplan check holds SRAM pins to their tracks. Run v5 (the flow of commit
-a982a67) routed with four router passes to 312 violations, where v3's one-pass route had 19,871;
-on its extracted parasitics setup is +10.0 ps at SS and hold +14.1 / +4.2 ps at SS / FF. The ECO's
-reroute of those nets stopped on DRT-1231, so v5 goes to GDS with the router's own route, and its
-`make signoff` is running. Two further levers for two-read power were tried outside the main line
-and left out, since each saves only about 0.1 mW (runs/power-route.rst, runs/clock-tree.rst). CI
-passed in full (6 of 6 steps) from a clean checkout of commit a982a67 with an empty HOME, in 115
-minutes at one thread (CI_JOBS=1) beside the route of v5.
+The v5 flow mends each miss of run v3 but the route and the drop: the M9 pair that the grid had
+left out over the west SRAM column is drawn (runs/power-grid.rst), every scan input gets a buffer,
+slew repair keeps a 20% margin, a late port register moves one level up the tree, the SRAMs of a
+column stand 0.288 um apart (six M4 tracks, so that the upper one's pins stay on their tracks), and
+the ECO stage extracts in a process of its own (extraction drops the router's patches, which is
+why v3's GDS lacked 13 wires). Run v4 stopped in its first router pass on off-track SRAM pins with
+a 0.27 um gap (runs/route.rst). The ECO's reroute of v5's last violations stopped on DRT-1231, so
+sign-off ran with `ECO_ROUTE_REPAIR_LIMIT=0`. Two more levers for two-read power were tried outside
+the main line and left out, since each saves only about 0.1 mW (runs/power-route.rst,
+runs/clock-tree.rst). CI passed in full (6 of 6 steps) from a clean checkout of commit a982a67 with
+an empty HOME, in 115 minutes at one thread (CI_JOBS=1) beside the route of v5; later commits
+change the ECO stage's route limit and records only.
 
 ## Targets and results
 
-Figures come from the runs named in the last column (records in runs/). Run v3 is this session's
-run; its routed figures are from the one-pass route that went to sign-off.
+Figures come from the runs named in the last column (records in runs/). Run v5's `make power` did
+not finish within the session, so the power ratios are still those of run v3.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock | 1,111 ps at SS, 5% OCV | setup WNS +0.5 ps (extracted); -2.2 ps at global routing | sign-off on v3 |
-| hold | non-negative at SS and FF | +15.3 ps at SS, +3.7 ps at FF (extracted) | sign-off on v3 |
-| ring clock | 5 ns | met | sign-off on v3 |
-| scan shift | 100 MHz, both corners | setup +914 ps, hold +15.3 ps | sign-off on v3 |
-| clock slew | 60 ps at TT | 45.3 ps | sign-off on v3 |
-| port-register skew | 5% of the period (55.6 ps) | 57.1 ps at SS, one of 201 registers: **missed** | sign-off on v3 |
+| core clock | 1,111 ps at SS, 5% OCV | setup WNS +10.0 ps (extracted); -0.5 ps at global routing | sign-off on v5 |
+| hold | non-negative at SS and FF | +14.1 ps at SS, +4.2 ps at FF (extracted) | sign-off on v5 |
+| ring clock | 5 ns | met | sign-off on v5 |
+| scan shift | 100 MHz, both corners | setup +933 ps, hold +4.2 ps | sign-off on v5 |
+| clock slew | 60 ps at TT | 44.8 ps | sign-off on v5 |
+| port-register skew | 5% of the period (55.6 ps) | 43.7 ps at SS | sign-off on v5 |
+| electrical | Liberty slew and capacitance, buffered ports | worst slew 0.284 ns at SS (limit 0.32), every port buffered | sign-off on v5 |
 | throughput | at most 36,000 cycles per 4 KiB sector | 33,340 cycles | sign-off bench |
-| cells | about 50,000 placed (ceiling 100,000) | 56,012 synthesized; 8,131 um2 of cells routed | sign-off on v3 |
-| starting utilization | 53% of the L less SRAMs and halos | 53.2% (side 151.9 um) | floorplan check, v3 |
+| cells | about 50,000 placed (ceiling 100,000) | 56,012 synthesized; 58,851 placed; 8,168 um2 of cells | sign-off on v5 |
+| starting utilization | 53% of the L less SRAMs and halos | 53.3% (side 151.9 um) | floorplan check, v5 |
 | SLVT | at most 25% of cells | 0.4% | vt-share, v3 |
 | idle power | at most 15% of four reads | 6.5% (routed, extracted parasitics) | make power on v3 |
 | two-read power | at most 65% of four reads | 65.9% (routed, extracted parasitics; four reads 15.11 mW): **missed** | make power on v3 |
-| routing layers | signals M1 to M7, power M8 and M9 | M2 to M7 for signals, M8 and M9 straps | floorplan check, sign-off routing |
-| detailed route | no violation | full route: 11 after 7 passes, stopped (two from the floorplan); one pass: 19,871: **open** | v3, runs/route.rst |
-| static IR drop | at most 3% per rail | VDD 2.30%; VSS 4.13%: **missed** | sign-off ir on v3 |
+| routing layers | signals M1 to M7, power M8 and M9 | M2 to M7 for signals, M8 and M9 straps | floorplan check, sign-off routing on v5 |
+| detailed route | no violation | 312 after four router passes (225 in sign-off's recheck): **open** | v5, runs/route.rst |
+| static IR drop | at most 3% per rail | VDD 1.93%; VSS 3.57%: **missed** | sign-off ir on v5 |
 | coverage | 90% of lines and branches | 100% and 100% | sign-off coverage |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 21 checks pass; routing, drc, lvs, ir, clocks and electrical are open | sign-off on v3 |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass; routing, drc, lvs and ir are open | sign-off on v5 |
 
 ## Open work
 
 In this order, each from the run records:
 
-* Detailed routing (runs/route.rst): run v5's route ends its fourth pass with 312 violations. The
-  ECO's reroute of their nets must also take off the wires of nets whose pins lose their access
-  point (DRT-1231), or the route needs more passes; then the ECO's timing repair on the clean route.
-* Static IR drop (runs/power-grid.rst): the figure of v5 with the west SRAM column's M9 pair; more
-  cuts in the SRAM stacks' V5 level if VSS still misses.
-* Two-read power (runs/power-route.rst): the estimator's read select, the half-rate survivor and
-  smaller delay buffers together fall short of 65%; how the power script counts the clock pins of
-  gated flops is to be checked first.
-* The electrical and port-skew figures of v5.
+* Detailed routing (runs/route.rst): the ECO's reroute of the last violations must also take off
+  the wires of nets whose pins lose their access point (DRT-1231), or the route needs more passes;
+  the DRC markers cluster under the M9 strap at x = 76 um, where the rail stacks meet the noise
+  estimator's and the register file's wires. Then the ECO's timing repair on the clean route.
+* Static IR drop on VSS at the centre of SRAM 0 (runs/power-grid.rst): more cuts in the V5 level
+  of the SRAM stacks, a via of our own.
+* Two-read power (runs/power-route.rst): the read select, the half-rate survivor and smaller delay
+  buffers together fall short of 65%; how the power script counts the clock pins of gated flops
+  is to be checked first. `make power` on v5.
 * CI takes up to 40 minutes at eight threads against the 20-minute aim.
 
 ## Layout of the repository
