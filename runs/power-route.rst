@@ -220,3 +220,11 @@ credit a gated flop's clock pin at its own rate; from the flops' figures the hal
 save about 0.1 mW more, about 0.2 points of the ratio. The change alone cannot meet 65%, and it is
 left out. How the power script counts the clock pins of gated flops is to be checked, since the
 same count enters every power run.
+
+Run v5, routed
+--------------
+
+``make power`` inside ``make signoff`` on run v5 (its extracted SPEF, every pin annotated) gave four
+reads 15.129 mW, two reads 9.921 mW, **65.6%** (fails, limit 65%), and idle 0.936 mW, 6.2%. At two
+reads the clock buffers take 2.017 mW (2.146 on v3), the branch metrics 2.848, the survivor 1.130,
+the whitening 0.982, the estimator 0.923 and the ACS 0.908.

@@ -224,3 +224,19 @@ register file meet under the M9 strap at x = 76 um, in the picture in the README
 Checks that passed: lock, size, placement, structure, design, grid, coverage, bench, macros, equiv,
 parasitics, crossings, slack, corners, exceptions, constrained, sdc, rtl, gatesim, mutants, power
 and goals. ``--record`` wrote ``runs/signoff.csv``.
+
+The project's own parts of ``make signoff`` on v5:
+
+::
+
+   SUMMARY
+   PASS  make final
+   PASS  make views
+   PASS  make check-floorplan
+   FAIL  make power
+   PASS  make vt-share
+   PASS  make scan-shift
+
+``make power`` fails on the two-read ratio, 65.6% (four reads 15.129 mW, two reads 9.921 mW, idle
+6.2%); SLVT is 0.4% of cells, and the scan shift passed through the eight chains (74 to 1,053
+flops, 1,309 shifts).

@@ -19,8 +19,8 @@ passes, GDS, the hand-off views and `make signoff` (runs/signoff.rst). On its ro
 extracted design timing is met at every corner (setup +10.0 ps at SS, hold +4.2 ps at FF), and the
 clock slew, port-register skew, electrical limits and VDD drop pass. What fails is the route's
 last violations (312 in the router's report, 225 in sign-off's recheck, 23 DRC markers, 23 LVS
-shorts), the VSS drop at the centre of SRAM 0 (3.57% against 3%) and two-read power (65.9% on
-v3 against 65%). `signoff/pending` lists each miss with its figure.
+shorts), the VSS drop at the centre of SRAM 0 (3.57% against 3%) and two-read power (65.6%
+against 65%). `signoff/pending` lists each miss with its figure.
 
 The v5 flow mends each miss of run v3 but the route and the drop: the M9 pair that the grid had
 left out over the west SRAM column is drawn (runs/power-grid.rst), every scan input gets a buffer,
@@ -37,8 +37,7 @@ change the ECO stage's route limit and records only.
 
 ## Targets and results
 
-Figures come from the runs named in the last column (records in runs/). Run v5's `make power` did
-not finish within the session, so the power ratios are still those of run v3.
+Figures come from the runs named in the last column (records in runs/).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -52,14 +51,14 @@ not finish within the session, so the power ratios are still those of run v3.
 | throughput | at most 36,000 cycles per 4 KiB sector | 33,340 cycles | sign-off bench |
 | cells | about 50,000 placed (ceiling 100,000) | 56,012 synthesized; 58,851 placed; 8,168 um2 of cells | sign-off on v5 |
 | starting utilization | 53% of the L less SRAMs and halos | 53.3% (side 151.9 um) | floorplan check, v5 |
-| SLVT | at most 25% of cells | 0.4% | vt-share, v3 |
-| idle power | at most 15% of four reads | 6.5% (routed, extracted parasitics) | make power on v3 |
-| two-read power | at most 65% of four reads | 65.9% (routed, extracted parasitics; four reads 15.11 mW): **missed** | make power on v3 |
+| SLVT | at most 25% of cells | 0.4% | vt-share, v5 |
+| idle power | at most 15% of four reads | 6.2% (routed, extracted parasitics) | make power on v5 |
+| two-read power | at most 65% of four reads | 65.6% (routed, extracted parasitics; four reads 15.13 mW, two reads 9.92 mW): **missed** | make power on v5 |
 | routing layers | signals M1 to M7, power M8 and M9 | M2 to M7 for signals, M8 and M9 straps | floorplan check, sign-off routing on v5 |
 | detailed route | no violation | 312 after four router passes (225 in sign-off's recheck): **open** | v5, runs/route.rst |
 | static IR drop | at most 3% per rail | VDD 1.93%; VSS 3.57%: **missed** | sign-off ir on v5 |
 | coverage | 90% of lines and branches | 100% and 100% | sign-off coverage |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass; routing, drc, lvs and ir are open | sign-off on v5 |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass; routing, drc, lvs and ir are open; of the own checks only make power fails | sign-off on v5 |
 
 ## Open work
 
@@ -73,7 +72,7 @@ In this order, each from the run records:
   of the SRAM stacks, a via of our own.
 * Two-read power (runs/power-route.rst): the read select, the half-rate survivor and smaller delay
   buffers together fall short of 65%; how the power script counts the clock pins of gated flops
-  is to be checked first. `make power` on v5.
+  is to be checked first.
 * CI takes up to 40 minutes at eight threads against the 20-minute aim.
 
 ## Layout of the repository
