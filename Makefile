@@ -36,7 +36,9 @@ CTS_INPUTS := $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(DESIGN_CONFIG) flo
   flow/post_cts.tcl $(FLOW_SDC) $(wildcard constraints/*.sdc)
 ROUTE_INPUTS := $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc $(DESIGN_CONFIG) flow/route.mk flow/global_route_pre.tcl \
   flow/global_route.tcl
-ECO_INPUTS := $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_1_grt.sdc $(DESIGN_CONFIG) flow/eco.tcl
+ECO_ROUTE_INPUTS := $(RESULTS)/5_2_route.odb $(RESULTS)/5_1_grt.sdc $(DESIGN_CONFIG) flow/eco_route.tcl \
+  flow/eco_grid.tcl flow/pdn_cuts.tcl flow/notch.tcl
+ECO_INPUTS := $(RESULTS)/5_4_eco_routed.odb $(RESULTS)/5_1_grt.sdc $(DESIGN_CONFIG) flow/eco.tcl
 FINAL_INPUTS := $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(DESIGN_CONFIG) flow/finish.mk flow/final_report.tcl \
   flow/final_timing.tcl
 
@@ -61,7 +63,10 @@ $(STAMPS)/cts.hash: $(RESULTS)/3_place.odb FORCE
 $(STAMPS)/route.hash: $(RESULTS)/4_cts.odb FORCE
 	@scripts/stamp.sh $@ "$(DONT_USE)" $(ROUTE_INPUTS)
 
-$(STAMPS)/eco.hash: $(RESULTS)/5_3_fillcell.odb FORCE
+$(STAMPS)/eco_route.hash: $(RESULTS)/5_3_fillcell.odb FORCE
+	@scripts/stamp.sh $@ "$(DONT_USE) $(ECO_ROUTE_REPAIR_LIMIT)" $(ECO_ROUTE_INPUTS)
+
+$(STAMPS)/eco.hash: $(RESULTS)/5_4_eco_routed.odb FORCE
 	@scripts/stamp.sh $@ "$(DONT_USE)" $(ECO_INPUTS)
 
 $(STAMPS)/final.hash: $(RESULTS)/5_route.odb FORCE
@@ -106,7 +111,12 @@ $(RESULTS)/5_1_grt.odb: $(STAMPS)/route.hash
 $(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_1_grt.odb
 	$(ORFS) do-5_2_route do-5_3_fillcell
 
-# ECO: setup and hold left after routing, repaired on extracted parasitics (flow/eco.tcl)
+# ROUTE AND GRID ECO: supply shapes off the signal layers, wider M9 straps and more V5 cuts, and the
+# router's violations routed again (flow/eco_route.tcl)
+$(RESULTS)/5_4_eco_routed.odb: $(STAMPS)/eco_route.hash
+	$(ORFS) run RUN_SCRIPT=flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route
+
+# TIMING ECO: setup and hold left after routing, repaired on extracted parasitics (flow/eco.tcl)
 $(RESULTS)/5_route.odb: $(STAMPS)/eco.hash
 	$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb

@@ -1,36 +1,16 @@
-# ECO ON THE ROUTED DATABASE
-# Setup and hold left after detailed routing are repaired on extracted parasitics. Only the nets whose
-# pins changed or moved lose their wires; the router then routes them and the new nets again.
+# TIMING ECO ON THE ROUTED DATABASE
+# Setup and hold left after detailed routing and the route ECO are repaired on extracted parasitics.
+# Only the nets whose pins changed or moved lose their wires; the router then routes them and the new
+# nets again.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_1_grt.sdc
+# The route and grid ECO (flow/eco_route.tcl) wrote this database from the router's
+load_design 5_4_eco_routed.odb 5_1_grt.sdc
 
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
-
-# SUPPLY SHAPES ON SIGNAL LAYERS
-# M3 to M7 belong to signals, so supply wires there may only be the landings of via stacks. The
-# floorplan of run v4 drew M5 stripes over the SRAMs, which the floorplan check rejects; they are
-# taken off here, which leaves the stacks and every signal wire as routed.
-set dbu [$block getDbUnitsPerMicron]
-set removed 0
-foreach name {VDD VSS} {
-  foreach swire [[$block findNet $name] getSWires] {
-    foreach sbox [$swire getWires] {
-      if {[$sbox isVia]} {
-        continue
-      }
-      set level [[$sbox getTechLayer] getRoutingLevel]
-      if {$level >= 3 && $level <= 7 && max([$sbox getDX], [$sbox getDY]) > 2 * $dbu} {
-        odb::dbSBox_destroy $sbox
-        incr removed
-      }
-    }
-  }
-}
-puts "ECO: supply shapes taken off M3 to M7: $removed"
 
 proc report_timing_state {label} {
   foreach scene {slow fast} {
@@ -97,83 +77,24 @@ report_timing_state "before repair"
 report_checks -path_delay max -scenes slow -group_path_count 5 -fields {fanout cap slew} -digits 1
 report_checks -path_delay min -scenes fast -group_path_count 5 -fields {fanout cap slew} -digits 1
 
-# ROUTE REPAIR
-# Violations that the router left are repaired first: the signal nets that they name lose their
-# wires and are routed again from fresh guides, with the rest of the route in place. The ECO goes on
-# to timing only on a clean route; otherwise it writes the database with the repaired route and
-# stops, and the report names what is left.
-proc count_violations {report} {
-  if {![file exists $report]} {
-    error "no detailed-routing report $report"
-  }
-  set count 0
-  set nets {}
-  set stream [open $report]
-  foreach line [split [read $stream] "\n"] {
-    set line [string trim $line]
-    if {[string match "violation type:*" $line]} {
-      incr count
-    } elseif {[string match "srcs:*" $line]} {
-      foreach source [lrange [split $line " "] 1 end] {
-        if {[string match "net:*" $source]} {
-          lappend nets [string range $source 4 end]
-        }
-      }
-    }
-  }
-  close $stream
-  return [list $count [lsort -unique $nets]]
+# A route that still has violations is not one to repair timing on: the database is written as it
+# is, and the report names what is left
+set route_report $::env(REPORTS_DIR)/5_4_eco_route_drc.rpt
+if {![file exists $route_report]} {
+  error "no route report $route_report from the route ECO"
 }
-
-# A route with more violations than this is not one for an ECO (a router pass that was cut short):
-# it is left unchanged, as the report says. ECO_ROUTE_REPAIR_LIMIT = 0 leaves every route as it is;
-# the reroute of run v5 stopped on DRT-1231 (a pin of a net it had not touched had lost its access
-# point), which the reroute does not handle yet (runs/route.rst).
-set route_repair_limit 500
-if {[env_var_exists_and_non_empty ECO_ROUTE_REPAIR_LIMIT]} {
-  set route_repair_limit $::env(ECO_ROUTE_REPAIR_LIMIT)
+set violations 0
+set stream [open $route_report]
+foreach line [split [read $stream] "\n"] {
+  if {[string match "violation type:*" [string trim $line]]} {
+    incr violations
+  }
 }
-lassign [count_violations $::env(REPORTS_DIR)/5_route_drc.rpt] violations violation_nets
-if {$violations > $route_repair_limit} {
-  puts "ECO: left out, the route has $violations violations in 5_route_drc.rpt, more than $route_repair_limit; database unchanged"
+close $stream
+if {$violations > 0} {
+  puts "ECO: timing left out, the route has $violations violations ([file tail $route_report])"
   orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
   exit 0
-}
-if {$violations > 0} {
-  set ripped {}
-  foreach name $violation_nets {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      set net [$block findNet [string map {\\ {}} $name]]
-    }
-    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    lappend ripped $net
-  }
-  puts "ECO: the route has $violations violations on [llength $violation_nets] nets; rerouting [llength $ripped] signal nets"
-  global_route
-  global_route -start_incremental
-  foreach net $ripped {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  global_route -end_incremental
-  # Bounded like the flow's route, so that a violation the router cannot mend ends the ECO
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_route_drc.rpt -verbose 1 -droute_end_iter 8
-  if {![design_is_routed]} {
-    error "ECO left unrouted nets"
-  }
-  lassign [count_violations $::env(REPORTS_DIR)/5_4_eco_route_drc.rpt] violations violation_nets
-  puts "ECO: $violations violations after rerouting"
-  extract_for_corners 5_4_eco_rerouted
-  report_timing_state "after rerouting"
-  if {$violations > 0} {
-    puts "ECO: timing left out, the route still has $violations violations (5_4_eco_route_drc.rpt)"
-    orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
-    exit 0
-  }
 }
 
 # Nothing to do when both corners meet and no pin breaks its slew or capacitance limit

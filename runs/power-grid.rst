@@ -124,3 +124,61 @@ Sign-off of run v5, with the missing pair drawn and no M5 stripes, gave VDD 1.93
 SRAM 1) and VSS 3.57% (25.0 mV at the centre of SRAM 0), against 2.30% and 4.13% on v3. VSS still
 misses by 0.57 points at the same node. Next are more cuts in the V5 level of the SRAM stacks
 (a via of our own), which stays within the layer rule.
+
+Grid ECO on the routed database of run v5
+-----------------------------------------
+
+What carries the drop at SRAM 0 was read from sign-off's own files of v5 (``ir/VSS.current.csv``
+and the database's vias). The worst node lies about 40 um from the nearest VSS feed points, which
+sit on the bump at (25, 75) um; the SRAM's current climbs M9 straps 1.6 um wide to them. In each
+stack from an M4 stripe to an M9 strap, V4 and V6 to V8 have rows of 14 cuts, but V5 has one
+(``via5_6_24_32_1_1``): the platform's generated rule for V5 spaces its cuts at 0.308 um on
+purpose, to keep routing vias single.
+
+An own probe (a one-off script, not kept: OpenROAD's IR solver on v5's final database, each
+instance at sign-off's power from its ``power/instances.tsv`` with 2.5 mW added to each SRAM, the
+layer resistances that sign-off's IR script sets, and the feed points of ``signoff/mrd.toml`` as
+1.6 um squares on M9) gave 25.014 mV at SRAM 0, sign-off's own figure to the microvolt, so it was
+used to rank the changes. Resistances scaled one layer at a time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change in the probe
+     - VSS at SRAM 0 (mV)
+     - drop
+   * - none (run v5 as signed off)
+     - 25.01
+     - 3.57%
+   * - M9 resistance x 0.8 (straps of 2.0 um)
+     - 22.30
+     - 3.19%
+   * - V5 resistance x 0.25
+     - 22.09
+     - 3.16%
+   * - both
+     - 19.73
+     - 2.82%
+   * - the grid ECO itself (``flow/eco_grid.tcl`` on the database, no scaling)
+     - 19.72
+     - 2.82%
+
+VDD with the grid ECO: 1.56% (v5 sign-off 1.93%). The ECO (``flow/eco_grid.tcl``, sourced by
+``flow/eco_route.tcl``) widens 44 of the 45 M9 straps to 2.0 um, the widest that the rule deck
+allows (M9.W.5), each on the side away from its nearest neighbour so that the 1.0 um inside a pair
+stays (M9.S.8); the one left is at the die edge without room. It gives the 1,248 SRAM stacks rows
+of V5 cuts inside their existing M5 and M6 landings (``flow/pdn_cuts.tcl``, 14,560 cuts). No metal
+is added on M1 to M8. The kit's rule deck, run by hand on a 6 x 5 um clip of v5's GDS around one
+stack, with and without the row of cuts, gave the same rule classes, with more markers only of
+V5.M6.AUX.2, which every V5 cut of the clip already had (the deck's check of a cut against the
+width of the metal above; V4 and V6 to V8 cuts carry the same class there); sign-off's DRC of the ECO's run is the check that counts.
+
+The straps were widened on the routed database rather than in ``flow/pdn.tcl`` so that v5's
+placement and route stay as they are; a full run would have cost five hours. A later full run
+should draw them in the floorplan.
+
+Sign-off feeds each SRAM 2.5 mW on top of its Liberty power (``macro_mw`` is "added to each
+instance of this macro"), so it takes each SRAM at 5.06 mW, against the requirements' 2.5 mW per
+SRAM. The figures here are at sign-off's 5.06 mW.
+With each SRAM at 2.5 mW in all, as the requirements state, the same probe gives 1.81% on v5 as
+signed off and 1.42% with the grid ECO.
