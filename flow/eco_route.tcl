@@ -180,6 +180,16 @@ foreach net [dict values $reroute] {
 }
 global_route -end_incremental
 
+# A child process runs until it has exited; one that has exited but is not yet reaped is a zombie
+proc eco_running {pid} {
+  if {[catch {open /proc/$pid/stat} stream]} {
+    return 0
+  }
+  set stat [read $stream]
+  close $stream
+  return [expr {[lindex [split [string range $stat [expr {[string last ")" $stat] + 2}] end] " "] 0] ne "Z"}]
+}
+
 # The router in a process of its own, on a copy of the database
 proc eco_route_attempt {attempt} {
   set input $::env(RESULTS_DIR)/5_4_eco_route_in.odb
@@ -207,15 +217,30 @@ proc eco_route_attempt {attempt} {
   puts $stream "global_connect"
   puts $stream "check_placement -verbose"
   puts $stream "write_db $output"
+  puts $stream "puts \"ECO ROUTE DONE\""
   close $stream
-  set status [catch {exec $::env(OPENROAD_EXE) -no_init -exit -threads $::env(NUM_CORES) $script >& $log}]
-  if {!$status && [file exists $output]} {
-    return {}
+  # The router goes on for minutes after a DRT-1231 before it stops, so the log is watched and the
+  # router stopped at the first one
+  set pid [exec $::env(OPENROAD_EXE) -no_init -exit -threads $::env(NUM_CORES) $script >& $log &]
+  set text ""
+  while {[eco_running $pid]} {
+    after 20000
+    set stream [open $log]
+    set text [read $stream]
+    close $stream
+    if {[string match "*DRT-1231*" $text]} {
+      catch {exec kill $pid}
+      after 5000
+      break
+    }
   }
-  # Pins that the router found without access point
   set stream [open $log]
   set text [read $stream]
   close $stream
+  if {[string match "*ECO ROUTE DONE*" $text] && [file exists $output]} {
+    return {}
+  }
+  # Pins that the router found without access point
   set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
   set names {}
   foreach {match pin} $pins {

@@ -273,3 +273,31 @@ That pin's net was not one of the 183. The ECO stage now takes ``ECO_ROUTE_REPAI
 sign-off of v5 ran with it at 0, so the route that went to GDS is the router's own, with its 312
 violations. The reroute has to take the wires off the nets of such pins as well and route again;
 that is not written yet.
+
+Route and grid ECO on run v5
+----------------------------
+
+The ECO is now two stages. ``flow/eco_route.tcl`` starts from the router's database before the
+fillers (``5_2_route.odb``; the first reroute had started from the filled one), applies the grid ECO
+(runs/power-grid.rst), and routes again the signal nets that the router's violations name together
+with every signal net that has a pin within 2 um of a marker. The router runs in an OpenROAD
+process of its own on a copy of the database, with ``-droute_end_iter 8``; when it stops on
+DRT-1231, the net of the pin that its log names loses its wires too and the router runs again
+(three attempts at most). Antenna repair and the fillers follow in the same process.
+``flow/eco.tcl`` then reads the result and repairs timing only on a route without violations.
+
+Two probes of the router's single-step mode (``detailed_route -single_step_dr`` and
+``drt::detailed_route_step_drt``) on v5's routed database, at four and eight threads, were tried
+first, since only the repair passes are needed on a route that is nearly clean:
+
+* Passes that rip up only nets with markers (ripup mode 0) did nothing: the router starts without
+  markers, so no worker had anything to repair. Its set-up took 17.6 minutes at four threads,
+  nearly all of it pin access.
+* With the violation nets' wires taken off and ripup mode 3 for the first step, the first pass ran
+  over the whole die (10% in about 8 minutes at eight threads) like a normal first pass; it was
+  stopped to leave the memory to the ECO itself.
+
+For v5, the ECO reroutes 183 named nets and 5,404 more near the markers. Its first router pass, at
+six threads, took 6 minutes for each tenth of the die and 17 GB by a quarter of it; a second ECO
+with only the named nets and those on the markers' cells (330 more), started beside it at eight
+threads, was stopped at the start of its first pass so that the two would not run out of memory.
