@@ -96,6 +96,11 @@ if {$step == "netlist"} {
 
 # ACTIVITY
 read_sdc $::env(POWER_SDC)
+# A routed database has its clock tree: with ideal clocks every clock pin would be taken at an ideal
+# transition. On run v5 this changed the ratio of two-read to four-read power from 65.57% to 65.51%.
+if {[string match "SPEF *" $parasitics]} {
+  set_propagated_clock [all_clocks]
+}
 read_saif -scope $::env(POWER_SCOPE) $::env(POWER_SAIF)
 set annotation_file $::env(POWER_OUT)/annotation.txt
 report_activity_annotation > $annotation_file
