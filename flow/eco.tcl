@@ -51,11 +51,15 @@ proc net_signatures {} {
 # The extraction runs in a process of its own on a copy of the database, because extract_parasitics
 # drops the router's patches from the database that it reads, and this stage writes its database
 # after extracting.
-proc extract_for_corners {name} {
+proc extract_for_corners {name {database ""}} {
   set copy $::env(RESULTS_DIR)/$name.odb
   set spef $::env(RESULTS_DIR)/$name.spef
   set script $::env(RESULTS_DIR)/$name.extract.tcl
-  write_db $copy
+  if {$database eq ""} {
+    write_db $copy
+  } else {
+    file copy -force $database $copy
+  }
   set stream [open $script w]
   puts $stream "read_db $copy"
   puts $stream "define_process_corner -ext_model_index 0 X"
@@ -149,23 +153,15 @@ puts "ECO: wires taken off $destroyed nets, [expr {[dict size $after] - [dict si
 global_route -end_incremental
 
 # ROUTE, ANTENNAS, FILL
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
-detailed_route {*}$route_args
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-  repair_antennas
-  detailed_route {*}$route_args
-}
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
-if {![design_is_routed]} {
-  error "ECO left unrouted nets"
-}
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
+# In a router process of its own (flow/eco_router.tcl), which writes the routed database; this
+# session keeps the netlist, so the timing below reads the parasitics extracted from that database
+source flow/eco_router.tcl
+eco_route 5_4_eco_timing 3
+set routed $::env(RESULTS_DIR)/5_4_eco_timing_out.odb
 
-extract_for_corners 5_4_eco_after
+extract_for_corners 5_4_eco_after $routed
 report_timing_state "after repair"
 report_checks -path_delay max -scenes slow -group_path_count 5 -fields {fanout cap slew} -digits 1
 report_checks -path_delay min -scenes fast -group_path_count 5 -fields {fanout cap slew} -digits 1
 
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+file rename -force $routed $::env(RESULTS_DIR)/5_4_eco.odb

@@ -1,0 +1,114 @@
+# ROUTER IN A PROCESS OF ITS OWN, FOR THE ECO STAGES
+# On a routed block the router can stop with DRT-1231 (a pin without access point) on a net that was
+# not touched; that net then loses its wires too and the router runs again. The router runs in an
+# OpenROAD process of its own on a copy of the database, so that its log can be read while it runs;
+# antenna repair and the fillers follow in the same process, which writes the routed database.
+# flow/eco_route.tcl has the same loop in its own text, as it ran for run v5.
+
+# A child process runs until it has exited; one that has exited but is not yet reaped is a zombie
+proc eco_running {pid} {
+  if {[catch {open /proc/$pid/stat} stream]} {
+    return 0
+  }
+  set stat [read $stream]
+  close $stream
+  return [expr {[lindex [split [string range $stat [expr {[string last ")" $stat] + 2}] end] " "] 0] ne "Z"}]
+}
+
+# The router in a process of its own, on a copy of the database
+proc eco_route_attempt {stem attempt} {
+  set input $::env(RESULTS_DIR)/${stem}_in.odb
+  set output $::env(RESULTS_DIR)/${stem}_out.odb
+  set script $::env(RESULTS_DIR)/${stem}.tcl
+  set log $::env(LOG_DIR)/${stem}_$attempt.log
+  write_db $input
+  file delete $output
+  set stream [open $script w]
+  puts $stream "source $::env(SCRIPTS_DIR)/load.tcl"
+  puts $stream "load_design [file tail $input] 5_1_grt.sdc"
+  puts $stream "set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)"
+  # Bounded like the flow's route, so that a violation that the router cannot mend ends the ECO
+  puts $stream "detailed_route -output_drc $::env(REPORTS_DIR)/${stem}_drc.rpt -verbose 1 -droute_end_iter 8"
+  puts $stream "if {!\[design_is_routed\]} { puts \"ECO ROUTE: unrouted nets\"; exit 1 }"
+  # Rerouted nets can break antenna rules again: diodes, then the fillers
+  puts $stream "set rounds 0"
+  puts $stream "while {\[check_antennas\] && \$rounds < 3} {"
+  puts $stream "  repair_antennas"
+  puts $stream "  detailed_route -output_drc $::env(REPORTS_DIR)/${stem}_drc.rpt -verbose 1 -droute_end_iter 8"
+  puts $stream "  incr rounds"
+  puts $stream "}"
+  puts $stream "check_antennas -report_file $::env(REPORTS_DIR)/${stem}_antennas.log"
+  puts $stream "filler_placement {$::env(FILL_CELLS)}"
+  puts $stream "global_connect"
+  puts $stream "check_placement -verbose"
+  puts $stream "write_db $output"
+  puts $stream "puts \"ECO ROUTE DONE\""
+  close $stream
+  # The router goes on for minutes after a DRT-1231 before it stops, so the log is watched and the
+  # router stopped at the first one
+  set pid [exec $::env(OPENROAD_EXE) -no_init -exit -threads $::env(NUM_CORES) $script >& $log &]
+  set text ""
+  while {[eco_running $pid]} {
+    after 20000
+    set stream [open $log]
+    set text [read $stream]
+    close $stream
+    if {[string match "*DRT-1231*" $text]} {
+      catch {exec kill $pid}
+      after 5000
+      break
+    }
+  }
+  set stream [open $log]
+  set text [read $stream]
+  close $stream
+  if {[string match "*ECO ROUTE DONE*" $text] && [file exists $output]} {
+    return {}
+  }
+  # Pins that the router found without access point
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+  set names {}
+  foreach {match pin} $pins {
+    lappend names $pin
+  }
+  if {$names eq {}} {
+    error "ECO: the router stopped without a result or a DRT-1231, see $log"
+  }
+  return $names
+}
+
+# Routes the database as it stands in this session, with up to ATTEMPTS runs of the router. The
+# routed database is left as RESULTS_DIR/STEM_out.odb and the router's report as STEM_drc.rpt.
+proc eco_route {stem attempts} {
+  set block [ord::get_db_block]
+  set routed 0
+  for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
+    set pins [eco_route_attempt $stem $attempt]
+    if {$pins eq {}} {
+      set routed 1
+      break
+    }
+    global_route -start_incremental
+    foreach pin $pins {
+      # The log names an instance pin as INSTANCE/PIN, with the instance's escapes
+      set slash [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} [string range $pin 0 [expr {$slash - 1}]]]]
+      }
+      if {$inst eq "NULL"} {
+        error "ECO: no instance for pin $pin of DRT-1231"
+      }
+      set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+      puts "ECO: attempt $attempt stopped on DRT-1231 at $pin; net [$net getName] loses its wires too"
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -end_incremental
+  }
+  if {!$routed} {
+    error "ECO: the router stopped on DRT-1231 in each of $attempts attempts"
+  }
+  file delete $::env(RESULTS_DIR)/${stem}_in.odb
+}
