@@ -3,7 +3,6 @@
 # not touched; that net then loses its wires too and the router runs again. The router runs in an
 # OpenROAD process of its own on a copy of the database, so that its log can be read while it runs;
 # antenna repair and the fillers follow in the same process, which writes the routed database.
-# flow/eco_route.tcl has the same loop in its own text, as it ran for run v5.
 
 # A child process runs until it has exited; one that has exited but is not yet reaped is a zombie
 proc eco_running {pid} {
