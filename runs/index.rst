@@ -179,6 +179,26 @@ end caps.
      - 312 (router), 225 (sign-off)
      - 8,168 (sign-off)
      - 58,851 placed (sign-off)
+   * - v5, route ECO of the named nets (flow of 6570566), not finished
+     - the same
+     - detailed route of the ECO: first pass 4,153, second 2,236 violations
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 4,153 after the ECO's first router pass
+     - n/a
+     - n/a
+   * - v5b: v5 with the grid ECO, route as the router left it (flow of 6570566)
+     - the same
+     - sign-off
+     - +10.3 (extracted)
+     - 0
+     - +14.1 / +4.3 (extracted)
+     - 0
+     - 312 (router), 225 (sign-off)
+     - 8,168 (sign-off)
+     - 58,851 placed (sign-off)
 
 The area and cell figures of the last three rows come from ``make report`` on the global-routed and
 the final database; the slack of that report uses placement estimates of the wires and is not

@@ -228,3 +228,21 @@ Run v5, routed
 reads 15.129 mW, two reads 9.921 mW, **65.6%** (fails, limit 65%), and idle 0.936 mW, 6.2%. At two
 reads the clock buffers take 2.017 mW (2.146 on v3), the branch metrics 2.848, the survivor 1.130,
 the whitening 0.982, the estimator 0.923 and the ACS 0.908.
+
+Propagated clocks, and run v5b
+------------------------------
+
+The power script read the functional SDC with ideal clocks, so on a routed database every clock
+pin was taken at an ideal transition. Whether OpenSTA then also credits a gated flop's clock pin at
+the clock's full rate was checked by hand on v5's database and activity (``scripts/power/power.tcl``
+with ``set_propagated_clock [all_clocks]`` added): switching power was the same to the microwatt in
+both runs (4.040 mW at two reads, 6.277 mW at four), so the activity of every clock pin already
+came from the simulation; only internal power moved, with the real slews (two reads 9.921 to 9.854
+mW, four reads 15.129 to 15.041 mW, ratio 65.57% to 65.51%). The script now propagates the clocks
+whenever it reads a SPEF. ``make power`` on run v5b (the same netlist and route with the grid ECO):
+four reads 15.041 mW, two reads 9.854 mW = 65.5% (limit 65%, missed), idle 0.928 mW = 6.2%.
+
+A saving that both modes share lowers the ratio r by only (1 - r), about 0.35, times its share of
+four-read power: the half-rate survivor's 0.1 mW moves it by 0.2 points. What is left has to be cut
+in the two-read mode itself: at two reads the branch-metric unit still draws 57% of its four-read
+power and the noise estimator 61%, against 41% in the whitening front end.

@@ -297,7 +297,16 @@ first, since only the repair passes are needed on a route that is nearly clean:
   over the whole die (10% in about 8 minutes at eight threads) like a normal first pass; it was
   stopped to leave the memory to the ECO itself.
 
-For v5, the ECO reroutes 183 named nets and 5,404 more near the markers. Its first router pass, at
-six threads, took 6 minutes for each tenth of the die and 17 GB by a quarter of it; a second ECO
-with only the named nets and those on the markers' cells (330 more), started beside it at eight
-threads, was stopped at the start of its first pass so that the two would not run out of memory.
+The first version of the ECO rerouted the 183 named nets and 5,404 more with a pin within 2 um of
+a marker. At six threads its first router pass took 6 minutes for each tenth of the die and 17 GB
+by a quarter of it; a second ECO with only the named nets and those on the markers' cells (330
+more), started beside it at eight threads, was stopped at the start of its first pass so that the
+two would not run out of memory. At 40% the first stopped on DRT-1231 at the same pin as before,
+``g_entry[46].entry_register[19]/D`` of the sample FIFO (net ``net3989``), although it now started
+from the route without fillers; the fillers were not the cause. Run again at 14 threads, with the
+router stopped at the first DRT-1231 and that net's wires taken off, the second attempt went
+through its first pass in 26 minutes and left 13,544 violations, against the 312 that the route
+had. Its second pass ran at about 7 minutes a tenth, so eight passes would have taken hours: it was
+stopped. The worker regions around the clustered markers rip up every net inside them in the first
+pass, and with 5,587 nets to route there at once the first pass left them crowded. The ECO now
+reroutes only the named nets.

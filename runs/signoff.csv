@@ -7,11 +7,11 @@ mrd,core_area_um2,21796.4
 mrd,die_area_um2,23090.6
 mrd,excepted_endpoints,152
 mrd,exceptions,10
-mrd,hold_slack_ns,0.004217
+mrd,hold_slack_ns,0.004269
 mrd,max_delays_ns,1.111
 mrd,period_ns,1.111
-mrd,power_mw,35.2457
-mrd,setup_slack_ns,0.010049
+mrd,power_mw,35.2452
+mrd,setup_slack_ns,0.010317
 mrd,synth_cells,56012
 mrd,timed_endpoints,30944
 mrd,wire_length_um,400806

@@ -240,3 +240,48 @@ The project's own parts of ``make signoff`` on v5:
 ``make power`` fails on the two-read ratio, 65.6% (four reads 15.129 mW, two reads 9.921 mW, idle
 6.2%); SLVT is 0.4% of cells, and the scan shift passed through the eight chains (74 to 1,053
 flops, 1,309 shifts).
+
+Sign-off of run v5b: the grid ECO on v5's route
+===============================================
+
+Run v5b is run v5 with the route and grid ECO of commit 6570566 and ``ECO_ROUTE_REPAIR_LIMIT=0``,
+so that the route is the router's own after four passes while the ECO of the named nets ran beside
+it (runs/route.rst). Its stamps were written for its own folder: synthesis, floorplan and placement
+were run again by make and came out byte for byte the same as v5's (``1_2_yosys.v``,
+``1_synth.odb``, ``2_floorplan.odb``, ``3_place.odb``, ``scan_chains.txt``); the clock tree, global
+route and detailed route are v5's databases, copied, since their inputs are the same files. The
+command was ``make signoff FLOW_VARIANT=v5b NUM_CORES=12 SIGNOFF_ARGS=--record
+ECO_ROUTE_REPAIR_LIMIT=0``. The route ECO widened 44 M9 straps and gave the 1,248 SRAM stacks rows
+of V5 cuts (14,560 cuts); the timing ECO read setup +10.3 ps and hold +14.1 / +4.3 ps at SS / FF
+and, with the route's 312 violations, left the database as it was.
+
+Verdict: ``SIGNOFF FAIL``, 24 checks passed; failed: ir, only because its pending row had nothing
+left under it (the row is removed); open: routing, drc and lvs, with the same items as on v5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - run v5
+     - run v5b
+   * - ir
+     - VDD 1.93%; VSS 3.57% (25.0 mV at the centre of SRAM 0)
+     - **passes**: VSS 2.81% (19.7 mV at SRAM 0; the own probe on v5 gave 19.72 mV), VDD 1.56%
+       (10.9 mV at SRAM 1)
+   * - slack
+     - setup +10.0 ps at SS; hold +14.1 / +4.2 ps
+     - setup +10.3 ps at SS; hold +14.1 / +4.3 ps; shift setup +933 ps
+   * - clocks
+     - slew 44.8 ps, port skew 43.7 ps
+     - slew 44.8 ps, port skew 43.8 ps
+   * - routing, drc, lvs
+     - 312 / 225 violations, 8 rules at 23 places, 23 shorts
+     - the same route and the same items
+   * - drc, grid ECO
+     - 
+     - no marker of a rule that stock blocks lack on M9 or V5: V5.M6.AUX.2, which the new cuts
+       carry, is among the rules that stock blocks break too
+
+Checks that passed: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure,
+crossings, placement, macros, grid, power, corners, parasitics, slack, clocks, electrical, sdc,
+constrained, exceptions and goals. ``--record`` wrote ``runs/signoff.csv``.
