@@ -244,5 +244,6 @@ four reads 15.041 mW, two reads 9.854 mW = 65.5% (limit 65%, missed), idle 0.928
 
 A saving that both modes share lowers the ratio r by only (1 - r), about 0.35, times its share of
 four-read power: the half-rate survivor's 0.1 mW moves it by 0.2 points. What is left has to be cut
-in the two-read mode itself: at two reads the branch-metric unit still draws 57% of its four-read
-power and the noise estimator 61%, against 41% in the whitening front end.
+in the two-read mode itself: at two reads (``make power`` on v5b, ``units.txt``) the branch-metric
+unit still draws 58% of its four-read power and the noise estimator 61%, against 41% in the
+whitening front end.

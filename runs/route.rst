@@ -310,3 +310,27 @@ had. Its second pass ran at about 7 minutes a tenth, so eight passes would have 
 stopped. The worker regions around the clustered markers rip up every net inside them in the first
 pass, and with 5,587 nets to route there at once the first pass left them crowded. The ECO now
 reroutes only the named nets.
+
+The ECO of the named nets (183, commit 6570566, 14 threads, beside the sign-off of run v5b):
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - what happened
+   * - 1
+     - stopped at 30% of the first pass on DRT-1231 at the same sample-FIFO pin (``net3989``)
+   * - 2
+     - first pass 24 minutes, 4,153 violations; second pass 30 minutes, 2,236; stopped at 70% of the
+       third pass (2,110) on DRT-1231 at ``u_branch_metric/g_lane[2].terms[57]/SI`` (net
+       ``u_branch_metric/_00111_``), another pin that the ECO had not touched
+   * - 3
+     - started again from the ECO's input with both nets' wires off; stopped by hand at 80% of its
+       first pass, when it was clear that it could not finish in the session
+
+Each DRT-1231 costs the whole router run so far, since the router writes nothing before it ends,
+and a net that its later passes rip up can meet it anywhere. The route went to sign-off as the
+router left it (run v5b, runs/signoff.rst). On this block the ECO's router runs cover the whole die
+in each of their first passes, about 25 to 45 minutes each, so clearing the cluster this way takes
+longer than a session leaves after the sign-off; the cluster is better thinned in placement in the
+next full run.
