@@ -27,8 +27,9 @@ against 65%). `signoff/pending` lists each miss with its figure.
 The route ECO that is to clear the cluster (`flow/eco_route.tcl`) now gets past DRT-1231: it runs
 the router in a process of its own, stops it at the first pin without access point, takes that
 net's wires off too and runs it again. But rerouting even the 183 nets that the markers name left
-4,153 violations after the router's first pass and 2,236 after its second, and each pass over the
-die takes about 45 minutes, so it did not finish in time for this sign-off (runs/route.rst). CI
+4,153 violations after the router's first pass and 2,236 after its second; in the third pass the
+router met DRT-1231 on another untouched pin, which costs the whole run, and with each pass over
+the die taking 25 to 45 minutes the ECO was stopped (runs/route.rst). CI
 passed in full (6 of 6 steps) from a clean checkout of commit 9b39335 with an empty HOME, in 55
 minutes at one thread (CI_JOBS=1) beside the route ECO; later commits change the ECO stages and
 records only, which CI does not run.
@@ -77,6 +78,8 @@ In this order, each from the run records:
   buffers together fall short of 65%; a saving that both modes share lowers the ratio by only 0.35
   times its share of four-read power, so what is left has to be cut in the two-read mode itself.
 * CI takes up to 40 minutes at eight threads against the 20-minute aim.
+* The stage stamps hash the inputs' paths with their contents, so a new `FLOW_VARIANT` folder
+  rebuilds from synthesis even when nothing changed (run v5b, runs/signoff.rst).
 
 ## Layout of the repository
 
