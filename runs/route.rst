@@ -334,3 +334,10 @@ router left it (run v5b, runs/signoff.rst). On this block the ECO's router runs 
 in each of their first passes, about 25 to 45 minutes each, so clearing the cluster this way takes
 longer than a session leaves after the sign-off; the cluster is better thinned in placement in the
 next full run.
+
+Where the cluster sits, read from v5's routed database before fillers (a one-off count of cell area
+and pins in 10 um bins, taps and fillers left out): the bin at x = 70 to 80 um, y = 90 to 100 um
+holds 71.7 um2 of cells (third of 165 bins; median 53.7) and 2,869 pins (second; median 2,266). The
+bin with the most pins, x = 10 to 20 um at the same height (3,156), has no marker, so the pin count
+alone does not make the cluster; it is also where the wires between the L's two arms pass the
+notch's corner (the congestion picture of the final report shows its peak there).
