@@ -30,9 +30,8 @@ net's wires off too and runs it again. But rerouting even the 183 nets that the 
 4,153 violations after the router's first pass and 2,236 after its second; in the third pass the
 router met DRT-1231 on another untouched pin, which costs the whole run, and with each pass over
 the die taking 25 to 45 minutes the ECO was stopped (runs/route.rst). CI
-passed in full (6 of 6 steps) from a clean checkout of commit 9b39335 with an empty HOME, in 55
-minutes at one thread (CI_JOBS=1) beside the route ECO; later commits change the ECO stages and
-records only, which CI does not run.
+passed in full (6 of 6 steps) from a clean checkout of commit 5172c3d with an empty HOME, in 33
+minutes at eight threads (CI_JOBS=8); later commits change the README and run records only.
 
 ## Targets and results
 
