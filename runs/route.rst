@@ -326,13 +326,13 @@ The ECO of the named nets (183, commit 6570566, 14 threads, beside the sign-off 
        ``u_branch_metric/_00111_``), another pin that the ECO had not touched
    * - 3
      - started again from the ECO's input with both nets' wires off; stopped by hand at 80% of its
-       first pass, when it was clear that it could not finish in the session
+       first pass, when it was clear that it could not finish before the sign-off
 
 Each DRT-1231 costs the whole router run so far, since the router writes nothing before it ends,
 and a net that its later passes rip up can meet it anywhere. The route went to sign-off as the
 router left it (run v5b, runs/signoff.rst). On this block the ECO's router runs cover the whole die
 in each of their first passes, about 25 to 45 minutes each, so clearing the cluster this way takes
-longer than a session leaves after the sign-off; the cluster is better thinned in placement in the
+longer than the hours left beside a sign-off run; the cluster is better thinned in placement in the
 next full run.
 
 Where the cluster sits, read from v5's routed database before fillers (a one-off count of cell area

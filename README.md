@@ -76,7 +76,7 @@ In this order, each from the run records:
 * Two-read power (runs/power-route.rst): the read select, the half-rate survivor and smaller delay
   buffers together fall short of 65%; a saving that both modes share lowers the ratio by only 0.35
   times its share of four-read power, so what is left has to be cut in the two-read mode itself.
-* CI takes up to 40 minutes at eight threads against the 20-minute aim.
+* CI takes 33 minutes at eight threads against the 20-minute aim.
 * The stage stamps hash the inputs' paths with their contents, so a new `FLOW_VARIANT` folder
   rebuilds from synthesis even when nothing changed (run v5b, runs/signoff.rst).
 
