@@ -168,7 +168,7 @@ VDD with the grid ECO: 1.56% (v5 sign-off 1.93%). The ECO (``flow/eco_grid.tcl``
 allows (M9.W.5), each on the side away from its nearest neighbour so that the 1.0 um inside a pair
 stays (M9.S.8); the one left is at the die edge without room. It gives the 1,248 SRAM stacks rows
 of V5 cuts inside their existing M5 and M6 landings (``flow/pdn_cuts.tcl``, 14,560 cuts). No metal
-is added on M1 to M8. The kit's rule deck, run by hand on a 6 x 5 um clip of v5's GDS around one
+is added on M1 to M8. The kit's rule deck, run on its own on a 6 x 5 um clip of v5's GDS around one
 stack, with and without the row of cuts, gave the same rule classes, with more markers only of
 V5.M6.AUX.2, which every V5 cut of the clip already had (the deck's check of a cut against the
 width of the metal above; V4 and V6 to V8 cuts carry the same class there); sign-off's DRC of the ECO's run is the check that counts.

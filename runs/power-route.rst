@@ -234,7 +234,7 @@ Propagated clocks, and run v5b
 
 The power script read the functional SDC with ideal clocks, so on a routed database every clock
 pin was taken at an ideal transition. Whether OpenSTA then also credits a gated flop's clock pin at
-the clock's full rate was checked by hand on v5's database and activity (``scripts/power/power.tcl``
+the clock's full rate was checked on v5's database and activity (``scripts/power/power.tcl``
 with ``set_propagated_clock [all_clocks]`` added): switching power was the same to the microwatt in
 both runs (4.040 mW at two reads, 6.277 mW at four), so the activity of every clock pin already
 came from the simulation; only internal power moved, with the real slews (two reads 9.921 to 9.854

@@ -325,7 +325,7 @@ The ECO of the named nets (183, commit 6570566, 14 threads, beside the sign-off 
        third pass (2,110) on DRT-1231 at ``u_branch_metric/g_lane[2].terms[57]/SI`` (net
        ``u_branch_metric/_00111_``), another pin that the ECO had not touched
    * - 3
-     - started again from the ECO's input with both nets' wires off; stopped by hand at 80% of its
+     - started again from the ECO's input with both nets' wires off; stopped at 80% of its
        first pass, when it was clear that it could not finish before the sign-off
 
 Each DRT-1231 costs the whole router run so far, since the router writes nothing before it ends,
