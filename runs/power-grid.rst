@@ -171,7 +171,9 @@ of V5 cuts inside their existing M5 and M6 landings (``flow/pdn_cuts.tcl``, 14,5
 is added on M1 to M8. The kit's rule deck, run on its own on a 6 x 5 um clip of v5's GDS around one
 stack, with and without the row of cuts, gave the same rule classes, with more markers only of
 V5.M6.AUX.2, which every V5 cut of the clip already had (the deck's check of a cut against the
-width of the metal above; V4 and V6 to V8 cuts carry the same class there); sign-off's DRC of the ECO's run is the check that counts.
+width of the metal above; V4 and V6 to V8 cuts carry the same class there). Sign-off's DRC of run
+v5b is the check that counts: V5.M6.AUX.2 is among the rules that stock blocks break too, and no
+new rule class was flagged (runs/signoff.rst).
 
 The straps were widened on the routed database rather than in ``flow/pdn.tcl`` so that v5's
 placement and route stay as they are; a full run would have cost five hours. A later full run
