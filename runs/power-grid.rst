@@ -171,9 +171,21 @@ of V5 cuts inside their existing M5 and M6 landings (``flow/pdn_cuts.tcl``, 14,5
 is added on M1 to M8. The kit's rule deck, run on its own on a 6 x 5 um clip of v5's GDS around one
 stack, with and without the row of cuts, gave the same rule classes, with more markers only of
 V5.M6.AUX.2, which every V5 cut of the clip already had (the deck's check of a cut against the
-width of the metal above; V4 and V6 to V8 cuts carry the same class there). Sign-off's DRC of run
-v5b is the check that counts: V5.M6.AUX.2 is among the rules that stock blocks break too, and no
-new rule class was flagged (runs/signoff.rst).
+width of the metal above; V4 and V6 to V8 cuts carry the same class there).
+
+Sign-off's DRC of run v5b did not look at the new cuts: none of the 52 windows that its deck ran on
+holds a V5 cut over the SRAM block (counted in its window GDS files), and its V5.M6.AUX.2 count was
+5,426 as on v5. So the kit's deck was run on its own on the whole SRAM block (x = 2 to 47.5 um,
+y = 2 to 86.5 um) of the GDS of v5 and of v5b. Every rule class gave the same count in both, but
+V5.M6.AUX.2: 1,881 on v5, 15,193 on v5b, which is 13,312 more, the 14,560 new cuts less the 1,248
+single cuts that they replace. That class is among those that stock blocks break too, which
+sign-off does not judge. No M9 rule was flagged over the block.
+
+The same run shows markers that are not the ECO's and that sign-off's windows have never covered:
+M4.S.2 (134) and M4.S.3 (234) at the stacks by the inner edges of the two SRAM columns (x = 18
+and 28 um), and M4.S.5 (186) around the channel, in v5 and v5b alike. The SRAMs have no GDS here,
+so the V4 landings there stand without the SRAM's own M4 stripes; whether the markers stand with
+the SRAM's layout is not known. They are listed as a weakness in the README.
 
 The straps were widened on the routed database rather than in ``flow/pdn.tcl`` so that v5's
 placement and route stay as they are; a full run would have cost five hours. A later full run

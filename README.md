@@ -77,6 +77,10 @@ In this order, each from the run records:
   buffers together fall short of 65%; a saving that both modes share lowers the ratio by only 0.35
   times its share of four-read power, so what is left has to be cut in the two-read mode itself.
 * CI takes 33 minutes at eight threads against the 20-minute aim.
+* Sign-off's DRC windows have not covered the SRAM block in v5 or v5b. The kit's deck run on that
+  block alone shows M4.S.2 and M4.S.3 markers at the grid's stacks by the inner edges of the SRAM
+  columns, in both runs; the SRAMs have no GDS here, so whether they stand is not known
+  (runs/power-grid.rst).
 * The stage stamps hash the inputs' paths with their contents, so a new `FLOW_VARIANT` folder
   rebuilds from synthesis even when nothing changed (run v5b, runs/signoff.rst).
 
