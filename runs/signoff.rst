@@ -279,8 +279,9 @@ left under it (the row is removed); open: routing, drc and lvs, with the same it
      - the same route and the same items
    * - drc, grid ECO
      - 
-     - no marker of a rule that stock blocks lack on M9 or V5: V5.M6.AUX.2, which the new cuts
-       carry, is among the rules that stock blocks break too
+     - none of the deck's 52 windows holds the new V5 cuts over the SRAM block; the kit's deck on
+       that block alone differs from v5 only in V5.M6.AUX.2, a rule that stock blocks break too
+       (runs/power-grid.rst)
 
 Checks that passed: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure,
 crossings, placement, macros, grid, power, corners, parasitics, slack, clocks, electrical, sdc,
