@@ -29,7 +29,8 @@ FLOW_SDC := flow/mrd_flow.sdc
 SYNTH_INPUTS := $(VERILOG_FILES) $(DESIGN_CONFIG) flow/synth.mk
 CONSTRAINT_INPUTS := $(RESULTS)/1_2_yosys.v $(FLOW_SDC) $(wildcard constraints/*.sdc)
 FLOORPLAN_INPUTS := $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.sdc $(DESIGN_CONFIG) flow/floorplan.mk \
-  flow/outline.tcl flow/notch.tcl flow/floorplan.tcl flow/pins.tcl flow/scan_insert.tcl flow/pdn.tcl
+  flow/outline.tcl flow/notch.tcl flow/floorplan.tcl flow/pins.tcl flow/scan_insert.tcl flow/pdn.tcl \
+  flow/pdn_cuts.tcl
 PLACE_INPUTS := $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc $(DESIGN_CONFIG) flow/place.mk \
   flow/placement.tcl flow/notch.tcl flow/scan_stitch.tcl flow/resize.tcl flow/detail_place.tcl
 CTS_INPUTS := $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(DESIGN_CONFIG) flow/cts.mk flow/clock_tree.tcl \

@@ -10,9 +10,12 @@
 # 2. The SRAM stacks' single V5 cuts become rows of cuts inside the landings that are already there
 #    (flow/pdn_cuts.tcl).
 #
+# Floorplans of the flow from run v6 on draw both in the grid itself, and the ECO then finds nothing
+# to do.
+#
 # In an own probe on run v5's database (OpenROAD's solver, sign-off's feed points, per-instance power
-# and layer resistances), the two together took the VSS drop at SRAM 0 from 3.57% to 2.62%
-# (runs/power-grid.rst); sign-off's run is the figure that counts.
+# and layer resistances), the two together took the VSS drop at SRAM 0 from 3.57% to 2.82%, and
+# sign-off gave 2.81% on run v5b (runs/power-grid.rst).
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
@@ -131,9 +134,11 @@ foreach name {VDD VSS} {
     incr pins_widened $changed
   }
 }
-if {[llength $widened] == 0} {
-  error "grid ECO: no M9 strap narrower than 2.0 um was widened"
+if {[llength $widened] == 0 && [llength $grid_straps] > 0} {
+  error "grid ECO: none of the [llength $grid_straps] M9 straps narrower than 2.0 um could be widened"
 }
 puts "grid ECO: [llength $widened] M9 straps widened to 2.0 um, $kept left at their width (no room), $pins_widened pin boxes with them"
 
+# A floorplan from after this ECO has the rows already
+set ::pdn_cuts_optional 1
 source flow/pdn_cuts.tcl

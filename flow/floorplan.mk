@@ -20,9 +20,15 @@ export MACRO_ROWS_HALO_Y = $(SRAM_KEEPOUT)
 export DETECTOR_REGION_DENSITY = 0.5
 export DETECTOR_REGION_GAP = 4
 
+# Most cell area, in percent, that the placer may put in the partial blockage west of the notch's
+# corner where run v5's last router violations clustered (flow/floorplan.tcl)
+export CLUSTER_RELIEF_DENSITY = 45
+
 export PRE_FLOORPLAN_TCL = flow/outline.tcl
 export POST_FLOORPLAN_TCL = flow/floorplan.tcl
 export PDN_TCL = flow/pdn.tcl
+# Rows of V5 cuts in the SRAM stacks, after pdngen
+export POST_PDN_TCL = flow/pdn_cuts.tcl
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 

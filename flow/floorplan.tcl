@@ -16,6 +16,18 @@ foreach layer [[ord::get_db_tech] getLayers] {
   }
 }
 
+# CLUSTER RELIEF
+# Run v5's last 312 router violations sat in one cluster at x = 64 to 79 um, y = 88 to 100 um, just
+# west of and above the notch's corner, where the wires between the L's two arms pass it; its 10 um
+# bin held 72% cell area against a median of 54% (runs/route.rst). A partial placement blockage there
+# caps the cells at CLUSTER_RELIEF_DENSITY percent of its area. It is placed from the notch's corner:
+# 29 um to 9 um west of it and 1 um to 18 um above it.
+set relief [list [expr {[lindex $notch 0] - round(29 * $dbu)}] [expr {[lindex $notch 1] + round(1 * $dbu)}] \
+  [expr {[lindex $notch 0] - round(9 * $dbu)}] [expr {[lindex $notch 1] + round(18 * $dbu)}]]
+set relief_blockage [odb::dbBlockage_create $block {*}$relief]
+$relief_blockage setMaxDensity $::env(CLUSTER_RELIEF_DENSITY)
+puts "Cluster relief: cells at most $::env(CLUSTER_RELIEF_DENSITY)% of [lmap value $relief { expr {$value / double($dbu)} }]"
+
 # SRAMS
 # A 2 x 2 block in the south-west corner of the core. Every SRAM pin is on the master's west edge,
 # so the west column is mirrored to face east and the east column faces west, across one channel

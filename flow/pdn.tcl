@@ -24,7 +24,10 @@ if {[llength $sram_centers] != 2} {
   error "expected the SRAMs in two columns, found column centres at {$sram_centers}"
 }
 lassign $sram_centers west_center east_center
-set strap_width 1.6
+# 2.0 um is the widest M9 that the rule deck allows (M9.W.5); two pairs still fit in a pitch with the
+# 1.0 um that straps this wide need between them (M9.S.8). At 1.6 um, run v5's VSS drop was 3.57% at
+# SRAM 0's centre; the grid ECO that widened them on v5's route gave 2.81% (runs/power-grid.rst).
+set strap_width 2.0
 set strap_spacing 1.0
 set divisions 1
 while {($east_center - $west_center) / double($divisions) > 14.0 * $dbu} {
@@ -81,3 +84,5 @@ add_pdn_connect -grid mesh -layers {M8 M9} -max_rows 1 -cut_pitch {0.114 0.114}
 # they cross, by stacks as wide as the strap. Built last, so that the second set is there to join.
 define_pdn_grid -name sram -macro -cells fakeram_256x64 -voltage_domains CORE -halo {2.5 2.5 2.5 2.5}
 add_pdn_connect -grid sram -layers {M4 M9} -cut_pitch {0.114 0.114}
+# The platform's via rule gives these stacks a single V5 cut; flow/pdn_cuts.tcl, after pdngen, gives
+# them rows of cuts (POST_PDN_TCL)

@@ -5,7 +5,8 @@
 # cut (11.8 ohm) sits in series with each stack; in an own probe on run v5's database, a quarter of
 # the V5 resistance took the VSS drop at SRAM 0 from 3.57% to 3.16% (runs/power-grid.rst).
 #
-# Sourced by the grid ECO (flow/eco_grid.tcl) on the routed database. Each such single cut is
+# Sourced after pdngen (POST_PDN_TCL), and by the grid ECO (flow/eco_grid.tcl) on a routed database
+# whose floorplan did not have it. Each such single cut is
 # replaced by a via of our own: the same M5 and M6 landings as the V4 and V6 arrays of the stack (so
 # no metal is added), and a row of V5 cuts at the stack's cut pitch inside them. The row keeps the
 # deck's rules: cuts 24 x 32 nm as in the platform's VIA56, at least 11 nm inside the M5 landing at
@@ -139,7 +140,7 @@ foreach net_name {VDD VSS} {
     }
   }
 }
-if {$replaced == 0} {
+if {$replaced == 0 && ![info exists ::pdn_cuts_optional]} {
   error "pdn_cuts: no single-cut V5 via found in the SRAM stacks"
 }
 puts "pdn_cuts: $replaced SRAM stacks given rows of V5 cuts, $cuts_total cuts, [dict size $made] via shapes"
