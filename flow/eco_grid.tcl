@@ -10,8 +10,9 @@
 # 2. The SRAM stacks' single V5 cuts become rows of cuts inside the landings that are already there
 #    (flow/pdn_cuts.tcl).
 #
-# Floorplans of the flow from run v6 on draw both in the grid itself, and the ECO then finds nothing
-# to do.
+# Floorplans of the flow from run v6 on have the V5 rows already (POST_PDN_TCL). The straps are
+# widened here in every run: drawn at 2.0 um by pdngen, the pair in the channel between the SRAM
+# columns fills the channel and pdngen cannot repair its rails (PDN-0179).
 #
 # In an own probe on run v5's database (OpenROAD's solver, sign-off's feed points, per-instance power
 # and layer resistances), the two together took the VSS drop at SRAM 0 from 3.57% to 2.82%, and

@@ -24,10 +24,10 @@ if {[llength $sram_centers] != 2} {
   error "expected the SRAMs in two columns, found column centres at {$sram_centers}"
 }
 lassign $sram_centers west_center east_center
-# 2.0 um is the widest M9 that the rule deck allows (M9.W.5); two pairs still fit in a pitch with the
-# 1.0 um that straps this wide need between them (M9.S.8). At 1.6 um, run v5's VSS drop was 3.57% at
-# SRAM 0's centre; the grid ECO that widened them on v5's route gave 2.81% (runs/power-grid.rst).
-set strap_width 2.0
+# The grid ECO (flow/eco_grid.tcl) widens the straps to 2.0 um on the routed database. Drawn at
+# 2.0 um here, the channel pair spans the whole channel between the SRAM columns and pdngen cannot
+# repair the channel's rails (PDN-0179, run v6).
+set strap_width 1.6
 set strap_spacing 1.0
 set divisions 1
 while {($east_center - $west_center) / double($divisions) > 14.0 * $dbu} {
