@@ -341,3 +341,33 @@ holds 71.7 um2 of cells (third of 165 bins; median 53.7) and 2,869 pins (second;
 bin with the most pins, x = 10 to 20 um at the same height (3,156), has no marker, so the pin count
 alone does not make the cluster; it is also where the wires between the L's two arms pass the
 notch's corner (the congestion picture of the final report shows its peak there).
+
+What fills the cluster: the same count on v5's databases at each stage, for the bin at x = 70 to
+80 um, y = 90 to 100 um (taps and fillers left out):
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - cells
+     - cell area (um2 of 100)
+   * - ``3_place.odb``
+     - 384
+     - 52.9 (median bin 52.5)
+   * - ``4_cts.odb``
+     - 468
+     - 71.8
+   * - ``5_2_route.odb``
+     - 468
+     - 71.7
+
+The bin is an ordinary one after placement; the clock tree makes it the crowded one. Of the cells
+that it gains there, 48 are BUFx12 clock buffers of the noise estimator's lane clocks
+(``g_pattern[*].g_lane[*].lane_clock``, the tree's only buffer size) and 28 are that unit's lane
+clock gates (ICGx1) moved in by the legalization after the tree; 12 more are dummy loads. The
+markers name these nets: ``clknet_0_u_noise_estimator/g_pattern[..].g_lane[..].lane_clock`` are the
+roots of those lane trees, which carry the tree's non-default rule (double spacing). So the cluster
+is the noise estimator's 48 gated lane trees, rooted side by side. The cure is in the tree (smaller
+or fewer root buffers for these small trees, no non-default rule on their roots, or their gates
+spread apart), not in the placement of the logic: the partial blockage tried in run v6 acts only in
+global placement.
