@@ -364,7 +364,8 @@ What fills the cluster: the same count on v5's databases at each stage, for the 
 The bin is an ordinary one after placement; the clock tree makes it the crowded one. Of the cells
 that it gains there, 48 are BUFx12 clock buffers of the noise estimator's lane clocks
 (``g_pattern[*].g_lane[*].lane_clock``, the tree's only buffer size) and 28 are that unit's lane
-clock gates (ICGx1) moved in by the legalization after the tree; 12 more are dummy loads. The
+clock gates (ICGx1), which lay outside the bin after placement (what moved them was not traced); 12
+more are the tree's dummy loads. The
 markers name these nets: ``clknet_0_u_noise_estimator/g_pattern[..].g_lane[..].lane_clock`` are the
 roots of those lane trees, which carry the tree's non-default rule (double spacing). So the cluster
 is the noise estimator's 48 gated lane trees, rooted side by side. The cure is in the tree (smaller
