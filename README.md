@@ -31,7 +31,8 @@ net's wires off too and runs it again. But rerouting even the 183 nets that the 
 router met DRT-1231 on another untouched pin, which costs the whole run, and with each pass over
 the die taking 25 to 45 minutes the ECO was stopped (runs/route.rst). CI
 passed in full (6 of 6 steps) from a clean checkout of commit 5172c3d with an empty HOME, in 33
-minutes at eight threads (CI_JOBS=8); later commits change the README and run records only.
+minutes at eight threads (CI_JOBS=8); later commits change the floorplan and placement scripts for
+run v6, and CI's result on them is in runs/route.rst.
 
 ## Targets and results
 
@@ -67,12 +68,16 @@ sign-off's figure. An own probe with the requirements' 2.5 mW gives 1.42% on VSS
 
 In this order, each from the run records:
 
-* Detailed routing (runs/route.rst): the cluster at x = 76 um, y = 91 to 98 um. Rerouting the
-  named nets by a full router run costs two hours or more at this size, since the router's second
-  and third passes cover the whole die; the better cure is in placement, to thin the cells where
-  the noise estimator and the register file meet, in a full run that also draws the wider M9
-  straps and the V5 rows in the floorplan instead of by ECO. Then the ECO's timing repair on the
-  clean route.
+* Detailed routing (runs/route.rst): the cluster at x = 76 um, y = 91 to 98 um. It is made by the
+  clock tree: its 10 um bin holds 52.9% cell area after placement (an ordinary bin) and 71.8% after
+  the tree, which puts the 48 BUFx12 roots of the noise estimator's gated lane clocks and 28 of
+  their lane gates there, and the markers name those roots' nets, which carry the tree's
+  double-spacing rule. The cure is in the tree (smaller root buffers or no non-default rule for
+  these small trees, or their gates spread), in a full run; rerouting the named nets by ECO costs
+  two hours or more a try at this size. Then the ECO's timing repair on the clean route. Since run
+  v5b the flow (commit 93acda9) draws the V5 rows in the floorplan and adds a partial placement
+  blockage at the cluster for global placement; run v6 of that flow, through global routing, was
+  not signed off (runs/route.rst).
 * Two-read power (runs/power-route.rst): the read select, the half-rate survivor and smaller delay
   buffers together fall short of 65%; a saving that both modes share lowers the ratio by only 0.35
   times its share of four-read power, so what is left has to be cut in the two-read mode itself.
