@@ -199,10 +199,20 @@ end caps.
      - 312 (router), 225 (sign-off)
      - 8,168 (sign-off)
      - 58,851 placed (sign-off)
+   * - v6: V5 rows in the floorplan, cluster relief in global placement (flow of 93acda9)
+     - the same
+     - global route
+     - -0.8
+     - -0.8
+     - +21.1 / +10.0
+     - 0
+     - n/a
+     - n/a
+     - n/a
 
-The area and cell figures of the last three rows come from ``make report`` on the global-routed and
-the final database; the slack of that report uses placement estimates of the wires and is not
-given here.
+Area and cell figures of the runs from v3 on that are not marked "(sign-off)" come from ``make
+report`` on the global-routed and the final database; the slack of that report uses placement
+estimates of the wires and is not given here.
 
 Records of the runs that decided something:
 

@@ -372,3 +372,37 @@ is the noise estimator's 48 gated lane trees, rooted side by side. The cure is i
 or fewer root buffers for these small trees, no non-default rule on their roots, or their gates
 spread apart), not in the placement of the logic: the partial blockage tried in run v6 acts only in
 global placement.
+
+Run v6: the cluster relief, through global routing
+--------------------------------------------------
+
+Run v6 is the flow of commit 93acda9 from v5's synthesis (``make FLOW_VARIANT=v6 NUM_CORES=14``
+up to ``5_1_grt.odb``): the SRAM stacks' V5 rows drawn in the floorplan, and a partial placement
+blockage at 45% over x = 62.2 to 82.2 um, y = 84.7 to 101.7 um (from the notch's corner) during
+global placement only. Two first tries failed and were mended: with 2.0 um straps in ``flow/pdn.tcl``
+pdngen stopped on PDN-0179 (it could not repair the rails of the channel between the SRAM columns,
+which the channel's pair then filled), so the straps stay 1.6 um there and the grid ECO widens
+them; and with the blockage left in, the detailed placer failed its check on the 32 taps inside it
+(DPL-0004), so ``flow/placement.tcl`` takes it out after global placement.
+
+The cluster's bin (x = 70 to 80 um, y = 90 to 100 um), cell area in um2 of 100:
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - v5
+     - v6
+   * - ``3_place.odb``
+     - 52.9
+     - 21.9
+   * - ``4_cts.odb``
+     - 71.7
+     - 34.7
+
+No bin of the old cluster is among the ten fullest after the tree in v6 (the fullest, x = 50 to 60
+um, y = 30 to 40 um, holds 76.9). Global routing: no overflow; setup -0.8 ps at SS and hold +21.1
+/ +10.0 ps at SS / FF after its repair (v5: -0.5 ps, +16.0 / +10.0 ps); 504,483 um of wire (v5
+504,153). Whether the detailed router then clears the cluster is not known: v6 was not routed
+further, since its detailed route (about 2.7 hours at 14 threads for four passes) could not end
+before this record was due. CI passed in full on commit db5c0fd, which has these flow changes.

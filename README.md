@@ -31,8 +31,9 @@ net's wires off too and runs it again. But rerouting even the 183 nets that the 
 router met DRT-1231 on another untouched pin, which costs the whole run, and with each pass over
 the die taking 25 to 45 minutes the ECO was stopped (runs/route.rst). CI
 passed in full (6 of 6 steps) from a clean checkout of commit 5172c3d with an empty HOME, in 33
-minutes at eight threads (CI_JOBS=8); later commits change the floorplan and placement scripts for
-run v6, and CI's result on them is in runs/route.rst.
+minutes at eight threads (CI_JOBS=8); it passed again on commit db5c0fd, which has run
+v6's changes to the floorplan and placement scripts, in 40 minutes at four threads (CI_JOBS=4);
+later commits change the README and run records only.
 
 ## Targets and results
 
