@@ -368,10 +368,9 @@ clock gates (ICGx1), which lay outside the bin after placement (what moved them 
 more are the tree's dummy loads. The
 markers name these nets: ``clknet_0_u_noise_estimator/g_pattern[..].g_lane[..].lane_clock`` are the
 roots of those lane trees, which carry the tree's non-default rule (double spacing). So the cluster
-is the noise estimator's 48 gated lane trees, rooted side by side. The cure is in the tree (smaller
-or fewer root buffers for these small trees, no non-default rule on their roots, or their gates
-spread apart), not in the placement of the logic: the partial blockage tried in run v6 acts only in
-global placement.
+is the noise estimator's 48 gated lane trees, rooted side by side. A cure could be in the tree
+(smaller or fewer root buffers for these small trees, no non-default rule on their roots) or in
+where the lane gates and their registers are placed; run v6 below tried the second.
 
 Run v6: the cluster relief, through global routing
 --------------------------------------------------
@@ -400,7 +399,9 @@ The cluster's bin (x = 70 to 80 um, y = 90 to 100 um), cell area in um2 of 100:
      - 71.7
      - 34.7
 
-No bin of the old cluster is among the ten fullest after the tree in v6 (the fullest, x = 50 to 60
+Since the tree builder puts the lane trees' buffers near the gates and registers that they drive,
+thinning the placement there also kept the tree from crowding it. No bin of the old cluster is
+among the ten fullest after the tree in v6 (the fullest, x = 50 to 60
 um, y = 30 to 40 um, holds 76.9). Global routing: no overflow; setup -0.8 ps at SS and hold +21.1
 / +10.0 ps at SS / FF after its repair (v5: -0.5 ps, +16.0 / +10.0 ps); 504,483 um of wire (v5
 504,153). Whether the detailed router then clears the cluster is not known: v6 was not routed

@@ -70,15 +70,14 @@ sign-off's figure. An own probe with the requirements' 2.5 mW gives 1.42% on VSS
 In this order, each from the run records:
 
 * Detailed routing (runs/route.rst): the cluster at x = 76 um, y = 91 to 98 um. It is made by the
-  clock tree: its 10 um bin holds 52.9% cell area after placement (an ordinary bin) and 71.8% after
-  the tree, which puts the 48 BUFx12 roots of the noise estimator's gated lane clocks and 28 of
-  their lane gates there, and the markers name those roots' nets, which carry the tree's
-  double-spacing rule. The cure is in the tree (smaller root buffers or no non-default rule for
-  these small trees, or their gates spread), in a full run; rerouting the named nets by ECO costs
-  two hours or more a try at this size. Then the ECO's timing repair on the clean route. Since run
-  v5b the flow (commit 93acda9) draws the V5 rows in the floorplan and adds a partial placement
-  blockage at the cluster for global placement; run v6 of that flow, through global routing, was
-  not signed off (runs/route.rst).
+  clock tree on top of the placement: its 10 um bin holds 52.9% cell area after placement and
+  71.8% after the tree, which puts the 48 BUFx12 roots of the noise estimator's gated lane clocks
+  and 28 of their lane gates there, and the markers name those roots' nets. Run v6 (flow of
+  commit 93acda9: V5 rows in the floorplan, a partial placement blockage there during global
+  placement) took the bin to 21.9% after placement and 34.7% after the tree, with no overflow and
+  setup -0.8 ps at global routing. Next: route v6 in full (about 2.7 hours for four passes), then
+  the route and grid ECO, the timing ECO and `make signoff`. Rerouting v5's named nets by ECO
+  costs two hours or more a try at this size and is not the way.
 * Two-read power (runs/power-route.rst): the read select, the half-rate survivor and smaller delay
   buffers together fall short of 65%; a saving that both modes share lowers the ratio by only 0.35
   times its share of four-read power, so what is left has to be cut in the two-read mode itself.
