@@ -37,7 +37,7 @@ CTS_INPUTS := $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(DESIGN_CONFIG) flo
   flow/post_cts.tcl $(FLOW_SDC) $(wildcard constraints/*.sdc)
 ROUTE_INPUTS := $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc $(DESIGN_CONFIG) flow/route.mk flow/global_route_pre.tcl \
   flow/global_route.tcl
-ECO_ROUTE_INPUTS := $(RESULTS)/5_2_route.odb $(RESULTS)/5_1_grt.sdc $(DESIGN_CONFIG) flow/eco_route.tcl \
+ECO_ROUTE_INPUTS := $(RESULTS)/5_2_route.odb $(RESULTS)/5_1_grt.sdc $(DESIGN_CONFIG) flow/route.mk flow/eco_route.tcl \
   flow/eco_router.tcl flow/eco_grid.tcl flow/pdn_cuts.tcl flow/notch.tcl
 ECO_INPUTS := $(RESULTS)/5_4_eco_routed.odb $(RESULTS)/5_1_grt.sdc $(DESIGN_CONFIG) flow/eco.tcl flow/eco_router.tcl
 FINAL_INPUTS := $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(DESIGN_CONFIG) flow/finish.mk flow/final_report.tcl \

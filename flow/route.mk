@@ -5,11 +5,16 @@ export PRE_GLOBAL_ROUTE_TCL = flow/global_route_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = flow/global_route.tcl
 
 # DETAILED ROUTE
-# Four router passes (0 to 3). The full route of run v3 took 158 minutes at 14 threads to reach 196
-# violations after its fourth pass, and could not end while two of its last 11 came from the
-# floorplan (runs/route.rst). A bounded route writes its database, and the ECO stage reroutes the
-# nets of the violations that are left.
-export DETAILED_ROUTE_END_ITERATION = 3
+# Seven router passes (0 to 6). Run v5's fourth pass left 312 violations. In run v3 the fifth and
+# sixth passes, with 13 and 11 violations left, took 23 and 12 minutes (runs/route.rst). A bounded
+# route writes its database even when a few violations stay.
+export DETAILED_ROUTE_END_ITERATION = 6
+
+# ROUTE ECO
+# Most violations that the ECO stage repairs by routing the nets they name again. That reroute goes
+# over the whole die in each pass (25 to 45 minutes) and raised run v5's 312 violations to 4,153, so
+# it runs only when make's command line asks for it.
+export ECO_ROUTE_REPAIR_LIMIT ?= 0
 
 # FILL
 # Fillers alone. A decap cell has M1 shapes, and placed after routing it can break spacing to the
