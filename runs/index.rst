@@ -209,6 +209,16 @@ end caps.
      - n/a
      - n/a
      - n/a
+   * - v6 routed and signed off (commit 85fec9e, seven router passes)
+     - the same
+     - sign-off
+     - +3.3 (extracted)
+     - 0
+     - +17.5 / +6.8 (extracted)
+     - 0
+     - 1 (router), 1 plus one M8 short (sign-off)
+     - 8,149 (sign-off)
+     - n/a
 
 Area and cell figures of the runs from v3 on that are not marked "(sign-off)" come from ``make
 report`` on the global-routed and the final database; the slack of that report uses placement

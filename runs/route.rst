@@ -404,6 +404,49 @@ thinning the placement there also kept the tree from crowding it. No bin of the 
 among the ten fullest after the tree in v6 (the fullest, x = 50 to 60
 um, y = 30 to 40 um, holds 76.9). Global routing: no overflow; setup -0.8 ps at SS and hold +21.1
 / +10.0 ps at SS / FF after its repair (v5: -0.5 ps, +16.0 / +10.0 ps); 504,483 um of wire (v5
-504,153). Whether the detailed router then clears the cluster is not known: v6 was not routed
-further, since its detailed route (about 2.7 hours at 14 threads for four passes) could not end
-before this record was due. CI passed in full on commit db5c0fd, which has these flow changes.
+504,153). Whether the detailed router then clears the cluster was not known at global routing, since v6's
+detailed route could not end in that session. It was routed in the next session (below).
+
+Run v6, routed
+--------------
+
+Run v6 was rebuilt from a clean build folder at commit 85fec9e: the same flow as above, with seven
+router passes (``DETAILED_ROUTE_END_ITERATION = 6``) and the route ECO's reroute only on request
+(``flow/route.mk``). Synthesis, placement, tree and global routing came out as before (setup -0.8
+ps, hold +21.1 / +10.0 ps, 504,483 um). The detailed route at 14 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - v5 violations (minutes)
+     - v6 violations (minutes)
+   * - 0
+     - 19,829 (24)
+     - 19,142 (39)
+   * - 1
+     - 3,661 (47)
+     - 2,876 (61)
+   * - 2
+     - 2,623 (44)
+     - 1,952 (50)
+   * - 3
+     - 312 (40)
+     - 49 (26)
+   * - 4
+     -
+     - 5 (23)
+   * - 5
+     -
+     - 5 (3)
+   * - 6
+     -
+     - 1 (25)
+
+So the relief cleared the cluster: after the fourth pass v6 had 49 violations against v5's 312, and
+the three further passes took them to one, a Metal Spacing on M4 between ``net4527`` and the
+obstructions at x = 91.09 um, y = 93.07 um. The detailed route took 3 hours 50 minutes (13,829 s),
+and left 402,580 um of wire (M2 74,153, M3 136,614, M4 102,604, M5 56,579, M6 23,087, M7 9,538).
+
+Sign-off of this route is in runs/signoff.rst (run v6): the router's one marker and one VDD to VSS
+short on M8 at x = 9.22 um, y = 95.58 um, which the router's report does not name.

@@ -286,3 +286,55 @@ left under it (the row is removed); open: routing, drc and lvs, with the same it
 Checks that passed: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure,
 crossings, placement, macros, grid, power, corners, parasitics, slack, clocks, electrical, sdc,
 constrained, exceptions and goals. ``--record`` wrote ``runs/signoff.csv``.
+
+Run v6
+------
+
+``make signoff FLOW_VARIANT=v6 NUM_CORES=14 SIGNOFF_ARGS=--record`` ran from an empty build folder
+at commit 85fec9e: synthesis, the route of runs/route.rst (one router violation left), the grid ECO
+(44 of 45 M9 straps widened to 2.0 um), the timing ECO, GDS, then the command in full beside the
+views and the project's own checks. The timing ECO read setup +3.3 ps and hold +17.5 / +6.1 ps at
+SS / FF on extracted parasitics and then left the database unchanged, because it repairs only a
+route without violations.
+
+Verdict: ``SIGNOFF FAIL``, 23 checks pass. The SRAM-block cluster of v5 is gone, and DRC passes in
+every window, so its pending row failed as stale and is removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - v5b
+     - v6
+   * - slack
+     - setup +10.3 ps, hold +4.3 ps
+     - pass: setup +3.3 ps at SS, hold +6.8 ps at FF
+   * - routing
+     - 225 in the recheck
+     - open: one M4 spacing to the notch's obstruction at (91.12, 93.08) um, one VDD to VSS short
+       on M8 at (9.22, 95.58) um
+   * - drc
+     - 8 rules at 23 places
+     - pass (the row failed as stale)
+   * - lvs
+     - 23 shorts
+     - open: the one VDD to VSS short
+   * - ir
+     - VSS 2.81%, VDD 1.56%
+     - pass: VSS 2.81%, VDD 1.62%
+   * - clocks
+     - pass, port skew 43.8 ps
+     - fail: port skew 62.1 ps at SS at 9 of 201 port registers (limit 55.6); clock slew 38.5 ps
+   * - electrical
+     - pass, worst slew 0.284 ns
+     - fail: 41 to 47 pins over 0.32 ns, worst 0.342 ns on ``u_registers/_10897_/C``
+
+Own checks: views, floorplan check, SLVT share (0.7%) and scan shift pass; ``make power`` fails on
+two reads, 65.8% of the four-read 15.03 mW (idle 6.1%).
+
+The new slew and skew misses come from the timing ECO being skipped: on v5b the same ECO did not
+run either, but v5b's route left slew within limits. Two things are next. The M8 short has not yet
+been traced to its shapes; it lies at the west leg's north edge, under the ring pins, and may come
+from the grid ECO's widened straps or their pin boxes. Second, with one router violation left the
+timing ECO should still repair slew and skew, so its condition is to be relaxed to the violations
+that it would touch, or the last marker cleared by keeping routing off the notch's edge.

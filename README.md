@@ -8,32 +8,27 @@ A noise estimator gives firmware the statistics for new whitening coefficients a
 block is one flat level, `mrd`, on ASAP7 with four 256x64 SRAMs, two-level clock gating and
 operand isolation of unused read lanes.
 
-![Run v5b as routed (v5's route with the grid ECO): SRAM block in the south-west, detector region on the south edge, notch for the data converter in the north-east; signal wires on M2 to M7, the router's last markers as white crosses](doc/images/mrd_route.png)
+![Run v6 as routed: SRAM block in the south-west, detector region on the south edge, notch for the data converter in the north-east; signal wires on M2 to M7, the router's one last marker as a white cross at the notch's corner](doc/images/mrd_route.png)
 
 ## Status
 
-The design is **not signed off**. The latest sign-off is that of run v5b (runs/signoff.rst): run
-v5's placement and route (the RTL frozen at 413f165 plus the estimator's registered read select,
-listed under RTL freeze in doc/plan.rst) with the route and grid ECO of commit 6570566, which widens
-the M9 straps to 2.0 um and gives the SRAM stacks rows of V5 cuts, run with
-`ECO_ROUTE_REPAIR_LIMIT=0` so that the route is the router's own after four passes. On its routed
-and extracted design timing is met at every corner (setup +10.3 ps at SS, hold +4.3 ps at FF), and
-clock slew, port-register skew, electrical limits and now the static drop pass (VSS 2.81%, VDD
-1.56%). What is open is the route's last violations: 312 in the router's report, 225 in sign-off's
-recheck, 23 DRC markers and 23 LVS shorts, nearly all in one cluster where the noise estimator and
-the register file meet under the M9 strap at x = 76 um. Two-read power misses its target (65.5%
-against 65%). `signoff/pending` lists each miss with its figure.
+The design is **not signed off**. The latest sign-off is that of run v6 (runs/signoff.rst), built
+by `make signoff` from an empty build folder at commit 85fec9e: v6's floorplan and placement relief
+for the clock-tree cluster of v5, seven detailed-router passes, the grid ECO, GDS and every check.
+The router left one violation (v5: 312), DRC passes in every window, the static drop passes (VSS
+2.81%, VDD 1.62%), and timing is met at every corner on extracted parasitics (setup +3.3 ps at SS,
+hold +6.8 ps at FF). What is open:
 
-The route ECO that is to clear the cluster (`flow/eco_route.tcl`) now gets past DRT-1231: it runs
-the router in a process of its own, stops it at the first pin without access point, takes that
-net's wires off too and runs it again. But rerouting even the 183 nets that the markers name left
-4,153 violations after the router's first pass and 2,236 after its second; in the third pass the
-router met DRT-1231 on another untouched pin, which costs the whole run, and with each pass over
-the die taking 25 to 45 minutes the ECO was stopped (runs/route.rst). CI
-passed in full (6 of 6 steps) from a clean checkout of commit 5172c3d with an empty HOME, in 33
-minutes at eight threads (CI_JOBS=8); it passed again on commit db5c0fd, which has run
-v6's changes to the floorplan and placement scripts, in 40 minutes at four threads (CI_JOBS=4);
-later commits change the README and run records only.
+* one M4 spacing between a signal wire and the notch's obstruction, and one VDD to VSS short on M8
+  at x = 9.22 um, y = 95.58 um (routing, and the same short in LVS), not yet traced;
+* slew over 0.32 ns at up to 47 pins (worst 0.342 ns) and port-register skew of 62.1 ps at 9 of
+  201 port registers at SS (limit 55.6 ps), because the timing ECO, which repairs both, runs only
+  on a route without violations and was skipped;
+* two-read power, 65.8% against 65%.
+
+`signoff/pending` lists each miss with its figure. CI passed in full (6 of 6 steps) from a clean
+checkout of commit 9d95818 with an empty HOME at one thread (CI_JOBS=1); later commits change the
+route settings, which CI does not reach, and the records.
 
 ## Targets and results
 
@@ -41,24 +36,24 @@ Figures come from the runs named in the last column (records in runs/).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock | 1,111 ps at SS, 5% OCV | setup WNS +10.3 ps (extracted); -0.5 ps at global routing | sign-off on v5b |
-| hold | non-negative at SS and FF | +14.1 ps at SS, +4.3 ps at FF (extracted) | sign-off on v5b |
-| ring clock | 5 ns | met | sign-off on v5b |
-| scan shift | 100 MHz, both corners | setup +933 ps, hold +4.3 ps | sign-off on v5b |
-| clock slew | 60 ps at TT | 44.8 ps | sign-off on v5b |
-| port-register skew | 5% of the period (55.6 ps) | 43.8 ps at SS | sign-off on v5b |
-| electrical | Liberty slew and capacitance, buffered ports | worst slew 0.284 ns at SS (limit 0.32), every port buffered | sign-off on v5b |
+| core clock | 1,111 ps at SS, 5% OCV | setup WNS +3.3 ps (extracted); -0.8 ps at global routing | sign-off on v6 |
+| hold | non-negative at SS and FF | +17.5 ps at SS, +6.8 ps at FF (extracted) | sign-off on v6 |
+| ring clock | 5 ns | met | sign-off on v6 |
+| scan shift | 100 MHz, both corners | setup +922 ps, hold +6.8 ps | sign-off on v6 |
+| clock slew | 60 ps at TT | 38.5 ps | sign-off on v6 |
+| port-register skew | 5% of the period (55.6 ps) | 62.1 ps at SS, 9 of 201 registers over: **missed** (timing ECO skipped) | sign-off on v6 |
+| electrical | Liberty slew and capacitance, buffered ports | worst slew 0.342 ns at SS (limit 0.32), 45 pins over: **missed** (timing ECO skipped) | sign-off on v6 |
 | throughput | at most 36,000 cycles per 4 KiB sector | 33,340 cycles | sign-off bench |
-| cells | about 50,000 placed (ceiling 100,000) | 56,012 synthesized; 58,851 placed; 8,168 um2 of cells | sign-off on v5b |
-| starting utilization | 53% of the L less SRAMs and halos | 53.3% (side 151.9 um) | floorplan check, v5b |
-| SLVT | at most 25% of cells | 0.4% | vt-share, v5b |
-| idle power | at most 15% of four reads | 6.2% (routed, extracted parasitics, propagated clocks) | make power on v5b |
-| two-read power | at most 65% of four reads | 65.5% (four reads 15.04 mW, two reads 9.85 mW): **missed** | make power on v5b |
-| routing layers | signals M1 to M7, power M8 and M9 | M2 to M7 for signals, M8 and M9 straps | floorplan check, sign-off routing on v5b |
-| detailed route | no violation | 312 after four router passes (225 in sign-off's recheck): **open** | v5 and v5b, runs/route.rst |
-| static IR drop | at most 3% per rail | VDD 1.56%, VSS 2.81% | sign-off ir on v5b |
+| cells | about 50,000 placed (ceiling 100,000) | 56,012 synthesized; 8,149 um2 of cells | sign-off on v6 |
+| starting utilization | 53% of the L less SRAMs and halos | 53.3% (side 151.9 um) | floorplan check, v6 |
+| SLVT | at most 25% of cells | 0.7% | vt-share, v6 |
+| idle power | at most 15% of four reads | 6.1% (routed, extracted parasitics, propagated clocks) | make power on v6 |
+| two-read power | at most 65% of four reads | 65.8% (four reads 15.03 mW): **missed**; 65.5% on v5b | make power on v6 |
+| routing layers | signals M1 to M7, power M8 and M9 | M2 to M7 for signals, M8 and M9 straps | floorplan check, sign-off routing on v6 |
+| detailed route | no violation | 1 after seven router passes, and one M8 short in sign-off's trace: **open** | v6, runs/route.rst |
+| static IR drop | at most 3% per rail | VDD 1.62%, VSS 2.81% | sign-off ir on v6 |
 | coverage | 90% of lines and branches | 100% and 100% | sign-off coverage |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass, ir failed only on its stale pending row (removed); routing, drc and lvs are open; of the own checks only make power fails | sign-off on v5b |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass; routing and lvs open (one short), clocks and electrical fail (ECO skipped), drc failed only on its stale pending row (removed); of the own checks only make power fails | sign-off on v6 |
 
 Sign-off adds the lock's 2.5 mW per SRAM (`macro_mw`) to each SRAM's Liberty power, so its IR
 analysis takes each SRAM at 5.06 mW, twice the 2.5 mW of the requirements; the drop above is at
@@ -69,23 +64,18 @@ sign-off's figure. An own probe with the requirements' 2.5 mW gives 1.42% on VSS
 
 In this order, each from the run records:
 
-* Detailed routing (runs/route.rst): the cluster at x = 76 um, y = 91 to 98 um. It is made by the
-  clock tree on top of the placement: its 10 um bin holds 52.9% cell area after placement and
-  71.8% after the tree, which puts the 48 BUFx12 roots of the noise estimator's gated lane clocks
-  and 28 of their lane gates there, and the markers name those roots' nets. Run v6 (flow of
-  commit 93acda9: V5 rows in the floorplan, a partial placement blockage there during global
-  placement) took the bin to 21.9% after placement and 34.7% after the tree, with no overflow and
-  setup -0.8 ps at global routing. Next: route v6 in full (about 2.7 hours for four passes), then
-  the route and grid ECO, the timing ECO and `make signoff`. Rerouting v5's named nets by ECO
-  costs two hours or more a try at this size and is not the way.
+* The M8 short of run v6 at x = 9.22 um, y = 95.58 um: trace it to its shapes (the grid ECO's
+  widened straps and their pin boxes are the first suspects) and mend its cause.
+* The timing ECO (`flow/eco.tcl`) repairs only a route without violations, so v6's slew and
+  port-skew misses were left. Either clear the last marker (keep wires off the notch's obstruction)
+  or let the ECO repair when the violations left are few and away from what it touches.
 * Two-read power (runs/power-route.rst): the read select, the half-rate survivor and smaller delay
   buffers together fall short of 65%; a saving that both modes share lowers the ratio by only 0.35
   times its share of four-read power, so what is left has to be cut in the two-read mode itself.
 * CI takes 33 minutes at eight threads against the 20-minute aim.
-* Sign-off's DRC windows have not covered the SRAM block in v5 or v5b. The kit's deck run on that
-  block alone shows M4.S.2 and M4.S.3 markers at the grid's stacks by the inner edges of the SRAM
-  columns, in both runs; the SRAMs have no GDS here, so whether they stand is not known
-  (runs/power-grid.rst).
+* Sign-off's DRC windows have not covered the SRAM block. The kit's deck run on that block alone
+  (v5 and v5b) shows M4.S.2 and M4.S.3 markers at the grid's stacks by the inner edges of the SRAM
+  columns; the SRAMs have no GDS here, so whether they stand is not known (runs/power-grid.rst).
 * The stage stamps hash the inputs' paths with their contents, so a new `FLOW_VARIANT` folder
   rebuilds from synthesis even when nothing changed (run v5b, runs/signoff.rst).
 
