@@ -333,8 +333,10 @@ Own checks: views, floorplan check, SLVT share (0.7%) and scan shift pass; ``mak
 two reads, 65.8% of the four-read 15.03 mW (idle 6.1%).
 
 The new slew and skew misses come from the timing ECO being skipped: on v5b the same ECO did not
-run either, but v5b's route left slew within limits. Two things are next. The M8 short has not yet
-been traced to its shapes; it lies at the west leg's north edge, under the ring pins, and may come
-from the grid ECO's widened straps or their pin boxes. Second, with one router violation left the
+run either, but v5b's route left slew within limits. Two things are next. The M8 short is in v6's
+floorplan database already, so the grid ECO is not its cause: the VSS rail stacks under the M9 strap
+at x = 9.22 um land on M8 (0.19 x 0.04 um pads at y = 94.48 to 96.68 um) inside the VDD M8 strap at
+y = 95.19 to 96.79 um, which runs whole from x = 4.34 to 86.13 um instead of giving way around them.
+Why pdngen leaves this strap whole has not been found. Second, with one router violation left the
 timing ECO should still repair slew and skew, so its condition is to be relaxed to the violations
 that it would touch, or the last marker cleared by keeping routing off the notch's edge.

@@ -20,7 +20,7 @@ The router left one violation (v5: 312), DRC passes in every window, the static 
 hold +6.8 ps at FF). What is open:
 
 * one M4 spacing between a signal wire and the notch's obstruction, and one VDD to VSS short on M8
-  at x = 9.22 um, y = 95.58 um (routing, and the same short in LVS), not yet traced;
+  at x = 9.22 um, y = 95.58 um (routing, and the same short in LVS), already in the floorplan's grid;
 * slew over 0.32 ns at up to 47 pins (worst 0.342 ns) and port-register skew of 62.1 ps at 9 of
   201 port registers at SS (limit 55.6 ps), because the timing ECO, which repairs both, runs only
   on a route without violations and was skipped;
@@ -64,8 +64,10 @@ sign-off's figure. An own probe with the requirements' 2.5 mW gives 1.42% on VSS
 
 In this order, each from the run records:
 
-* The M8 short of run v6 at x = 9.22 um, y = 95.58 um: trace it to its shapes (the grid ECO's
-  widened straps and their pin boxes are the first suspects) and mend its cause.
+* The M8 short of run v6 at x = 9.22 um, y = 95.58 um is in the floorplan database already: the
+  VSS rail stacks under the M9 strap at x = 9.22 um land on M8 inside the VDD M8 strap at y = 95.19
+  to 96.79 um, which there does not give way around them as it should (`flow/pdn.tcl`). Find why
+  pdngen leaves this strap whole, and mend it in the floorplan.
 * The timing ECO (`flow/eco.tcl`) repairs only a route without violations, so v6's slew and
   port-skew misses were left. Either clear the last marker (keep wires off the notch's obstruction)
   or let the ECO repair when the violations left are few and away from what it touches.
