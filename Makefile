@@ -38,12 +38,13 @@ CTS_INPUTS := $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(DESIGN_CONFIG) flo
 ROUTE_INPUTS := $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc $(DESIGN_CONFIG) flow/route.mk flow/global_route_pre.tcl \
   flow/global_route.tcl
 ECO_ROUTE_INPUTS := $(RESULTS)/5_2_route.odb $(RESULTS)/5_1_grt.sdc $(DESIGN_CONFIG) flow/route.mk flow/eco_route.tcl \
-  flow/eco_router.tcl flow/eco_grid.tcl flow/pdn_cuts.tcl flow/notch.tcl
-ECO_INPUTS := $(RESULTS)/5_4_eco_routed.odb $(RESULTS)/5_1_grt.sdc $(DESIGN_CONFIG) flow/eco.tcl flow/eco_router.tcl
+  flow/eco_router.tcl flow/eco_grid.tcl flow/grid_split.tcl flow/pdn_cuts.tcl flow/notch.tcl
+ECO_INPUTS := $(RESULTS)/5_4_eco_routed.odb $(RESULTS)/5_1_grt.sdc $(DESIGN_CONFIG) flow/eco.tcl flow/eco_router.tcl \
+  flow/eco_clock.tcl
 FINAL_INPUTS := $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(DESIGN_CONFIG) flow/finish.mk flow/final_report.tcl \
   flow/final_timing.tcl
 
-.PHONY: all synth floorplan place cts route final image report clock-report port-skew check-floorplan flow-checks ci-flow clean-flow FORCE
+.PHONY: all synth floorplan place cts route final image report clock-report port-skew check-supply check-floorplan flow-checks ci-flow clean-flow FORCE
 all: place
 
 $(STAMPS)/synth.hash: FORCE
@@ -68,7 +69,7 @@ $(STAMPS)/eco_route.hash: $(RESULTS)/5_3_fillcell.odb FORCE
 	@scripts/stamp.sh $@ "$(DONT_USE) $(ECO_ROUTE_REPAIR_LIMIT)" $(ECO_ROUTE_INPUTS)
 
 $(STAMPS)/eco.hash: $(RESULTS)/5_4_eco_routed.odb FORCE
-	@scripts/stamp.sh $@ "$(DONT_USE)" $(ECO_INPUTS)
+	@scripts/stamp.sh $@ "$(DONT_USE) $(ECO_TIMING_ROUTE_LIMIT)" $(ECO_INPUTS)
 
 $(STAMPS)/final.hash: $(RESULTS)/5_route.odb FORCE
 	@scripts/stamp.sh $@ "$(DONT_USE)" $(FINAL_INPUTS)
@@ -150,6 +151,10 @@ clock-report:
 # Clock arrival at the port registers against their mean, on REPORT_STAGE (default 4_cts)
 port-skew:
 	$(ORFS) run RUN_SCRIPT=scripts/port_skew.tcl RUN_LOG_NAME_STEM=port_skew
+
+# VDD to VSS shorts on every metal layer of CHECK_STAGE (default 6_final)
+check-supply:
+	$(ORFS) run RUN_SCRIPT=scripts/check_supply.tcl RUN_LOG_NAME_STEM=check_supply
 
 check-floorplan:
 	status=0; \

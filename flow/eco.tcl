@@ -81,33 +81,43 @@ report_timing_state "before repair"
 report_checks -path_delay max -scenes slow -group_path_count 5 -fields {fanout cap slew} -digits 1
 report_checks -path_delay min -scenes fast -group_path_count 5 -fields {fanout cap slew} -digits 1
 
-# A route that still has violations is not one to repair timing on: the database is written as it
-# is, and the report names what is left
+# ROUTE AS THE ROUTE ECO LEFT IT
+# A route with a few violations left is repaired all the same, and the signal nets that its markers
+# name lose their wires with the repaired nets, so that the router below routes them again from
+# their global-route guides. Run v6's route kept one marker after seven passes; with the repair left
+# out for it, 41 to 47 pins stayed over the slew limit at sign-off (runs/signoff.rst). A route with
+# more than ECO_TIMING_ROUTE_LIMIT violations (default 10) is written as it is, since the router
+# would meet the same violations again.
+source flow/eco_router.tcl
 set route_report $::env(REPORTS_DIR)/5_4_eco_route_drc.rpt
-if {![file exists $route_report]} {
-  error "no route report $route_report from the route ECO"
+lassign [eco_violations $route_report] violations violation_nets violation_boxes
+set route_limit 10
+if {[env_var_exists_and_non_empty ECO_TIMING_ROUTE_LIMIT]} {
+  set route_limit $::env(ECO_TIMING_ROUTE_LIMIT)
 }
-set violations 0
-set stream [open $route_report]
-foreach line [split [read $stream] "\n"] {
-  if {[string match "violation type:*" [string trim $line]]} {
-    incr violations
-  }
-}
-close $stream
-if {$violations > 0} {
-  puts "ECO: timing left out, the route has $violations violations ([file tail $route_report])"
+if {$violations > $route_limit} {
+  puts "ECO: timing left out, the route has $violations violations ([file tail $route_report]), more than $route_limit"
   orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
   exit 0
 }
+set reroute_nets {}
+foreach name $violation_nets {
+  set net [eco_find_net $name]
+  if {[eco_signal_net $net]} {
+    lappend reroute_nets [$net getName]
+  }
+}
+puts "ECO: the route has $violations violations; signal nets that they name: [llength $reroute_nets] ([join $reroute_nets { }])"
 
-# Nothing to do when both corners meet and no pin breaks its slew or capacitance limit
-set met 1
+# LIMITS ON EXTRACTED PARASITICS
+set setup_met 1
+set hold_met 1
 foreach scene {slow fast} {
-  foreach side {max min} {
-    if {[sta::worst_slack_scene [sta::find_scene $scene] $side] < 0} {
-      set met 0
-    }
+  if {[sta::worst_slack_scene [sta::find_scene $scene] max] < 0} {
+    set setup_met 0
+  }
+  if {[sta::worst_slack_scene [sta::find_scene $scene] min] < 0} {
+    set hold_met 0
   }
 }
 set slew_violations [sta::max_slew_violation_count]
@@ -115,24 +125,119 @@ set cap_violations [sta::max_capacitance_violation_count]
 puts "ECO: $slew_violations max slew and $cap_violations max capacitance violations on extracted parasitics"
 if {$slew_violations > 0 || $cap_violations > 0} {
   report_check_types -max_slew -max_capacitance -violators -digits 3
-  set met 0
-}
-if {$met} {
-  puts "ECO: timing and electrical limits met on extracted parasitics, database unchanged"
-  orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
-  exit 0
 }
 
 # REPAIR
 set before [net_signatures]
+
+# SLEW ON EXTRACTED PARASITICS
+# The global-route estimates that repair_design works from show none of these pins after the route
+# stage's repair, so the driver of each net with a pin over its slew limit on the extracted
+# parasitics is sized up in place, one drive strength a round, while the routed wires keep their
+# parasitics. A barred family such as the scan flops may grow within itself. A driver already at its
+# family's largest allowed size is reported and left.
+set barred_cells {}
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  set barred_cells $::env(DONT_USE_CELLS)
+}
+set upsized [dict create]
+for {set round 1} {$round <= 4 && [sta::max_slew_violation_count] > 0} {incr round} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -digits 3
+  set text [sta::redirect_string_end]
+  set drivers [dict create]
+  foreach line [split $text "\n"] {
+    if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$pin ne ""} {
+      set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    } elseif {[$block findBTerm $name] ne "NULL"} {
+      set net [[$block findBTerm $name] getNet]
+    } else {
+      error "ECO: no pin or port $name of the slew report"
+    }
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+      dict set drivers [$driver getInst] 1
+    }
+  }
+  if {![dict size $drivers]} {
+    error "ECO: [sta::max_slew_violation_count] slew violations, but no driver read from the report:\n$text"
+  }
+  set resized 0
+  foreach inst [dict keys $drivers] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.+x)([0-9]+)(f?)(_ASAP7_75t_[A-Z]+)$} $master -> family drive flavour corner]} {
+      puts "ECO: [$inst getName] ($master) is no sized cell, left as it is"
+      continue
+    }
+    set choice ""
+    set choice_drive 0
+    foreach cell [get_lib_cells -quiet */${family}*${corner}] {
+      set candidate [get_name $cell]
+      if {![regexp "^${family}(\[0-9\]+)f?${corner}\$" $candidate -> size] || $size <= $drive} {
+        continue
+      }
+      set barred 0
+      foreach pattern $barred_cells {
+        if {[string match $pattern $candidate] && ![string match $pattern $master]} {
+          set barred 1
+        }
+      }
+      if {!$barred && ($choice eq "" || $size < $choice_drive)} {
+        set choice $candidate
+        set choice_drive $size
+      }
+    }
+    if {$choice eq ""} {
+      puts "ECO: [$inst getName] ($master) has no larger size, left as it is"
+      continue
+    }
+    replace_cell [get_cells [$inst getName]] $choice
+    dict set upsized [$inst getName] $choice
+    incr resized
+  }
+  puts "ECO: slew round $round, [dict size $drivers] drivers, $resized sized up, [sta::max_slew_violation_count] slew violations left"
+  if {!$resized} {
+    break
+  }
+}
+dict for {name master} $upsized {
+  puts "ECO: $name sized up to $master"
+}
+
+# PORT REGISTER SKEW
+# Early port registers get buffers on their clock pins and late ones move above their leaf buffers
+# (flow/eco_clock.tcl); the timing repair below then sees the hold that a later clock takes.
+source flow/eco_clock.tcl
+set skew_changes [eco_port_skew 40.0 40.0]
+
+if {$violations == 0 && [dict size $upsized] == 0 && $skew_changes == 0 && $setup_met && $hold_met
+    && $cap_violations == 0} {
+  puts "ECO: nothing that this stage can mend, database unchanged"
+  orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+  exit 0
+}
 remove_fillers
-# Guides for every net from the placement as routed, then repair on their parasitics
+# Guides for every net from the placement as routed. The repair works on the extracted parasitics,
+# since estimates on top of a SPEF read stop it (EST-0104); the nets that it makes or changes have
+# no parasitics until the route is extracted again.
 global_route
 global_route -start_incremental
-estimate_parasitics -global_routing
-# Slew and capacitance first (with the flow's SLEW_MARGIN), then setup and hold
-repair_design_helper
-repair_timing_helper
+# Capacitance (with the flow's margins), then setup and hold after the changes above
+if {$cap_violations > 0} {
+  repair_design_helper
+}
+if {!$setup_met} {
+  repair_timing_helper
+} elseif {!$hold_met || $skew_changes > 0 || [dict size $upsized] > 0} {
+  repair_timing_helper -hold
+}
 detailed_placement
 check_placement -verbose
 
@@ -149,13 +254,20 @@ dict for {name pins} $after {
     incr destroyed
   }
 }
-puts "ECO: wires taken off $destroyed nets, [expr {[dict size $after] - [dict size $before]}] nets more than before"
+set marked 0
+foreach name $reroute_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr marked
+  }
+}
+puts "ECO: wires taken off $destroyed nets whose pins changed and $marked nets that the markers name, [expr {[dict size $after] - [dict size $before]}] nets more than before"
 global_route -end_incremental
 
 # ROUTE, ANTENNAS, FILL
 # In a router process of its own (flow/eco_router.tcl), which writes the routed database; this
 # session keeps the netlist, so the timing below reads the parasitics extracted from that database
-source flow/eco_router.tcl
 eco_route 5_4_eco_timing 3
 set routed $::env(RESULTS_DIR)/5_4_eco_timing_out.odb
 

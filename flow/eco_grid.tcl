@@ -140,6 +140,10 @@ if {[llength $widened] == 0 && [llength $grid_straps] > 0} {
 }
 puts "grid ECO: [llength $widened] M9 straps widened to 2.0 um, $kept left at their width (no room), $pins_widened pin boxes with them"
 
+# M8 straps give way around the other net's stacks
+source flow/grid_split.tcl
+split_m8_straps 0.2
+
 # A floorplan from after this ECO has the rows already
 set ::pdn_cuts_optional 1
 source flow/pdn_cuts.tcl

@@ -111,3 +111,52 @@ proc eco_route {stem attempts} {
   }
   file delete $::env(RESULTS_DIR)/${stem}_in.odb
 }
+
+# VIOLATIONS OF A DETAILED-ROUTING REPORT
+# Count, the nets named, and the markers' boxes in database units
+proc eco_violations {report} {
+  if {![file exists $report]} {
+    error "no detailed-routing report $report"
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set count 0
+  set nets {}
+  set boxes {}
+  set stream [open $report]
+  foreach line [split [read $stream] "\n"] {
+    set line [string trim $line]
+    if {[string match "violation type:*" $line]} {
+      incr count
+    } elseif {[string match "srcs:*" $line]} {
+      foreach source [lrange [split $line " "] 1 end] {
+        if {[string match "net:*" $source]} {
+          lappend nets [string range $source 4 end]
+        }
+      }
+    } elseif {[regexp {^bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+      lappend boxes [list [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+        [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+    } elseif {[string match "bbox*" $line]} {
+      error "unread line in $report: $line"
+    }
+  }
+  close $stream
+  if {[llength $boxes] != $count} {
+    error "$report: $count violations but [llength $boxes] boxes"
+  }
+  return [list $count [lsort -unique $nets] $boxes]
+}
+
+# The report escapes brackets and slashes that the database may not
+proc eco_find_net {name} {
+  set block [ord::get_db_block]
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map {\\ {}} $name]]
+  }
+  return $net
+}
+
+proc eco_signal_net {net} {
+  return [expr {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}}]
+}

@@ -55,7 +55,7 @@ signoff:
 	( signoff run signoff/mrd.toml -D variant=$(FLOW_VARIANT) --out $(SIGNOFF_OUT) -j $(NUM_CORES) $(SIGNOFF_ARGS) > $(SIGNOFF_OUT).log 2>&1; \
 	  echo $$? > $(SIGNOFF_OUT).code ) & \
 	command=$$!; \
-	for part in views check-floorplan power vt-share scan-shift; do \
+	for part in views check-floorplan check-supply power vt-share scan-shift; do \
 	  if $(MAKE) --no-print-directory $$part; then result=PASS; else result=FAIL; status=1; fi; \
 	  summary="$$summary$$result  make $$part\n"; \
 	done; \
