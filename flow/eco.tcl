@@ -132,20 +132,14 @@ set before [net_signatures]
 
 # SLEW ON EXTRACTED PARASITICS
 # The global-route estimates that repair_design works from show none of these pins after the route
-# stage's repair, so the driver of each net with a pin over its slew limit on the extracted
-# parasitics is sized up in place, one drive strength a round, while the routed wires keep their
-# parasitics. A barred family such as the scan flops may grow within itself. A driver already at its
-# family's largest allowed size is reported and left.
-set barred_cells {}
-if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
-  set barred_cells $::env(DONT_USE_CELLS)
-}
-set upsized [dict create]
-for {set round 1} {$round <= 4 && [sta::max_slew_violation_count] > 0} {incr round} {
+# stage's repair, so the nets whose pins break a slew limit on the extracted parasitics are mended
+# here while the routed wires keep their parasitics.
+proc slew_violator_nets {} {
+  set block [ord::get_db_block]
   sta::redirect_string_begin
   report_check_types -max_slew -violators -digits 3
   set text [sta::redirect_string_end]
-  set drivers [dict create]
+  set nets [dict create]
   foreach line [split $text "\n"] {
     if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
       continue
@@ -155,19 +149,82 @@ for {set round 1} {$round <= 4 && [sta::max_slew_violation_count] > 0} {incr rou
       set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
     }
     if {$pin ne ""} {
-      set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+      dict set nets [sta::sta_to_db_net [get_nets -of_objects $pin]] 1
     } elseif {[$block findBTerm $name] ne "NULL"} {
-      set net [[$block findBTerm $name] getNet]
+      dict set nets [[$block findBTerm $name] getNet] 1
     } else {
       error "ECO: no pin or port $name of the slew report"
     }
+  }
+  if {[sta::max_slew_violation_count] > 0 && ![dict size $nets]} {
+    error "ECO: [sta::max_slew_violation_count] slew violations, but no pin read from the report:\n$text"
+  }
+  return [dict keys $nets]
+}
+
+# HIGH-FANOUT NETS
+# Sizing up does not reach these: run v6's u_registers/net4086 drove 121 loads (105 of them OA211 C
+# pins) from a BUFx10, and with a BUFx24 in its place 45 of the 47 pins stayed over the limit. A net
+# with more than 24 loads is split instead. Its loads, sorted along the wider side of their box, go
+# in groups of at most 24, and each group gets a BUFx10 at its centre, fed from the net.
+set buffer_master [[ord::get_db] findMaster BUFx10_ASAP7_75t_L]
+set split [dict create]
+set split_serial 0
+foreach net [slew_violator_nets] {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend loads [list $x $y $iterm]
+    }
+  }
+  if {[llength $loads] <= 24 || [$net getSigType] eq "CLOCK"} {
+    continue
+  }
+  set xs [lmap load $loads { lindex $load 0 }]
+  set ys [lmap load $loads { lindex $load 1 }]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set loads [lsort -integer -index $axis $loads]
+  set groups [expr {int(ceil([llength $loads] / 24.0))}]
+  set size [expr {int(ceil([llength $loads] / double($groups)))}]
+  for {set first 0} {$first < [llength $loads]} {incr first $size} {
+    set group [lrange $loads $first [expr {$first + $size - 1}]]
+    while {[$block findInst eco_slew_$split_serial] ne "NULL" || [$block findNet eco_slew_${split_serial}_net] ne "NULL"} {
+      incr split_serial
+    }
+    set buffer [odb::dbInst_create $block $buffer_master eco_slew_$split_serial]
+    set output [odb::dbNet_create $block eco_slew_${split_serial}_net]
+    $buffer setLocation [expr {round([tcl::mathop::+ {*}[lmap load $group { lindex $load 0 }]] / double([llength $group]))}] \
+      [expr {round([tcl::mathop::+ {*}[lmap load $group { lindex $load 1 }]] / double([llength $group]))}]
+    $buffer setPlacementStatus PLACED
+    foreach load $group {
+      set iterm [lindex $load 2]
+      $iterm disconnect
+      $iterm connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+  }
+  puts "ECO: [$net getName] split, [llength $loads] loads in $groups groups under BUFx10 buffers"
+  dict set split [$net getName] $groups
+}
+
+# SIZING UP
+# The driver of each net that still has a pin over the limit grows by one drive strength a round. A
+# barred family such as the scan flops may grow within itself. A driver already at its family's
+# largest allowed size is reported and left.
+set barred_cells {}
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  set barred_cells $::env(DONT_USE_CELLS)
+}
+set upsized [dict create]
+for {set round 1} {$round <= 4 && [sta::max_slew_violation_count] > 0} {incr round} {
+  set drivers [dict create]
+  foreach net [slew_violator_nets] {
     set driver [$net getFirstOutput]
     if {$driver ne "NULL"} {
       dict set drivers [$driver getInst] 1
     }
-  }
-  if {![dict size $drivers]} {
-    error "ECO: [sta::max_slew_violation_count] slew violations, but no driver read from the report:\n$text"
   }
   set resized 0
   foreach inst [dict keys $drivers] {
@@ -210,15 +267,20 @@ for {set round 1} {$round <= 4 && [sta::max_slew_violation_count] > 0} {incr rou
 dict for {name master} $upsized {
   puts "ECO: $name sized up to $master"
 }
+if {[sta::max_slew_violation_count] > 0} {
+  report_check_types -max_slew -violators -digits 3
+}
 
 # PORT REGISTER SKEW
 # Early port registers get buffers on their clock pins and late ones move above their leaf buffers
 # (flow/eco_clock.tcl); the timing repair below then sees the hold that a later clock takes.
+# Sign-off allows 55.6 ps either side of the mean, and on v6 the routed offsets came out up to 3 ps
+# above the placement estimates.
 source flow/eco_clock.tcl
-set skew_changes [eco_port_skew 40.0 40.0]
+set skew_changes [eco_port_skew 48.0 48.0]
 
-if {$violations == 0 && [dict size $upsized] == 0 && $skew_changes == 0 && $setup_met && $hold_met
-    && $cap_violations == 0} {
+set changes [expr {[dict size $split] + [dict size $upsized] + $skew_changes}]
+if {$violations == 0 && $changes == 0 && $setup_met && $hold_met && $cap_violations == 0} {
   puts "ECO: nothing that this stage can mend, database unchanged"
   orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
   exit 0
@@ -233,10 +295,8 @@ global_route -start_incremental
 if {$cap_violations > 0} {
   repair_design_helper
 }
-if {!$setup_met} {
+if {!$setup_met || !$hold_met || $changes > 0} {
   repair_timing_helper
-} elseif {!$hold_met || $skew_changes > 0 || [dict size $upsized] > 0} {
-  repair_timing_helper -hold
 }
 detailed_placement
 check_placement -verbose

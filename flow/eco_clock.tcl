@@ -2,7 +2,9 @@
 # The clock tree stage holds the port registers near their mean arrival on placement estimates, and
 # routing moves them again: run v6 ended with 9 of 201 core_clk port registers out, the worst 62.1 ps
 # from the mean at SS against 55.6 ps. The same two moves as in post_cts.tcl are made here on the
-# routed database's parasitics, and the caller legalizes and routes the changed nets.
+# routed database's parasitics, and the caller legalizes and routes the changed nets. The mean is
+# that of all the clock's registers, which sign-off and the port budgets use; the tree stage and
+# scripts/port_skew.tcl take the port registers' own mean, which on v6's tree was 36 ps later.
 
 # Arrivals in ps at the slow and fast scenes, with the clock pin, of each port register of a clock
 proc port_register_arrivals {clock registers} {
@@ -33,10 +35,16 @@ proc port_register_arrivals {clock registers} {
   return $arrivals
 }
 
-# Mean arrival and widest offset from it, at scene index 0 (slow) or 1 (fast)
-proc port_register_spread {arrivals index} {
+# Mean arrival over all the clock's registers, as sign-off and the port budgets take it, and the widest
+# offset of a port register from it, at scene index 0 (slow) or 1 (fast)
+proc port_register_spread {clock arrivals index} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  set scene [lindex {slow fast} $index]
+  if {![dict exists $means $scene]} {
+    error "no mean arrival of $clock at the $scene corner"
+  }
+  set mean [sta::time_sta_ui [dict get $means $scene]]
   set values [lmap times [dict values $arrivals] { lindex $times $index }]
-  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
   set widest [tcl::mathfunc::max {*}[lmap value $values { expr {abs($value - $mean)} }]]
   return [list $mean $widest]
 }
@@ -66,8 +74,11 @@ proc eco_port_skew {early_ps late_ps {clocks {core_clk ring_clk}}} {
     dict set registers [sta::sta_to_db_inst [[get_property $path startpoint] instance]] 1
   }
   set before [dict create]
+  set spread [dict create]
   foreach clock $clocks {
     dict set before $clock [port_register_arrivals $clock $registers]
+    dict set spread $clock [concat [port_register_spread $clock [dict get $before $clock] 0] \
+      [port_register_spread $clock [dict get $before $clock] 1]]
   }
 
   # LATE PORT REGISTERS
@@ -78,7 +89,7 @@ proc eco_port_skew {early_ps late_ps {clocks {core_clk ring_clk}}} {
   set changes [dict create]
   foreach clock $clocks {
     set arrivals [dict get $before $clock]
-    lassign [port_register_spread $arrivals 0] mean
+    lassign [port_register_spread $clock $arrivals 0] mean
     dict for {inst times} $arrivals {
       lassign $times slow fast clock_pin
       if {$slow - $mean <= $late_ps} {
@@ -111,7 +122,7 @@ proc eco_port_skew {early_ps late_ps {clocks {core_clk ring_clk}}} {
   set serial 0
   foreach clock $clocks {
     set arrivals [port_register_arrivals $clock $registers]
-    lassign [port_register_spread $arrivals 0] mean
+    lassign [port_register_spread $clock $arrivals 0] mean
     dict for {inst times} $arrivals {
       lassign $times slow fast clock_pin
       set lack [expr {$mean - $early_ps - $slow}]
@@ -159,10 +170,9 @@ proc eco_port_skew {early_ps late_ps {clocks {core_clk ring_clk}}} {
     if {$touched} {
       set after [port_register_arrivals $clock $registers]
     }
-    lassign [port_register_spread $arrivals 0] slow_mean slow_widest
-    lassign [port_register_spread $arrivals 1] fast_mean fast_widest
-    lassign [port_register_spread $after 0] new_slow_mean new_slow_widest
-    lassign [port_register_spread $after 1] new_fast_mean new_fast_widest
+    lassign [dict get $spread $clock] slow_mean slow_widest fast_mean fast_widest
+    lassign [port_register_spread $clock $after 0] new_slow_mean new_slow_widest
+    lassign [port_register_spread $clock $after 1] new_fast_mean new_fast_widest
     set out 0
     dict for {inst times} $after {
       set offset [expr {[lindex $times 0] - $new_slow_mean}]
