@@ -196,3 +196,33 @@ instance of this macro"), so it takes each SRAM at 5.06 mW, against the requirem
 SRAM. The figures here are at sign-off's 5.06 mW.
 With each SRAM at 2.5 mW in all, as the requirements state, the same probe gives 1.81% on v5 as
 signed off and 1.42% with the grid ECO.
+
+The M8 short of run v6
+----------------------
+
+Sign-off's trace on run v6 reported one VDD to VSS short, on M8 at x = 9.22 um, y = 95.58 um, and
+LVS the same one. The floorplan database of v6 (``2_floorplan.odb``, rebuilt at commit 5d6fefb) shows
+why, and that the short is not one place but every crossing of an M8 strap with an M9 strap of
+the other net. The rail stacks of the first grid rise from M2 to M9 under each M9 strap, and their
+V8 vias put a 1.6 x 0.08 um plate on M8. The mesh grid, built after them, draws its M8 straps
+whole across those plates:
+
+.. code-block:: text
+
+   VDD M8 STRIPE 4.337 95.185 86.127 96.785
+   VSS M9 STRIPE 8.42 2.151 10.02 149.859
+   VSS via via8_9_1600_80_1_2_114_114 8.42 95.54 10.02 95.62
+   VSS M8 DRCFILL 9.126 95.56 9.314 95.6
+
+An own probe counted 1,602 overlaps of VDD and VSS shapes on M8 in that floorplan (via plates
+included) and none on M2 to M7 or M9. Sign-off names the first place where the two nets meet, so
+one short stood for all of them. The comment in ``flow/pdn.tcl`` that the M8 straps give way
+around the other net's stacks did not hold, and why pdngen leaves them whole was not found.
+
+The grid ECO now cuts each M8 strap around every shape of the other net with 0.2 um to spare
+(``flow/grid_split.tcl``), which removes the overlaps and keeps every piece on at least one via of
+its own net. On v6's floorplan it cut 27 straps and dropped no piece, and the overlaps went from
+1,602 to none. ``make check-supply`` (``scripts/check_supply.tcl``) looks for VDD touching VSS on
+every metal layer. On v6's floorplan it failed with 1,602 shorts on M8, and it passed on the same
+database after the cut. The cut belongs in the floorplan, and was left out of it here only
+because a floorplan change rebuilds the route.

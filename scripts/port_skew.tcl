@@ -1,8 +1,9 @@
 # PORT REGISTER SKEW
 # make port-skew runs this through ORFS on REPORT_STAGE (default 4_cts). Sign-off holds the clock
 # arrival at each register that a port reaches without another register between to within 5% of
-# the period (55.6 ps on core_clk) of the mean of those registers, at each corner. This lists the
-# flow's view of it at the slow and fast corners, with the wires estimated as in clock-report.
+# the period (55.6 ps on core_clk) of the mean arrival over all the clock's registers, at each
+# corner. This lists the flow's view of it at the slow and fast corners, with the wires estimated as
+# in clock-report.
 source $::env(SCRIPTS_DIR)/load.tcl
 set stage 4_cts
 if {[info exists ::env(REPORT_STAGE)]} {
@@ -46,7 +47,12 @@ foreach clock {core_clk ring_clk} {
       puts "PORT SKEW FAIL: no port registers on $clock"
       exit 1
     }
-    set mean [expr {[tcl::mathop::+ {*}[lmap value $values { lindex $value 0 }]] / [llength $values]}]
+    lassign [::clock_arrival::measure $clock] name pins means
+    if {![dict exists $means $scene]} {
+      puts "PORT SKEW FAIL: no mean arrival of $clock at $scene"
+      exit 1
+    }
+    set mean [sta::time_sta_ui [dict get $means $scene]]
     set values [lsort -real -index 0 $values]
     set low [lindex $values 0]
     set high [lindex $values end]
