@@ -41,6 +41,7 @@ ECO_ROUTE_INPUTS := $(RESULTS)/5_2_route.odb $(RESULTS)/5_1_grt.sdc $(DESIGN_CON
   flow/eco_router.tcl flow/eco_grid.tcl flow/grid_split.tcl flow/pdn_cuts.tcl flow/notch.tcl
 ECO_INPUTS := $(RESULTS)/5_4_eco_routed.odb $(RESULTS)/5_1_grt.sdc $(DESIGN_CONFIG) flow/eco.tcl flow/eco_router.tcl \
   flow/eco_clock.tcl
+GRID_INPUTS := $(RESULTS)/5_4_eco.odb $(DESIGN_CONFIG) flow/grid_islands.tcl
 FINAL_INPUTS := $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(DESIGN_CONFIG) flow/finish.mk flow/final_report.tcl \
   flow/final_timing.tcl
 
@@ -70,6 +71,9 @@ $(STAMPS)/eco_route.hash: $(RESULTS)/5_3_fillcell.odb FORCE
 
 $(STAMPS)/eco.hash: $(RESULTS)/5_4_eco_routed.odb FORCE
 	@scripts/stamp.sh $@ "$(DONT_USE) $(ECO_TIMING_ROUTE_LIMIT)" $(ECO_INPUTS)
+
+$(STAMPS)/grid.hash: $(RESULTS)/5_4_eco.odb FORCE
+	@scripts/stamp.sh $@ "" $(GRID_INPUTS)
 
 $(STAMPS)/final.hash: $(RESULTS)/5_route.odb FORCE
 	@scripts/stamp.sh $@ "$(DONT_USE)" $(FINAL_INPUTS)
@@ -119,9 +123,12 @@ $(RESULTS)/5_4_eco_routed.odb: $(STAMPS)/eco_route.hash
 	$(ORFS) run RUN_SCRIPT=flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route
 
 # TIMING ECO: setup and hold left after routing, repaired on extracted parasitics (flow/eco.tcl)
-$(RESULTS)/5_route.odb: $(STAMPS)/eco.hash
+$(RESULTS)/5_4_eco.odb: $(STAMPS)/eco.hash
 	$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
+
+# SUPPLY ISLANDS: grid shapes that the M8 cut left unconnected (flow/grid_islands.tcl)
+$(RESULTS)/5_route.odb: $(STAMPS)/grid.hash
+	$(ORFS) run RUN_SCRIPT=flow/grid_islands.tcl RUN_LOG_NAME_STEM=5_5_grid
 	cp $(RESULTS)/5_1_grt.sdc $(RESULTS)/5_route.sdc
 
 # EXTRACTION, FINAL REPORT, GDS

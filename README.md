@@ -109,13 +109,14 @@ the design. Only `signoff run` giving SIGNOFF PASS signs the design off.
 | `bash .ci/run` | the CI test, about 40 minutes: model self-check, case regeneration, signoff lock, design, bench, coverage and mutants, four-state reset check and its deliberate faults, flow through placement with its checks and `signoff run --early` |
 | `make place` | synthesis, floorplan and placement into build/flow |
 | `make ci-flow` | `make place`, the flow's checks, the floorplan check and `signoff run --early` |
-| `make cts`, `make route`, `make final` | clock tree and repair; global route, detailed route, the route and grid ECO and the timing ECO; fill, extraction and GDS |
+| `make cts`, `make route`, `make final` | clock tree and repair; global route, detailed route, the route and grid ECO and the timing ECO (slew, port-register skew, hold, and the router's last violations); fill, extraction and GDS |
 | `make views` | hand-off views of the final database: GDS, LEF with the L outline, Liberty for the slow and the fast corner, netlist, SPEF, SDC per mode, and their check |
-| `make signoff` | everything through GDS, the views, `signoff run signoff/mrd.toml` in full and the project's own checks; fails unless every part passes |
+| `make signoff` | everything through GDS, the views, `signoff run signoff/mrd.toml` in full and the project's own checks (floorplan, supply shorts, power, SLVT share, scan shift); fails unless every part passes |
 | `make power` | standard-cell power of the three bench runs on the final database with its SPEF, with the idle and two-read ratios and the power of each unit |
 | `make vt-share` | SLVT share against 25% |
 | `make scan-shift`, `make scan-shift-fault` | shift simulation through every scan chain of the final netlist, and the same with one chain opened, which must fail |
 | `make bumps` | flip-chip feed points on the M9 straps for sign-off's IR analysis |
+| `make check-supply` | VDD to VSS shorts on every metal layer of the final database (`CHECK_STAGE` names another) |
 | `make check-floorplan` | floorplan, pin, keep-out, layer, utilization and scan-chain checks on the floorplan and placement |
 | `scripts/xcheck.sh` | four-state Icarus run: no control output unknown after reset |
 | `python3 model/check_model.py` | self-check of the reference model |
