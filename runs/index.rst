@@ -219,6 +219,16 @@ end caps.
      - 1 (router), 1 plus one M8 short (sign-off)
      - 8,149 (sign-off)
      - n/a
+   * - v6 with the grid and timing ECOs (commit b016842)
+     - the same
+     - sign-off
+     - +2.9 (extracted)
+     - 0
+     - +20.1 / +5.2 (extracted)
+     - 0
+     - 1 (router, ECO reroute), 1 (sign-off)
+     - 8,151 (sign-off)
+     - n/a
 
 Area and cell figures of the runs from v3 on that are not marked "(sign-off)" come from ``make
 report`` on the global-routed and the final database; the slack of that report uses placement

@@ -450,3 +450,77 @@ and left 402,580 um of wire (M2 74,153, M3 136,614, M4 102,604, M5 56,579, M6 23
 
 Sign-off of this route is in runs/signoff.rst (run v6): the router's one marker and one VDD to VSS
 short on M8 at x = 9.22 um, y = 95.58 um, which the router's report does not name.
+
+Run v6 again, with the timing ECO
+---------------------------------
+
+The build folder was empty again, so v6 was rebuilt at commit 5d6fefb with
+``make build/flow/results/asap7/mrd/v6/5_3_fillcell.odb FLOW_VARIANT=v6 NUM_CORES=14``. The stage
+inputs were those of 85fec9e, and every router pass left the same count as before (19,142 down to
+1, the same marker on ``net4527``). The detailed route took 79 minutes this time against 3 hours
+50 minutes before, on the same thread count.
+
+The timing ECO (``flow/eco.tcl``) now goes on when the route has at most ten violations and routes
+the nets that they name again with its own changes. On the extracted parasitics of this route it
+read setup +3.3 ps at SS and hold +17.5 / +6.1 ps at SS / FF, and 47 pins over the 320 ps slew limit.
+All 47 are loads of one net:
+
+.. code-block:: text
+
+   u_registers/_10897_/C                 320.000  356.781  -36.781 (VIOLATED)
+   C net u_registers/net4086 iterms 122 driver u_registers/place4087 (BUFx10)
+   OA211x2_ASAP7_75t_L/C 105 OA21x2_ASAP7_75t_L/B 10 AND3x1_ASAP7_75t_L/A 6
+
+A first version (commit b262976) sized the driver up, to BUFx24 in three rounds, and 45 of the 47
+pins stayed over the limit, so the wire and the 121 loads set the slew, not the driver. That run
+was stopped in its router. The ECO of commit 1f3902d splits a net with more than 24 loads instead.
+Here the loads went into six groups of at most 21, each under a BUFx10 at its centre.
+
+The same ECO moves port registers towards the mean clock arrival (``flow/eco_clock.tcl``). Measured
+against the mean of all of core_clk's registers, as sign-off measures, ``u_stream_out/pack_full``
+came 62.1 ps late, the figure that sign-off reported on v6. Fourteen port registers more than 48 ps
+late moved their clock pins above their leaf buffers. These were nine of ``u_stream_out``, four of
+``u_stream_in`` and the first stage of the core reset synchronizer. On the parasitics as they stood,
+that took the widest offset from 62.1 to 47.1 ps. Hold repair then added 25 buffers, and 87 nets
+whose pins changed lost their wires, with ``net4527``.
+
+The ECO's router (``flow/eco_router.tcl``, at most nine passes) stopped in its third pass on a
+DRT-1231, at the SI pin of ``u_noise_estimator/g_row[2].g_column[1].product_register[4]``. That net
+lost its wires too, and the second attempt ran through:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+   * - violations
+     - 2,151
+     - 1,693
+     - 1,689
+     - 22
+     - 3
+     - 3
+     - 1
+     - 1
+     - 1
+
+Every pass went over the whole die (about 12 minutes a pass in the first three), although only 88
+nets had lost their wires. The last marker is again a Metal Spacing on M4 between ``net4527`` and
+the notch's obstruction, now at x = 91.09 um, y = 94.70 um. The router rerouted the net and put it
+next to the obstruction's edge again, so a band of routing blockage along the notch's edges is
+the next fix. That is a floorplan change and needs a full route. After the reroute, the ECO read
+setup +2.9 ps at SS and hold +20.1 / +5.2 ps at SS / FF on extracted parasitics.
+
+The final report's grid check then failed on VSS (PSM-0069). The M8 cut had left eight VSS M8
+pieces at the east edge joined only to the mesh's VSS M9 strap at x = 148.35 um, which had reached
+the rest of VSS only through the strap that was cut. The supply-islands stage after the timing ECO
+(``flow/grid_islands.tcl``, commit b016842) takes off what the grid check names: nine shapes and
+eight vias on VSS, none on VDD. The strap was not a pin.

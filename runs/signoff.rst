@@ -340,3 +340,54 @@ y = 95.19 to 96.79 um, which runs whole from x = 4.34 to 86.13 um instead of giv
 Why pdngen leaves this strap whole has not been found. Second, with one router violation left the
 timing ECO should still repair slew and skew, so its condition is to be relaxed to the violations
 that it would touch, or the last marker cleared by keeping routing off the notch's edge.
+
+Run v6 with the grid and timing ECOs
+------------------------------------
+
+Run v6 was rebuilt from an empty build folder (runs/route.rst, "Run v6 again, with the timing ECO")
+and carried through the ECO stages of commits b262976 (M8 cut), 1f3902d (timing ECO) and b016842
+(supply islands). Sign-off ran in ``make signoff FLOW_VARIANT=v6 NUM_CORES=14 SIGNOFF_ARGS=--record``
+at commit b016842. Stage inputs are hashed by content, so that command rebuilds the same result
+from a clean checkout of b016842.
+
+Verdict: ``SIGNOFF FAIL``, 24 checks pass. lvs and electrical failed only because their pending
+rows had nothing left under them, and those rows are removed. Routing and clocks stay open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - v6
+     - v6 with the ECOs
+   * - lvs
+     - one VDD to VSS short (M8)
+     - **passes**: no short, none of 58,468 nets open
+   * - routing
+     - the M4 marker at the notch and the M8 short
+     - open: one M4 spacing between ``net4527`` and the notch's obstruction at (91.12, 94.72) um
+   * - electrical
+     - 41 to 47 pins over 0.32 ns, worst 0.342 ns
+     - **passes**: worst slew 0.283 ns at SS, worst load 17.2 fF at FF (limit 23.0)
+   * - clocks
+     - port skew 62.1 ps at SS (limit 55.6); clock slew 38.5 ps
+     - port skew passes, 47.8 ps at SS, 34.8 ps at TT, 26.9 ps at FF. Clock-pin slew fails, 66.8 ps
+       at TT (limit 60) at 9 pins, worst ``u_stream_out/head[1]``
+   * - slack
+     - setup +3.3 ps at SS, hold +6.8 ps at FF
+     - setup +2.9 ps at SS, hold +5.2 ps at FF; shift setup +922 ps
+   * - ir
+     - VSS 2.81%, VDD 1.62%
+     - VSS 2.94% (20.6 mV at SRAM 0), VDD 1.76%, both within 3%
+   * - drc
+     - passes
+     - passes
+
+The new clock-slew miss comes from the port-skew repair. The nine ``u_stream_out`` port registers
+that hung on ``leaf_split_4`` and ``leaf_split_5`` now take their clock from the net above those
+leaves, so that net drives them over a longer wire. The number of pins over the limit is the same
+nine, but the report names only the worst, and the other eight were not listed here. A leaf buffer
+of their own, fed from that net, would keep both the earlier arrival and the slew. The M8 cut
+raised the VSS drop from 2.81% to 2.94%, since the M8 straps no longer run across the opposite
+net's M9 straps.
+
+Cell area is 8,151.2 um2 and wire length 402,770 um (sign-off's figures).

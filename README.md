@@ -8,27 +8,24 @@ A noise estimator gives firmware the statistics for new whitening coefficients a
 block is one flat level, `mrd`, on ASAP7 with four 256x64 SRAMs, two-level clock gating and
 operand isolation of unused read lanes.
 
-![Run v6 as routed: SRAM block in the south-west, detector region on the south edge, notch for the data converter in the north-east; signal wires on M2 to M7, the router's one last marker as a white cross at the notch's corner](doc/images/mrd_route.png)
+![Run v6 with the grid and timing ECOs: SRAM block in the south-west, detector region on the south edge, notch for the data converter in the north-east; signal wires on M2 to M7, the router's one last marker as a white cross at the notch's west edge](doc/images/mrd_route.png)
 
 ## Status
 
-The design is **not signed off**. The latest sign-off is that of run v6 (runs/signoff.rst), built
-by `make signoff` from an empty build folder at commit 85fec9e: v6's floorplan and placement relief
-for the clock-tree cluster of v5, seven detailed-router passes, the grid ECO, GDS and every check.
-The router left one violation (v5: 312), DRC passes in every window, the static drop passes (VSS
-2.81%, VDD 1.62%), and timing is met at every corner on extracted parasitics (setup +3.3 ps at SS,
-hold +6.8 ps at FF). What is open:
+The design is **not signed off**. The latest sign-off is that of run v6 with the grid and timing
+ECOs (runs/signoff.rst), rebuilt from an empty build folder and signed off by `make signoff` at
+commit b016842. It gives `SIGNOFF FAIL` with 24 checks passing. LVS, electrical, DRC, IR drop,
+timing at every corner and port-register skew pass. What is open:
 
-* one M4 spacing between a signal wire and the notch's obstruction, and one VDD to VSS short on M8
-  at x = 9.22 um, y = 95.58 um (routing, and the same short in LVS), already in the floorplan's grid;
-* slew over 0.32 ns at up to 47 pins (worst 0.342 ns) and port-register skew of 62.1 ps at 9 of
-  201 port registers at SS (limit 55.6 ps), because the timing ECO, which repairs both, runs only
-  on a route without violations and was skipped;
-* two-read power, 65.8% against 65%.
+* one M4 spacing between a signal wire and the notch's obstruction, which the router left after its
+  own route and again after the ECO routed the net afresh (routing);
+* clock-pin slew of 66.8 ps at TT (limit 60) at 9 pins, where the ECO moved nine `u_stream_out`
+  port registers above their leaf buffers to mend their port skew (clocks);
+* two-read power, 65.8% against 65% on run v6 (the ECO run's figure is in the table below).
 
 `signoff/pending` lists each miss with its figure. CI passed in full (6 of 6 steps) from a clean
-checkout of commit 9d95818 with an empty HOME at one thread (CI_JOBS=1); later commits change the
-route settings, which CI does not reach, and the records.
+checkout of commit b262976 with an empty HOME at one thread (CI_JOBS=1, 36 minutes); later commits
+change the ECO stages, which CI does not reach, `make port-skew` and the records.
 
 ## Targets and results
 
@@ -36,24 +33,24 @@ Figures come from the runs named in the last column (records in runs/).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock | 1,111 ps at SS, 5% OCV | setup WNS +3.3 ps (extracted); -0.8 ps at global routing | sign-off on v6 |
-| hold | non-negative at SS and FF | +17.5 ps at SS, +6.8 ps at FF (extracted) | sign-off on v6 |
-| ring clock | 5 ns | met | sign-off on v6 |
-| scan shift | 100 MHz, both corners | setup +922 ps, hold +6.8 ps | sign-off on v6 |
-| clock slew | 60 ps at TT | 38.5 ps | sign-off on v6 |
-| port-register skew | 5% of the period (55.6 ps) | 62.1 ps at SS, 9 of 201 registers over: **missed** (timing ECO skipped) | sign-off on v6 |
-| electrical | Liberty slew and capacitance, buffered ports | worst slew 0.342 ns at SS (limit 0.32), 45 pins over: **missed** (timing ECO skipped) | sign-off on v6 |
+| core clock | 1,111 ps at SS, 5% OCV | setup WNS +2.9 ps (extracted); -0.8 ps at global routing | sign-off on v6 with the ECOs |
+| hold | non-negative at SS and FF | +5.2 ps at FF (extracted; the ECO read +20.1 ps at SS) | sign-off on v6 with the ECOs |
+| ring clock | 5 ns | met | sign-off on v6 with the ECOs |
+| scan shift | 100 MHz, both corners | setup +922 ps | sign-off on v6 with the ECOs |
+| clock slew | 60 ps at TT | 66.8 ps at 9 pins (u_stream_out port registers moved by the ECO): **missed**; 38.5 ps on v6 | sign-off on v6 with the ECOs |
+| port-register skew | 5% of the period (55.6 ps) | 47.8 ps at SS, 34.8 ps at TT, 26.9 ps at FF (v6 without the ECO: 62.1 ps) | sign-off on v6 with the ECOs |
+| electrical | Liberty slew and capacitance, buffered ports | worst slew 0.283 ns at SS (limit 0.32), worst load 17.2 fF (limit 23.0) | sign-off on v6 with the ECOs |
 | throughput | at most 36,000 cycles per 4 KiB sector | 33,340 cycles | sign-off bench |
-| cells | about 50,000 placed (ceiling 100,000) | 56,012 synthesized; 8,149 um2 of cells | sign-off on v6 |
+| cells | about 50,000 placed (ceiling 100,000) | 56,012 synthesized; 8,151 um2 of cells | sign-off on v6 with the ECOs |
 | starting utilization | 53% of the L less SRAMs and halos | 53.3% (side 151.9 um) | floorplan check, v6 |
 | SLVT | at most 25% of cells | 0.7% | vt-share, v6 |
 | idle power | at most 15% of four reads | 6.1% (routed, extracted parasitics, propagated clocks) | make power on v6 |
 | two-read power | at most 65% of four reads | 65.8% (four reads 15.03 mW): **missed**; 65.5% on v5b | make power on v6 |
-| routing layers | signals M1 to M7, power M8 and M9 | M2 to M7 for signals, M8 and M9 straps | floorplan check, sign-off routing on v6 |
-| detailed route | no violation | 1 after seven router passes, and one M8 short in sign-off's trace: **open** | v6, runs/route.rst |
-| static IR drop | at most 3% per rail | VDD 1.62%, VSS 2.81% | sign-off ir on v6 |
+| routing layers | signals M1 to M7, power M8 and M9 | M2 to M7 for signals, M8 and M9 straps | floorplan check, sign-off on v6 with the ECOs |
+| detailed route | no violation | 1 (M4 spacing at the notch's edge) after seven router passes and again after the ECO's reroute: **open** | sign-off on v6 with the ECOs, runs/route.rst |
+| static IR drop | at most 3% per rail | VDD 1.76%, VSS 2.94% | sign-off on v6 with the ECOs |
 | coverage | 90% of lines and branches | 100% and 100% | sign-off coverage |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass; routing and lvs open (one short), clocks and electrical fail (ECO skipped), drc failed only on its stale pending row (removed); of the own checks only make power fails | sign-off on v6 |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass; routing (one marker) and clocks (clock-pin slew) open; lvs and electrical failed only on their stale pending rows (removed) | sign-off on v6 with the ECOs |
 
 Sign-off adds the lock's 2.5 mW per SRAM (`macro_mw`) to each SRAM's Liberty power, so its IR
 analysis takes each SRAM at 5.06 mW, twice the 2.5 mW of the requirements; the drop above is at
@@ -64,13 +61,19 @@ sign-off's figure. An own probe with the requirements' 2.5 mW gives 1.42% on VSS
 
 In this order, each from the run records:
 
-* The M8 short of run v6 at x = 9.22 um, y = 95.58 um is in the floorplan database already: the
-  VSS rail stacks under the M9 strap at x = 9.22 um land on M8 inside the VDD M8 strap at y = 95.19
-  to 96.79 um, which there does not give way around them as it should (`flow/pdn.tcl`). Find why
-  pdngen leaves this strap whole, and mend it in the floorplan.
-* The timing ECO (`flow/eco.tcl`) repairs only a route without violations, so v6's slew and
-  port-skew misses were left. Either clear the last marker (keep wires off the notch's obstruction)
-  or let the ECO repair when the violations left are few and away from what it touches.
+* The last router marker lies at the notch's west edge, where the router puts `net4527` beside
+  the notch's obstruction, once after its own route and once after the ECO routed the net afresh.
+  A band of routing blockage along the notch's edges in the floorplan should keep wires off it.
+* The tree stage (`flow/post_cts.tcl`) measures port registers against the mean of the port
+  registers alone, which on v6 lay 36 ps later than the mean of all registers that sign-off uses,
+  so it let nine `u_stream_out` registers through at 62 ps. The timing ECO mended their skew by
+  moving them above their leaf buffers, which raised their clock slew to 66.8 ps at TT. The tree
+  stage should take sign-off's mean, and the ECO should give moved registers a leaf of their own.
+* The M8 cut around the other net's stacks (`flow/grid_split.tcl`) and the removal of the islands
+  that it leaves (`flow/grid_islands.tcl`) run on the routed database. Both belong in the
+  floorplan's grid (`flow/pdn.tcl`), where the cut should also keep the mesh's edge straps joined.
+* The ECO's router goes over the whole die in each pass (about 12 minutes a pass for 88 nets) and
+  can stop on DRT-1231 at a pin that it did not touch, which costs a full attempt.
 * Two-read power (runs/power-route.rst): the read select, the half-rate survivor and smaller delay
   buffers together fall short of 65%; a saving that both modes share lowers the ratio by only 0.35
   times its share of four-read power, so what is left has to be cut in the two-read mode itself.
