@@ -391,3 +391,9 @@ raised the VSS drop from 2.81% to 2.94%, since the M8 straps no longer run acros
 net's M9 straps.
 
 Cell area is 8,151.2 um2 and wire length 402,770 um (sign-off's figures).
+
+Own checks in the same ``make signoff``: views, floorplan check, supply shorts (none on any layer
+of ``6_final``), SLVT share (0.7%) and scan shift (eight chains of 74 to 1,053 flops) pass.
+``make power`` fails on two reads, 65.8% of the four-read 15.027 mW (idle 6.1%), as on v6. The
+supply-shorts check took about 20 minutes on the final database, since it compares every VDD shape
+with every VSS shape on each layer.

@@ -13,15 +13,17 @@ operand isolation of unused read lanes.
 ## Status
 
 The design is **not signed off**. The latest sign-off is that of run v6 with the grid and timing
-ECOs (runs/signoff.rst), rebuilt from an empty build folder and signed off by `make signoff` at
-commit b016842. It gives `SIGNOFF FAIL` with 24 checks passing. LVS, electrical, DRC, IR drop,
-timing at every corner and port-register skew pass. What is open:
+ECOs (runs/signoff.rst). It was rebuilt from an empty build folder, stage by stage at the commits
+that the record names, and signed off by `make signoff` at commit b016842, whose stage inputs are
+those same files, so one `make signoff` there rebuilds it. It gives `SIGNOFF FAIL` with 24 checks passing. LVS, electrical, DRC, IR drop,
+timing at every corner and port-register skew pass, and so do the project's own checks but
+`make power`. What is open:
 
 * one M4 spacing between a signal wire and the notch's obstruction, which the router left after its
   own route and again after the ECO routed the net afresh (routing);
 * clock-pin slew of 66.8 ps at TT (limit 60) at 9 pins, where the ECO moved nine `u_stream_out`
   port registers above their leaf buffers to mend their port skew (clocks);
-* two-read power, 65.8% against 65% on run v6 (the ECO run's figure is in the table below).
+* two-read power, 65.8% against 65%.
 
 `signoff/pending` lists each miss with its figure. CI passed in full (6 of 6 steps) from a clean
 checkout of commit b262976 with an empty HOME at one thread (CI_JOBS=1, 36 minutes); later commits
@@ -43,9 +45,9 @@ Figures come from the runs named in the last column (records in runs/).
 | throughput | at most 36,000 cycles per 4 KiB sector | 33,340 cycles | sign-off bench |
 | cells | about 50,000 placed (ceiling 100,000) | 56,012 synthesized; 8,151 um2 of cells | sign-off on v6 with the ECOs |
 | starting utilization | 53% of the L less SRAMs and halos | 53.3% (side 151.9 um) | floorplan check, v6 |
-| SLVT | at most 25% of cells | 0.7% | vt-share, v6 |
-| idle power | at most 15% of four reads | 6.1% (routed, extracted parasitics, propagated clocks) | make power on v6 |
-| two-read power | at most 65% of four reads | 65.8% (four reads 15.03 mW): **missed**; 65.5% on v5b | make power on v6 |
+| SLVT | at most 25% of cells | 0.7% | vt-share, v6 with the ECOs |
+| idle power | at most 15% of four reads | 6.1% (routed, extracted parasitics, propagated clocks) | make power on v6 with the ECOs |
+| two-read power | at most 65% of four reads | 65.8% (four reads 15.03 mW): **missed**; 65.5% on v5b | make power on v6 with the ECOs |
 | routing layers | signals M1 to M7, power M8 and M9 | M2 to M7 for signals, M8 and M9 straps | floorplan check, sign-off on v6 with the ECOs |
 | detailed route | no violation | 1 (M4 spacing at the notch's edge) after seven router passes and again after the ECO's reroute: **open** | sign-off on v6 with the ECOs, runs/route.rst |
 | static IR drop | at most 3% per rail | VDD 1.76%, VSS 2.94% | sign-off on v6 with the ECOs |
