@@ -26,8 +26,8 @@ timing at every corner and port-register skew pass, and so do the project's own 
 * two-read power, 65.8% against 65%.
 
 `signoff/pending` lists each miss with its figure. CI passed in full (6 of 6 steps) from a clean
-checkout of commit b262976 with an empty HOME at one thread (CI_JOBS=1, 36 minutes); later commits
-change the ECO stages, which CI does not reach, `make port-skew` and the records.
+checkout of commit 553bf01 with an empty HOME at one thread (CI_JOBS=1, 33 minutes); the commit
+after it changes records only.
 
 ## Targets and results
 
