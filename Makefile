@@ -34,13 +34,13 @@ FLOORPLAN_INPUTS := $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.sdc $(DESIGN_CONFI
 PLACE_INPUTS := $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc $(DESIGN_CONFIG) flow/place.mk \
   flow/placement.tcl flow/notch.tcl flow/scan_stitch.tcl flow/resize.tcl flow/detail_place.tcl
 CTS_INPUTS := $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(DESIGN_CONFIG) flow/cts.mk flow/clock_tree.tcl \
-  flow/post_cts.tcl $(FLOW_SDC) $(wildcard constraints/*.sdc)
+  flow/post_cts.tcl flow/clock_raise.tcl $(FLOW_SDC) $(wildcard constraints/*.sdc)
 ROUTE_INPUTS := $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc $(DESIGN_CONFIG) flow/route.mk flow/global_route_pre.tcl \
   flow/global_route.tcl
 ECO_ROUTE_INPUTS := $(RESULTS)/5_2_route.odb $(RESULTS)/5_1_grt.sdc $(DESIGN_CONFIG) flow/route.mk flow/eco_route.tcl \
   flow/eco_router.tcl flow/eco_grid.tcl flow/grid_split.tcl flow/pdn_cuts.tcl flow/notch.tcl
 ECO_INPUTS := $(RESULTS)/5_4_eco_routed.odb $(RESULTS)/5_1_grt.sdc $(DESIGN_CONFIG) flow/eco.tcl flow/eco_router.tcl \
-  flow/eco_clock.tcl
+  flow/eco_clock.tcl flow/clock_raise.tcl
 GRID_INPUTS := $(RESULTS)/5_4_eco.odb $(DESIGN_CONFIG) flow/grid_islands.tcl
 FINAL_INPUTS := $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(DESIGN_CONFIG) flow/finish.mk flow/final_report.tcl \
   flow/final_timing.tcl

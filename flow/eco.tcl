@@ -272,8 +272,8 @@ if {[sta::max_slew_violation_count] > 0} {
 }
 
 # PORT REGISTER SKEW
-# Early port registers get buffers on their clock pins and late ones move above their leaf buffers
-# (flow/eco_clock.tcl); the timing repair below then sees the hold that a later clock takes.
+# Early port registers get buffers on their clock pins and late ones are raised on the tree
+# (flow/eco_clock.tcl, flow/clock_raise.tcl); the timing repair below then sees the hold that a later clock takes.
 # Sign-off allows 55.6 ps either side of the mean, and on v6 the routed offsets came out up to 3 ps
 # above the placement estimates.
 source flow/eco_clock.tcl

@@ -6,6 +6,8 @@
 # that of all the clock's registers, which sign-off and the port budgets use; the tree stage and
 # scripts/port_skew.tcl take the port registers' own mean, which on v6's tree was 36 ps later.
 
+source flow/clock_raise.tcl
+
 # Arrivals in ps at the slow and fast scenes, with the clock pin, of each port register of a clock
 proc port_register_arrivals {clock registers} {
   set arrivals [dict create]
@@ -82,36 +84,26 @@ proc eco_port_skew {early_ps late_ps {clocks {core_clk ring_clk}}} {
   }
 
   # LATE PORT REGISTERS
-  # Each one more than late_ps after the mean at the slow corner moves its clock pin onto the input net
-  # of its leaf buffer, and a buffer left without a load is taken out. This takes off the leaf's whole
-  # delay, up to 77 ps on run v6's tree, so the late ones go first and the early step below
-  # measures again and delays any register that the move took past the mean by more than early_ps.
+  # Each one more than late_ps after the mean at the slow corner is raised on the tree
+  # (flow/clock_raise.tcl): a leaf buffer of its own one level up, or its clock pin on its leaf's
+  # input net where the stage above the leaf is not a buffer. Run v6's ECO made only the second
+  # move, and the nine registers that it put on the nets above two leaves saw 66.8 ps of clock slew
+  # at TT (limit 60). The late ones go first, and the early step below measures again and delays
+  # any register that the move took past the mean by more than early_ps.
   set changes [dict create]
   foreach clock $clocks {
     set arrivals [dict get $before $clock]
     lassign [port_register_spread $clock $arrivals 0] mean
+    set late_pins {}
     dict for {inst times} $arrivals {
       lassign $times slow fast clock_pin
-      if {$slow - $mean <= $late_ps} {
-        continue
+      if {$slow - $mean > $late_ps} {
+        lappend late_pins $clock_pin
       }
-      set leaf_net [$clock_pin getNet]
-      set driver [$leaf_net getFirstOutput]
-      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-        puts [format "ECO port register %s on %s: %+.1f ps from the mean at the slow corner, left as it is since its leaf is not a buffer" \
-          [$inst getName] $clock [expr {$slow - $mean}]]
-        continue
-      }
-      set leaf [$driver getInst]
-      set leaf_name [$leaf getName]
-      $clock_pin disconnect
-      $clock_pin connect [[$leaf findITerm A] getNet]
-      if {[llength [$leaf_net getITerms]] == 1 && ![llength [$leaf_net getBTerms]]} {
-        odb::dbInst_destroy $leaf
-        odb::dbNet_destroy $leaf_net
-        dict lappend changes $inst "clock pin moved above $leaf_name, which is taken out"
-      } else {
-        dict lappend changes $inst "clock pin moved above $leaf_name"
+    }
+    if {[llength $late_pins]} {
+      dict for {inst what} [raise_clock_pins $late_pins eco_port_leaf] {
+        dict lappend changes $inst $what
       }
     }
   }

@@ -24,6 +24,10 @@ export DETECTOR_REGION_GAP = 4
 # corner where run v5's last router violations clustered (flow/floorplan.tcl)
 export CLUSTER_RELIEF_DENSITY = 45
 
+# Width (um) of the routing obstruction band on M2 to M7 outside the notch's west and south edges
+# (flow/floorplan.tcl)
+export NOTCH_BAND = 0.5
+
 export PRE_FLOORPLAN_TCL = flow/outline.tcl
 export POST_FLOORPLAN_TCL = flow/floorplan.tcl
 export PDN_TCL = flow/pdn.tcl

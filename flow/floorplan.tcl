@@ -16,6 +16,35 @@ foreach layer [[ord::get_db_tech] getLayers] {
   }
 }
 
+# NOTCH BAND
+# Runs v5 and v6 each ended their detailed route with one Metal Spacing marker on M4 against the
+# notch's obstruction (x = 91.12 um, beside its west edge at 91.152 um): the last M5 track outside
+# the notch, 0.036 um from its edge, holds a wire whose M4 via pad is closer to the edge than the
+# minimum spacing, and the router found no other way through the congested corner (runs/route.rst).
+# A band of NOTCH_BAND um of routing obstruction on the signal layers M2 to M7 keeps wires off the
+# notch's west and south edges. Its edges are put where the nearest free M4 or M5 track lies
+# 0.046 um from them, so that the next track is covered and the nearest free one clears the edge
+# by more than a via pad's spacing.
+proc notch_band_edge {edge band dbu} {
+  set offset [expr {round(0.012 * $dbu)}]
+  set pitch [expr {round(0.048 * $dbu)}]
+  set clear [expr {round(0.046 * $dbu)}]
+  set limit [expr {$edge - round($band * $dbu)}]
+  set track [expr {$offset + int(floor(double($limit - $clear - $offset) / $pitch)) * $pitch}]
+  return [expr {$track + $clear}]
+}
+set band_x [notch_band_edge [lindex $notch 0] $::env(NOTCH_BAND) $dbu]
+set band_y [notch_band_edge [lindex $notch 1] $::env(NOTCH_BAND) $dbu]
+set band [list $band_x $band_y [lindex $notch 2] [lindex $notch 3]]
+set margin [expr {[$core xMin] - [$die xMin]}]
+if {$band_x <= [lindex $notch 0] - $margin || $band_y <= [lindex $notch 1] - $margin} {
+  error "the notch band reaches the core"
+}
+foreach layer_name {M2 M3 M4 M5 M6 M7} {
+  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer_name] {*}$band
+}
+puts "Notch band on M2 to M7: [lmap value $band { expr {$value / double($dbu)} }]"
+
 # CLUSTER RELIEF
 # Run v5's last 312 router violations sat in one cluster at x = 64 to 79 um, y = 88 to 100 um, just
 # west of and above the notch's corner, where the wires between the L's two arms pass it; its 10 um

@@ -1,5 +1,6 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+source flow/clock_raise.tcl
 
 # CLOCK NETS BELOW A NET
 # Nets reached through clock buffers alone, and with the clock gates too
@@ -127,16 +128,6 @@ proc is_dummy_load {inst} {
   return 1
 }
 
-proc group_center {iterms} {
-  set sum_x 0
-  set sum_y 0
-  foreach iterm $iterms {
-    lassign [[$iterm getInst] getLocation] x y
-    incr sum_x $x
-    incr sum_y $y
-  }
-  return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
-}
 
 set split_leaves 0
 set split_buffers 0
@@ -268,10 +259,19 @@ estimate_parasitics -placement
 read_sdc $::env(CLOCK_TREE_SDC)
 
 # EARLY PORT REGISTERS
-# Sign-off holds each register at a port of core_clk to within 55.6 ps (5% of the period) of those
-# registers' mean clock arrival. On this session's base run two of 202 came 95 ps before the mean at
-# the slow corner, on a shallow gated branch. Each port register more than 40 ps early gets
-# buffers on its own clock pin, one for each 31 ps that it lacks.
+# Sign-off holds each register at a port of core_clk to within 55.6 ps (5% of the period) of the
+# mean clock arrival of all the clock's registers, the mean that the port budgets count from. On the
+# base run two of 202 came 95 ps before the mean at the slow corner, on a shallow gated branch. Each
+# port register more than 40 ps early gets buffers on its own clock pin, one for each 31 ps that it
+# lacks. Up to run v6 this step and the next took the port registers' own mean, which on v6's tree was
+# 36 ps later than that of all registers, so the routed ECO had to move 14 late ones.
+proc all_register_mean {clock} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  if {![dict exists $means slow]} {
+    error "no mean arrival of $clock at the slow corner"
+  }
+  return [sta::time_sta_ui [dict get $means slow]]
+}
 set port_registers {}
 foreach path [find_timing_paths -from [all_inputs -no_clocks] -to [all_registers -data_pins] -path_delay max \
   -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
@@ -288,7 +288,7 @@ foreach {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::ma
     dict set port_latency $inst [sta::time_sta_ui [dict get $corners slow]]
   }
 }
-set port_mean [expr {[tcl::mathop::+ {*}[dict values $port_latency]] / [dict size $port_latency]}]
+set port_mean [all_register_mean core_clk]
 set delayed 0
 dict for {inst value} $port_latency {
   set lack [expr {$port_mean - 40.0 - $value}]
@@ -327,43 +327,47 @@ read_sdc $::env(CLOCK_TREE_SDC)
 # LATE PORT REGISTERS
 # In the routed run v3 one port register of the register file came 57.1 ps after the mean at the
 # slow corner (limit 55.6 ps), which the step above cannot mend. With the early ones delayed, each
-# port register more than 35 ps after the new mean moves its clock pin one level up the tree, onto
-# the input net of its leaf buffer, which takes that buffer's delay off its arrival. The limit is
-# tighter than the early side's since the routed arrival of that register was 15 ps later than the
-# estimate here. A leaf driven by a clock gate or the root is left as it is.
-set port_latency [dict create]
-foreach {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
-  set inst [sta::sta_to_db_inst [$pin instance]]
-  if {$inst in $port_registers} {
-    dict set port_latency $inst [sta::time_sta_ui [dict get $corners slow]]
+# port register more than 35 ps after the mean is raised on the tree (flow/clock_raise.tcl): it gets
+# a leaf buffer of its own one level up, or where the stage above its leaf is not a buffer, its clock
+# pin moves onto the leaf's input net. The limit is tighter than the early side's since the routed
+# arrival of that register was 15 ps later than the estimate here.
+# A new leaf hung straight on a clock gate's output takes the gate's weak drive: on run v7's tree one
+# such register came out 66.8 ps late after the first round (80.4 ps before it). A second round
+# measures again and raises what is still late.
+set raised_total 0
+for {set round 1} {$round <= 2} {incr round} {
+  if {$round > 1} {
+    estimate_parasitics -placement
+    read_sdc $::env(CLOCK_TREE_SDC)
   }
-}
-set port_mean [expr {[tcl::mathop::+ {*}[dict values $port_latency]] / [dict size $port_latency]}]
-set raised 0
-dict for {inst value} $port_latency {
-  if {$value - $port_mean <= 35.0} {
-    continue
-  }
-  set clock_pin ""
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isClocked]} {
-      set clock_pin $iterm
+  set port_latency [dict create]
+  foreach {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {$inst in $port_registers} {
+      dict set port_latency $inst [sta::time_sta_ui [dict get $corners slow]]
     }
   }
-  set driver [[$clock_pin getNet] getFirstOutput]
-  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-    puts [format "Port register %s: %.1f ps after a mean of %.1f ps, its leaf is not a buffer, left as it is" \
-      [$inst getName] [expr {$value - $port_mean}] $port_mean]
-    continue
+  set port_mean [all_register_mean core_clk]
+  set late_pins {}
+  dict for {inst value} $port_latency {
+    if {$value - $port_mean <= 35.0} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isClocked]} {
+        lappend late_pins $iterm
+        puts [format "Round %d, port register %s: %.1f ps after a mean of %.1f ps" $round [$inst getName] \
+          [expr {$value - $port_mean}] $port_mean]
+      }
+    }
   }
-  set upstream [[[$driver getInst] findITerm A] getNet]
-  $clock_pin disconnect
-  $clock_pin connect $upstream
-  puts [format "Port register %s: %.1f ps after a mean of %.1f ps, clock pin moved above %s" [$inst getName] \
-    [expr {$value - $port_mean}] $port_mean [[$driver getInst] getName]]
-  incr raised
+  set raised [raise_clock_pins $late_pins port_leaf]
+  dict for {inst what} $raised {
+    puts "Round $round, port register [$inst getName]: $what"
+  }
+  puts "Round $round: late port registers raised: [dict size $raised] of [dict size $port_latency]"
+  incr raised_total [dict size $raised]
 }
-puts "Late port registers raised: $raised of [dict size $port_latency]"
 
 estimate_parasitics -placement
 read_sdc $::env(CLOCK_TREE_SDC)
