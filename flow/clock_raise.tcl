@@ -5,7 +5,8 @@
 # Here a late register gets a leaf buffer of its own instead, fed from the input net of the buffer
 # above its leaf, which skips two stages and adds one lightly loaded one. Registers under the same
 # feed net share a new leaf where they lie within 20 um of each other. Where the stage above the leaf
-# is not a buffer (a clock gate or the root), the pin moves onto the leaf's input net as before.
+# is not a buffer (a clock gate or the root), the pin moves onto the leaf's input net as before, and a
+# clock gate that drives that net is sized up.
 # Buffers left with no load are taken out, going up the tree.
 
 # Sinks (iterms) split in halves along the wider side until each group is at most limit wide
@@ -39,6 +40,27 @@ proc clock_buffer_driver {net} {
     return NULL
   }
   return [$driver getInst]
+}
+
+# A register moved onto a clock gate's output takes the gate's own drive. Run v7's tree put one on
+# the output of an ICGx1 with two other loads over 15.8 um, and its clock slew came out 83.9 ps at SS
+# on global routes (sign-off's limit is 60 ps at TT). A gate smaller than ICGx3 that drives such a
+# net is sized up to ICGx3, which has the same pins and function.
+proc clock_gate_upsize {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return ""
+  }
+  set gate [$driver getInst]
+  set name [[$gate getMaster] getName]
+  if {![regexp {^ICGx([0-9]+)(_ASAP7_75t_[A-Z]+)$} $name -> drive suffix] || $drive >= 3} {
+    return ""
+  }
+  set bigger [[ord::get_db] findMaster ICGx3$suffix]
+  if {$bigger eq "NULL" || ![$gate swapMaster $bigger]} {
+    error "clock gate [$gate getName] could not be sized from $name to ICGx3$suffix"
+  }
+  return "clock gate [$gate getName] sized from $name to ICGx3$suffix"
 }
 
 # Takes out a buffer whose output drives nothing, and then the buffers above it that this leaves idle
@@ -78,7 +100,12 @@ proc raise_clock_pins {clock_pins prefix} {
     if {$above eq "NULL"} {
       $pin disconnect
       $pin connect [[$leaf findITerm A] getNet]
-      dict set changes [$pin getInst] "clock pin moved above [$leaf getName]"
+      set what "clock pin moved above [$leaf getName]"
+      set gate [clock_gate_upsize [[$leaf findITerm A] getNet]]
+      if {$gate ne ""} {
+        append what ", $gate"
+      }
+      dict set changes [$pin getInst] $what
       lappend leaves [$leaf getName]
       continue
     }
