@@ -192,3 +192,48 @@ No chain got shorter. A smaller cell slows a stage 2.6 to 2.8 times as much at S
 mix that makes up a removed BUFx12 stage (28 ps at SS, 15 ps at FF) at SS ends 5 to 10 ps short at
 FF. The saving, about 0.12 mW in both workloads, would move the two-read ratio by about 0.2 points,
 which is not enough for 65%. ``make power`` was not run on the trial.
+
+Run v7: port registers against the mean of all registers
+--------------------------------------------------------
+
+Sign-off measures a port register's clock arrival against the mean of all of its clock's
+registers. Up to run v6 the tree stage (``flow/post_cts.tcl``) took the port registers' own mean,
+which on v6's tree was 36 ps later, so the tree left nine ``u_stream_out`` registers late by
+sign-off's measure and the routed ECO had to mend them. It moved their clock pins onto the input nets
+of two leaf buffers, and those nine pins then failed the clock slew limit at TT (66.8 ps, limit 60).
+
+Run v7 (commits a4af9c3 and the gate sizing after it, from the same synthesis) measures both steps
+against the mean of all registers and raises a late port register with ``flow/clock_raise.tcl``: it
+gets a leaf buffer of its own, fed from the input net of the buffer above its old leaf (two stages
+off, one lightly loaded one on), shared by the late registers of one feed net within 20 um. Where
+the stage above the leaf is a clock gate, the pin goes onto the gate's output and the gate is sized
+from ICGx1 to ICGx3. A second round measures again. Figures from ``make port-skew`` and ``make
+clock-report`` (``REPORT_STAGE=4_cts`` and ``5_1_grt``, ``FLOW_VARIANT=v7``) and the tree stage's
+log:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run v7
+   * - early port registers delayed
+     - 4 of 202 (one buffer each)
+   * - late port registers raised, first round
+     - 123 of 202 (120 on 15 new leaves, 3 onto a gate's output), 13 leaf buffers left idle and taken
+       out; 96 of them are the ``u_stream_in`` lane and skid registers, 42 to 52 ps late
+   * - second round
+     - 2, ``u_registers/gen_target[6].gen_lane[1].value[6]`` (43.2 ps) and
+       ``u_window_buffer/gen_lane[0].held[2]`` (65.9 ps after the first round, 80.4 ps before), each
+       onto its gate's output, the two gates sized to ICGx3
+   * - port registers of core_clk against the mean at SS, after the tree
+     - -39.7 / +34.6 ps (none over 55.5)
+   * - the same at global route
+     - -37.3 / +33.2 ps (none over 55.5); ring_clk -12.4 / +13.0 ps
+   * - register clock pins over 50 ps / 60 ps at SS, global route
+     - 49 / 0, worst 54.0 ps (a 31-pin leaf of the survivor exchange)
+   * - timing after repair
+     - setup 0.0 ps, hold +25.7 ps (SS); at global route setup +0.1 ps, hold +22.6 / +10.1 ps
+
+The first try of the second round moved ``value[6]`` onto the output of its ICGx1, which drives two
+other registers over 15.8 um; its clock slew came out 83.9 ps at SS on global routes. That run was
+stopped in its detailed route, and the gate sizing went in.
