@@ -219,12 +219,13 @@ log:
    * - early port registers delayed
      - 4 of 202 (one buffer each)
    * - late port registers raised, first round
-     - 123 of 202 (120 on 15 new leaves, 3 onto a gate's output), 13 leaf buffers left idle and taken
-       out; 96 of them are the ``u_stream_in`` lane and skid registers, 42 to 52 ps late
+     - 123 of 202 (38.8 to 80.4 ps late), all on 15 new leaves; 14 buffers left idle and taken
+       out; 109 of the 123 are ``u_stream_in`` registers, 41.9 to 52.3 ps late
    * - second round
      - 2, ``u_registers/gen_target[6].gen_lane[1].value[6]`` (43.2 ps) and
        ``u_window_buffer/gen_lane[0].held[2]`` (65.9 ps after the first round, 80.4 ps before), each
-       onto its gate's output, the two gates sized to ICGx3
+       onto its gate's output, the two gates sized to ICGx3 and the two leaves of the first round
+       taken out
    * - port registers of core_clk against the mean at SS, after the tree
      - -39.7 / +34.6 ps (none over 55.5)
    * - the same at global route
