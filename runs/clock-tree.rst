@@ -202,7 +202,7 @@ which on v6's tree was 36 ps later, so the tree left nine ``u_stream_out`` regis
 sign-off's measure and the routed ECO had to mend them. It moved their clock pins onto the input nets
 of two leaf buffers, and those nine pins then failed the clock slew limit at TT (66.8 ps, limit 60).
 
-Run v7 (commits a4af9c3 and the gate sizing after it, from the same synthesis) measures both steps
+Run v7 (commits a4af9c3 and 90dfc20, from a synthesis of the same inputs as v6) measures both steps
 against the mean of all registers and raises a late port register with ``flow/clock_raise.tcl``: it
 gets a leaf buffer of its own, fed from the input net of the buffer above its old leaf (two stages
 off, one lightly loaded one on), shared by the late registers of one feed net within 20 um. Where

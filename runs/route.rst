@@ -524,3 +524,47 @@ pieces at the east edge joined only to the mesh's VSS M9 strap at x = 148.35 um,
 the rest of VSS only through the strap that was cut. The supply-islands stage after the timing ECO
 (``flow/grid_islands.tcl``, commit b016842) takes off what the grid check names: nine shapes and
 eight vias on VSS, none on VDD. The strap was not a pin.
+
+Run v7: the notch band and the raised port registers
+----------------------------------------------------
+
+Run v7 is the flow of commit a4af9c3 and the clock-gate sizing after it (commit 90dfc20), built
+from an empty build folder by ``make signoff FLOW_VARIANT=v7 NUM_CORES=14 SIGNOFF_ARGS=--record``
+after ``make build/flow/results/asap7/mrd/v7/5_1_grt.odb`` had been judged. Two changes from v6:
+
+* A band of routing obstruction on M2 to M7 outside the notch's west and south edges
+  (``flow/floorplan.tcl``, ``NOTCH_BAND = 0.5``): x from 90.634 um and y from 83.194 um, against the
+  notch's 91.152 and 83.700 um. On v5 and v6 the last M5 track outside the notch (x = 91.116 um,
+  0.036 um from its edge) held a wire whose M4 via pad came closer to the notch than the spacing
+  rule allows, and the router found no other way. The band's edges lie 0.046 um from the nearest
+  free M4 or M5 track, so that the next track is covered.
+* The tree stage measures port registers against the mean of all registers and raises the late
+  ones on leaves of their own (runs/clock-tree.rst, run v7).
+
+Global routing: no overflow; setup +0.1 ps at SS, hold +22.6 / +10.1 ps at SS / FF on global-route
+parasitics, 503,783 um of global-route wire. The detailed route took 69 minutes at 14 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+   * - violations
+     - 19,258
+     - 2,914
+     - 2,129
+     - 109
+     - 5
+     - 4
+     - 4
+
+No marker is left at the notch. The four left are signal wires against a VDD stack of the grid on
+M5 and M6 at x = 51.83 to 52.00 um, y = 108.30 to 108.86 um (three Metal Spacing, one
+Lef58EolKeepOut; nets ``count[157]`` and ``u_registers/net4389``). The route left 401,852 um of
+wire (M2 74,021, M3 135,933, M4 101,789, M5 55,618, M6 24,383, M7 10,106) and 641,356 vias.
