@@ -41,7 +41,9 @@ ECO_ROUTE_INPUTS := $(RESULTS)/5_2_route.odb $(RESULTS)/5_1_grt.sdc $(DESIGN_CON
   flow/eco_router.tcl flow/eco_grid.tcl flow/grid_split.tcl flow/pdn_cuts.tcl flow/notch.tcl
 ECO_INPUTS := $(RESULTS)/5_4_eco_routed.odb $(RESULTS)/5_1_grt.sdc $(DESIGN_CONFIG) flow/eco.tcl flow/eco_router.tcl \
   flow/eco_clock.tcl flow/clock_raise.tcl
-GRID_INPUTS := $(RESULTS)/5_4_eco.odb $(DESIGN_CONFIG) flow/grid_islands.tcl
+VT_INPUTS := $(RESULTS)/5_4_eco.odb $(RESULTS)/5_1_grt.sdc $(DESIGN_CONFIG) flow/eco_vt.tcl $(FLOW_SDC) \
+  $(wildcard constraints/*.sdc)
+GRID_INPUTS := $(RESULTS)/5_4_vt.odb $(DESIGN_CONFIG) flow/grid_islands.tcl
 FINAL_INPUTS := $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(DESIGN_CONFIG) flow/finish.mk flow/final_report.tcl \
   flow/final_timing.tcl
 
@@ -72,7 +74,10 @@ $(STAMPS)/eco_route.hash: $(RESULTS)/5_3_fillcell.odb FORCE
 $(STAMPS)/eco.hash: $(RESULTS)/5_4_eco_routed.odb FORCE
 	@scripts/stamp.sh $@ "$(DONT_USE) $(ECO_TIMING_ROUTE_LIMIT)" $(ECO_INPUTS)
 
-$(STAMPS)/grid.hash: $(RESULTS)/5_4_eco.odb FORCE
+$(STAMPS)/vt.hash: $(RESULTS)/5_4_eco.odb FORCE
+	@scripts/stamp.sh $@ "$(ECO_VT_TARGET) $(ECO_VT_HOLD_FLOOR)" $(VT_INPUTS)
+
+$(STAMPS)/grid.hash: $(RESULTS)/5_4_vt.odb FORCE
 	@scripts/stamp.sh $@ "" $(GRID_INPUTS)
 
 $(STAMPS)/final.hash: $(RESULTS)/5_route.odb FORCE
@@ -125,6 +130,11 @@ $(RESULTS)/5_4_eco_routed.odb: $(STAMPS)/eco_route.hash
 # TIMING ECO: setup and hold left after routing, repaired on extracted parasitics (flow/eco.tcl)
 $(RESULTS)/5_4_eco.odb: $(STAMPS)/eco.hash
 	$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+
+# THRESHOLD-VOLTAGE ECO: cells on the worst setup paths take their SLVT twin, which has the same
+# outline and pins, so that nothing is routed again (flow/eco_vt.tcl)
+$(RESULTS)/5_4_vt.odb: $(STAMPS)/vt.hash
+	$(ORFS) run RUN_SCRIPT=flow/eco_vt.tcl RUN_LOG_NAME_STEM=5_4_vt
 
 # SUPPLY ISLANDS: grid shapes that the M8 cut left unconnected (flow/grid_islands.tcl)
 $(RESULTS)/5_route.odb: $(STAMPS)/grid.hash

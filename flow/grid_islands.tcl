@@ -5,7 +5,7 @@
 # eight M8 pieces and the M9 strap at x = 148.35 um (PSM-0069). Shapes that the grid check finds
 # unconnected are taken off here with the vias inside them and any pin box that they carry.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_4_eco.odb 5_1_grt.sdc
+load_design 5_4_vt.odb 5_1_grt.sdc
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

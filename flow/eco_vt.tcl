@@ -1,0 +1,173 @@
+# THRESHOLD-VOLTAGE ECO ON THE ROUTED DATABASE
+# The timing ECO (flow/eco.tcl) repairs on extracted parasitics and then routes the nets that it
+# changed, and the route can take back a few picoseconds: on run v7 the ECO's repair ended at or
+# above zero and the routed database read setup -2.2 ps at SS (u_window_buffer sample registers into
+# the whitening products). Here cells on the worst setup paths at the slow corner take the SLVT
+# master of the same cell. In this library the three threshold voltages of a cell share their
+# outline and pin shapes (each swap is checked), so no wire changes and nothing is routed again.
+# Each swap is kept only if hold at both corners stays at or above the smaller of ECO_VT_HOLD_FLOOR
+# and what it was before. The stage ends when setup at SS reaches ECO_VT_TARGET (ps) or no swap
+# helps, and fails if setup is still negative.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_4_eco.odb 5_1_grt.sdc
+
+set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+
+set target [expr {[env_var_exists_and_non_empty ECO_VT_TARGET] ? $::env(ECO_VT_TARGET) : 3.0}]
+set hold_floor [expr {[env_var_exists_and_non_empty ECO_VT_HOLD_FLOOR] ? $::env(ECO_VT_HOLD_FLOOR) : 3.0}]
+set max_swaps 200
+
+proc timing_state {} {
+  set state {}
+  foreach scene {slow fast} {
+    lappend state [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] max]]
+    lappend state [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] min]]
+  }
+  return $state
+}
+
+proc report_state {label} {
+  lassign [timing_state] slow_setup slow_hold fast_setup fast_hold
+  set tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene slow] max]]
+  puts [format "VT ECO %s: setup WNS %.1f ps at SS (TNS %.1f ps), %.1f ps at FF; hold WNS %.1f ps at SS, %.1f ps at FF" \
+    $label $slow_setup $tns $fast_setup $slow_hold $fast_hold]
+}
+
+# TIMING ON EXTRACTED PARASITICS
+# As in the timing ECO (flow/eco.tcl, extract_for_corners): one extraction in a process of its own
+# on a copy of the database, read back for each corner
+set copy $::env(RESULTS_DIR)/5_4_vt_before.odb
+set spef $::env(RESULTS_DIR)/5_4_vt_before.spef
+set script $::env(RESULTS_DIR)/5_4_vt_before.extract.tcl
+file copy -force $::env(RESULTS_DIR)/5_4_eco.odb $copy
+set stream [open $script w]
+puts $stream "read_db $copy"
+puts $stream "define_process_corner -ext_model_index 0 X"
+puts $stream "extract_parasitics -ext_model_file $::env(RCX_RULES)"
+puts $stream "write_spef $spef"
+close $stream
+file delete $spef
+exec $::env(OPENROAD_EXE) -no_init -exit -threads $::env(NUM_CORES) $script >& $::env(LOG_DIR)/5_4_vt_before.extract.log
+if {![file exists $spef]} {
+  error "extraction wrote no SPEF, see $::env(LOG_DIR)/5_4_vt_before.extract.log"
+}
+file delete $copy
+foreach scene {slow fast} {
+  read_spef -corner $scene $spef
+}
+# Port budgets count from the built tree's mean arrival, as in the timing ECO and the final report.
+# The mean is taken when the constraints are read, so they are read after the parasitics: read
+# before them, the budgets came out different and hold read -1.8 ps at FF against the final report's
+# +6.5 ps.
+set ::clock_tree_built 1
+read_sdc $::env(CLOCK_TREE_SDC)
+report_state "before"
+
+# SAME OUTLINE, PINS AND METAL OBSTRUCTIONS
+proc master_shapes {master} {
+  set shapes [list [$master getWidth] [$master getHeight]]
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  # Obstructions on the implant layers (RVTN, LVTN, SLVTN and the like) mark the threshold voltage
+  # itself; those on metal and cut layers must match
+  foreach box [$master getObstructions] {
+    if {[[$box getTechLayer] getType] ni {ROUTING CUT}} {
+      continue
+    }
+    lappend shapes [list OBS [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  return [lsort $shapes]
+}
+
+# The SLVT master of a cell of another threshold voltage, or NULL
+proc slvt_master {master} {
+  set name [$master getName]
+  if {![regexp {^(.+)_ASAP7_75t_(R|L)$} $name -> base vt]} {
+    return NULL
+  }
+  set other [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+  if {$other eq "NULL"} {
+    return NULL
+  }
+  if {[master_shapes $master] ne [master_shapes $other]} {
+    error "$name and [$other getName] differ in outline or pin shapes"
+  }
+  return $other
+}
+
+# Instances driving the stages of a path, with the stage delay at the slow corner
+proc path_stages {path_end} {
+  set stages {}
+  set previous ""
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    set arrival [get_property $point arrival]
+    if {[get_property $pin direction] eq "output" && $previous ne ""} {
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {$inst ne "NULL" && ![[$inst getMaster] isSequential]} {
+        lappend stages [list $inst [expr {$arrival - $previous}]]
+      }
+    }
+    set previous $arrival
+  }
+  return $stages
+}
+
+set swapped {}
+set tried [dict create]
+while {[llength $swapped] < $max_swaps} {
+  lassign [timing_state] slow_setup slow_hold fast_setup fast_hold
+  if {$slow_setup >= $target} {
+    break
+  }
+  # The worst path's stages, longest delay first, that have an SLVT master and were not tried
+  set path [lindex [find_timing_paths -path_delay max -scenes slow -sort_by_slack -group_path_count 1] 0]
+  set candidates {}
+  foreach stage [path_stages $path] {
+    lassign $stage inst delay
+    if {[dict exists $tried [$inst getName]] || [slvt_master [$inst getMaster]] eq "NULL"} {
+      continue
+    }
+    lappend candidates [list $inst $delay]
+  }
+  if {![llength $candidates]} {
+    puts [format "VT ECO: no SLVT swap left on the worst path, %s to %s (%.1f ps)" \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]] $slow_setup]
+    break
+  }
+  set inst [lindex [lsort -real -decreasing -index 1 $candidates] 0 0]
+  dict set tried [$inst getName] 1
+  set old [$inst getMaster]
+  set new [slvt_master $old]
+  if {![$inst swapMaster $new]} {
+    error "[$inst getName]: swap from [$old getName] to [$new getName] refused"
+  }
+  lassign [timing_state] new_slow_setup new_slow_hold new_fast_setup new_fast_hold
+  set hold_ok [expr {$new_slow_hold >= min($slow_hold, $hold_floor) && $new_fast_hold >= min($fast_hold, $hold_floor)}]
+  if {!$hold_ok || $new_slow_setup < $slow_setup} {
+    $inst swapMaster $old
+    puts [format "VT ECO: %s %s to %s undone (setup %.1f to %.1f ps at SS, hold %.1f to %.1f ps at FF)" \
+      [$inst getName] [$old getName] [$new getName] $slow_setup $new_slow_setup $fast_hold $new_fast_hold]
+    continue
+  }
+  lappend swapped [$inst getName]
+  puts [format "VT ECO: %s %s to %s, setup WNS %.1f to %.1f ps at SS, hold WNS at FF %.1f to %.1f ps" \
+    [$inst getName] [$old getName] [$new getName] $slow_setup $new_slow_setup $fast_hold $new_fast_hold]
+}
+
+report_state "after [llength $swapped] swaps"
+report_checks -path_delay max -scenes slow -group_path_count 3 -fields {fanout cap slew} -digits 1
+report_checks -path_delay min -scenes fast -group_path_count 3 -fields {fanout cap slew} -digits 1
+lassign [timing_state] slow_setup slow_hold fast_setup fast_hold
+if {$slow_setup < 0 || $fast_setup < 0 || $slow_hold < 0 || $fast_hold < 0} {
+  error [format "VT ECO: timing still not met after %d swaps (setup %.1f / %.1f ps, hold %.1f / %.1f ps at SS / FF)" \
+    [llength $swapped] $slow_setup $fast_setup $slow_hold $fast_hold]
+}
+file delete $spef
+orfs_write_db $::env(RESULTS_DIR)/5_4_vt.odb
