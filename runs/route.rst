@@ -568,3 +568,41 @@ No marker is left at the notch. The four left are signal wires against a VDD sta
 M5 and M6 at x = 51.83 to 52.00 um, y = 108.30 to 108.86 um (three Metal Spacing, one
 Lef58EolKeepOut; nets ``count[157]`` and ``u_registers/net4389``). The route left 401,852 um of
 wire (M2 74,021, M3 135,933, M4 101,789, M5 55,618, M6 24,383, M7 10,106) and 641,356 vias.
+
+The timing ECO (``flow/eco.tcl``) read setup -5.0 ps at SS and hold +15.4 / +2.1 ps at SS / FF on
+the extracted route. Its port-skew step found nothing to do: the widest port-register offset was
+39.2 ps at SS (limit 48 in the ECO, 55.6 at sign-off), 13.5 ps on ring_clk. No pin was over the
+slew or capacitance limits. Repair swapped the pins of one gate on the failing path (its rebuffering
+failed, RSZ-0075) and added 34 hold buffers; 46 nets whose pins changed and the two nets of the
+route's markers lost their wires. The ECO's router stopped in its third pass on a DRT-1231 at
+``u_noise_estimator/g_row[2].g_column[1].product_register[4]/SI`` again (as on v6), and its second
+attempt, with that net unrouted too, ran through in 48 minutes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+   * - violations
+     - 1,785
+     - 1,614
+     - 1,612
+     - 19
+     - 0
+
+Antennas: none. On the new route's extraction setup read -2.2 ps at SS
+(``u_window_buffer/gen_lane[0].sample[4]`` into ``u_whiten/g_row[2].g_column[0].value[16]``), hold
++23.2 / +6.5 ps; the final report and sign-off gave the same (runs/signoff.rst, run v7).
+
+The threshold-voltage ECO (``flow/eco_vt.tcl``, commit bea1b0c) then took two cells of that path to
+their SLVT twins, whose outline, pins and metal obstructions it checks equal to the LVT cell's, so
+no wire moved: ``u_whiten/_09829_`` (OR5x1, -2.2 to +0.9 ps) and ``u_whiten/_09137_`` (OA211x2,
++0.9 to +4.6 ps). Hold stayed at +23.3 / +6.5 ps. Its first try read the constraints before the
+parasitics, and since the port budgets take the mean clock arrival when they are read, hold came out
+at -1.8 ps at FF against the final report's +6.5 ps; the constraints are now read after the SPEF.
+Its second try stopped on its own check, since INVx2 in RVT and SLVT differ in their obstructions
+on the threshold-voltage implant layers; only metal and cut layers are compared now.
