@@ -397,3 +397,48 @@ of ``6_final``), SLVT share (0.7%) and scan shift (eight chains of 74 to 1,053 f
 ``make power`` fails on two reads, 65.8% of the four-read 15.027 mW (idle 6.1%), as on v6. The
 supply-shorts check took about 20 minutes on the final database, since it compares every VDD shape
 with every VSS shape on each layer.
+
+Run v7
+------
+
+Run v7 is the flow of commits a4af9c3 and 90dfc20 (the notch band and the raised port registers,
+runs/route.rst and runs/clock-tree.rst), built from an empty build folder by ``make signoff
+FLOW_VARIANT=v7 NUM_CORES=14 SIGNOFF_ARGS=--record`` at commit 90dfc20, with the records committed
+on top of it while it ran (the stage inputs are those of 90dfc20). The views and the own checks of
+that command were stopped in the supply-shorts check, once the sign-off verdict showed the setup
+miss, so that the threshold-voltage ECO could go in.
+
+Verdict: ``SIGNOFF FAIL``, 26 checks pass. The routing check's items all pass (no router violation,
+no short, none of 58,626 signal nets open) and it failed only on its pending row, which had nothing
+left under it. The one miss on the design is setup at SS, -2.2 ps at one of 15,420 endpoints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - v6 with the ECOs
+     - v7
+   * - routing
+     - one M4 spacing against the notch's obstruction
+     - **passes** on the design: 0 router violations, 0 shorts, 0 opens; 402,005 um of wire
+   * - clocks
+     - clock-pin slew 66.8 ps at TT at 9 pins; port skew 47.8 ps at SS
+     - **passes**: clock-pin slew 37.0 ps at TT (limit 60), port skew 37.6 ps at SS, 25.6 ps at TT,
+       20.4 ps at FF (limit 55.6); ring_clk 13.5 ps
+   * - slack
+     - setup +2.9 ps at SS, hold +5.2 ps at FF
+     - setup **-2.2 ps** at SS (``u_window_buffer/gen_lane[0].sample[4]`` into
+       ``u_whiten/g_row[2].g_column[0].value[16]``); hold +23.3 ps at SS, +6.5 ps at FF; shift setup
+       +925 ps
+   * - electrical
+     - worst slew 0.283 ns at SS
+     - passes: worst slew 0.309 ns at SS, 0.317 ns at FF (limit 0.32); worst load 17.6 fF
+   * - ir
+     - VSS 2.94%, VDD 1.76%
+     - VSS 2.94% (20.6 mV at SRAM 0), VDD 1.85%
+   * - lvs, drc, grid, placement
+     - pass
+     - pass; DRC ran 258 rules on 52 of 256 windows with no marker judged
+
+Cell area 8,160.8 um2, 58,786 placed cells, utilization 50.7% (sign-off's figures); power 35.27 mW
+at TT on the workload, with the SRAMs.
