@@ -229,6 +229,26 @@ end caps.
      - 1 (router, ECO reroute), 1 (sign-off)
      - 8,151 (sign-off)
      - n/a
+   * - v7 global route (commit 90dfc20; notch band, raised port registers)
+     - a new one, same inputs as v6
+     - global route
+     - +0.1
+     - 0
+     - +22.6 / +10.1
+     - 0
+     - n/a
+     - n/a
+     - n/a
+   * - v7 with the timing ECO, signed off (commit 90dfc20)
+     - the same
+     - sign-off
+     - -2.2 (extracted)
+     - -2.2
+     - +23.3 / +6.5 (extracted)
+     - 0
+     - 4 (router), 0 after the ECO's reroute, 0 (sign-off)
+     - 8,161 (sign-off)
+     - 58,786 (sign-off)
 
 Area and cell figures of the runs from v3 on that are not marked "(sign-off)" come from ``make
 report`` on the global-routed and the final database; the slack of that report uses placement
