@@ -442,3 +442,21 @@ left under it. The one miss on the design is setup at SS, -2.2 ps at one of 15,4
 
 Cell area 8,160.8 um2, 58,786 placed cells, utilization 50.7% (sign-off's figures); power 35.27 mW
 at TT on the workload, with the SRAMs.
+
+Run v7 with the threshold-voltage ECO
+-------------------------------------
+
+The threshold-voltage ECO of commit bea1b0c (``flow/eco_vt.tcl``, runs/route.rst) took two cells of
+the failing path to SLVT on v7's routed database; the supply-islands stage and the final stage then
+ran again from it, and sign-off ran in ``make signoff FLOW_VARIANT=v7 NUM_CORES=14
+SIGNOFF_ARGS=--record`` at commit bea1b0c (later commits change records only).
+
+Verdict: ``SIGNOFF PASS``, 28 checks pass; frozen, antenna, rebuilt, levels, faults and record are
+not applicable. Against run v7 before this ECO only the slack changed: setup +4.6 ps at SS
+(``u_window_buffer/gen_lane[0].sample[4]`` into ``u_whiten/g_row[1].g_column[0].value[16]``), +274
+ps at TT and +367 ps at FF; hold +23.3 ps at SS, +12.8 ps at TT and +6.5 ps at FF; shift setup +925
+ps. Routing (0 violations, 0 shorts, 0 of 58,626 signal nets open), LVS, DRC (258 rules on 52 of
+256 windows), grid, IR (VSS 2.94%, VDD 1.85%), clocks (clock-pin slew 37.0 ps at TT, port skew
+37.6 ps at SS) and electrical (worst slew 0.309 ns at SS, load 17.6 fF at FF) are as above. Cell
+area 8,160.8 um2 (two cells changed threshold voltage, not size), wire 402,005 um, 641,980 vias,
+power 35.27 mW at TT on the workload with the SRAMs. runs/signoff.csv holds the recorded figures.
