@@ -249,6 +249,16 @@ end caps.
      - 4 (router), 0 after the ECO's reroute, 0 (sign-off)
      - 8,161 (sign-off)
      - 58,786 (sign-off)
+   * - v7 with the threshold-voltage ECO, signed off (commit bea1b0c): SIGNOFF PASS
+     - the same
+     - sign-off
+     - +4.6 (extracted)
+     - 0
+     - +23.3 / +6.5 (extracted)
+     - 0
+     - 0 (sign-off)
+     - 8,161 (sign-off)
+     - 58,786 (sign-off)
 
 Area and cell figures of the runs from v3 on that are not marked "(sign-off)" come from ``make
 report`` on the global-routed and the final database; the slack of that report uses placement
@@ -265,5 +275,6 @@ Records of the runs that decided something:
 * ``review-faults.rst``: each high review finding's fix taken out, and the run that fails
 * ``route.rst``: the full detailed route that was stopped, and the one-pass route that followed
 * ``power-route.rst``: power after the clock tree, by unit, and the estimator's multiplexer
-* ``signoff.rst``: the first full sign-off run, on the one-pass route, and that of run v3
+* ``signoff.rst``: the first full sign-off run, on the one-pass route, those of runs v3 to v6, and
+  run v7, the first to pass
 * ``power-grid.rst``: the causes of the IR drop and the grid that came of them
