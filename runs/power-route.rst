@@ -247,3 +247,21 @@ four-read power: the half-rate survivor's 0.1 mW moves it by 0.2 points. What is
 in the two-read mode itself: at two reads (``make power`` on v5b, ``units.txt``) the branch-metric
 unit still draws 58% of its four-read power and the noise estimator 61%, against 41% in the
 whitening front end.
+
+Run v7
+------
+
+``make power`` in ``make signoff FLOW_VARIANT=v7`` (commit bea1b0c), on ``6_final`` with its SPEF
+and propagated clocks, standard cells only (mW: internal, switching, leakage, total):
+
+.. code-block:: text
+
+   workload        8.718      6.292      0.054     15.064
+   two_reads       5.790      4.072      0.060      9.922
+   idle            0.550      0.316      0.070      0.936
+   idle/four-read cell power           6.2%      15%     pass
+   two-read/four-read cell power      65.9%      65%     FAIL
+
+v7's tree differs from v6's in 15 new leaf buffers, 16 taken out, four delay buffers and two clock
+gates at ICGx3; four-read power rose from 15.027 to 15.064 mW and the ratio from 65.8% to 65.9%.
+Nothing was tried on the ratio in this run.

@@ -460,3 +460,9 @@ ps. Routing (0 violations, 0 shorts, 0 of 58,626 signal nets open), LVS, DRC (25
 37.6 ps at SS) and electrical (worst slew 0.309 ns at SS, load 17.6 fF at FF) are as above. Cell
 area 8,160.8 um2 (two cells changed threshold voltage, not size), wire 402,005 um, 641,980 vias,
 power 35.27 mW at TT on the workload with the SRAMs. runs/signoff.csv holds the recorded figures.
+
+Own checks in the same ``make signoff``: views, floorplan check, supply shorts (none on any layer of
+``6_final``), SLVT share (0.6%, 361 of 58,786 cells) and scan shift (eight chains of 74 to 1,053
+flops, 1,309 shifts) pass. ``make power`` fails on two reads, 65.9% of the four-read 15.064 mW
+(idle 6.2%, limit 15%), against 65.8% on v6; it is the one part of the command that fails, and it
+stays in ``signoff/pending``.
