@@ -262,6 +262,6 @@ and propagated clocks, standard cells only (mW: internal, switching, leakage, to
    idle/four-read cell power           6.2%      15%     pass
    two-read/four-read cell power      65.9%      65%     FAIL
 
-v7's tree differs from v6's in 15 new leaf buffers, 16 taken out, four delay buffers and two clock
+v7's tree differs from v6's in 15 new leaf buffers, 16 taken out (two of them new), four delay buffers and two clock
 gates at ICGx3; four-read power rose from 15.027 to 15.064 mW and the ratio from 65.8% to 65.9%.
 Nothing was tried on the ratio in this run.
