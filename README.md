@@ -12,23 +12,24 @@ operand isolation of unused read lanes.
 
 ## Status
 
-The design is **signed off**: `signoff run signoff/mrd.toml`, in full with both modes and every
-corner, gives `SIGNOFF PASS` with 28 checks passing on run v7 with the threshold-voltage ECO
+Sign-off passes: `signoff run signoff/mrd.toml`, in full with both modes and every corner, gives
+`SIGNOFF PASS` with 28 checks passing on run v7 with the threshold-voltage ECO
 (runs/signoff.rst). That run was built from an empty build folder by `make signoff FLOW_VARIANT=v7
 NUM_CORES=14 SIGNOFF_ARGS=--record`, first at commit 90dfc20 (sign-off then failed on setup, -2.2
 ps at SS) and then, for the ECO stage and the stages after it, at commit bea1b0c; stage inputs are
 hashed by content, so one `make signoff` at bea1b0c or later rebuilds it.
 
-What is open:
+The block still misses one target of the requirements, which sign-off does not judge. What is open:
 
 * two-read power, 65.9% of four-read power against 65% on v7 (`make power`, the project's own
   check, which fails; a listed miss in `signoff/pending`). The same `make signoff` passed its other
   parts: views, floorplan check, supply shorts, SLVT share and scan shift;
 * the items under Open work.
 
-CI passed in full (6 of 6 steps) from a clean checkout of commit 1437ae5 with an empty HOME at one
-thread (CI_JOBS=1, about 38 minutes); the flow code it ran is that of 90dfc20, and the commits after
-it add the threshold-voltage ECO, which CI does not reach (it stops at placement), and records.
+CI passed in full (6 of 6 steps) from a clean checkout of commit 29521e7 with an empty HOME at eight
+threads (CI_JOBS=8, about 19 minutes), and of commit 1437ae5 at one thread (about 38 minutes); the
+commits after 29521e7 change records only. CI stops at placement, so it does not reach the ECO
+stages.
 
 ## Targets and results
 
@@ -77,7 +78,7 @@ In this order, each from the run records:
 * The M8 cut around the other net's stacks (`flow/grid_split.tcl`) and the removal of the islands
   that it leaves (`flow/grid_islands.tcl`) run on the routed database. Both belong in the
   floorplan's grid (`flow/pdn.tcl`), where the cut should also keep the mesh's edge straps joined.
-* CI takes 33 to 38 minutes against the 20-minute aim.
+* CI took 19 minutes at eight threads on this machine and 38 at one, against the 20-minute aim.
 * Sign-off's DRC windows have not covered the SRAM block. The kit's deck run on that block alone
   (v5 and v5b) shows M4.S.2 and M4.S.3 markers at the grid's stacks by the inner edges of the SRAM
   columns; the SRAMs have no GDS here, so whether they stand is not known (runs/power-grid.rst).
