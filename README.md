@@ -19,6 +19,10 @@ NUM_CORES=14 SIGNOFF_ARGS=--record`, first at commit 90dfc20 (sign-off then fail
 ps at SS) and then, for the ECO stage and the stages after it, at commit bea1b0c; stage inputs are
 hashed by content, so one `make signoff` at bea1b0c or later rebuilds it.
 
+The RTL is frozen at commit 413f165 (doc/plan.rst, "RTL freeze"): a later RTL change needs a reason
+from a report, a review or a failing test, and the plan lists each one with it. This run changed no
+RTL.
+
 The block still misses one target of the requirements, which sign-off does not judge. What is open:
 
 * two-read power, 65.9% of four-read power against 65% on v7 (`make power`, the project's own
