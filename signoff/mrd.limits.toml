@@ -3,7 +3,7 @@ kit = "asap7"
 cells = 100000                 # ceiling: twice the planned 50,000 placed cells
 
 [limits]
-ir_drop_pct = 3                # per rail, with 2.5 mW per SRAM
+ir_drop_pct = 3                # per rail; each SRAM at its Liberty power on the workload, about 2.5 mW
 
 [timing]
 max_delay_ns = 1.111           # crossings and asynchronous inputs, one core period
@@ -58,9 +58,10 @@ output_ns = [0.0, 2.5]
 top_layer = "M7"
 top_supply_layer = "M9"
 
-[power]
-macro_mw.fakeram_256x64 = 2.5
-
 [[goal]]
 figure = "bench_sector_cycles"  # one 4 KiB sector at four reads, about 40 us at 900 MHz
 max = 36000
+
+[[goal]]
+figure = "die_area_um2"          # bounding square of the L at 53% starting utilization, side 151.9 um
+max = 23100
