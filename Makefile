@@ -1,7 +1,11 @@
 FLOW_HOME ?= /opt/orfs/flow
 WORK_HOME ?= build/flow
 FLOW_VARIANT ?= base
-NUM_CORES ?= 8
+# Placement and routing repeat exactly only at one thread count, so the flow's count is fixed here and
+# is not taken from the command line. It leaves three of the machine's fifteen cores to checks that run
+# beside the flow. NUM_CORES sets only the threads of signoff's own run.
+FLOW_THREADS := 12
+NUM_CORES ?= 12
 DESIGN_CONFIG := flow/config.mk
 VERILOG_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 export VERILOG_FILES
@@ -20,11 +24,12 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 SYNTH_DONT_USE := $(DONT_USE) *_ASAP7_75t_R *_ASAP7_75t_SL
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(DESIGN_CONFIG) \
-  WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
+  WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(DONT_USE)"
 
 # STAGE INPUTS
-# A stage is redone when the content of its inputs changes: each stamp holds their hashes and is
-# rewritten only when they differ. Constraints enter after synthesis, which reads only the clock period.
+# A stage is redone when the content of its inputs changes: each stamp holds their hashes, without
+# their paths, so that results and stamps copied into a new variant folder carry on from there, and
+# is rewritten only when they differ. Constraints enter after synthesis, which reads only the clock period.
 FLOW_SDC := flow/mrd_flow.sdc
 SYNTH_INPUTS := $(VERILOG_FILES) $(DESIGN_CONFIG) flow/synth.mk
 CONSTRAINT_INPUTS := $(RESULTS)/1_2_yosys.v $(FLOW_SDC) $(wildcard constraints/*.sdc)
