@@ -2,10 +2,9 @@ FLOW_HOME ?= /opt/orfs/flow
 WORK_HOME ?= build/flow
 FLOW_VARIANT ?= base
 # Placement and routing repeat exactly only at one thread count, so the flow's count is fixed here and
-# is not taken from the command line. It leaves three of the machine's fifteen cores to checks that run
-# beside the flow. NUM_CORES sets only the threads of signoff's own run.
-FLOW_THREADS := 12
-NUM_CORES ?= 12
+# is not taken from the command line. NUM_CORES sets only the threads of signoff's own run.
+FLOW_THREADS := 14
+NUM_CORES ?= 14
 DESIGN_CONFIG := flow/config.mk
 VERILOG_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 export VERILOG_FILES
