@@ -1,8 +1,7 @@
 # The tree is BUFx12 from the root to the leaves. The clock gates sit up to three deep; the builder
 # takes each gate's own subtree as its insertion delay and pads the shallower branches to match.
-# Leaf clusters are at most 20 um across: with the builder's own limit, one leaf buffer of the
-# ungated register tree drove 15 registers spread 42 um wide and 30 um away, and their clock slew
-# reached 113 ps at TT against sign-off's limit of 60 ps.
+# Leaf clusters are at most 20 um across, to hold clock slew under sign-off's 60 ps. The builder
+# applies the limit to large trees only, and the post-tree step splits the wide leaves of small ones.
 export CTS_ARGS = -sink_clustering_enable -sink_clustering_max_diameter 20 -buf_list BUFx12_ASAP7_75t_R \
   -root_buf BUFx12_ASAP7_75t_R -repair_clock_nets
 export PRE_CTS_TCL = flow/clock_tree.tcl

@@ -1,7 +1,6 @@
 # SETUP REPAIR ON THE LEGAL PLACEMENT
-# Legalization moves cells by up to 17 um, most of them in the crowded detector region. Once it
-# turned the best-state tree's +162 ps into a miss of 150 ps, so setup is repaired again here and
-# the cells that repair touched are legalized.
+# Legalization moves cells of the crowded detector region far enough to make the best-state tree
+# miss setup, so setup is repaired again here and the cells that repair touched are legalized.
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100 -verbose
 

@@ -8,9 +8,8 @@ export OUTLINE_MARGIN = 2.16
 # SRAM keep-out, and the channel between the two columns (um)
 export SRAM_KEEPOUT = 2.5
 export SRAM_CHANNEL = 10.0
-# Gap (um) between the two SRAMs of a column: the upper SRAM's first output pin stands 0.048 um above
-# its lower edge, too close to the obstruction of an abutting SRAM below for the router (runs/route.rst).
-# It is a multiple of the 48 nm M4 track pitch, so that the upper SRAM's pins stay on their tracks.
+# Gap (um) between the two SRAMs of a column, six M4 tracks: the upper SRAM's lowest pin must clear
+# the obstruction of the SRAM below, and its pins must stay on their tracks
 export SRAM_STACK_GAP = 0.288
 export MACRO_ROWS_HALO_X = $(SRAM_KEEPOUT)
 export MACRO_ROWS_HALO_Y = $(SRAM_KEEPOUT)
@@ -20,12 +19,11 @@ export MACRO_ROWS_HALO_Y = $(SRAM_KEEPOUT)
 export DETECTOR_REGION_DENSITY = 0.5
 export DETECTOR_REGION_GAP = 4
 
-# Most cell area, in percent, that the placer may put in the partial blockage west of the notch's
-# corner where run v5's last router violations clustered (flow/floorplan.tcl)
+# Most cell area, in percent, that global placement may put in the cluster relief beside the notch's
+# corner
 export CLUSTER_RELIEF_DENSITY = 45
 
 # Width (um) of the routing obstruction band on M2 to M7 outside the notch's west and south edges
-# (flow/floorplan.tcl)
 export NOTCH_BAND = 0.5
 
 export PRE_FLOORPLAN_TCL = flow/outline.tcl
@@ -36,6 +34,6 @@ export POST_PDN_TCL = flow/pdn_cuts.tcl
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 
-# ABC's buffers are dropped before any placement, and placement buffers by wire instead. Setup repair
-# at the floorplan, the alternative, has no wires to work from and only spins.
+# ABC's buffers are dropped, and placement buffers on its wire estimates instead. Setup repair at the
+# floorplan has no wires to work from.
 export REMOVE_ABC_BUFFERS = 1

@@ -3,9 +3,8 @@ set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 
 # NOTCH
-# The notch belongs to the data converter: the die's corner beyond the L-shaped core. It gets no
-# rows, since the core leaves it out, and an obstruction on every routing layer, so that no wire or
-# strap enters it. Its hard placement blockage is added after global placement (placement.tcl).
+# The data converter's corner has no rows and an obstruction on every routing layer, so that no wire
+# or strap enters it. Its hard placement blockage waits until after global placement (placement.tcl).
 source flow/notch.tcl
 set die [$block getDieArea]
 set notch [notch_box $block]
@@ -17,14 +16,10 @@ foreach layer [[ord::get_db_tech] getLayers] {
 }
 
 # NOTCH BAND
-# Runs v5 and v6 each ended their detailed route with one Metal Spacing marker on M4 against the
-# notch's obstruction (x = 91.12 um, beside its west edge at 91.152 um): the last M5 track outside
-# the notch, 0.036 um from its edge, holds a wire whose M4 via pad is closer to the edge than the
-# minimum spacing, and the router found no other way through the congested corner (runs/route.rst).
-# A band of NOTCH_BAND um of routing obstruction on the signal layers M2 to M7 keeps wires off the
-# notch's west and south edges. Its edges are put where the nearest free M4 or M5 track lies
-# 0.046 um from them, so that the next track is covered and the nearest free one clears the edge
-# by more than a via pad's spacing.
+# Signal wires are kept off the notch's west and south edges, because a via pad on the last track
+# beside the notch breaks the spacing rule to its obstruction. Each band edge lies 0.046 um past the
+# nearest free M4 or M5 track, so that the track next to it is covered (run record of
+# detailed routing, run v7).
 proc notch_band_edge {edge band dbu} {
   set offset [expr {round(0.012 * $dbu)}]
   set pitch [expr {round(0.048 * $dbu)}]
@@ -46,11 +41,9 @@ foreach layer_name {M2 M3 M4 M5 M6 M7} {
 puts "Notch band on M2 to M7: [lmap value $band { expr {$value / double($dbu)} }]"
 
 # CLUSTER RELIEF
-# Run v5's last 312 router violations sat in one cluster at x = 64 to 79 um, y = 88 to 100 um, just
-# west of and above the notch's corner, where the wires between the L's two arms pass it; its 10 um
-# bin held 72% cell area against a median of 54% (runs/route.rst). A partial placement blockage there
-# caps the cells at CLUSTER_RELIEF_DENSITY percent of its area. It is placed from the notch's corner:
-# 29 um to 9 um west of it and 1 um to 18 um above it.
+# A partial blockage thins global placement beside the notch's corner, where the wires between the
+# two legs pass and the noise estimator's lane clock buffers otherwise pack too densely to route
+# (run record of detailed routing, run v6).
 set relief [list [expr {[lindex $notch 0] - round(29 * $dbu)}] [expr {[lindex $notch 1] + round(1 * $dbu)}] \
   [expr {[lindex $notch 0] - round(9 * $dbu)}] [expr {[lindex $notch 1] + round(18 * $dbu)}]]
 set relief_blockage [odb::dbBlockage_create $block {*}$relief]

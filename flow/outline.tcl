@@ -18,9 +18,9 @@ set notch_y [expr {$height - $notch_rows * $row_height}]
 
 # DIE AND CORE
 # The core is the L, with the margin kept from every edge, the notch's too. The die is its bounding
-# rectangle: on an L-shaped die the global placer diverges as soon as a region is defined (GPL-0305,
-# the region's free area comes out negative), so the notch is blocked on every layer instead and the
-# hand-off views carry the L. Corners run counterclockwise from the origin.
+# rectangle, because on an L-shaped die the global placer diverges once a region is defined
+# (GPL-0305). The notch is blocked instead, and the hand-off views carry the L.
+# Corners counterclockwise from the origin
 set die_corners [list 0 0 $width 0 $width $height 0 $height]
 set core_corners [list \
   $margin $margin \

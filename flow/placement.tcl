@@ -1,9 +1,8 @@
 set block [ord::get_db_block]
 
 # CLUSTER RELIEF
-# The partial blockage of the floorplan has done its work in global placement. The detailed placer
-# takes any blockage as a hard one, and with it in place run v6 failed its check on the 32 taps
-# inside it (DPL-0004), so it is taken out here.
+# The detailed placer takes any blockage as a hard one and fails its check on the taps inside the
+# relief (DPL-0004), so the relief is taken out once global placement is done.
 set relieved 0
 foreach blockage [$block getBlockages] {
   if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} {
@@ -14,9 +13,9 @@ foreach blockage [$block getBlockages] {
 puts "Cluster relief: $relieved partial blockage taken out after global placement"
 
 # NOTCH BLOCKAGE
-# The global placer counts every placement blockage into each region's fixed area, and with the
-# notch's blockage the detector region's free area came out negative (GPL-0305). Until now the
-# notch's lack of rows has kept cells out; from here on a hard blockage does too.
+# Added only now, because the global placer counts every placement blockage into the detector
+# region's fixed area, which then comes out negative (GPL-0305). Until here the missing rows kept
+# cells out of the notch.
 source flow/notch.tcl
 odb::dbBlockage_create $block {*}[notch_box $block]
 

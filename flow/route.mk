@@ -5,15 +5,14 @@ export PRE_GLOBAL_ROUTE_TCL = flow/global_route_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = flow/global_route.tcl
 
 # DETAILED ROUTE
-# Seven router passes (0 to 6). Run v5's fourth pass left 312 violations. In run v3 the fifth and
-# sixth passes, with 13 and 11 violations left, took 23 and 12 minutes (runs/route.rst). A bounded
-# route writes its database even when a few violations stay.
+# Seven router passes (0 to 6). A bounded route writes its database even when a few violations stay,
+# where an open-ended one can stall on them for hours and write nothing.
 export DETAILED_ROUTE_END_ITERATION = 6
 
 # ROUTE ECO
-# Most violations that the ECO stage repairs by routing the nets they name again. That reroute goes
-# over the whole die in each pass (25 to 45 minutes) and raised run v5's 312 violations to 4,153, so
-# it runs only when make's command line asks for it.
+# Most violations that the ECO stage repairs by routing the nets they name again. Its router goes over
+# the whole die in every pass and can leave more violations than it found, so it runs only when make's
+# command line asks for it.
 export ECO_ROUTE_REPAIR_LIMIT ?= 0
 
 # FILL

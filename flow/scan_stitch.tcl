@@ -159,10 +159,9 @@ foreach clock [lsort -unique $chain_clocks] {
 puts "Scan links between clock domains: $domain_changes"
 
 # PORT NETS
-# buffer_ports may already stand between a scan port and the core. It skips an input that drives
-# nothing yet, and in the routed run v3 scan_in[7] met its chain's first flop unbuffered (sign-off's
-# electrical check wants a buffer at every input), so such a port gets a buffer here, placed at the
-# port; detailed placement legalizes it.
+# buffer_ports may already stand between a scan port and the core, but it skips an input that drives
+# nothing yet. Such a scan input gets its buffer here, placed at the port for detailed placement to
+# legalize, because sign-off wants a buffer at every input.
 proc scan_in_net {port} {
   upvar 1 block block
   set bterm [$block findBTerm $port]

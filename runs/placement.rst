@@ -102,6 +102,9 @@ record reads:
      -18.1  u_acs/out_pm[46]$_DFF_P_/QN -> u_survivor/held_pm[11]$_DFF_P_/D
        0.2  u_acs/out_pm[30]$_DFF_P_/QN -> u_survivor/held_pm[7]$_DFF_P_/D
 
+The repair after detailed placement stays in the flow. In run v7 (flow of commit 90dfc20) the
+first legalization moved cells by up to 16.7 um, 0.2 um on average (detailed placement log).
+
 This meets the placement budget of -55 ps, with no margin for the clock tree. The first tree stage
 does two of the three compare levels, so moving one level into the second stage is the RTL fix if
 the tree does not leave room. The starting utilization of this RTL is 54.4%, inside the check's

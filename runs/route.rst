@@ -384,6 +384,10 @@ which the channel's pair then filled), so the straps stay 1.6 um there and the g
 them; and with the blockage left in, the detailed placer failed its check on the 32 taps inside it
 (DPL-0004), so ``flow/placement.tcl`` takes it out after global placement.
 
+The blockage is placed from the notch's corner, 29 to 9 um west of it and 1 to 18 um above it, so
+that it covers where v5's last 312 router violations lay (x = 64 to 79 um, y = 88 to 100 um), just
+west of and above the corner where the wires between the L's two legs pass it.
+
 The cluster's bin (x = 70 to 80 um, y = 90 to 100 um), cell area in um2 of 100:
 
 .. list-table::

@@ -221,6 +221,13 @@ from the database that it reads: the ECO stage of v3 wrote its database after ex
 extracts in a process of its own on a copy. The DRC markers sit where the noise estimator and the
 register file meet under the M9 strap at x = 76 um, in the picture in the README.
 
+The two electrical misses of v3 were put right in the flow of run v4 (commit 88faecb), which v5
+inherits. On v3 the extracted slew of the 17 register-file pins had reached 0.353 ns at SS,
+although the global-route estimate had met the 0.32 ns limit, so slew repair now aims 20% under
+each pin's limit (``SLEW_MARGIN``) in placement, after the tree and at global route. ``scan_in[7]``
+had met its chain's first flop unbuffered, because ``buffer_ports`` skips an input that drives
+nothing yet, so the scan stitching now gives such an input a buffer of its own at the port.
+
 Checks that passed: lock, size, placement, structure, design, grid, coverage, bench, macros, equiv,
 parasitics, crossings, slack, corners, exceptions, constrained, sdc, rtl, gatesim, mutants, power
 and goals. ``--record`` wrote ``runs/signoff.csv``.
