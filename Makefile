@@ -38,7 +38,7 @@ FLOORPLAN_INPUTS := $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.sdc $(DESIGN_CONFI
 PLACE_INPUTS := $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc $(DESIGN_CONFIG) flow/place.mk \
   flow/placement.tcl flow/notch.tcl flow/scan_stitch.tcl flow/resize.tcl flow/detail_place.tcl
 CTS_INPUTS := $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(DESIGN_CONFIG) flow/cts.mk flow/clock_tree.tcl \
-  flow/post_cts.tcl flow/clock_raise.tcl $(FLOW_SDC) $(wildcard constraints/*.sdc)
+  flow/post_cts.tcl flow/clock_raise.tcl flow/clock_leaves.tcl $(FLOW_SDC) $(wildcard constraints/*.sdc)
 ROUTE_INPUTS := $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc $(DESIGN_CONFIG) flow/route.mk flow/global_route_pre.tcl \
   flow/global_route.tcl
 ECO_ROUTE_INPUTS := $(RESULTS)/5_2_route.odb $(RESULTS)/5_1_grt.sdc $(DESIGN_CONFIG) flow/route.mk flow/eco_route.tcl \

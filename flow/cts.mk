@@ -1,5 +1,6 @@
-# The tree is BUFx12 from the root to the leaves. The clock gates sit up to three deep; the builder
-# takes each gate's own subtree as its insertion delay and pads the shallower branches to match.
+# The builder makes every buffer a BUFx12; the post-tree step sizes the leaves and the inner delay
+# buffers down. The clock gates sit up to two deep; the builder takes each gate's own subtree as its
+# insertion delay and pads the shallower branches to match.
 # Leaf clusters are at most 20 um across, to hold clock slew under sign-off's 60 ps. The builder
 # applies the limit to large trees only, and the post-tree step splits the wide leaves of small ones.
 export CTS_ARGS = -sink_clustering_enable -sink_clustering_max_diameter 20 -buf_list BUFx12_ASAP7_75t_R \

@@ -1,6 +1,7 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 source flow/clock_raise.tcl
+source flow/clock_leaves.tcl
 
 # CLOCK NETS BELOW A NET
 # Nets reached through clock buffers alone, and with the clock gates too
@@ -198,6 +199,29 @@ foreach net [$block getNets] {
 }
 puts "Wide leaves split: $split_leaves, buffers added: $split_buffers"
 
+# DUMMY LOADS
+# The builder's dummy loads even out its leaves' capacitance at the price of clock power in every
+# mode: on run v7 the 518 of them took 0.07 mW at two reads and 0.10 mW at four. They go, and the
+# steps below measure the tree without them.
+set dummies 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isSequential] || [$master getType] ne "CORE" || ![is_dummy_load $inst]} {
+    continue
+  }
+  set clocked 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      set clocked 1
+    }
+  }
+  if {$clocked} {
+    odb::dbInst_destroy $inst
+    incr dummies
+  }
+}
+puts "Dummy loads taken out: $dummies"
+
 # CONSTRAINTS ON THE BUILT TREE
 # Port budgets now count from the registers' mean arrival
 estimate_parasitics -placement
@@ -255,6 +279,36 @@ foreach net [clock_nets_below [$block findNet core_clk] 1] {
 }
 puts "Delay buffers taken out: $removed, median latency [format %.1f $median] ps"
 
+# SMALL DELAY BUFFERS
+# A delay buffer that drives only the next one of its chain needs no strength, and the chains run at
+# the full clock rate in every mode. Their inner members become BUFx2, which on run v7's tree moved
+# the registers below them by -36 to +9 ps at the slow corner (BUFx4: up to +63 ps); the last member
+# of each chain keeps the tree's buffer, since it drives the branch.
+set small_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set slimmed 0
+foreach inst [$block getInsts] {
+  if {![string match delaybuf* [$inst getName]]} {
+    continue
+  }
+  set loads [lmap iterm [[[$inst findITerm Y] getNet] getITerms] {
+    expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}
+  }]
+  if {[llength $loads] == 1 && [string match delaybuf* [[lindex $loads 0] getName]]} {
+    $inst swapMaster $small_buffer
+    incr slimmed
+  }
+}
+puts "Delay buffers made BUFx2: $slimmed"
+
+estimate_parasitics -placement
+read_sdc $::env(CLOCK_TREE_SDC)
+
+# LEAF BUFFERS
+# Sizes, sink slew and arrival limits of flow/clock_leaves.tcl. Smaller leaves load their parents
+# less, so on run v8's tree most registers came earlier, by up to 93 ps; the port steps below and
+# the repair after them work on the tree as it now is. The step stops at the leaves: resizing the
+# buffers above them moved arrivals by up to 223 ps.
+resize_clock_leaves {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R} 45.0 8.0
 estimate_parasitics -placement
 read_sdc $::env(CLOCK_TREE_SDC)
 
