@@ -305,9 +305,9 @@ read_sdc $::env(CLOCK_TREE_SDC)
 
 # LEAF BUFFERS
 # Sizes, sink slew and arrival limits of flow/clock_leaves.tcl. Smaller leaves load their parents
-# less, so on run v8's tree most registers came earlier, by up to 93 ps; the port steps below and
-# the repair after them work on the tree as it now is. The step stops at the leaves: resizing the
-# buffers above them moved arrivals by up to 223 ps.
+# less, so on run v7's placement most registers came earlier, by up to 65 ps; the port steps below
+# and the repair after them work on the tree as it now is. The step stops at the leaves: resizing
+# the buffers above them as well moved arrivals by up to 223 ps.
 resize_clock_leaves {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R} 45.0 8.0
 estimate_parasitics -placement
 read_sdc $::env(CLOCK_TREE_SDC)
