@@ -7,8 +7,10 @@ and runs an 8-state Viterbi detector at one position per core clock (900 MHz). T
 the LDPC decoder. A noise estimator collects the statistics that firmware needs to retrain the
 whitening matrix and the targets. The block is one flat level, ``mrd``, on ASAP7.
 
-What is seen at the ports and registers is specified in ``interface.rst``. This document gives the
-structure behind it, the clocking, the floorplan and the budgets, with the sizes derived.
+What is seen at the ports and registers is specified in the interface specification, and what the
+SoC needs to place and close the block is in the integration notes. This document gives the
+structure behind them, the clocking, the floorplan, the power grid, the flow's ECO stages and the
+budgets, with the sizes derived.
 
 Data flow
 ---------
@@ -160,6 +162,38 @@ levels pass through ``mrd_sync``. Address, write data, read data and the refused
 stable while the other side sees the level. Each crossing path is bounded by one core period with
 ``set_max_delay -ignore_clock_latency``.
 
+Clock tree
+~~~~~~~~~~
+
+Each clock has one tree of ``BUFx12`` from its port to the leaves, built by the tree builder with
+sink clusters at most 20 um across. The clock gates stand inside the tree at two levels at most (see
+Power). Run v7 has 268 of them, 77 at the first level and 191 at the second, 266 ``ICGx1`` and two
+``ICGx3``. The builder takes each gate's own subtree as its insertion delay and pads the shallower
+branches with delay buffers to match. Steps of our own then follow, before timing repair:
+
+* SRAM clocks. The builder would balance the four SRAM clock pins on the gates' tree, apart from
+  the registers, so they are taken off the tree before it is built. Afterwards one ``BUFx12`` in the
+  channel between the SRAM columns drives all four, fed from the net above the nearest leaf that no
+  clock gate stands under.
+* Wide leaves. The builder's cluster limit does not hold in small trees. A leaf with a register
+  whose clock slew exceeds 45 ps at SS on placement estimates is split along its wider side until
+  each group is at most 20 um across, and each further group gets a copy of the buffer, fed from the
+  same net, so every register keeps its number of stages to the root.
+* Padding below the median. The builder's estimate of a gated subtree is too long, so ungated and
+  shallow registers come late. A delay buffer is taken out, from the root down, while every register
+  below it stays at or above the median latency at SS.
+* Port registers. Sign-off holds each register at a port to within 5% of its clock's period (55.6 ps
+  on ``core_clk``) of the mean arrival of all registers of that clock, the reference of the port
+  budgets. A ``core_clk`` port register more than 40 ps early gets one ``BUFx12`` on its own clock
+  pin for each 31 ps that it lacks. One more than 35 ps late gets a leaf buffer of its own, fed from
+  the input net of the buffer above its leaf. Where that stage is a clock gate, its clock pin moves
+  onto the gate's output and the gate is sized up to ``ICGx3``. A second round measures again.
+
+The constraints are then read again, so the port budgets count from the built tree's mean arrival,
+and setup and hold are repaired with a hold margin of 10 ps. On run v7 at sign-off, the mean
+arrival of ``core_clk`` was 583.7 ps at SS, every port register lay within 37.6 ps of it, and the
+worst register clock-pin slew was 37.0 ps at TT against the limit of 60 ps.
+
 Power
 -----
 
@@ -191,22 +225,38 @@ synthesis buffers removed and every flop counted as a scan flop. The SRAM block 
 keep-outs takes 3,541 um2. The core is kept 2.16 um inside the die, so its area is
 ``(S - 4.32)^2 - 0.18 S^2``, and a starting utilization of 53% of the core less the SRAM block gives
 ``S = 150.4 um``. The full RTL came out larger, and the side is now ``S = 151.9 um``, for which the
-floorplan check measures a starting utilization of 53.2%. The notch is 0.40 S x 0.45 S at the
-north-east corner, on the site and row grid.
+floorplan check measured a starting utilization of 53.3% on run v7 (54.7% after placement). The
+notch is 0.40 S x 0.45 S at the north-east corner, on the site and row grid. Rounded to that grid,
+the die is 151.902 x 152.010 um, and the notch runs from (91.152, 83.700) um to the die's corner,
+60.750 x 68.310 um.
 
 .. image:: images/mrd_placement.png
 
 * SRAMs: a 2 x 2 block in the south-west corner, flush with the core's west and south edges. The
   west column is mirrored so that its pins face east, the east column faces west, and the 10 um
-  channel between them holds the write-data, address and read-data logic.
+  channel between them holds the write-data, address and read-data logic. The two SRAMs of a column
+  stand 0.288 um apart. The upper SRAM's lowest pin lies 48 nm above its lower edge, too close to an
+  abutting SRAM's obstruction for the router, and 0.288 um is six M4 tracks, so the upper SRAM's pins
+  stay on their tracks. The SRAMs stand at (2.16, 2.16), (2.16, 44.448), (28.89, 2.16) and (28.89,
+  44.448) um.
 * Data flows east along the south leg: whitening beside the SRAM block, branch metrics in the
-  middle, and the ACS and survivor in a 34 x 34 um placement region on the south edge, next to the
-  decision pins.
+  middle, and the ACS and survivor in a placement region on the south edge, 4 um west of the
+  decision pins. The region is sized for half its area in the two units' cells, so that repair and
+  the tree find room: on run v7 their 4,060 cells took 572 um2, which gives a square of 33.9 x 34.0
+  um at (72.5, 2.2) um.
 * The west leg above the SRAMs holds the input skid buffer at the ``s_axis_*`` pins, the noise
   estimator, the registers, the sequencer and the ring node at its north edge.
 * Pins: ``s_axis_*``, ``core_clk`` and ``core_rst_n`` on the west edge above the SRAM block,
   ``m_axis_*`` on the south edge east of the SRAMs, ``ring_*`` on the north edge of the west leg, and
-  the test pins on the south edge west of the decision pins.
+  the test pins on the south edge just east of the SRAM block. Pins sit on the routing tracks of
+  their layer, M4 on the west edge and M5 on the others.
+* Beside the notch's corner, where the wires between the two legs pass, a partial blockage caps
+  global placement at 45% over 20 x 17 um. Without it the noise estimator's lane clock trees packed
+  that area too densely to route. The detailed placer takes any blockage as a hard one, so it is
+  removed after global placement.
+* A band of routing obstruction on M2 to M7, 0.5 um wide, keeps signal wires off the notch's west
+  and south edges, where a via pad on the last track beside the notch broke the spacing rule to the
+  notch's obstruction. Each band edge lies 0.046 um past the nearest free M4 or M5 track.
 
 A rectilinear die was tried first, but global placement diverges as soon as a placement region
 exists on it, so the die is the bounding square and the notch is made of the missing rows and the
@@ -217,28 +267,87 @@ block lies in the notch on any layer.
 Power grid
 ~~~~~~~~~~
 
-M1 and M2 carry the rails. M9 straps of 1.6 um on a 10.8 um pitch are the block's supply pins and
-reach the rails through via stacks two cuts wide, whose landings on M3 to M7 are each under 2 um
-long, so M3 to M7 stay free for signals. M8 straps of the same width join M9 only. The SRAMs' M4
-supply stripes are reached from the M9 straps that cross them.
+M1 and M2 carry the rails under every row. The block's supply pins are M9 straps in VDD and VSS
+pairs, 1.0 um apart, one pair centred on each SRAM column and one on the channel between the
+columns. The column centres lie 26.73 um apart, and the pitch is that distance divided so that it
+stays within 14 um, which gives 13.365 um. The pattern repeats over the whole core. The rails climb
+to the straps by via stacks two cuts wide wherever a strap crosses a rail of its net, and the
+stacks' landings on M3 to M7 are short, so M3 to M7 stay free for signals.
 
-The first static drop analysis on the routed database (feed points on a 50 um flip-chip array,
-2.5 mW per SRAM) gave 27.96% on VDD, at the cells in the channel between the SRAM columns, and
-7.88% on VSS, at an SRAM, against the limit of 3% (runs/signoff.rst). The grid over the SRAM block
-has no M8 straps and the channel's rows reach M9 through one narrow piece, so the SRAM block and
-its channel need straps of their own and more connections to M9.
+A second set of pairs lies halfway between the first. It joins M8 straps (1.6 um wide, every
+10.8 um, along the rails) and, over the SRAMs, the SRAMs' M4 supply stripes, but not the rails, so
+the rails' stacks and the tracks that they take are not doubled. M8 cannot cross the SRAMs, whose
+own grid takes M5 to M8, and without the second set the straps over the SRAM block reached a feed
+point only along their own length. Each SRAM stripe is joined to every strap of its net that
+crosses it by a stack as wide as the strap, whose V5 level gets rows of cuts after the grid is
+built, because the platform's rule gives it a single cut.
+
+Three steps on the routed database complete the grid (ECO stages, below):
+
+* The M9 straps grow from 1.6 to 2.0 um, the widest that the rules allow, with 1.0 um kept within a
+  pair. Drawn at 2.0 um in the floorplan, the channel's pair fills the channel and pdngen cannot
+  repair the channel's rails.
+* Each M8 strap is cut around every stack of the other net with 0.2 um to spare, since pdngen draws
+  the straps whole over those stacks and would short the two supplies.
+* Supply shapes that the cut leaves unconnected are taken off.
+
+The first drop analysis, on the earlier grid of pairs every 10.8 um, gave 27.96% on VDD and 7.88% on
+VSS. The run record of the power grid follows the causes. On run v7 at commit bea1b0c, sign-off gave
+2.94% on VSS, at the centre of SRAM 0, and 1.85% on VDD, against the limit of 3%. That analysis took
+each SRAM at 5.06 mW, its Liberty power on the workload plus 2.5 mW, with the feed points on the
+50 um pillar array of the integration notes.
 
 Scan
 ~~~~
 
-Every flop becomes an ``SDFH`` scan flop after the floorplan. Eight chains are stitched after
-global placement: chains 0 to 6 on ``core_clk`` with about 1,050 flops each, and chain 7 on
-``ring_clk`` with 74. A chain takes whole clock domains (the flops behind one gate, or behind none)
-where it can, in order of their location, and each domain's flops in order of theirs. Hold on a
-scan link depends on the difference of the two clocks' arrivals, which is small inside one domain
-and up to 150 ps between units, so the 266 links between domains are the only ones that need hold
-buffers of any size. A synchronizer's first stage always sits directly ahead of its second stage,
-so no chain ends on it. The scan flop has only an inverted output, so every stage inverts.
+Every flop becomes an ``SDFH`` scan flop after the floorplan. Eight chains are stitched after global
+placement: chains 0 to 6 on ``core_clk`` with 1,048 to 1,053 flops each, and chain 7 on ``ring_clk``
+with 74 (run v7). A chain takes whole clock domains (the flops behind one gate, or behind none)
+where it can, in order of their location, and each domain's flops in order of theirs. Hold on a scan
+link depends on the difference of the two clocks' arrivals, which is small inside one domain and up
+to 150 ps between units, so the links between domains (267 on run v7) are the only ones that need
+hold buffers of any size. A synchronizer's first stage always sits directly ahead of its second
+stage, so no chain ends on it. The scan flop has only an inverted output, so every stage inverts. A
+scan input that drives nothing when the ports are buffered gets its own buffer at the port.
+
+Routing and ECO stages
+----------------------
+
+The global router holds back 50% of M2, 40% of M3, 25% of M4 and 15% of M5 to M7, where the platform
+holds back 25% of every layer, so that long connections climb and the pin-access layers keep room.
+The placer's target density of 0.56 stays a little above the utilization after placement for the
+same reason. The detailed router runs seven passes and writes its database even when a few
+violations remain. Four stages then work on the routed database, so that the placement and route
+stay as they are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - stage
+     - what it does
+   * - route and grid
+     - Takes supply shapes off the signal layers, widens the M9 straps, adds the V5 rows of the
+       SRAM stacks and cuts the M8 straps around the other net's stacks. Routing the nets that the
+       router's violations name again is left out unless make's command line asks for it.
+   * - timing
+     - Extracts the route for each corner, then mends slew (a net with more than 24 loads is split
+       under ``BUFx10`` buffers, other drivers are sized up), brings port registers back within
+       48 ps of the mean arrival, as the tree stage does, and repairs setup and hold. The nets whose
+       pins changed, and those that the router's last violations name, lose their wires and are
+       routed again in a router process of its own, which retries when the router stops on a pin
+       without access. It goes on only with at most ten router violations.
+   * - threshold voltage
+     - Gives cells on the worst setup path at SS their SLVT twin, whose outline, pins and metal
+       obstructions are checked equal, so no wire moves. A swap stays only if hold at both corners
+       stays at or above the smaller of 3 ps and its value before the swap. The stage stops at 3 ps
+       of setup slack.
+   * - supply islands
+     - Takes off grid shapes that the M8 cut left without a connection.
+
+On run v7 the route left four violations against a VDD stack. The timing stage added 34 hold
+buffers, routed the changed nets again without a violation and read -2.2 ps of setup at SS, and the
+threshold-voltage stage took two cells to SLVT for +4.6 ps.
 
 Budgets
 -------
@@ -275,6 +384,31 @@ Budgets
      - 36,000 cycles per 4 KiB sector
      - bench figure ``sector_cycles``
 
+The margins that the flow keeps, each below its sign-off limit:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - item
+     - flow
+     - sign-off
+   * - port-register clock offset
+     - 40 ps early, 35 ps late at the tree; 48 ps in the timing ECO
+     - 5% of 1,111 ps, 55.6 ps
+   * - data slew
+     - repair aims 20% under each pin's limit, 0.256 ns on the 0.32 ns pins
+     - Liberty limit, 0.32 ns
+   * - clock-pin slew
+     - leaves split above 45 ps at SS on placement estimates
+     - 60 ps at TT
+   * - hold
+     - 10 ps at the tree; in the threshold-voltage ECO 3 ps, or the value before a swap if lower
+     - 0 ps at SS and FF
+   * - setup
+     - 3 ps in the threshold-voltage ECO
+     - 0 ps at SS
+
 RTL freeze
 ----------
 
@@ -296,4 +430,7 @@ listed here with that reason. Changes since the freeze:
   select is now a copy of the pointer, loaded through its own clock gate only when a read starts
   and on each take while the estimator reads; the assertion ``select_follows_pointer`` holds it
   equal to the pointer whenever data is taken. Bench, coverage and mutants passed on the change
-  before it entered the flow.
+  before it entered the flow. The change is commit c843a51, and every run from v3 on has it.
+
+No other RTL change has been made since the freeze. The ECOs since then work on the routed database
+and leave the RTL as it is.

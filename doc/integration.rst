@@ -1,0 +1,391 @@
+Nzara-MRD integration notes
+===========================
+
+Nzara-MRD is the multi-read combining detector of the read channel. It is one flat ASAP7 block,
+``mrd``, with four 256x64 SRAMs, a 900 MHz core clock and a 200 MHz register ring clock. These
+notes give what the SoC team needs to place the block, feed it and close timing around it. What is
+seen at the ports and in the registers is specified in the interface specification (Nzara-MRD
+interface), and the reasons behind the floorplan and the budgets are in the plan (Nzara-MRD
+plan).
+
+The figures in the tables marked "run v7" come from run v7 with the threshold-voltage ECO at commit
+bea1b0c, which gave ``SIGNOFF PASS``. They are taken from its sign-off report, its hand-off views
+and its own checks, and the next run will replace them. Every other table states what the block was
+built and closed to, taken from the constraints and the flow settings.
+
+Hand-off views
+--------------
+
+``make views`` writes the views from the final database and checks them. Every check passed on run
+v7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - view
+     - content
+   * - ``mrd.gds``
+     - layout, with the four SRAMs as empty cells because the SRAM has no layout in this flow
+   * - ``mrd.lef``
+     - abstract with the L outline, signal pins, supply pins and obstructions
+   * - ``mrd.v``, ``mrd_power.v``
+     - netlist, and the same with the supply ports ``VDD`` and ``VSS``
+   * - ``mrd_slow.lib``, ``mrd_fast.lib``
+     - timing models at SS (0.63 V, 100 C) and FF (0.77 V)
+   * - ``mrd_slow.spef``, ``mrd_fast.spef``
+     - parasitics extracted from the routed layout
+   * - ``mrd_func.sdc``, ``mrd_shift.sdc``
+     - constraints of the two modes, standing alone, with the port budgets written out
+
+The SRAM layout must be merged into the GDS before the chip's DRC and LVS.
+
+Outline and pins
+----------------
+
+The outline is an L. The die is its bounding rectangle, and the north-east corner (the notch)
+belongs to the read channel's data converter. The LEF gives the L as one ``OVERLAP`` polygon of six
+corners, and its obstructions cover the L on every layer from the threshold-voltage layers to
+``Pad`` and stop at the notch. No pin, obstruction, wire or strap of the block lies in the notch on
+any layer, so the converter can be placed there with its own routing. The view check of run v7
+confirmed each of these on the written LEF and GDS.
+
+Pins are 0.024 x 0.240 um rectangles on the routing tracks of their layer, at least two tracks
+apart. M4 pins sit on the west edge and M5 pins on the south and north edges. Buses are spread
+evenly over their stretch, lowest bit first from the south or the west.
+
+.. list-table:: Outline and pins, run v7 (``mrd.lef``)
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - value
+   * - die
+     - 151.902 x 152.010 um (23,090.6 um2), origin at the south-west corner
+   * - notch
+     - from (91.152, 83.700) to the die's north-east corner, 60.750 x 68.310 um (40.0% of the
+       width, 44.9% of the height)
+   * - core
+     - the L, 2.16 um inside every edge, the notch's edges too
+   * - west edge, M4
+     - ``core_clk``, ``core_rst_n``, ``s_axis_tready``, ``s_axis_tvalid``, ``s_axis_tlast``,
+       ``s_axis_tuser[3:0]``, ``s_axis_tdata[63:0]`` (73 pins) from y = 90.8 to 147.6 um
+   * - south edge, M5
+     - ``test_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]`` (18 pins) from x = 50.0 to
+       63.2 um, east of the SRAM block
+   * - south edge, M5
+     - ``m_axis_tready``, ``m_axis_tvalid``, ``m_axis_tlast``, ``m_axis_tdata[31:0]`` (35 pins) from
+       x = 110.4 to 145.4 um, under the output packer
+   * - north edge of the west leg, M5
+     - ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``, ``ring_in_data[7:0]``, ``ring_out_valid``,
+       ``ring_out_data[7:0]`` (20 pins) from x = 31.3 to 59.8 um
+   * - east edge, notch edges
+     - no pins
+
+The block routes its signals on M2 to M7 and its supply on M8 and M9. M1 carries only the cells'
+rails.
+
+Supply
+------
+
+The block's supply pins are its M9 straps, which run north to south over the whole height of each
+leg. The straps come in VDD and VSS pairs, 1.0 um apart, and the pairs repeat every 13.365 um. A
+second set of pairs lies halfway between them and joins the M8 straps and the SRAMs' supply
+stripes. That second set is drawn in the GDS but is not a pin of the LEF, where it lies under the
+M9 obstruction. The feed points of the drop analysis land on both sets, so the SoC's pillars over
+the block must reach the second set as well, or the drop will be higher than the figure below.
+
+The drop analysis assumed the SoC's flip-chip array: copper pillars of 25 um on a 50 um pitch, VDD
+and VSS alternating in a checkerboard, with a VDD pillar centred at (25, 25) um of the block. The
+pillars feed the M9 straps wherever they cover them (``signoff/mrd.toml`` lists the points). The
+block's place in the chip's array was not known, so a different placement of the array over the
+block needs the analysis again.
+
+.. list-table:: Supply, run v7
+   :header-rows: 1
+   :widths: 35 65
+
+   * - item
+     - value
+   * - VSS pins
+     - 11 M9 straps, 2.0 um wide, left edges at x = 8.02 + 13.365 k um
+   * - VDD pins
+     - 11 M9 straps, 2.0 um wide, left edges at x = 11.02 + 13.365 k um
+   * - strap extent
+     - y = 2.1 to 149.9 um over the west leg (k = 0 to 5), y = 2.1 to 82.7 um over the south leg
+       east of it (k = 6 to 10)
+   * - feed points
+     - 159 on VDD and 166 on VSS, under four VDD pillars centred at (25, 25), (25, 125), (75, 75)
+       and (125, 25) um and four VSS pillars at (25, 75), (75, 25), (75, 125) and (125, 75) um
+   * - static drop, VSS
+     - 2.94% (20.6 mV of 0.70 V at TT) at the centre of SRAM 0, limit 3%
+   * - static drop, VDD
+     - 1.85% (12.9 mV) at the core reset synchronizer near (2.9, 90.5) um, limit 3%
+   * - SRAM power taken by the drop analysis
+     - 5.06 mW each, its Liberty figure on the workload plus 2.5 mW
+   * - SRAM power, Liberty, workload at TT
+     - 2.56 to 2.58 mW each, 10.26 mW for the four (estimate)
+   * - standard-cell power, four reads
+     - 15.06 mW, with idle at 6.2% and two reads at 65.9% of it (``make power``, routed database
+       with its SPEF)
+
+The drop is static, with ideal supplies at the feed points. The block takes 3% of each rail, so the
+chip's drop from its supply to the pillars must fit in what the chip's budget leaves beyond that,
+because the two add. Run v7's analysis added 2.5 mW to each SRAM's Liberty figure, as the limits of
+that run asked, so its SRAM currents are about twice their Liberty figure and the drop above is on
+the safe side. The SRAM's power comes from a typical-only abstract model and is an estimate.
+
+Clocks and resets
+-----------------
+
+The two clocks are asynchronous. All register access between them passes a four-phase handshake
+through two-flop synchronizers, and every crossing path is bounded by one core period with
+``set_max_delay -ignore_clock_latency`` and has no hold check. In the shift mode both clocks run at
+100 MHz.
+
+.. list-table:: Clocks as closed
+   :header-rows: 1
+   :widths: 16 16 22 22 24
+
+   * - clock
+     - period
+     - uncertainty, setup / hold
+     - shift mode
+     - domain
+   * - ``core_clk``
+     - 1,111 ps
+     - 33 / 8 ps
+     - 10 ns, 33 / 8 ps
+     - everything but the ring node
+   * - ``ring_clk``
+     - 5,000 ps
+     - 150 / 8 ps
+     - 10 ns, 33 / 8 ps
+     - ring node
+
+Timing was closed at SS (0.63 V, 100 C) for setup and hold and at FF for hold, with derates of 5%
+early and late on cells and nets. The SRAMs, which have a typical view alone, carry 10% instead.
+
+The clock tree starts at each clock port. Port budgets count from the mean clock arrival over all of
+that clock's registers, and every register at a port lies within 5% of its clock's period (55.6 ps
+on ``core_clk``) of that mean at every corner. The SoC should therefore treat the mean below as the
+block's insertion delay when it balances its own registers at these interfaces.
+
+.. list-table:: Clock arrival at the registers, run v7 (sign-off, extracted parasitics)
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - figure
+     - SS
+     - TT
+     - FF
+   * - ``core_clk``, mean over its registers
+     - 583.7 ps
+     - 403.1 ps
+     - 301.1 ps
+   * - ``core_clk``, widest offset of the 201 port registers
+     - 37.6 ps
+     - 25.6 ps
+     - 20.4 ps
+   * - ``ring_clk``, mean over its registers
+     - 246.1 ps
+     - 167.0 ps
+     - 122.0 ps
+   * - ``ring_clk``, widest offset of the 41 port registers
+     - 13.5 ps
+     - 9.6 ps
+     - 7.6 ps
+   * - worst clock-pin slew (limit 60 ps at TT)
+     -
+     - 37.0 ps
+     -
+
+Each reset is asynchronous at its port and synchronized in its own domain on both edges. The clock
+of the domain must run while its reset is low, and the reset must stay low over at least one rising
+edge of that clock. The path from the port to the first synchronizer stage is bounded by one core
+period and has no hold check. The logic behind the port is in reset from the third rising edge after
+the port falls until the third rising edge after it rises, and no port accepts or offers a transfer
+in that time.
+
+.. list-table:: A reset of one domain alone
+   :header-rows: 1
+   :widths: 18 82
+
+   * - reset
+     - effect
+   * - ``core_rst_n``
+     - The datapath, the window buffer, every register and the estimator are cleared, and a beat
+       held on ``m_axis`` is withdrawn. ``s_axis_tready`` and ``m_axis_tvalid`` stay low. The ring
+       keeps forwarding every frame with the same latency, and a ring access that the core has not
+       acknowledged is refused.
+   * - ``ring_rst_n``
+     - ``ring_out_valid`` goes low and the bytes in flight are dropped. An open access is
+       abandoned, though the core may still complete it. The sector in progress and every register
+       are untouched. The first frame after the reset may see ``BUSY``.
+
+The first beat that the block accepts after a core reset starts a new sector. On a core reset the
+retry DMA must therefore abandon its sector and restart at a sector's first beat, and the LDPC
+decoder must discard the part of a sector that it received before the reset.
+
+Port budgets, drivers and loads
+-------------------------------
+
+Every input was closed with a ``BUFx2_ASAP7_75t_R`` driving it, and every port with the load below.
+Every port that switches has a register or a clock-gate enable right behind it, and
+``s_axis_tready``, ``m_axis_tvalid``, ``m_axis_tdata``, ``m_axis_tlast`` and ``ring_out_*`` come
+straight from flops. The delays outside the block count from the mean clock arrival at its
+registers (above).
+
+.. list-table:: Budgets outside the block in the functional mode
+   :header-rows: 1
+   :widths: 20 30 14 18 18
+
+   * - interface
+     - ports
+     - clock
+     - outside delay, max / min
+     - load
+   * - sample stream (retry DMA, one block away)
+     - ``s_axis_tdata``, ``s_axis_tuser``, ``s_axis_tlast``, ``s_axis_tvalid`` in, ``s_axis_tready``
+       out
+     - ``core_clk``
+     - 500 / 0 ps
+     - 10 fF
+   * - decision stream (LDPC decoder, abutting)
+     - ``m_axis_tready`` in, ``m_axis_tdata``, ``m_axis_tlast``, ``m_axis_tvalid`` out
+     - ``core_clk``
+     - 445 / 0 ps
+     - 5 fF
+   * - register ring
+     - ``ring_in_valid``, ``ring_in_data`` in, ``ring_out_valid``, ``ring_out_data`` out
+     - ``ring_clk``
+     - 2,500 / 0 ps
+     - 5 fF
+   * - scan ports, idle
+     - ``scan_in[6:0]``, ``scan_out[6:0]``
+     - ``core_clk``
+     - 555 / 0 ps
+     - 5 fF
+   * - scan ports, idle
+     - ``scan_in[7]``, ``scan_out[7]``
+     - ``ring_clk``
+     - 2,500 / 0 ps
+     - 5 fF
+   * - resets
+     - ``core_rst_n``, ``ring_rst_n``
+     - none
+     - bounded by 1,111 ps inside, no hold
+     - 5 fF
+   * - test controls
+     - ``test_mode``, ``scan_en``
+     - static
+     - held at 0 in this mode
+     - 5 fF
+
+What the neighbours must meet, for each clocked interface:
+
+* An input must arrive at the pin no later than its maximum outside delay after the clock edge at
+  the block's mean arrival, and must not change before that edge. The neighbour's clock-to-output
+  time and its wire to the pin come out of this delay.
+* An output leaves the block early enough that the neighbour keeps its maximum outside delay for
+  its wire and its own setup time, and the neighbour must need no hold time beyond that edge.
+* The neighbour's registers at the interface must see the clock at the block's mean arrival, within
+  the port skew above, or the difference comes out of these budgets.
+* Inputs must be driven no more weakly than by a ``BUFx2_ASAP7_75t_R``, and the wire beyond an
+  output must load it with no more than the load above.
+
+.. list-table:: Slack at the ports, run v7 (OpenSTA on the hand-off views, mode func)
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - paths
+     - setup at SS
+     - hold at SS
+     - hold at FF
+   * - sample stream inputs
+     - +150.2 ps (``s_axis_tvalid`` into a clock-gate enable)
+     - +23.4 ps
+     - +8.9 ps
+   * - ``m_axis_tready``
+     - +103.6 ps (into a clock-gate enable)
+     - +48.5 ps
+     - +21.5 ps
+   * - ring inputs
+     - +1,962.5 ps
+     - +23.3 ps
+     - +12.2 ps
+   * - ``s_axis_tready``
+     - +365.0 ps
+     - +174.0 ps
+     - +79.3 ps
+   * - decision stream outputs
+     - +380.5 ps
+     - +133.3 ps
+     - +60.8 ps
+   * - ring outputs
+     - +2,138.5 ps
+     - +139.2 ps
+     - +67.1 ps
+
+This is the margin that the block leaves at each interface with the budgets above. Sign-off's own
+extraction of the same run gave the same worst input and output hold at SS (+23.3 and +133.3 ps).
+
+Scan
+----
+
+Every flop is a scan flop (``SDFHx1``, 7,430 in run v7). The eight chains are stitched after
+global placement in order of location, and each chain holds the flops of one clock only. The scan
+flop has only an inverted output, so a chain of odd length delivers its input inverted.
+
+.. list-table:: Scan chains, run v7 (``scan_chains.txt``)
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - chain
+     - clock
+     - flops
+     - ``scan_out`` against ``scan_in``
+   * - 0, 1, 3, 4, 5
+     - ``core_clk``
+     - 1,051 each
+     - inverted
+   * - 2
+     - ``core_clk``
+     - 1,053
+     - inverted
+   * - 6
+     - ``core_clk``
+     - 1,048
+     - not inverted
+   * - 7
+     - ``ring_clk``
+     - 74
+     - not inverted
+
+Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. In the functional mode ``test_mode`` and
+``scan_en`` must be held at 0. In the shift mode both are 1: ``scan_en`` selects the chains and
+opens every clock gate through its test enable, and ``test_mode`` holds both synchronized resets
+inactive. Both clocks shift at 100 MHz, and the scan ports have 3,000 ps outside the block in and
+out, counted as in the functional mode. The functional ports keep their partners' budgets in that
+mode. On run v7 the shift mode had +925 ps of setup slack at SS, and a shift simulation of the
+final netlist passed every bit through every chain (``make scan-shift``, 1,309 shifts).
+
+What was not checked here
+-------------------------
+
+* DRC ran the kit's deck (258 rules) on 52 of the die's 256 windows, drawn at random, and judged no
+  marker of the 18 rules that stock blocks break too. Which parts of the SRAM block the windows of
+  run v7 covered was not looked at. In run v5b none of the windows held the grid's cuts over the
+  SRAM block, and the deck run on that block alone found M4 spacing markers at the grid's stacks by
+  the inner edges of the SRAM columns. Whether they stand with the SRAM's own layout is not known.
+* The SRAM is an abstract model: a LEF, a typical-only Liberty view and no layout. DRC and LVS took
+  it as its LEF pins, paths through it are timed from the typical view with 10% derates, and its
+  power is the Liberty figure. Timing at the SRAM pins, the SRAM power and the drop are estimates.
+* ASAP7 has no LVS deck. Sign-off traced the GDS's metal and vias to the cells' pins and extracted
+  no devices. The kit has no antenna rules.
+* Power comes from a simulation without cell delays, so it leaves out glitch power.
+* Scan capture (``test_mode`` at 1 and ``scan_en`` at 0) is not a timed mode. Only the functional
+  and the shift mode were signed off.
+* The drop is static, at the assumed pillar array, and does not include the chip's own drop.
+* One target is missed and stands in ``signoff/pending``: two-read standard-cell power is 65.9% of
+  four-read power against 65%.
