@@ -34,7 +34,7 @@ SYNTH_INPUTS := $(VERILOG_FILES) $(DESIGN_CONFIG) flow/synth.mk
 CONSTRAINT_INPUTS := $(RESULTS)/1_2_yosys.v $(FLOW_SDC) $(wildcard constraints/*.sdc)
 FLOORPLAN_INPUTS := $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.sdc $(DESIGN_CONFIG) flow/floorplan.mk \
   flow/outline.tcl flow/notch.tcl flow/floorplan.tcl flow/pins.tcl flow/scan_insert.tcl flow/pdn.tcl \
-  flow/pdn_cuts.tcl
+  flow/pdn_cuts.tcl flow/pdn_straps.tcl flow/grid_split.tcl
 PLACE_INPUTS := $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc $(DESIGN_CONFIG) flow/place.mk \
   flow/placement.tcl flow/notch.tcl flow/scan_stitch.tcl flow/resize.tcl flow/detail_place.tcl
 CTS_INPUTS := $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(DESIGN_CONFIG) flow/cts.mk flow/clock_tree.tcl \
@@ -42,12 +42,11 @@ CTS_INPUTS := $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(DESIGN_CONFIG) flo
 ROUTE_INPUTS := $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc $(DESIGN_CONFIG) flow/route.mk flow/global_route_pre.tcl \
   flow/global_route.tcl
 ECO_ROUTE_INPUTS := $(RESULTS)/5_2_route.odb $(RESULTS)/5_1_grt.sdc $(DESIGN_CONFIG) flow/route.mk flow/eco_route.tcl \
-  flow/eco_router.tcl flow/eco_grid.tcl flow/grid_split.tcl flow/pdn_cuts.tcl flow/notch.tcl
+  flow/eco_router.tcl
 ECO_INPUTS := $(RESULTS)/5_4_eco_routed.odb $(RESULTS)/5_1_grt.sdc $(DESIGN_CONFIG) flow/eco.tcl flow/eco_router.tcl \
   flow/eco_clock.tcl flow/clock_raise.tcl
 VT_INPUTS := $(RESULTS)/5_4_eco.odb $(RESULTS)/5_1_grt.sdc $(DESIGN_CONFIG) flow/eco_vt.tcl $(FLOW_SDC) \
   $(wildcard constraints/*.sdc)
-GRID_INPUTS := $(RESULTS)/5_4_vt.odb $(DESIGN_CONFIG) flow/grid_islands.tcl
 FINAL_INPUTS := $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(DESIGN_CONFIG) flow/finish.mk flow/final_report.tcl \
   flow/final_timing.tcl
 
@@ -76,13 +75,10 @@ $(STAMPS)/eco_route.hash: $(RESULTS)/5_3_fillcell.odb FORCE
 	@scripts/stamp.sh $@ "$(DONT_USE) $(ECO_ROUTE_REPAIR_LIMIT)" $(ECO_ROUTE_INPUTS)
 
 $(STAMPS)/eco.hash: $(RESULTS)/5_4_eco_routed.odb FORCE
-	@scripts/stamp.sh $@ "$(DONT_USE) $(ECO_TIMING_ROUTE_LIMIT)" $(ECO_INPUTS)
+	@scripts/stamp.sh $@ "$(DONT_USE) $(ECO_TIMING_ROUTE_LIMIT) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN)" $(ECO_INPUTS)
 
 $(STAMPS)/vt.hash: $(RESULTS)/5_4_eco.odb FORCE
 	@scripts/stamp.sh $@ "$(ECO_VT_TARGET) $(ECO_VT_HOLD_FLOOR)" $(VT_INPUTS)
-
-$(STAMPS)/grid.hash: $(RESULTS)/5_4_vt.odb FORCE
-	@scripts/stamp.sh $@ "" $(GRID_INPUTS)
 
 $(STAMPS)/final.hash: $(RESULTS)/5_route.odb FORCE
 	@scripts/stamp.sh $@ "$(DONT_USE)" $(FINAL_INPUTS)
@@ -126,8 +122,7 @@ $(RESULTS)/5_1_grt.odb: $(STAMPS)/route.hash
 $(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_1_grt.odb
 	$(ORFS) do-5_2_route do-5_3_fillcell
 
-# ROUTE AND GRID ECO: supply shapes off the signal layers, wider M9 straps and more V5 cuts, and the
-# router's violations routed again (flow/eco_route.tcl)
+# ROUTE ECO: the router's violations routed again (flow/eco_route.tcl)
 $(RESULTS)/5_4_eco_routed.odb: $(STAMPS)/eco_route.hash
 	$(ORFS) run RUN_SCRIPT=flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route
 
@@ -140,9 +135,9 @@ $(RESULTS)/5_4_eco.odb: $(STAMPS)/eco.hash
 $(RESULTS)/5_4_vt.odb: $(STAMPS)/vt.hash
 	$(ORFS) run RUN_SCRIPT=flow/eco_vt.tcl RUN_LOG_NAME_STEM=5_4_vt
 
-# SUPPLY ISLANDS: grid shapes that the M8 cut left unconnected (flow/grid_islands.tcl)
-$(RESULTS)/5_route.odb: $(STAMPS)/grid.hash
-	$(ORFS) run RUN_SCRIPT=flow/grid_islands.tcl RUN_LOG_NAME_STEM=5_5_grid
+# The grid is complete from the floorplan on, so the routed database is the threshold-voltage ECO's
+$(RESULTS)/5_route.odb: $(RESULTS)/5_4_vt.odb
+	cp $(RESULTS)/5_4_vt.odb $@
 	cp $(RESULTS)/5_1_grt.sdc $(RESULTS)/5_route.sdc
 
 # EXTRACTION, FINAL REPORT, GDS

@@ -1,9 +1,5 @@
 # TIMING ECO ON THE ROUTED DATABASE
-# Setup and hold left after detailed routing and the route ECO are repaired on extracted parasitics.
-# Only the nets whose pins changed or moved lose their wires; the router then routes them and the new
-# nets again.
 source $::env(SCRIPTS_DIR)/load.tcl
-# The route and grid ECO (flow/eco_route.tcl) wrote this database from the router's
 load_design 5_4_eco_routed.odb 5_1_grt.sdc
 
 set block [ord::get_db_block]
@@ -43,14 +39,9 @@ proc net_signatures {} {
 }
 
 # TIMING ON EXTRACTED PARASITICS
-# As in the final report: one extraction, written out and read back for each corner. Without
-# define_process_corner and the SPEF read per corner, the one-pass route of 413f165 read setup
-# +110.6 ps and hold -72.5 ps at SS here, against -7.8 ps and +25.2 ps with them (the final
-# report's and sign-off's figures), so the repair would have chased hold misses that are not there.
-#
-# The extraction runs in a process of its own on a copy of the database, because extract_parasitics
-# drops the router's patches from the database that it reads, and this stage writes its database
-# after extracting.
+# One extraction read back for each corner, as in the final report; a single read without
+# define_process_corner gives figures that sign-off does not see. The extraction runs on a copy in
+# a process of its own, because extract_parasitics drops the router's patches from the database.
 proc extract_for_corners {name {database ""}} {
   set copy $::env(RESULTS_DIR)/$name.odb
   set spef $::env(RESULTS_DIR)/$name.spef
@@ -82,12 +73,9 @@ report_checks -path_delay max -scenes slow -group_path_count 5 -fields {fanout c
 report_checks -path_delay min -scenes fast -group_path_count 5 -fields {fanout cap slew} -digits 1
 
 # ROUTE AS THE ROUTE ECO LEFT IT
-# A route with a few violations left is repaired all the same, and the signal nets that its markers
-# name lose their wires with the repaired nets, so that the router below routes them again from
-# their global-route guides. Run v6's route kept one marker after seven passes; with the repair left
-# out for it, 41 to 47 pins stayed over the slew limit at sign-off (runs/signoff.rst). A route with
-# more than ECO_TIMING_ROUTE_LIMIT violations (default 10) is written as it is, since the router
-# would meet the same violations again.
+# A route with a few violations is repaired all the same, and the nets that its markers name are
+# routed again with the repaired ones. Beyond ECO_TIMING_ROUTE_LIMIT violations the router would
+# meet the same ones again, so the database is written as it is.
 source flow/eco_router.tcl
 set route_report $::env(REPORTS_DIR)/5_4_eco_route_drc.rpt
 lassign [eco_violations $route_report] violations violation_nets violation_boxes
@@ -109,17 +97,32 @@ foreach name $violation_nets {
 }
 puts "ECO: the route has $violations violations; signal nets that they name: [llength $reroute_nets] ([join $reroute_nets { }])"
 
-# LIMITS ON EXTRACTED PARASITICS
+# MARGINS
+# Repair aims above zero on its estimate, because the route of the changed nets takes some of it
+# back (runs/route.rst, "Timing ECO with margins"): on run v7, 4.7 ps of setup at the slow corner and
+# 3.6 ps of hold at the fast one. Values in ps.
+set setup_margin 10.0
+if {[env_var_exists_and_non_empty ECO_SETUP_MARGIN]} {
+  set setup_margin $::env(ECO_SETUP_MARGIN)
+}
+set hold_margin 8.0
+if {[env_var_exists_and_non_empty ECO_HOLD_MARGIN]} {
+  set hold_margin $::env(ECO_HOLD_MARGIN)
+}
 set setup_met 1
 set hold_met 1
 foreach scene {slow fast} {
-  if {[sta::worst_slack_scene [sta::find_scene $scene] max] < 0} {
+  if {[sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] max]] < $setup_margin} {
     set setup_met 0
   }
-  if {[sta::worst_slack_scene [sta::find_scene $scene] min] < 0} {
+  if {[sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] min]] < $hold_margin} {
     set hold_met 0
   }
 }
+puts [format "ECO: repair aims at %.1f ps of setup and %.1f ps of hold slack; setup %s, hold %s" \
+  $setup_margin $hold_margin [expr {$setup_met ? "within it" : "short of it"}] [expr {$hold_met ? "within it" : "short of it"}]]
+
+# LIMITS ON EXTRACTED PARASITICS
 set slew_violations [sta::max_slew_violation_count]
 set cap_violations [sta::max_capacitance_violation_count]
 puts "ECO: $slew_violations max slew and $cap_violations max capacitance violations on extracted parasitics"
@@ -131,9 +134,8 @@ if {$slew_violations > 0 || $cap_violations > 0} {
 set before [net_signatures]
 
 # SLEW ON EXTRACTED PARASITICS
-# The global-route estimates that repair_design works from show none of these pins after the route
-# stage's repair, so the nets whose pins break a slew limit on the extracted parasitics are mended
-# here while the routed wires keep their parasitics.
+# The global-route estimates meet these limits after the route stage's repair, so nets over a limit
+# on the extracted parasitics are mended here while the routed wires keep their parasitics.
 proc slew_violator_nets {} {
   set block [ord::get_db_block]
   sta::redirect_string_begin
@@ -163,10 +165,9 @@ proc slew_violator_nets {} {
 }
 
 # HIGH-FANOUT NETS
-# Sizing up does not reach these: run v6's u_registers/net4086 drove 121 loads (105 of them OA211 C
-# pins) from a BUFx10, and with a BUFx24 in its place 45 of the 47 pins stayed over the limit. A net
-# with more than 24 loads is split instead. Its loads, sorted along the wider side of their box, go
-# in groups of at most 24, and each group gets a BUFx10 at its centre, fed from the net.
+# Sizing up the driver does not mend these, since the wire and the loads set the slew. A net with
+# more than 24 loads is split instead: its loads, sorted along the wider side of their box, go in
+# groups of at most 24, each under a BUFx10 at its centre.
 set buffer_master [[ord::get_db] findMaster BUFx10_ASAP7_75t_L]
 set split [dict create]
 set split_serial 0
@@ -272,10 +273,9 @@ if {[sta::max_slew_violation_count] > 0} {
 }
 
 # PORT REGISTER SKEW
-# Early port registers get buffers on their clock pins and late ones are raised on the tree
-# (flow/eco_clock.tcl, flow/clock_raise.tcl); the timing repair below then sees the hold that a later clock takes.
-# Sign-off allows 55.6 ps either side of the mean, and on v6 the routed offsets came out up to 3 ps
-# above the placement estimates.
+# Early port registers get buffers on their clock pins and late ones are raised on the tree, before
+# the timing repair, which then sees the hold that a later clock takes. The 48 ps bound leaves room
+# under sign-off's 55.6 ps for the reroute.
 source flow/eco_clock.tcl
 set skew_changes [eco_port_skew 48.0 48.0]
 
@@ -296,22 +296,35 @@ if {$cap_violations > 0} {
   repair_design_helper
 }
 if {!$setup_met || !$hold_met || $changes > 0} {
-  repair_timing_helper
+  log_cmd repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100 -verbose
 }
 detailed_placement
 check_placement -verbose
 
-# Wires of the nets whose pins changed or moved
-set destroyed 0
+# ESTIMATE AFTER REPAIR
+# The nets that repair made or changed have no parasitics until the route is extracted again
+report_timing_state "estimate after repair"
+foreach scene {slow fast} {
+  set setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] max]]
+  set hold [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] min]]
+  if {$setup < 0 || $hold < 0} {
+    report_checks -path_delay min_max -scenes $scene -group_path_count 5 -fields {fanout cap slew} -digits 1
+    error [format "ECO: repair left setup %.1f ps and hold %.1f ps at the %s corner on its own estimate" $setup $hold $scene]
+  }
+}
+
+# Wires of the nets whose pins changed or moved. Repair takes the wires off some of the nets that it
+# changes, so the nets are counted whether or not a wire is left.
+set changed 0
 set after [net_signatures]
 dict for {name pins} $after {
   if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
     continue
   }
+  incr changed
   set net [$block findNet $name]
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
-    incr destroyed
   }
 }
 set marked 0
@@ -322,8 +335,20 @@ foreach name $reroute_nets {
     incr marked
   }
 }
-puts "ECO: wires taken off $destroyed nets whose pins changed and $marked nets that the markers name, [expr {[dict size $after] - [dict size $before]}] nets more than before"
+set split_nets [eco_split_pin_nets]
+foreach net $split_nets {
+  odb::dbWire_destroy [$net getWire]
+}
+puts "ECO: to be routed $changed nets whose pins changed ([expr {[dict size $after] - [dict size $before]}] of them new), $marked nets that the markers name and [llength $split_nets] nets split inside their own pins"
+puts "ECO: split inside their own pins: [join [lmap net $split_nets { $net getName }] { }]"
 global_route -end_incremental
+
+# ECO_TIMING_STOP_BEFORE_ROUTE ends the stage here, for a trial of the repair and of the nets that
+# lose their wires, and writes no database
+if {[env_var_exists_and_non_empty ECO_TIMING_STOP_BEFORE_ROUTE]} {
+  puts "ECO: stopped before routing (ECO_TIMING_STOP_BEFORE_ROUTE), no database written"
+  exit 0
+}
 
 # ROUTE, ANTENNAS, FILL
 # In a router process of its own (flow/eco_router.tcl), which writes the routed database; this
@@ -332,7 +357,7 @@ eco_route 5_4_eco_timing 3
 set routed $::env(RESULTS_DIR)/5_4_eco_timing_out.odb
 
 extract_for_corners 5_4_eco_after $routed
-report_timing_state "after repair"
+report_timing_state "after route"
 report_checks -path_delay max -scenes slow -group_path_count 5 -fields {fanout cap slew} -digits 1
 report_checks -path_delay min -scenes fast -group_path_count 5 -fields {fanout cap slew} -digits 1
 

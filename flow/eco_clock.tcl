@@ -1,10 +1,8 @@
 # PORT REGISTER SKEW ON THE ROUTED DATABASE
-# The clock tree stage holds the port registers near their mean arrival on placement estimates, and
-# routing moves them again: run v6 ended with 9 of 201 core_clk port registers out, the worst 62.1 ps
-# from the mean at SS against 55.6 ps. The same two moves as in post_cts.tcl are made here on the
-# routed database's parasitics, and the caller legalizes and routes the changed nets. The mean is
-# that of all the clock's registers, which sign-off and the port budgets use; the tree stage and
-# scripts/port_skew.tcl take the port registers' own mean, which on v6's tree was 36 ps later.
+# Routing moves the port registers' clock arrivals away from the tree stage's estimates, so the
+# tree stage's two moves are made again on the routed parasitics, and the caller legalizes and
+# routes the changed nets. Offsets count from the mean of all the clock's registers, as sign-off and
+# the port budgets take it.
 
 source flow/clock_raise.tcl
 
@@ -85,11 +83,8 @@ proc eco_port_skew {early_ps late_ps {clocks {core_clk ring_clk}}} {
 
   # LATE PORT REGISTERS
   # Each one more than late_ps after the mean at the slow corner is raised on the tree
-  # (flow/clock_raise.tcl): a leaf buffer of its own one level up, or its clock pin on its leaf's
-  # input net where the stage above the leaf is not a buffer. Run v6's ECO made only the second
-  # move, and the nine registers that it put on the nets above two leaves saw 66.8 ps of clock slew
-  # at TT (limit 60). The late ones go first, and the early step below measures again and delays
-  # any register that the move took past the mean by more than early_ps.
+  # (flow/clock_raise.tcl). The late ones go first, so that the early step below measures again and
+  # delays any register that the move took past the mean by more than early_ps.
   set changes [dict create]
   foreach clock $clocks {
     set arrivals [dict get $before $clock]

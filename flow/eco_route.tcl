@@ -1,42 +1,15 @@
-# ROUTE AND GRID ECO ON THE ROUTED DATABASE
+# ROUTE ECO ON THE ROUTED DATABASE
 # Runs on the route as the flow's router left it, before the fillers (5_2_route.odb), and writes
 # 5_4_eco_routed.odb with the fillers placed, from which flow/eco.tcl goes on to timing. The router's
-# pin access is the same as in the flow's route only without the fillers beside the cells. Three steps:
-#
-# 1. Supply shapes on the signal layers are taken off (M3 to M7 belong to signals).
-# 2. The grid ECO (flow/eco_grid.tcl): wider M9 straps and rows of V5 cuts in the SRAM stacks.
-# 3. Route repair: the signal nets that the router's violations name lose their wires and are routed
-#    again from fresh guides, with the rest of the route in place, by the router in a process of its
-#    own (flow/eco_router.tcl), which retries after a DRT-1231.
+# pin access is the same as in the flow's route only without the fillers beside the cells. The signal
+# nets that the router's violations name lose their wires and are routed again from fresh guides, with
+# the rest of the route in place, by the router in a process of its own (flow/eco_router.tcl), which
+# retries after a DRT-1231. The power grid is final from the floorplan on (flow/pdn_cuts.tcl).
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route.odb 5_1_grt.sdc
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-
-# SUPPLY SHAPES ON SIGNAL LAYERS
-# M3 to M7 belong to signals, so supply wires there may only be the landings of via stacks. The
-# floorplan of run v4 drew M5 stripes over the SRAMs, which the floorplan check rejects; they are
-# taken off here, which leaves the stacks and every signal wire as routed.
-set removed 0
-foreach name {VDD VSS} {
-  foreach swire [[$block findNet $name] getSWires] {
-    foreach sbox [$swire getWires] {
-      if {[$sbox isVia]} {
-        continue
-      }
-      set level [[$sbox getTechLayer] getRoutingLevel]
-      if {$level >= 3 && $level <= 7 && max([$sbox getDX], [$sbox getDY]) > 2 * $dbu} {
-        odb::dbSBox_destroy $sbox
-        incr removed
-      }
-    }
-  }
-}
-puts "ECO: supply shapes taken off M3 to M7: $removed"
-
-# GRID
-source flow/eco_grid.tcl
 
 # The router loop and the readers of its reports (flow/eco_router.tcl)
 source flow/eco_router.tcl

@@ -1,8 +1,7 @@
-# ROUTER IN A PROCESS OF ITS OWN, FOR THE ECO STAGES
-# On a routed block the router can stop with DRT-1231 (a pin without access point) on a net that was
-# not touched; that net then loses its wires too and the router runs again. The router runs in an
-# OpenROAD process of its own on a copy of the database, so that its log can be read while it runs;
-# antenna repair and the fillers follow in the same process, which writes the routed database.
+# ROUTER IN A PROCESS OF ITS OWN
+# The router runs on a copy of the database in an OpenROAD process of its own, so that its log can
+# be read while it runs. Antenna repair and the fillers follow in the same process, which writes the
+# routed database.
 
 # A child process runs until it has exited; one that has exited but is not yet reaped is a zombie
 proc eco_running {pid} {
@@ -78,6 +77,8 @@ proc eco_route_attempt {stem attempt} {
 
 # Routes the database as it stands in this session, with up to ATTEMPTS runs of the router. The
 # routed database is left as RESULTS_DIR/STEM_out.odb and the router's report as STEM_drc.rpt.
+# After a DRT-1231 (a pin without access point) the pin's net loses its wires and the router starts
+# again.
 proc eco_route {stem attempts} {
   set block [ord::get_db_block]
   set routed 0
@@ -110,6 +111,69 @@ proc eco_route {stem attempts} {
     error "ECO: the router stopped on DRT-1231 in each of $attempts attempts"
   }
   file delete $::env(RESULTS_DIR)/${stem}_in.odb
+}
+
+# WIRES CUT INSIDE THEIR OWN PINS
+# A wire that an earlier route cut on a gcell line inside one of its own pins stops the router with
+# DRT-1231 once a pass puts the edge of a routing box on that line again. Such nets lose their wires
+# before the router starts (runs/route.rst, "The ECO router's DRT-1231").
+proc eco_split_pin_nets {} {
+  set block [ord::get_db_block]
+  set grid [$block getGCellGrid]
+  if {$grid eq "NULL"} {
+    error "ECO: no gcell grid, global routing must come first"
+  }
+  set lines_x [dict create]
+  foreach x [$grid getGridX] {
+    dict set lines_x $x 1
+  }
+  set lines_y [dict create]
+  foreach y [$grid getGridY] {
+    dict set lines_y $y 1
+  }
+  set decoder [odb::dbWireDecoder]
+  set nets {}
+  foreach net [$block getNets] {
+    if {![eco_signal_net $net] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    $decoder begin [$net getWire]
+    set split 0
+    while {!$split} {
+      set opcode [$decoder next]
+      if {$opcode == $odb::dbWireDecoder_END_DECODE} {
+        break
+      }
+      if {$opcode != $odb::dbWireDecoder_POINT && $opcode != $odb::dbWireDecoder_POINT_EXT} {
+        continue
+      }
+      lassign [$decoder getPoint] x y
+      set on_x [dict exists $lines_x $x]
+      set on_y [dict exists $lines_y $y]
+      if {!$on_x && !$on_y} {
+        continue
+      }
+      foreach pin $pins {
+        lassign $pin x0 y0 x1 y1
+        if {$x < $x0 || $x > $x1 || $y < $y0 || $y > $y1} {
+          continue
+        }
+        if {($on_x && $x > $x0 && $x < $x1) || ($on_y && $y > $y0 && $y < $y1)} {
+          set split 1
+          break
+        }
+      }
+    }
+    if {$split} {
+      lappend nets $net
+    }
+  }
+  return $nets
 }
 
 # VIOLATIONS OF A DETAILED-ROUTING REPORT

@@ -1,13 +1,8 @@
 # THRESHOLD-VOLTAGE ECO ON THE ROUTED DATABASE
-# The timing ECO (flow/eco.tcl) repairs on extracted parasitics and then routes the nets that it
-# changed, and the route can take back a few picoseconds: on run v7 the ECO's repair ended at or
-# above zero and the routed database read setup -2.2 ps at SS (u_window_buffer sample registers into
-# the whitening products). Here cells on the worst setup paths at the slow corner take the SLVT
-# master of the same cell. In this library the three threshold voltages of a cell share their
-# outline and pin shapes (each swap is checked), so no wire changes and nothing is routed again.
-# Each swap is kept only if hold at both corners stays at or above the smaller of ECO_VT_HOLD_FLOOR
-# and what it was before. The stage ends when setup at SS reaches ECO_VT_TARGET (ps) or no swap
-# helps, and fails if setup is still negative.
+# Cells on the worst setup path at SS take the SLVT master of the same cell. In this library the
+# threshold voltages of a cell share their outline and pin shapes (each swap is checked), so no wire
+# changes. A swap is undone if hold at either corner falls below the smaller of ECO_VT_HOLD_FLOOR
+# and its value before the swap.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_4_eco.odb 5_1_grt.sdc
 
@@ -56,10 +51,9 @@ file delete $copy
 foreach scene {slow fast} {
   read_spef -corner $scene $spef
 }
-# Port budgets count from the built tree's mean arrival, as in the timing ECO and the final report.
-# The mean is taken when the constraints are read, so they are read after the parasitics: read
-# before them, the budgets came out different and hold read -1.8 ps at FF against the final report's
-# +6.5 ps.
+# Port budgets count from the built tree's mean arrival, which is taken when the constraints are
+# read, so they are read after the parasitics. Read before them, the budgets differ from the final
+# report's.
 set ::clock_tree_built 1
 read_sdc $::env(CLOCK_TREE_SDC)
 report_state "before"

@@ -24,9 +24,9 @@ if {[llength $sram_centers] != 2} {
   error "expected the SRAMs in two columns, found column centres at {$sram_centers}"
 }
 lassign $sram_centers west_center east_center
-# The grid ECO (flow/eco_grid.tcl) widens the straps to 2.0 um on the routed database. Drawn at
-# 2.0 um here, the channel pair spans the whole channel between the SRAM columns and pdngen cannot
-# repair the channel's rails (PDN-0179, run v6).
+# flow/pdn_straps.tcl widens the straps to 2.0 um after pdngen (POST_PDN_TCL). Drawn at 2.0 um here,
+# the channel pair spans the whole channel between the SRAM columns and pdngen cannot repair the
+# channel's rails (PDN-0179, run v6).
 set strap_width 1.6
 set strap_spacing 1.0
 set divisions 1
@@ -56,7 +56,8 @@ add_pdn_connect -grid core -layers {M2 M9} -max_columns 2 -cut_pitch {0.114 0.11
 
 # M8 STRAPS AND THE SECOND SET OF M9 STRAPS
 # M8 runs parallel to the rails, so it joins the mesh from above only. A grid of its own, built after
-# the rails, keeps their stacks first: an M8 strap gives way around each stack of the other net.
+# the rails, keeps their stacks first. pdngen draws the M8 straps whole over the other net's stacks,
+# so flow/pdn_straps.tcl cuts them around those stacks after pdngen.
 # Where an M8 strap crosses an M9 strap of its net, the rails' own stacks already rise through it, so
 # the crossing gets one row of V8 cuts on the strap's centre line, which lies halfway between two
 # rails (an offset of 7.5 rows): a full array there put 2,484 pairs of V8 cuts closer than the 57 nm

@@ -5,13 +5,11 @@
 # cut (11.8 ohm) sits in series with each stack; in an own probe on run v5's database, a quarter of
 # the V5 resistance took the VSS drop at SRAM 0 from 3.57% to 3.16% (runs/power-grid.rst).
 #
-# Sourced after pdngen (POST_PDN_TCL), and by the grid ECO (flow/eco_grid.tcl) on a routed database
-# whose floorplan did not have it. Each such single cut is
-# replaced by a via of our own: the same M5 and M6 landings as the V4 and V6 arrays of the stack (so
-# no metal is added), and a row of V5 cuts at the stack's cut pitch inside them. The row keeps the
-# deck's rules: cuts 24 x 32 nm as in the platform's VIA56, at least 11 nm inside the M5 landing at
-# both ends (V5.M5.EN.1), as tall as the M6 landing (V5.M6.AUX.2), and 90 nm apart (V5.S.1-2-3 asks
-# 33).
+# Sourced after pdngen (POST_PDN_TCL). Each such single cut is replaced by a via of our own: the
+# same M5 and M6 landings as the V4 and V6 arrays of the stack (so no metal is added), and a row of
+# V5 cuts at the stack's cut pitch inside them. The row keeps the deck's rules: cuts 24 x 32 nm as in
+# the platform's VIA56, at least 11 nm inside the M5 landing at both ends (V5.M5.EN.1), as tall as
+# the M6 landing (V5.M6.AUX.2), and 90 nm apart (V5.S.1-2-3 asks 33).
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
@@ -140,7 +138,10 @@ foreach net_name {VDD VSS} {
     }
   }
 }
-if {$replaced == 0 && ![info exists ::pdn_cuts_optional]} {
+if {$replaced == 0} {
   error "pdn_cuts: no single-cut V5 via found in the SRAM stacks"
 }
 puts "pdn_cuts: $replaced SRAM stacks given rows of V5 cuts, $cuts_total cuts, [dict size $made] via shapes"
+
+# Wider M9 straps, and M8 straps cut around the other net's stacks
+source flow/pdn_straps.tcl

@@ -610,3 +610,102 @@ parasitics, and since the port budgets take the mean clock arrival when they are
 at -1.8 ps at FF against the final report's +6.5 ps; the constraints are now read after the SPEF.
 Its second try stopped on its own check, since INVx2 in RVT and SLVT differ in their obstructions
 on the threshold-voltage implant layers; only metal and cut layers are compared now.
+
+Timing ECO with margins
+-----------------------
+
+On v7 the timing ECO's repair ended at +2.5 ps of setup at SS on its own figures (one pin swap on
+the failing path), and the route of the changed nets took it to -2.2 ps. Hold at FF went from
++10.1 ps to +6.5 ps the same way. That repair ran as ``repair_timing -setup_margin 0 -hold_margin
+10``: no setup margin, and the hold margin of the tree stage (``HOLD_SLACK_MARGIN`` in
+``flow/cts.mk``), which reached this stage through the exported settings.
+
+The ECO now calls ``repair_timing`` with margins of its own, ``ECO_SETUP_MARGIN`` (default 10 ps)
+and ``ECO_HOLD_MARGIN`` (default 5 ps), and repairs whenever the extracted slack is short of them.
+After the repair and legalization it reports its estimate. In the estimate the new and changed nets
+have no wire parasitics yet, so it is optimistic, and the stage fails when it is below zero at
+either corner. The threshold-voltage ECO stays behind it.
+
+We tried this on v7's ``5_4_eco_routed.odb``, copied to a build folder of its own, with the scripts
+of this change on top of commit e895a5a, at two threads. ``ECO_TIMING_STOP_BEFORE_ROUTE=1`` ended
+the stage before its router:
+
+.. code-block:: text
+
+   ECO before repair, slow: setup WNS -5.0 ps, TNS -5.0 ps, hold WNS 15.4 ps
+   ECO before repair, fast: setup WNS 367.4 ps, TNS 0.0 ps, hold WNS 2.1 ps
+   repair_timing -setup_margin 10.0 -hold_margin 5.0 -repair_tns 100 -verbose
+   [INFO RSZ-0051] Resized 7 instances: 3 up, 0 up match, 0 down, 4 VT
+   [INFO RSZ-0043] Swapped pins on 2 instances.
+   [INFO RSZ-0032] Inserted 2 hold buffers.
+   ECO estimate after repair, slow: setup WNS 10.5 ps, TNS 0.0 ps, hold WNS 15.5 ps
+   ECO estimate after repair, fast: setup WNS 367.7 ps, TNS 0.0 ps, hold WNS 6.2 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - v7 (margins 0 and 10 ps)
+     - this change (margins 10 and 5 ps)
+   * - setup at SS, before repair
+     - -5.0 ps
+     - -5.0 ps
+   * - setup at SS, estimate after repair
+     - +2.5 ps
+     - +10.5 ps
+   * - hold at FF, estimate after repair
+     - +10.1 ps
+     - +6.2 ps
+   * - cells changed
+     - 1 pin swap, 34 hold buffers
+     - 7 resized (4 of them to SLVT), 2 pin swaps, 2 hold buffers
+   * - after route, extracted
+     - setup -2.2 ps, hold +6.5 ps at FF
+     - not run
+
+With both margins set to -20 ps the repair is skipped, and the stage stopped on its check as it
+should: ``ECO: repair left setup -5.0 ps and hold 15.5 ps at the slow corner on its own estimate``,
+and make failed.
+
+The route after the repair was not run (about an hour at 14 threads), so how much of the 10 ps the
+route takes back is still to be read from the next full run. The hold margin is half of what v7's
+repair used, and v7's route took 3.6 ps of hold at FF.
+
+The comments of the ECO scripts no longer carry run figures. Those are in the sections above ("Run
+v6 again, with the timing ECO", "Run v7: the notch band and the raised port registers" and
+"Routed pass with one router iteration") and in runs/clock-tree.rst. One figure was only in a
+comment: the ECO's port-skew bound of 48 ps, against sign-off's 55.6 ps, was set because on v6 the
+routed offsets came out up to 3 ps above the placement estimates.
+
+The ECO router's DRT-1231
+-------------------------
+
+On v6 and v7 the timing ECO's router stopped in its third pass on the same pin:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_noise_estimator/g_row\[2\].g_column\[1\].product_register\[4\]$_SDFF_PP0_/SI
+   does not have access point
+
+The nearest cell that v7's ECO changed or added (``hold7145``) lies 33.6 um from this flop, so the
+repair did not touch the pin. Its net, ``u_noise_estimator/_00177_``, kept the wire of the flow's
+route. The SI pin of SDFHx1 has an M2 shape from x = 80.819 to 80.942 um. The wire leaves it on M2
+at x = 80.937 um and is cut in two at x = 80.940 um, which is gcell line 142 (gcells of 570 nm). The
+router's routing boxes have their edges on gcell lines, so we take the cut to be the edge of a box
+of the flow's route. Our reading of the stop is that the ECO router put a box edge on the same line
+again, and the box east of it held 2 nm of the pin and the end of the wire, but none of the pin's
+access points.
+
+A crop of v7's ``5_4_eco_routed.odb`` to the window x = 70 to 90 um, y = 125 to 145 um (1,742
+cells, the 1,415 nets that lie wholly inside, wires as routed) shows the stop in a few minutes at
+two threads. With the wires as they are, the router left 15 violations after each of its first two
+passes and stopped with the same DRT-1231 in the third. With the rule below, which took the wires
+off three nets there (``_00177_``, ``_00426_`` and ``_03230_`` of ``u_noise_estimator``), the third
+pass ran through and the fourth left no violation.
+
+The rule (``eco_split_pin_nets`` in ``flow/eco_router.tcl``): a net whose wire has a point on a
+gcell line strictly inside one of its own pins loses its wire before the first attempt. On v7's
+database that is 158 nets (125 signal, 33 clock), found in 6 s, with ``_00177_`` among them. Five
+of them have 2 nm or less of the pin beyond the line, all SI pins. The retry after a DRT-1231
+stays. The full ECO route with the rule was not run, so whether its first attempt now runs through
+on the whole die is to be seen in the next full run.

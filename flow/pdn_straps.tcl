@@ -1,22 +1,12 @@
-# GRID ECO ON THE ROUTED DATABASE
-# Sign-off's static drop on VSS was 3.57% at the centre of SRAM 0 on run v5 (limit 3%). Two changes
-# that touch no signal layer's metal lower it, and are made here on the routed database rather than in
-# the floorplan, so that the placement and route of the run stay as they are:
+# M9 STRAPS AT 2.0 UM AND M8 STRAPS AROUND THE OTHER NET'S STACKS
+# Sourced after pdngen by flow/pdn_cuts.tcl (POST_PDN_TCL), so that the floorplan's grid is the final
+# one. Drawn at 2.0 um by pdngen itself, the pair in the channel between the SRAM columns fills the
+# channel and pdngen cannot repair its rails (PDN-0179), so the straps are widened here instead.
 #
-# 1. The M9 straps go from 1.6 um to 2.0 um, the widest that the rule deck allows (M9.W.5). Each strap
-#    grows on the side away from its nearest neighbour, so that the 1.0 um between the straps of a
-#    pair (M9.S.8 for straps this wide) stays, and the gap between pairs goes from 2.48 to 1.68 um.
-#    M9 carries no signal, and the V8 cuts below stay where they are.
-# 2. The SRAM stacks' single V5 cuts become rows of cuts inside the landings that are already there
-#    (flow/pdn_cuts.tcl).
-#
-# Floorplans of the flow from run v6 on have the V5 rows already (POST_PDN_TCL). The straps are
-# widened here in every run: drawn at 2.0 um by pdngen, the pair in the channel between the SRAM
-# columns fills the channel and pdngen cannot repair its rails (PDN-0179).
-#
-# In an own probe on run v5's database (OpenROAD's solver, sign-off's feed points, per-instance power
-# and layer resistances), the two together took the VSS drop at SRAM 0 from 3.57% to 2.82%, and
-# sign-off gave 2.81% on run v5b (runs/power-grid.rst).
+# The M9 straps go from 1.6 um to 2.0 um, the widest that the rule deck allows (M9.W.5). Each strap
+# grows on the side away from its nearest neighbour, so that the 1.0 um between the straps of a pair
+# (M9.S.8 for straps this wide) stays, and the gap between pairs goes from 2.48 to 1.68 um. The V8
+# cuts below stay where they are.
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
@@ -76,7 +66,7 @@ foreach strap $grid_straps {
     } elseif {$a0 >= $x0 && $a1 <= $x1} {
       continue
     } else {
-      error "grid ECO: M9 shape $shape overlaps the strap at $x0 $y0 $x1 $y1"
+      error "M9 straps: M9 shape $shape overlaps the strap at $x0 $y0 $x1 $y1"
     }
   }
   if {$right >= $left} {
@@ -136,14 +126,10 @@ foreach name {VDD VSS} {
   }
 }
 if {[llength $widened] == 0 && [llength $grid_straps] > 0} {
-  error "grid ECO: none of the [llength $grid_straps] M9 straps narrower than 2.0 um could be widened"
+  error "M9 straps: none of the [llength $grid_straps] M9 straps narrower than 2.0 um could be widened"
 }
-puts "grid ECO: [llength $widened] M9 straps widened to 2.0 um, $kept left at their width (no room), $pins_widened pin boxes with them"
+puts "M9 straps: [llength $widened] M9 straps widened to 2.0 um, $kept left at their width (no room), $pins_widened pin boxes with them"
 
 # M8 straps give way around the other net's stacks
 source flow/grid_split.tcl
 split_m8_straps 0.2
-
-# A floorplan from after this ECO has the rows already
-set ::pdn_cuts_optional 1
-source flow/pdn_cuts.tcl
