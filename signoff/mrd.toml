@@ -104,331 +104,323 @@ to_ns = "window_end_ns"
 # block's place in the array is not known yet, so a VDD pillar sits half a pitch inside the die's
 # lower-left corner. Written by make bumps (scripts/power/bumps.tcl) from the floorplan's grid.
 sources.VDD = [
-  ["M9", 31.867, 14.555],
-  ["M9", 31.867, 16.454],
-  ["M9", 31.867, 18.353],
-  ["M9", 31.867, 20.252],
-  ["M9", 31.867, 22.151],
-  ["M9", 31.867, 24.050],
-  ["M9", 31.867, 25.950],
-  ["M9", 31.867, 27.849],
-  ["M9", 31.867, 29.748],
-  ["M9", 31.867, 31.647],
-  ["M9", 31.867, 33.546],
-  ["M9", 31.867, 35.445],
-  ["M9", 18.502, 14.322],
-  ["M9", 18.502, 16.263],
-  ["M9", 18.502, 18.205],
-  ["M9", 18.502, 20.146],
-  ["M9", 18.502, 22.088],
-  ["M9", 18.502, 24.029],
-  ["M9", 18.502, 25.971],
-  ["M9", 18.502, 27.912],
-  ["M9", 18.502, 29.854],
-  ["M9", 18.502, 31.795],
-  ["M9", 18.502, 33.737],
-  ["M9", 18.502, 35.678],
-  ["M9", 25.185, 12.501],
-  ["M9", 25.185, 14.424],
-  ["M9", 25.185, 16.347],
-  ["M9", 25.185, 18.270],
-  ["M9", 25.185, 20.193],
-  ["M9", 25.185, 22.116],
-  ["M9", 25.185, 24.039],
-  ["M9", 25.185, 25.961],
-  ["M9", 25.185, 27.884],
-  ["M9", 25.185, 29.807],
-  ["M9", 25.185, 31.730],
-  ["M9", 25.185, 33.653],
-  ["M9", 25.185, 35.576],
-  ["M9", 25.185, 37.499],
-  ["M9", 31.867, 114.555],
-  ["M9", 31.867, 116.454],
-  ["M9", 31.867, 118.353],
-  ["M9", 31.867, 120.252],
-  ["M9", 31.867, 122.151],
-  ["M9", 31.867, 124.050],
-  ["M9", 31.867, 125.950],
-  ["M9", 31.867, 127.849],
-  ["M9", 31.867, 129.748],
-  ["M9", 31.867, 131.647],
-  ["M9", 31.867, 133.546],
-  ["M9", 31.867, 135.445],
-  ["M9", 18.502, 114.322],
-  ["M9", 18.502, 116.263],
-  ["M9", 18.502, 118.205],
-  ["M9", 18.502, 120.146],
-  ["M9", 18.502, 122.088],
-  ["M9", 18.502, 124.029],
-  ["M9", 18.502, 125.971],
-  ["M9", 18.502, 127.912],
-  ["M9", 18.502, 129.854],
-  ["M9", 18.502, 131.795],
-  ["M9", 18.502, 133.737],
-  ["M9", 18.502, 135.678],
-  ["M9", 25.185, 112.501],
-  ["M9", 25.185, 114.424],
-  ["M9", 25.185, 116.347],
-  ["M9", 25.185, 118.270],
-  ["M9", 25.185, 120.193],
-  ["M9", 25.185, 122.116],
-  ["M9", 25.185, 124.039],
-  ["M9", 25.185, 125.961],
-  ["M9", 25.185, 127.884],
-  ["M9", 25.185, 129.807],
-  ["M9", 25.185, 131.730],
-  ["M9", 25.185, 133.653],
-  ["M9", 25.185, 135.576],
-  ["M9", 25.185, 137.499],
-  ["M9", 85.327, 67.957],
-  ["M9", 85.327, 69.718],
-  ["M9", 85.327, 71.479],
-  ["M9", 85.327, 73.239],
-  ["M9", 85.327, 75.000],
-  ["M9", 85.327, 76.761],
-  ["M9", 85.327, 78.521],
-  ["M9", 85.327, 80.282],
-  ["M9", 85.327, 82.043],
-  ["M9", 71.962, 62.875],
-  ["M9", 71.962, 64.740],
-  ["M9", 71.962, 66.606],
-  ["M9", 71.962, 68.471],
-  ["M9", 71.962, 70.336],
-  ["M9", 71.962, 72.202],
-  ["M9", 71.962, 74.067],
-  ["M9", 71.962, 75.933],
-  ["M9", 71.962, 77.798],
-  ["M9", 71.962, 79.664],
-  ["M9", 71.962, 81.529],
-  ["M9", 71.962, 83.394],
-  ["M9", 71.962, 85.260],
-  ["M9", 71.962, 87.125],
-  ["M9", 78.645, 63.043],
-  ["M9", 78.645, 65.036],
-  ["M9", 78.645, 67.029],
-  ["M9", 78.645, 69.022],
-  ["M9", 78.645, 71.014],
-  ["M9", 78.645, 73.007],
-  ["M9", 78.645, 75.000],
-  ["M9", 78.645, 76.993],
-  ["M9", 78.645, 78.986],
-  ["M9", 78.645, 80.978],
-  ["M9", 78.645, 82.971],
-  ["M9", 78.645, 84.964],
-  ["M9", 78.645, 86.957],
-  ["M9", 65.280, 67.141],
-  ["M9", 65.280, 69.105],
-  ["M9", 65.280, 71.070],
-  ["M9", 65.280, 73.035],
-  ["M9", 65.280, 75.000],
-  ["M9", 65.280, 76.965],
-  ["M9", 65.280, 78.930],
-  ["M9", 65.280, 80.895],
-  ["M9", 65.280, 82.859],
-  ["M9", 125.422, 12.507],
-  ["M9", 125.422, 14.429],
-  ["M9", 125.422, 16.351],
-  ["M9", 125.422, 18.273],
-  ["M9", 125.422, 20.195],
-  ["M9", 125.422, 22.117],
-  ["M9", 125.422, 24.039],
-  ["M9", 125.422, 25.961],
-  ["M9", 125.422, 27.883],
-  ["M9", 125.422, 29.805],
-  ["M9", 125.422, 31.727],
-  ["M9", 125.422, 33.649],
-  ["M9", 125.422, 35.571],
-  ["M9", 125.422, 37.493],
-  ["M9", 132.105, 14.716],
-  ["M9", 132.105, 16.585],
-  ["M9", 132.105, 18.455],
-  ["M9", 132.105, 20.325],
-  ["M9", 132.105, 22.195],
-  ["M9", 132.105, 24.065],
-  ["M9", 132.105, 25.935],
-  ["M9", 132.105, 27.805],
-  ["M9", 132.105, 29.675],
-  ["M9", 132.105, 31.545],
-  ["M9", 132.105, 33.415],
-  ["M9", 132.105, 35.284],
-  ["M9", 118.740, 14.180],
-  ["M9", 118.740, 16.148],
-  ["M9", 118.740, 18.115],
-  ["M9", 118.740, 20.082],
-  ["M9", 118.740, 22.049],
-  ["M9", 118.740, 24.016],
-  ["M9", 118.740, 25.984],
-  ["M9", 118.740, 27.951],
-  ["M9", 118.740, 29.918],
-  ["M9", 118.740, 31.885],
-  ["M9", 118.740, 33.852],
-  ["M9", 118.740, 35.820],
+  ["M9", 25.385, 12.506],
+  ["M9", 25.385, 14.428],
+  ["M9", 25.385, 16.350],
+  ["M9", 25.385, 18.272],
+  ["M9", 25.385, 20.195],
+  ["M9", 25.385, 22.117],
+  ["M9", 25.385, 24.039],
+  ["M9", 25.385, 25.961],
+  ["M9", 25.385, 27.883],
+  ["M9", 25.385, 29.805],
+  ["M9", 25.385, 31.728],
+  ["M9", 25.385, 33.650],
+  ["M9", 25.385, 35.572],
+  ["M9", 25.385, 37.494],
+  ["M9", 18.702, 14.203],
+  ["M9", 18.702, 16.166],
+  ["M9", 18.702, 18.129],
+  ["M9", 18.702, 20.092],
+  ["M9", 18.702, 22.055],
+  ["M9", 18.702, 24.018],
+  ["M9", 18.702, 25.982],
+  ["M9", 18.702, 27.945],
+  ["M9", 18.702, 29.908],
+  ["M9", 18.702, 31.871],
+  ["M9", 18.702, 33.834],
+  ["M9", 18.702, 35.797],
+  ["M9", 32.067, 14.689],
+  ["M9", 32.067, 16.564],
+  ["M9", 32.067, 18.439],
+  ["M9", 32.067, 20.313],
+  ["M9", 32.067, 22.188],
+  ["M9", 32.067, 24.063],
+  ["M9", 32.067, 25.937],
+  ["M9", 32.067, 27.812],
+  ["M9", 32.067, 29.687],
+  ["M9", 32.067, 31.561],
+  ["M9", 32.067, 33.436],
+  ["M9", 32.067, 35.311],
+  ["M9", 25.385, 112.506],
+  ["M9", 25.385, 114.428],
+  ["M9", 25.385, 116.350],
+  ["M9", 25.385, 118.272],
+  ["M9", 25.385, 120.195],
+  ["M9", 25.385, 122.117],
+  ["M9", 25.385, 124.039],
+  ["M9", 25.385, 125.961],
+  ["M9", 25.385, 127.883],
+  ["M9", 25.385, 129.805],
+  ["M9", 25.385, 131.728],
+  ["M9", 25.385, 133.650],
+  ["M9", 25.385, 135.572],
+  ["M9", 25.385, 137.494],
+  ["M9", 18.702, 114.203],
+  ["M9", 18.702, 116.166],
+  ["M9", 18.702, 118.129],
+  ["M9", 18.702, 120.092],
+  ["M9", 18.702, 122.055],
+  ["M9", 18.702, 124.018],
+  ["M9", 18.702, 125.982],
+  ["M9", 18.702, 127.945],
+  ["M9", 18.702, 129.908],
+  ["M9", 18.702, 131.871],
+  ["M9", 18.702, 133.834],
+  ["M9", 18.702, 135.797],
+  ["M9", 32.067, 114.689],
+  ["M9", 32.067, 116.564],
+  ["M9", 32.067, 118.439],
+  ["M9", 32.067, 120.313],
+  ["M9", 32.067, 122.188],
+  ["M9", 32.067, 124.063],
+  ["M9", 32.067, 125.937],
+  ["M9", 32.067, 127.812],
+  ["M9", 32.067, 129.687],
+  ["M9", 32.067, 131.561],
+  ["M9", 32.067, 133.436],
+  ["M9", 32.067, 135.311],
+  ["M9", 65.480, 66.899],
+  ["M9", 65.480, 68.700],
+  ["M9", 65.480, 70.500],
+  ["M9", 65.480, 72.300],
+  ["M9", 65.480, 74.100],
+  ["M9", 65.480, 75.900],
+  ["M9", 65.480, 77.700],
+  ["M9", 65.480, 79.500],
+  ["M9", 65.480, 81.300],
+  ["M9", 65.480, 83.101],
+  ["M9", 78.845, 63.106],
+  ["M9", 78.845, 65.088],
+  ["M9", 78.845, 67.071],
+  ["M9", 78.845, 69.053],
+  ["M9", 78.845, 71.035],
+  ["M9", 78.845, 73.018],
+  ["M9", 78.845, 75.000],
+  ["M9", 78.845, 76.982],
+  ["M9", 78.845, 78.965],
+  ["M9", 78.845, 80.947],
+  ["M9", 78.845, 82.929],
+  ["M9", 78.845, 84.912],
+  ["M9", 78.845, 86.894],
+  ["M9", 72.162, 62.826],
+  ["M9", 72.162, 64.699],
+  ["M9", 72.162, 66.572],
+  ["M9", 72.162, 68.445],
+  ["M9", 72.162, 70.318],
+  ["M9", 72.162, 72.191],
+  ["M9", 72.162, 74.064],
+  ["M9", 72.162, 75.936],
+  ["M9", 72.162, 77.809],
+  ["M9", 72.162, 79.682],
+  ["M9", 72.162, 81.555],
+  ["M9", 72.162, 83.428],
+  ["M9", 72.162, 85.301],
+  ["M9", 72.162, 87.174],
+  ["M9", 85.527, 68.260],
+  ["M9", 85.527, 70.185],
+  ["M9", 85.527, 72.111],
+  ["M9", 85.527, 74.037],
+  ["M9", 85.527, 75.963],
+  ["M9", 85.527, 77.889],
+  ["M9", 85.527, 79.815],
+  ["M9", 85.527, 81.740],
+  ["M9", 118.940, 14.067],
+  ["M9", 118.940, 16.055],
+  ["M9", 118.940, 18.043],
+  ["M9", 118.940, 20.031],
+  ["M9", 118.940, 22.018],
+  ["M9", 118.940, 24.006],
+  ["M9", 118.940, 25.994],
+  ["M9", 118.940, 27.982],
+  ["M9", 118.940, 29.969],
+  ["M9", 118.940, 31.957],
+  ["M9", 118.940, 33.945],
+  ["M9", 118.940, 35.933],
+  ["M9", 132.305, 14.857],
+  ["M9", 132.305, 16.701],
+  ["M9", 132.305, 18.545],
+  ["M9", 132.305, 20.389],
+  ["M9", 132.305, 22.234],
+  ["M9", 132.305, 24.078],
+  ["M9", 132.305, 25.922],
+  ["M9", 132.305, 27.766],
+  ["M9", 132.305, 29.611],
+  ["M9", 132.305, 31.455],
+  ["M9", 132.305, 33.299],
+  ["M9", 132.305, 35.143],
+  ["M9", 125.622, 12.515],
+  ["M9", 125.622, 14.436],
+  ["M9", 125.622, 16.357],
+  ["M9", 125.622, 18.278],
+  ["M9", 125.622, 20.198],
+  ["M9", 125.622, 22.119],
+  ["M9", 125.622, 24.040],
+  ["M9", 125.622, 25.960],
+  ["M9", 125.622, 27.881],
+  ["M9", 125.622, 29.802],
+  ["M9", 125.622, 31.722],
+  ["M9", 125.622, 33.643],
+  ["M9", 125.622, 35.564],
+  ["M9", 125.622, 37.485],
 ]
 sources.VSS = [
-  ["M9", 29.267, 63.251],
-  ["M9", 29.267, 65.209],
-  ["M9", 29.267, 67.167],
-  ["M9", 29.267, 69.125],
-  ["M9", 29.267, 71.084],
-  ["M9", 29.267, 73.042],
-  ["M9", 29.267, 75.000],
-  ["M9", 29.267, 76.958],
-  ["M9", 29.267, 78.916],
-  ["M9", 29.267, 80.875],
-  ["M9", 29.267, 82.833],
-  ["M9", 29.267, 84.791],
-  ["M9", 29.267, 86.749],
-  ["M9", 15.902, 66.428],
-  ["M9", 15.902, 68.333],
-  ["M9", 15.902, 70.238],
-  ["M9", 15.902, 72.143],
-  ["M9", 15.902, 74.048],
-  ["M9", 15.902, 75.952],
-  ["M9", 15.902, 77.857],
-  ["M9", 15.902, 79.762],
-  ["M9", 15.902, 81.667],
-  ["M9", 15.902, 83.572],
-  ["M9", 35.950, 68.971],
-  ["M9", 35.950, 70.694],
-  ["M9", 35.950, 72.416],
-  ["M9", 35.950, 74.139],
-  ["M9", 35.950, 75.861],
-  ["M9", 35.950, 77.584],
-  ["M9", 35.950, 79.306],
-  ["M9", 35.950, 81.029],
-  ["M9", 22.585, 62.736],
-  ["M9", 22.585, 64.622],
-  ["M9", 22.585, 66.509],
-  ["M9", 22.585, 68.396],
-  ["M9", 22.585, 70.283],
-  ["M9", 22.585, 72.170],
-  ["M9", 22.585, 74.057],
-  ["M9", 22.585, 75.943],
-  ["M9", 22.585, 77.830],
-  ["M9", 22.585, 79.717],
-  ["M9", 22.585, 81.604],
-  ["M9", 22.585, 83.491],
-  ["M9", 22.585, 85.378],
-  ["M9", 22.585, 87.264],
-  ["M9", 82.727, 15.174],
-  ["M9", 82.727, 17.139],
-  ["M9", 82.727, 19.105],
-  ["M9", 82.727, 21.070],
-  ["M9", 82.727, 23.035],
-  ["M9", 82.727, 25.000],
-  ["M9", 82.727, 26.965],
-  ["M9", 82.727, 28.930],
-  ["M9", 82.727, 30.895],
-  ["M9", 82.727, 32.861],
-  ["M9", 82.727, 34.826],
-  ["M9", 69.362, 13.844],
-  ["M9", 69.362, 15.703],
-  ["M9", 69.362, 17.562],
-  ["M9", 69.362, 19.422],
-  ["M9", 69.362, 21.281],
-  ["M9", 69.362, 23.141],
-  ["M9", 69.362, 25.000],
-  ["M9", 69.362, 26.859],
-  ["M9", 69.362, 28.719],
-  ["M9", 69.362, 30.578],
-  ["M9", 69.362, 32.438],
-  ["M9", 69.362, 34.297],
-  ["M9", 69.362, 36.156],
-  ["M9", 76.045, 12.544],
-  ["M9", 76.045, 14.460],
-  ["M9", 76.045, 16.376],
-  ["M9", 76.045, 18.293],
-  ["M9", 76.045, 20.209],
-  ["M9", 76.045, 22.125],
-  ["M9", 76.045, 24.042],
-  ["M9", 76.045, 25.958],
-  ["M9", 76.045, 27.875],
-  ["M9", 76.045, 29.791],
-  ["M9", 76.045, 31.707],
-  ["M9", 76.045, 33.624],
-  ["M9", 76.045, 35.540],
-  ["M9", 76.045, 37.456],
-  ["M9", 62.680, 22.886],
-  ["M9", 62.680, 24.295],
-  ["M9", 62.680, 25.705],
-  ["M9", 62.680, 27.114],
-  ["M9", 82.727, 115.174],
-  ["M9", 82.727, 117.139],
-  ["M9", 82.727, 119.105],
-  ["M9", 82.727, 121.070],
-  ["M9", 82.727, 123.035],
-  ["M9", 82.727, 125.000],
-  ["M9", 82.727, 126.965],
-  ["M9", 82.727, 128.930],
-  ["M9", 82.727, 130.895],
-  ["M9", 82.727, 132.861],
-  ["M9", 82.727, 134.826],
-  ["M9", 69.362, 113.844],
-  ["M9", 69.362, 115.703],
-  ["M9", 69.362, 117.562],
-  ["M9", 69.362, 119.422],
-  ["M9", 69.362, 121.281],
-  ["M9", 69.362, 123.141],
-  ["M9", 69.362, 125.000],
-  ["M9", 69.362, 126.859],
-  ["M9", 69.362, 128.719],
-  ["M9", 69.362, 130.578],
-  ["M9", 69.362, 132.438],
-  ["M9", 69.362, 134.297],
-  ["M9", 69.362, 136.156],
-  ["M9", 76.045, 112.544],
-  ["M9", 76.045, 114.460],
-  ["M9", 76.045, 116.376],
-  ["M9", 76.045, 118.293],
-  ["M9", 76.045, 120.209],
-  ["M9", 76.045, 122.125],
-  ["M9", 76.045, 124.042],
-  ["M9", 76.045, 125.958],
-  ["M9", 76.045, 127.875],
-  ["M9", 76.045, 129.791],
-  ["M9", 76.045, 131.707],
-  ["M9", 76.045, 133.624],
-  ["M9", 76.045, 135.540],
-  ["M9", 76.045, 137.456],
-  ["M9", 62.680, 122.886],
-  ["M9", 62.680, 124.295],
-  ["M9", 62.680, 125.705],
-  ["M9", 62.680, 127.114],
-  ["M9", 136.187, 69.423],
-  ["M9", 136.187, 71.150],
-  ["M9", 136.187, 72.877],
-  ["M9", 136.187, 74.604],
-  ["M9", 136.187, 76.331],
-  ["M9", 136.187, 78.058],
-  ["M9", 136.187, 79.785],
-  ["M9", 122.822, 62.691],
-  ["M9", 122.822, 64.591],
-  ["M9", 122.822, 66.490],
-  ["M9", 122.822, 68.389],
-  ["M9", 122.822, 70.288],
-  ["M9", 122.822, 72.188],
-  ["M9", 122.822, 74.087],
-  ["M9", 122.822, 75.986],
-  ["M9", 122.822, 77.886],
-  ["M9", 122.822, 79.785],
-  ["M9", 129.505, 63.340],
-  ["M9", 129.505, 65.196],
-  ["M9", 129.505, 67.052],
-  ["M9", 129.505, 68.908],
-  ["M9", 129.505, 70.764],
-  ["M9", 129.505, 72.620],
-  ["M9", 129.505, 74.476],
-  ["M9", 129.505, 76.332],
-  ["M9", 129.505, 78.188],
-  ["M9", 129.505, 80.044],
-  ["M9", 129.505, 81.900],
-  ["M9", 116.140, 66.182],
-  ["M9", 116.140, 68.147],
-  ["M9", 116.140, 70.112],
-  ["M9", 116.140, 72.076],
-  ["M9", 116.140, 74.041],
-  ["M9", 116.140, 76.006],
-  ["M9", 116.140, 77.971],
-  ["M9", 116.140, 79.935],
-  ["M9", 116.140, 81.900],
+  ["M9", 22.385, 62.777],
+  ["M9", 22.385, 64.657],
+  ["M9", 22.385, 66.538],
+  ["M9", 22.385, 68.418],
+  ["M9", 22.385, 70.299],
+  ["M9", 22.385, 72.179],
+  ["M9", 22.385, 74.060],
+  ["M9", 22.385, 75.940],
+  ["M9", 22.385, 77.821],
+  ["M9", 22.385, 79.701],
+  ["M9", 22.385, 81.582],
+  ["M9", 22.385, 83.462],
+  ["M9", 22.385, 85.343],
+  ["M9", 22.385, 87.223],
+  ["M9", 35.750, 68.621],
+  ["M9", 35.750, 70.444],
+  ["M9", 35.750, 72.266],
+  ["M9", 35.750, 74.089],
+  ["M9", 35.750, 75.911],
+  ["M9", 35.750, 77.734],
+  ["M9", 35.750, 79.556],
+  ["M9", 35.750, 81.379],
+  ["M9", 15.702, 66.646],
+  ["M9", 15.702, 68.502],
+  ["M9", 15.702, 70.359],
+  ["M9", 15.702, 72.215],
+  ["M9", 15.702, 74.072],
+  ["M9", 15.702, 75.928],
+  ["M9", 15.702, 77.785],
+  ["M9", 15.702, 79.641],
+  ["M9", 15.702, 81.498],
+  ["M9", 15.702, 83.354],
+  ["M9", 29.067, 63.180],
+  ["M9", 29.067, 65.150],
+  ["M9", 29.067, 67.120],
+  ["M9", 29.067, 69.090],
+  ["M9", 29.067, 71.060],
+  ["M9", 29.067, 73.030],
+  ["M9", 29.067, 75.000],
+  ["M9", 29.067, 76.970],
+  ["M9", 29.067, 78.940],
+  ["M9", 29.067, 80.910],
+  ["M9", 29.067, 82.880],
+  ["M9", 29.067, 84.850],
+  ["M9", 29.067, 86.820],
+  ["M9", 75.845, 12.529],
+  ["M9", 75.845, 14.447],
+  ["M9", 75.845, 16.366],
+  ["M9", 75.845, 18.285],
+  ["M9", 75.845, 20.203],
+  ["M9", 75.845, 22.122],
+  ["M9", 75.845, 24.041],
+  ["M9", 75.845, 25.959],
+  ["M9", 75.845, 27.878],
+  ["M9", 75.845, 29.797],
+  ["M9", 75.845, 31.715],
+  ["M9", 75.845, 33.634],
+  ["M9", 75.845, 35.553],
+  ["M9", 75.845, 37.471],
+  ["M9", 69.162, 13.947],
+  ["M9", 69.162, 15.789],
+  ["M9", 69.162, 17.631],
+  ["M9", 69.162, 19.474],
+  ["M9", 69.162, 21.316],
+  ["M9", 69.162, 23.158],
+  ["M9", 69.162, 25.000],
+  ["M9", 69.162, 26.842],
+  ["M9", 69.162, 28.684],
+  ["M9", 69.162, 30.526],
+  ["M9", 69.162, 32.369],
+  ["M9", 69.162, 34.211],
+  ["M9", 69.162, 36.053],
+  ["M9", 82.527, 15.020],
+  ["M9", 82.527, 17.016],
+  ["M9", 82.527, 19.012],
+  ["M9", 82.527, 21.008],
+  ["M9", 82.527, 23.004],
+  ["M9", 82.527, 25.000],
+  ["M9", 82.527, 26.996],
+  ["M9", 82.527, 28.992],
+  ["M9", 82.527, 30.988],
+  ["M9", 82.527, 32.984],
+  ["M9", 82.527, 34.980],
+  ["M9", 75.845, 112.529],
+  ["M9", 75.845, 114.447],
+  ["M9", 75.845, 116.366],
+  ["M9", 75.845, 118.285],
+  ["M9", 75.845, 120.203],
+  ["M9", 75.845, 122.122],
+  ["M9", 75.845, 124.041],
+  ["M9", 75.845, 125.959],
+  ["M9", 75.845, 127.878],
+  ["M9", 75.845, 129.797],
+  ["M9", 75.845, 131.715],
+  ["M9", 75.845, 133.634],
+  ["M9", 75.845, 135.553],
+  ["M9", 75.845, 137.471],
+  ["M9", 69.162, 113.947],
+  ["M9", 69.162, 115.789],
+  ["M9", 69.162, 117.631],
+  ["M9", 69.162, 119.474],
+  ["M9", 69.162, 121.316],
+  ["M9", 69.162, 123.158],
+  ["M9", 69.162, 125.000],
+  ["M9", 69.162, 126.842],
+  ["M9", 69.162, 128.684],
+  ["M9", 69.162, 130.526],
+  ["M9", 69.162, 132.369],
+  ["M9", 69.162, 134.211],
+  ["M9", 69.162, 136.053],
+  ["M9", 82.527, 115.020],
+  ["M9", 82.527, 117.016],
+  ["M9", 82.527, 119.012],
+  ["M9", 82.527, 121.008],
+  ["M9", 82.527, 123.004],
+  ["M9", 82.527, 125.000],
+  ["M9", 82.527, 126.996],
+  ["M9", 82.527, 128.992],
+  ["M9", 82.527, 130.988],
+  ["M9", 82.527, 132.984],
+  ["M9", 82.527, 134.980],
+  ["M9", 115.940, 66.388],
+  ["M9", 115.940, 68.302],
+  ["M9", 115.940, 70.216],
+  ["M9", 115.940, 72.130],
+  ["M9", 115.940, 74.044],
+  ["M9", 115.940, 75.958],
+  ["M9", 115.940, 77.872],
+  ["M9", 115.940, 79.786],
+  ["M9", 115.940, 81.700],
+  ["M9", 129.305, 63.265],
+  ["M9", 129.305, 65.108],
+  ["M9", 129.305, 66.952],
+  ["M9", 129.305, 68.795],
+  ["M9", 129.305, 70.639],
+  ["M9", 129.305, 72.482],
+  ["M9", 129.305, 74.326],
+  ["M9", 129.305, 76.169],
+  ["M9", 129.305, 78.013],
+  ["M9", 129.305, 79.856],
+  ["M9", 129.305, 81.700],
+  ["M9", 122.622, 62.728],
+  ["M9", 122.622, 64.601],
+  ["M9", 122.622, 66.474],
+  ["M9", 122.622, 68.347],
+  ["M9", 122.622, 70.220],
+  ["M9", 122.622, 72.093],
+  ["M9", 122.622, 73.966],
+  ["M9", 122.622, 75.839],
+  ["M9", 122.622, 77.712],
+  ["M9", 122.622, 79.585],
+  ["M9", 135.987, 69.039],
+  ["M9", 135.987, 70.797],
+  ["M9", 135.987, 72.554],
+  ["M9", 135.987, 74.312],
+  ["M9", 135.987, 76.070],
+  ["M9", 135.987, 77.827],
+  ["M9", 135.987, 79.585],
 ]
