@@ -25,6 +25,13 @@ check_verdict = line=$$(grep -h '^$(2) \(PASS\|FAIL\)' $(1) | tail -1); \
   echo "$$line ($(1))"; \
   case "$$line" in "$(2) PASS"*) exit $$status ;; *) exit 1 ;; esac
 
+# POWER
+# The three reports of the hand-off go into the views folder, whose check compares the database
+# that they record with its own (POWER_HANDOFF empty: none written). POWER_ARGS=--reuse takes the
+# activity of an earlier run in CHECKS_WORK instead of simulating again.
+POWER_HANDOFF ?= $(VIEWS_DIR)
+POWER_ARGS ?=
+
 # Without parasitics (CHECKS_PARASITICS empty) power falls back to placement estimates, which
 # only a database before routing should use; the report names what was read
 power:
@@ -32,7 +39,8 @@ power:
 	@mkdir -p $(CHECKS_REPORTS) $(CHECKS_WORK)
 	@status=0; \
 	scripts/power/power.sh $(CHECKS_DATABASE) $(if $(CHECKS_PARASITICS),--spef $(CHECKS_PARASITICS)) \
-	  --out $(CHECKS_WORK)/power > $(CHECKS_REPORTS)/power.rpt 2>&1 || status=$$?; \
+	  --out $(CHECKS_WORK)/power $(if $(POWER_HANDOFF),--reports $(POWER_HANDOFF)) $(POWER_ARGS) \
+	  > $(CHECKS_REPORTS)/power.rpt 2>&1 || status=$$?; \
 	$(call check_verdict,$(CHECKS_REPORTS)/power.rpt,POWER)
 
 vt-share:

@@ -15,11 +15,14 @@ VIEWS_RUN = $(ORFS) run VIEWS_DIR=$(VIEWS_DIR) VIEWS_REPORTS=$(VIEWS_REPORTS) \
 
 .PHONY: views check-views signoff
 
-# Every session runs even when an earlier one failed, and the check then names what is missing
+# Every session runs even when an earlier one failed, and the check then names what is missing.
+# The power reports of make power are kept, since check-views refuses them unless they come from
+# the database that the views record. The check here leaves them out, because power may run later.
 views:
-	rm -rf $(VIEWS_DIR) $(VIEWS_REPORTS)
+	rm -rf $(VIEWS_REPORTS) $(filter-out $(VIEWS_DIR)/mrd_power_%.rpt,$(wildcard $(VIEWS_DIR)/*))
 	mkdir -p $(VIEWS_DIR) $(VIEWS_REPORTS)
 	status=0; \
+	sha256sum $(VIEWS_DATABASE) > $(VIEWS_REPORTS)/database.txt || status=1; \
 	cp $(VIEWS_GDS) $(VIEWS_DIR)/mrd.gds || status=1; \
 	$(VIEWS_RUN) RUN_SCRIPT=flow/views/physical.tcl RUN_LOG_NAME_STEM=views_physical || status=1; \
 	for mode in $(VIEWS_MODES); do \
@@ -32,17 +35,19 @@ views:
 	  $(VIEWS_RUN) RUN_SCRIPT=flow/views/timing_model.tcl RUN_LOG_NAME_STEM=views_model_$$corner \
 	    VIEWS_CORNER=$$corner || status=1; \
 	done; \
-	$(MAKE) --no-print-directory check-views || status=1; \
+	python3 flow/views/check_views.py $(VIEWS_DIR) $(VIEWS_REPORTS) --without-power || status=1; \
 	exit $$status
 
+# The views with the three power reports of make power beside them
 check-views:
 	python3 flow/views/check_views.py $(VIEWS_DIR) $(VIEWS_REPORTS)
 
 # SIGN-OFF
 # From a clean checkout: the flow through GDS, then the command in full side by side with the views
 # and the project's own checks, which each take a few threads. Every part runs even when an earlier
-# one failed, and later parts then see the database as it stands. The command counts as passed only
-# with SIGNOFF PASS, because OPEN and PARTIAL also exit with 0. Its output goes to
+# one failed, and later parts then see the database as it stands. check-views comes last, because
+# power writes its reports into the views folder after the views are made. The command counts as
+# passed only with SIGNOFF PASS, because OPEN and PARTIAL also exit with 0. Its output goes to
 # build/signoff/mrd.log, since a run empties its own folder. It judges the variant that make built.
 SIGNOFF_OUT := build/signoff/mrd
 
@@ -55,7 +60,7 @@ signoff:
 	( signoff run signoff/mrd.toml -D variant=$(FLOW_VARIANT) --out $(SIGNOFF_OUT) -j $(NUM_CORES) $(SIGNOFF_ARGS) > $(SIGNOFF_OUT).log 2>&1; \
 	  echo $$? > $(SIGNOFF_OUT).code ) & \
 	command=$$!; \
-	for part in views check-floorplan check-supply power vt-share scan-shift; do \
+	for part in views check-floorplan check-supply power vt-share scan-shift check-views; do \
 	  if $(MAKE) --no-print-directory $$part; then result=PASS; else result=FAIL; status=1; fi; \
 	  summary="$$summary$$result  make $$part\n"; \
 	done; \

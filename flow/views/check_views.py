@@ -6,6 +6,7 @@ from pathlib import Path
 
 views = Path(sys.argv[1])
 reports = Path(sys.argv[2])
+with_power = "--without-power" not in sys.argv[3:]
 failures = 0
 
 
@@ -321,6 +322,70 @@ try:
         check(not found, "nothing is drawn in the notch of mrd.gds" + (f" ({len(found)} shapes, such as {found[0]})" if found else ""))
 except Exception as error:
     check(False, f"mrd.gds can be read: {error}")
+
+# POWER REPORTS
+# make power writes one report for each workload into the views folder. Each records the digest of
+# the database that it analysed, which must be the one that the views were made from, and all
+# three must come from one call.
+record = reports / "database.txt"
+words = record.read_text().split() if record.is_file() else []
+database = words[0] if words and re.fullmatch(r"[0-9a-f]{64}", words[0]) else None
+check(database, f"the digest of the views' database is recorded in {record}"
+      + (f": {database[:16]}... of {words[1]}" if database and len(words) > 1 else ""))
+
+workloads = {"four_reads": "four-read", "two_reads": "two-read", "idle": "idle"}
+totals = {}
+ratios = {}
+if not with_power:
+    print("the power reports are left out here and checked after make power, by make check-views")
+for name, title in (workloads.items() if with_power else []):
+    report = f"mrd_power_{name}.rpt"
+    text = text_of(report)
+    if not check(text.startswith(f"Power of mrd in the {title} run,"),
+                 f"{report} is there and gives the power of the {title} run"):
+        continue
+
+    def field(label):
+        found = re.search(rf"^{label} {{2,}}(\S.*?)\s*$", text, re.M)
+        return found.group(1) if found else None
+
+    def section(heading):
+        found = re.search(rf"^{heading} +mW\n((?:.+\n)+)", text, re.M)
+        rows = re.findall(r"^(.*\S) +(-?[0-9]+\.[0-9]+)$", found.group(1), re.M) if found else []
+        return {label: float(value) for label, value in rows}
+
+    digest = field("database sha256")
+    check(database and digest == database, f"{report} was made from the views' database"
+          + ("" if database and digest == database else f" (it records {field('database')}, sha256 {digest})"))
+    parasitics = field("parasitics") or "none"
+    check(parasitics.startswith("SPEF"), f"{report} reads the parasitics of a SPEF (here: {parasitics})")
+
+    cells = section("STANDARD CELLS")
+    units = section("STANDARD CELLS BY UNIT")
+    srams = section("SRAMS")
+    total = cells.get("total")
+    unit_sum = sum(units.values())
+    check(total is not None and units and abs(unit_sum - total) <= 0.0005 * (len(units) + 1),
+          f"{report} gives the standard cells in total and by unit, {len(units)} units summing to {unit_sum:.3f} mW"
+          f" of {total} mW")
+    check("total" in srams and "SRAMs" not in units,
+          f"{report} gives the SRAMs on their own, {srams.get('total')} mW")
+    found = dict(re.findall(r"^(idle|two-read)/four-read cell power +([0-9.]+)%", text, re.M))
+    verdict = re.search(r"^POWER (PASS|FAIL)", text, re.M)
+    check(len(found) == 2 and verdict, f"{report} gives the idle and two-read ratios and the verdict of make power"
+          + (f" ({verdict.group(1)})" if verdict else ""))
+    if total is not None:
+        totals[name] = total
+    ratios[name] = {label: float(value) for label, value in found.items()}
+
+# The ratios in each report must follow from the three totals
+if len(totals) == 3 and totals["four_reads"] > 0:
+    expected = {"idle": 100 * totals["idle"] / totals["four_reads"],
+                "two-read": 100 * totals["two_reads"] / totals["four_reads"]}
+    wrong = sorted(name for name, given in ratios.items()
+                   if set(given) != set(expected) or any(abs(given[label] - expected[label]) > 0.06 for label in expected))
+    check(not wrong, f"the three power reports agree: idle {expected['idle']:.1f}% and two reads "
+          f"{expected['two-read']:.1f}% of four reads" + (f" (not in {', '.join(wrong)})" if wrong else ""))
 
 print(f"views: {failures} failures" if failures else "views: all checks passed")
 sys.exit(1 if failures else 0)

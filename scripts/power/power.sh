@@ -2,18 +2,20 @@
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
-usage="usage: scripts/power/power.sh DESIGN [--spef FILE] [--out DIR] [--scope SCOPE] [--saif RUN=FILE] [--reuse]
-  DESIGN  placed or routed database (.odb), or netlist (.v) for a first look without parasitics
-  --spef  parasitics of the database (default: the .spef beside it, else placement estimates)
-  --out   work folder (default build/power/run)
-  --scope SAIF scope of the design (default mrd_power_harness/bench/dut)
-  --saif  take this activity file for RUN (workload, two_reads or idle) instead of simulating it
-  --reuse take the activity files of an earlier call in the work folder"
+usage="usage: scripts/power/power.sh DESIGN [--spef FILE] [--out DIR] [--reports DIR] [--scope SCOPE] [--saif RUN=FILE] [--reuse]
+  DESIGN    placed or routed database (.odb), or netlist (.v) for a first look without parasitics
+  --spef    parasitics of the database (default: the .spef beside it, else placement estimates)
+  --out     work folder (default build/power/run)
+  --reports folder for the hand-off reports of the three runs (default: none written)
+  --scope   SAIF scope of the design (default mrd_power_harness/bench/dut)
+  --saif    take this activity file for RUN (workload, two_reads or idle) instead of simulating it
+  --reuse   take the activity files of an earlier call in the work folder"
 
 # OPTIONS
 design=""
 spef=""
 out=build/power/run
+reports=""
 scope=mrd_power_harness/bench/dut
 reuse=0
 declare -A given_saif
@@ -22,6 +24,7 @@ while [ $# -gt 0 ]; do
   case $1 in
     --spef) spef=$2; shift 2 ;;
     --out) out=$2; shift 2 ;;
+    --reports) reports=$2; shift 2 ;;
     --scope) scope=$2; shift 2 ;;
     --saif) given_saif[${2%%=*}]=$(realpath "${2#*=}"); given_count=$((given_count + 1)); shift 2 ;;
     --reuse) reuse=1; shift ;;
@@ -30,6 +33,16 @@ while [ $# -gt 0 ]; do
     *) design=$1; shift ;;
   esac
 done
+
+# HAND-OFF REPORTS
+# The reports of an earlier call go first, so that a call that fails leaves none behind. Each new
+# one records the digest of the database, which the views' check compares with its own.
+if [ -n "$reports" ]; then
+  mkdir -p "$reports"
+  reports=$(realpath "$reports")
+  rm -f "$reports"/mrd_power_{four_reads,two_reads,idle}.rpt
+fi
+
 if [ -z "$design" ] || [ ! -f "$design" ]; then
   echo "$usage" >&2
   exit 2
@@ -54,12 +67,16 @@ out=$(realpath "$out")
 design_given=$design
 design=$(realpath "$design")
 [ -z "$spef" ] || spef=$(realpath "$spef")
+design_sha256=$(sha256sum "$design" | cut -d' ' -f1)
 
 export PLATFORM_DIR=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7
 export POWER_DESIGN=$design
 export POWER_SPEF=$spef
 export POWER_SCOPE=$scope
 export POWER_SDC=constraints/mrd_func.sdc
+export POWER_REPORTS=$reports
+export POWER_DESIGN_SHA256=$design_sha256
+export POWER_REUSE=$reuse
 
 fail() {
   echo "POWER FAIL: $*"

@@ -34,6 +34,22 @@ foreach run $runs {
     }
   }
 
+  # Standard cells by unit, without the SRAMs, which have their own figure
+  if {![file exists $out/$run/units.txt]} {
+    fail "no power by unit for the $run run"
+  }
+  set units($run) {}
+  set stream [open $out/$run/units.txt]
+  foreach line [split [read $stream] "\n"] {
+    if {[regexp {^(.*\S)\s+(\S+) mW$} $line -> unit power] && $unit ne "SRAMs"} {
+      lappend units($run) $unit $power
+    }
+  }
+  close $stream
+  if {[llength $units($run)] == 0} {
+    fail "no power by unit for the $run run"
+  }
+
   # Simulated runs give their window; an activity file taken as it is gives none
   set window($run) {}
   if {$run ni $given && [file exists $out/$run/window.txt]} {
@@ -98,8 +114,70 @@ foreach {label run limit} [list idle/four-read idle $idle_limit two-read/four-re
   puts [format "%-30s %8.1f%% %7s%% %8s" "$label cell power" $ratio $limit $verdict]
 }
 
-puts ""
 set verdict [expr {$status == 0 ? "PASS" : "FAIL"}]
-puts [format "POWER %s: four reads %.3f mW, two reads %.1f%% (limit %s%%), idle %.1f%% (limit %s%%), parasitics %s" \
+set verdict_line [format "POWER %s: four reads %.3f mW, two reads %.1f%% (limit %s%%), idle %.1f%% (limit %s%%), parasitics %s" \
   $verdict $full $ratios(two_reads) $two_reads_limit $ratios(idle) $idle_limit $figure(workload,parasitics)]
+
+# HAND-OFF REPORTS
+# One for each run, with both ratios and the digest of the database, which the views' check reads.
+# They are written whatever the verdict, which they carry.
+set reports [expr {[info exists ::env(POWER_REPORTS)] ? $::env(POWER_REPORTS) : ""}]
+if {$reports ne ""} {
+  puts ""
+  foreach {run name title} {workload four_reads four-read two_reads two_reads two-read idle idle idle} {
+    if {$run in $given} {
+      set activity "file given for this run"
+    } elseif {[info exists ::env(POWER_REUSE)] && $::env(POWER_REUSE)} {
+      set activity "reused from an earlier call in $out"
+    } else {
+      set activity "simulated"
+    }
+    if {[llength $window($run)] == 3} {
+      lassign $window($run) open close cycles
+      append activity ", $cycles core cycles from $open ps"
+    }
+    set share [expr {$figure($run,pins) > 0 ? 100.0 * $figure($run,annotated) / $figure($run,pins) : 0.0}]
+
+    set path $reports/mrd_power_$name.rpt
+    set stream [open $path w]
+    puts $stream "Power of mrd in the $title run, at TT"
+    puts $stream ""
+    puts $stream [format "%-22s %s" database $design]
+    puts $stream [format "%-22s %s" "database sha256" $::env(POWER_DESIGN_SHA256)]
+    puts $stream [format "%-22s %s" parasitics $figure($run,parasitics)]
+    puts $stream [format "%-22s %s" activity $activity]
+    puts $stream [format "%-22s %.1f%% of %d" "annotated pins" $share $figure($run,pins)]
+    puts $stream ""
+    puts $stream [format "%-22s %10s" "STANDARD CELLS" mW]
+    foreach {label key} {internal internal_mw switching switching_mw leakage leakage_mw total cells_mw} {
+      puts $stream [format "%-22s %10.3f" $label $figure($run,$key)]
+    }
+    puts $stream ""
+    puts $stream [format "%-22s %10s" "STANDARD CELLS BY UNIT" mW]
+    foreach {unit power} $units($run) {
+      puts $stream [format "%-22s %10.3f" $unit $power]
+    }
+    puts $stream ""
+    puts $stream [format "%-22s %10s" SRAMS mW]
+    puts $stream [format "%-22s %10.3f" total $figure($run,macro_mw)]
+    puts $stream "An estimate, since the kit's fakeram_256x64 model is an abstract one."
+    puts $stream ""
+    puts $stream [format "%-30s %9s %8s %8s" RATIOS measured limit verdict]
+    foreach {label ratio_run limit} [list idle/four-read idle $idle_limit two-read/four-read two_reads $two_reads_limit] {
+      set ratio $ratios($ratio_run)
+      puts $stream [format "%-30s %8.1f%% %7s%% %8s" "$label cell power" $ratio $limit \
+        [expr {$ratio <= $limit ? "pass" : "FAIL"}]]
+    }
+    foreach note $notes {
+      puts $stream "   $note"
+    }
+    puts $stream ""
+    puts $stream $verdict_line
+    close $stream
+    puts "Hand-off report of the $run run: $path"
+  }
+}
+
+puts ""
+puts $verdict_line
 exit $status
