@@ -36,7 +36,7 @@ proc clock_leaf_figures {sinks} {
   return [list $slew $arrival]
 }
 
-proc resize_clock_leaves {sizes slew_limit latency_limit {interior 0}} {
+proc resize_clock_leaves {sizes slew_limit latency_limit {pattern *} {interior 0}} {
   set block [ord::get_db_block]
   set db [ord::get_db]
   set wide [$db findMaster BUFx12_ASAP7_75t_R]
@@ -44,7 +44,7 @@ proc resize_clock_leaves {sizes slew_limit latency_limit {interior 0}} {
   # LEAVES AND THEIR FIGURES WITH BUFx12
   set leaves {}
   foreach inst [$block getInsts] {
-    if {[$inst getMaster] ne $wide} {
+    if {[$inst getMaster] ne $wide || ![string match $pattern [$inst getName]]} {
       continue
     }
     set sinks [clock_leaf_sinks $inst $interior]
@@ -56,7 +56,11 @@ proc resize_clock_leaves {sizes slew_limit latency_limit {interior 0}} {
     set before($inst) [clock_leaf_figures $sinks]
   }
   if {![llength $leaves]} {
-    error "no clock leaf buffers found"
+    if {$pattern eq "*"} {
+      error "no clock leaf buffers found"
+    }
+    puts "Clock leaves named $pattern: none"
+    return
   }
 
   proc within {inst} {

@@ -304,11 +304,13 @@ estimate_parasitics -placement
 read_sdc $::env(CLOCK_TREE_SDC)
 
 # LEAF BUFFERS
-# Sizes, sink slew and arrival limits of flow/clock_leaves.tcl. Smaller leaves load their parents
+# Sizes, sink slew and arrival limits of flow/clock_leaves.tcl; 50 ps of slew at the slow corner
+# leaves room under sign-off's 60 ps at TT for the routed wires. Smaller leaves load their parents
 # less, so on run v7's placement most registers came earlier, by up to 65 ps; the port steps below
 # and the repair after them work on the tree as it now is. The step stops at the leaves: resizing
 # the buffers above them as well moved arrivals by up to 223 ps.
-resize_clock_leaves {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R} 45.0 8.0
+set leaf_sizes {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R}
+resize_clock_leaves $leaf_sizes 50.0 8.0
 estimate_parasitics -placement
 read_sdc $::env(CLOCK_TREE_SDC)
 
@@ -423,6 +425,13 @@ for {set round 1} {$round <= 2} {incr round} {
   incr raised_total [dict size $raised]
 }
 
+estimate_parasitics -placement
+read_sdc $::env(CLOCK_TREE_SDC)
+
+# LEAVES OF THE PORT STEPS
+# The late-port step adds BUFx12 leaves, sized here like the others but with 3 ps of arrival to
+# spare, so that the port registers stay where the step put them.
+resize_clock_leaves $leaf_sizes 50.0 3.0 port_leaf*
 estimate_parasitics -placement
 read_sdc $::env(CLOCK_TREE_SDC)
 
