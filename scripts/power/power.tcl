@@ -123,6 +123,16 @@ set power [sta::design_power [sta::cmd_scene]]
 lassign [lrange $power 0 3] total_internal total_switching total_leakage total
 lassign [lrange $power 16 19] macro_internal macro_switching macro_leakage macro
 
+# POWER OF EACH CELL
+# Name, cell, then internal, switching, leakage and total power in watts, for scripts/power/breakdown.py
+set stream [open $::env(POWER_OUT)/instances.txt w]
+foreach cell [get_cells *] {
+  if {[get_property $cell liberty_cell] ne ""} {
+    puts $stream "[get_full_name $cell] [get_property $cell ref_name] [lrange [sta::instance_power $cell [sta::cmd_scene]] 0 3]"
+  }
+}
+close $stream
+
 # POWER BY UNIT
 # SRAMs, clock buffers and gates, hold buffers, and the rest by the top-level instance that they
 # belong to
