@@ -385,7 +385,11 @@ What was not checked here
   no devices. The kit has no antenna rules.
 * Power comes from a simulation without cell delays, so it leaves out glitch power.
 * Scan capture (``test_mode`` at 1 and ``scan_en`` at 0) is not a timed mode. Only the functional
-  and the shift mode were signed off.
+  and the shift mode were signed off, and both hold ``scan_en`` by case analysis. Its fall to the
+  scan muxes and clock gates was timed by hand on run v7 (runs/signoff.rst, "Scan enable in the shift
+  mode"): with ``scan_en`` settled 3,000 ps after the clock edge at the port, the last pin has 4.3 ns
+  to spare at SS before the next edge at 100 MHz. The tester must settle ``scan_en`` within that
+  budget.
 * The drop is static, at the assumed pillar array, and does not include the chip's own drop.
 * One target is missed and stands in ``signoff/pending``: two-read standard-cell power is 65.9% of
   four-read power against 65%.

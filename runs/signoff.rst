@@ -473,3 +473,29 @@ Own checks in the same ``make signoff``: views, floorplan check, supply shorts (
 flops, 1,309 shifts) pass. ``make power`` fails on two reads, 65.9% of the four-read 15.064 mW
 (idle 6.2%, limit 15%), against 65.8% on v6; it is the one part of the command that fails, and it
 stays in ``signoff/pending``.
+
+Scan enable in the shift mode
+-----------------------------
+
+Both modes hold ``scan_en`` by case analysis (0 in ``func``, 1 in ``shift``), so its fall before a
+capture edge, through its buffer tree to about 7,400 scan-mux select pins and 268 clock-gate test
+enables, is timed in neither. It was timed by hand with OpenSTA (one thread) on v7's
+``6_final.odb`` with ``6_final.spef``, using a copy of ``constraints/mrd_shift.sdc`` without the case
+analysis on ``scan_en`` and with an input delay on it of 3,000 ps (the scan inputs' budget) against
+the mean clock arrival:
+
+* 7,698 new endpoints (7,430 flops, 76 of them on ``ring_clk``, and 268 clock-gate enables);
+* setup +4,616 ps at SS and +5,554 ps at FF to the ``core_clk`` pins; hold +55.9 ps at SS and
+  +17.8 ps at FF; the tree from the port to the last pin takes about 2.0 ns at SS;
+* every other shift-mode figure unchanged (setup +925.2 ps at SS, hold +6.5 ps at FF), no endpoint
+  lost, no existing slack worse by more than 3.8 ps.
+
+The copy cannot be the signed-off SDC. The 76 ``ring_clk`` pins then fall under the crossing bound
+from ``core_clk`` to ``ring_clk`` (``set_max_delay 1111`` in ``constraints/mrd_common.sdc``), which
+they miss by 4,016 ps at SS, and the exception that would give them the test period
+(``set_max_delay 10000 -from scan_en -to ring_clk``, +4,270 ps at SS) breaks the specification's bar
+of at most 1.111 ns on any ``set_max_delay`` in the shift mode (``signoff run --only timing`` on v7:
+``limits/shift: set_max_delay: 10 (at most 1.111)``). A ``set_false_path`` there leaves the crossing
+unbounded, which sign-off's ``constrained`` check rejects. So the constraint stays as it was, and
+what the tester must meet is written in the integration notes: ``scan_en`` settled within 3,000 ps
+of the clock edge leaves the block more than 4 ns before the next edge at 100 MHz.
