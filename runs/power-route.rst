@@ -265,3 +265,112 @@ and propagated clocks, standard cells only (mW: internal, switching, leakage, to
 v7's tree differs from v6's in 15 new leaf buffers, 16 taken out (two of them new), four delay buffers and two clock
 gates at ICGx3; four-read power rose from 15.027 to 15.064 mW and the ratio from 65.8% to 65.9%.
 Nothing was tried on the ratio in this run.
+
+Where two-read power goes, on run v7
+------------------------------------
+
+The power of every cell in the two-read and four-read runs of v7's ``make power`` (``6_final`` with
+its SPEF, v7's own activity, TT), grouped by ``scripts/power/breakdown.py``. mW; int and sw are
+internal and switching power, the total adds leakage:
+
+.. code-block:: text
+
+   group                          cells   2R int   2R sw   2R mW   4R int   4R sw   4R mW  2R/4R
+   u_branch_metric logic          12309    1.031   1.153   2.197    1.840   2.002   3.852   0.57
+   clock buffers, clkbuf           1169    0.860   0.706   1.567    1.158   0.922   2.081   0.75
+   u_whiten logic                  7152    0.439   0.436   0.886    1.019   0.972   2.001   0.44
+   u_branch_metric registers        586    0.509   0.124   0.633    0.839   0.212   1.051   0.60
+   u_noise_estimator logic        16812    0.243   0.299   0.561    0.348   0.435   0.800   0.70
+   u_survivor registers             412    0.640   0.116   0.756    0.641   0.117   0.758   1.00
+   u_acs logic                     2128    0.369   0.327   0.698    0.396   0.355   0.752   0.93
+   u_noise_estimator registers     4747    0.343   0.020   0.364    0.670   0.038   0.709   0.51
+   clock buffers, delaybuf           80    0.337   0.119   0.456    0.337   0.119   0.456   1.00
+   u_whiten registers               234    0.108   0.020   0.128    0.325   0.070   0.395   0.32
+   u_survivor logic                1440    0.188   0.171   0.361    0.193   0.175   0.369   0.98
+   hold buffers                    1415    0.072   0.078   0.150    0.127   0.150   0.277   0.54
+   u_acs registers                   99    0.143   0.063   0.206    0.146   0.068   0.214   0.96
+   clock buffers, leaf_split         19    0.067   0.033   0.100    0.067   0.033   0.100   1.00
+   (smaller groups left out; clock gates 0.07 mW in all)
+   standard cells: two reads 9.922 mW, four reads 15.064 mW, ratio 65.9%
+
+The branch metrics' logic split by the registers that it feeds (``scripts/power/cone.tcl``):
+
+.. code-block:: text
+
+   logic feeding                  cells   2R mW   4R mW
+   lane 0 term registers           2989   0.946   0.946
+   lane 1 term registers           2908   0.909   0.909
+   lane 2 term registers           2544   0.003   0.770
+   lane 3 term registers           2836   0.004   0.811
+   pattern sums (out_bm)           1864   0.376   0.552
+
+The unused lanes draw nothing: their whitened samples hold still, so their squares do not switch,
+and their term registers are gated. The unit's 57% is two lanes of four plus the pattern sums,
+which run at every position in both modes. The same holds in the whitening (its products of unused
+lanes are isolated and gated, 44%) and in the estimator (its product and cross-product registers at
+31% and 32%). In the two-read activity none of the 1,389 registers of lanes 2 and 3 in the branch
+metrics, whitening, estimator, window buffer and input stream changes its output once; what keeps the ratio above 65% is what runs at the full rate in both
+modes: the survivor (1.12 mW) and ACS (0.90 mW), the pattern sums, and the clock tree, whose
+BUFx12 buffers are the tree builder's one size. The 65 delay buffers alone take 0.456 mW in both
+modes, and the 518 dummy loads 0.044 mW of their own plus the switching of their pin capacitance.
+
+Three changes to the tree follow from this, each tried first on v7's database with v7's activity
+(power analysis only, the same SPEF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - change on v7's final database
+     - two reads (mW)
+     - four reads (mW)
+     - ratio
+   * - none (v7 as signed off)
+     - 9.922
+     - 15.064
+     - 65.9%
+   * - 52 inner delay buffers made BUFx2
+     - 9.733
+     - 14.876
+     - 65.4%
+   * - and the 518 dummy loads taken off
+     - 9.660
+     - 14.778
+     - 65.4%
+   * - and every BUFx12 leaf made BUFx6f
+     - 9.318
+     - 14.332
+     - 65.0%
+   * - and every BUFx12 leaf made BUFx4f
+     - 9.180
+     - 14.150
+     - 64.9%
+
+Resizing every leaf ignores slew and skew, so the flow's step (``flow/clock_leaves.tcl``, run in
+``flow/post_cts.tcl``) takes each leaf to the smallest size that keeps its sinks' slew and arrival
+within limits. A shared saving s lowers the ratio by about 0.35 s / P4, so the leaves have to carry
+most of it; that is why the last two rows were tried before the flow step was written.
+
+Run v8: the tree's power in the flow
+------------------------------------
+
+Run v8 (the Makefile's default variant ``base``) builds the tree of v7 with the three changes in
+``flow/post_cts.tcl``: the dummy loads taken out, the inner delay buffers made BUFx2, and the leaves
+sized down. On v7's placement (the same placement as v8's, bit for bit) the clock-tree stage at four
+threads resized 896 of 911 leaves (195 BUFx2, 255 BUFx3, 330 BUFx4f, 116 BUFx6f), sink slew at most
+50.0 ps at the slow corner, arrivals moved by -64.7 to +7.3 ps; timing after the stage's repair was
+-1.8 ps of setup at SS and +6.9 ps of hold at FF (v7: +0.8 and +9.2). ``make power`` on that
+database, with placement estimates of the wires:
+
+.. code-block:: text
+
+   run          internal  switching    leakage      cells
+   workload        7.902      6.207      0.052     14.161
+   two_reads       5.127      3.998      0.058      9.183
+   idle            0.304      0.293      0.067      0.665
+   two-read/four-read cell power      64.8%      65%     pass
+   idle/four-read cell power           4.7%      15%     pass
+
+A first version of the leaf step, held to 45 ps of sink slew, resized 880 leaves and gave 64.9%
+(four reads 14.207 mW, two reads 9.221 mW) on the same database; the step's own leaves of the
+late-port step and the limit of 50 ps took the rest. The routed figures of v8 follow in its own
+section below.
