@@ -50,7 +50,7 @@ VT_INPUTS := $(RESULTS)/5_4_eco.odb $(RESULTS)/5_1_grt.sdc $(DESIGN_CONFIG) flow
 FINAL_INPUTS := $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(DESIGN_CONFIG) flow/finish.mk flow/final_report.tcl \
   flow/final_timing.tcl
 
-.PHONY: all synth floorplan place cts route final image report clock-report port-skew check-supply check-floorplan flow-checks ci-flow clean-flow FORCE
+.PHONY: all synth floorplan place cts route final image report clock-report port-skew check-supply check-floorplan flow-checks ci-flow clean-flow lane-gating FORCE
 all: place
 
 $(STAMPS)/synth.hash: FORCE
@@ -177,6 +177,11 @@ check-floorplan:
 	$(ORFS) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_2 CHECK_STAGE=2_floorplan || status=1; \
 	$(ORFS) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_3 CHECK_STAGE=3_place || status=1; \
 	exit $$status
+
+# No clock edge at an unused lane's gates, on the RTL: a check that sign-off's bench, which sees only
+# the ports, cannot make (scripts/lane_gating.sh)
+lane-gating:
+	scripts/lane_gating.sh
 
 # Each set of constraints is checked, and the target fails if any failed
 flow-checks:
