@@ -117,3 +117,47 @@ took 4.5 s against 4.4 s of wall time. Coverage already passed by a wide margin,
 added for it, and CI now runs the coverage check with lock, design, bench and mutants. The checks
 run side by side, and the whole run took about as long as the mutants alone. We have not timed a
 CI run with it.
+
+Lane gating
+-----------
+
+Sign-off's mutant run leaves two mutants alive (96.7% of all, 95% of control): the noise
+estimator's cross-product pair (3,2) counting whatever lanes are used, and the whitening's row 0
+output register clocked at every position. Both give the same outputs at the ports, because an unused
+lane's operands are zero and the extra edges load the same values, yet both break the specified
+clock gating of unused lanes. Sign-off's bench may not look inside the design (a probe of
+``dut.u_whiten`` in ``tb/mrd_tb.sv`` failed its ``design`` check as ``bench/inside``), so the check
+is a harness of its own around the unchanged bench, as the power and scan harnesses are:
+``tb/harness/mrd_lane_gate_harness.sv``, built and run by ``scripts/lane_gating.sh``
+(``make lane-gating``). It watches 122 lane and lane-pair clock gates in the input stream, window
+buffer, whitening, branch metrics and noise estimator. From the first position of a sector that
+leaves a lane unused until the next sector, each such gate may pass one edge (the load of zero at
+the first position; none in the estimator after its clear), reset and clear edges aside. A run in
+which no sector leaves a lane unused fails, since it checked nothing.
+
+Verilator, one thread, the bench tests ``masks`` and ``two_reads`` (about 5 minutes to build and
+run both):
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - ``masks``
+     - ``two_reads``
+   * - as committed
+     - pass, 34 gates checked, at most 1 edge in a sector
+     - pass, 67 gates checked, at most 1 edge
+   * - pair (3,2) enable held open
+     - pass
+     - **fail**: estimator product (3,2), 4,096 edges in a sector
+   * - whitening row 0 gate held open
+     - **fail**: row 0 output, 1,500 edges in a sector with lane 0 unused
+     - pass
+
+The bench itself passed in all four mutant runs. ``tests/faults/lane_gating_faults.sh`` plants both
+mutants in copies of the RTL and requires the check to pass on the design and to fail on each; CI
+runs it. Sign-off's own mutant figures are unchanged (the two still count as survivors there),
+since its mutants are judged by its bench alone.
+
+Not covered: no test case leaves lane 0 or lane 1 unused in a counted sector, so the estimator's 40
+gates of those lanes are never in a window and are not checked.
