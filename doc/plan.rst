@@ -165,8 +165,9 @@ stable while the other side sees the level. Each crossing path is bounded by one
 Clock tree
 ~~~~~~~~~~
 
-Each clock has one tree of ``BUFx12`` from its port to the leaves, built by the tree builder with
-sink clusters at most 20 um across. The clock gates stand inside the tree at two levels at most (see
+Each clock has one tree built by the tree builder with sink clusters at most 20 um across, of
+``BUFx12`` from its port to the leaves until the steps below size the leaves and the inner delay
+buffers down. The clock gates stand inside the tree at two levels at most (see
 Power). Run v7 has 268 of them, 77 at the first level and 191 at the second, 266 ``ICGx1`` and two
 ``ICGx3``. The builder takes each gate's own subtree as its insertion delay and pads the shallower
 branches with delay buffers to match. Steps of our own then follow, before timing repair:
@@ -179,9 +180,17 @@ branches with delay buffers to match. Steps of our own then follow, before timin
   whose clock slew exceeds 45 ps at SS on placement estimates is split along its wider side until
   each group is at most 20 um across, and each further group gets a copy of the buffer, fed from the
   same net, so every register keeps its number of stages to the root.
+* Dummy loads. The builder's dummy loads, which only even out its leaves' capacitance, are taken
+  off (518 on v7's placement), since they cost clock power in every mode.
 * Padding below the median. The builder's estimate of a gated subtree is too long, so ungated and
   shallow registers come late. A delay buffer is taken out, from the root down, while every register
-  below it stays at or above the median latency at SS.
+  below it stays at or above the median latency at SS. A delay buffer that drives only the next one
+  of its chain becomes ``BUFx2``, which keeps the chain's delay within -36 to +9 ps.
+* Leaf sizes. Each leaf buffer takes the smallest of ``BUFx2``, ``BUFx3``, ``BUFx4f`` and ``BUFx6f``
+  that keeps the clock slew at each of its sinks within 50 ps at SS and their arrival no more than
+  8 ps later than with ``BUFx12``; the leaves that the port step adds below follow with 3 ps. The
+  leaves run at the full clock rate in every mode, and this is what brings two-read power under 65%
+  of four-read power (runs/power-route.rst).
 * Port registers. Sign-off holds each register at a port to within 5% of its clock's period (55.6 ps
   on ``core_clk``) of the mean arrival of all registers of that clock, the reference of the port
   budgets. A ``core_clk`` port register more than 40 ps early gets one ``BUFx12`` on its own clock
@@ -282,14 +291,19 @@ point only along their own length. Each SRAM stripe is joined to every strap of 
 crosses it by a stack as wide as the strap, whose V5 level gets rows of cuts after the grid is
 built, because the platform's rule gives it a single cut.
 
-Three steps on the routed database complete the grid (ECO stages, below):
+Two steps after pdngen, in the floorplan itself (``flow/pdn_straps.tcl``), complete the grid, so
+that the floorplan's database already passes the supply-short and grid checks:
 
 * The M9 straps grow from 1.6 to 2.0 um, the widest that the rules allow, with 1.0 um kept within a
-  pair. Drawn at 2.0 um in the floorplan, the channel's pair fills the channel and pdngen cannot
-  repair the channel's rails.
+  pair. Drawn at 2.0 um by pdngen, the channel's pair fills the channel and pdngen cannot repair the
+  channel's rails.
 * Each M8 strap is cut around every stack of the other net with 0.2 um to spare, since pdngen draws
-  the straps whole over those stacks and would short the two supplies.
-* Supply shapes that the cut leaves unconnected are taken off.
+  the straps whole over those stacks and would short the two supplies. Where an end piece of a strap
+  would be left joined to the rest of its net only through the cut, the other net's stacks in its way
+  go instead (76 of 5,369 stacks), so that the mesh's edge straps stay joined.
+
+Up to run v7 these steps ran on the routed database, with a further stage that took off the pieces
+the cut left unconnected.
 
 The first drop analysis, on the earlier grid of pairs every 10.8 um, gave 27.96% on VDD and 7.88% on
 VSS. The run record of the power grid follows the causes. On run v7 at commit bea1b0c, sign-off gave
@@ -313,11 +327,11 @@ scan input that drives nothing when the ports are buffered gets its own buffer a
 Routing and ECO stages
 ----------------------
 
-The global router holds back 50% of M2, 40% of M3, 25% of M4 and 15% of M5 to M7, where the platform
+The global router holds back 50% of M2, 40% of M3, 25% of M4, 15% of M5 and M7 and 10% of M6, where the platform
 holds back 25% of every layer, so that long connections climb and the pin-access layers keep room.
 The placer's target density of 0.56 stays a little above the utilization after placement for the
 same reason. The detailed router runs seven passes and writes its database even when a few
-violations remain. Four stages then work on the routed database, so that the placement and route
+violations remain. Three stages then work on the routed database, so that the placement and route
 stay as they are:
 
 .. list-table::
@@ -326,28 +340,28 @@ stay as they are:
 
    * - stage
      - what it does
-   * - route and grid
-     - Takes supply shapes off the signal layers, widens the M9 straps, adds the V5 rows of the
-       SRAM stacks and cuts the M8 straps around the other net's stacks. Routing the nets that the
-       router's violations name again is left out unless make's command line asks for it.
+   * - route
+     - Routes the nets that the router's violations name again, only when make's command line asks
+       for it; otherwise it places the fillers and passes the route on.
    * - timing
      - Extracts the route for each corner, then mends slew (a net with more than 24 loads is split
        under ``BUFx10`` buffers, other drivers are sized up), brings port registers back within
-       48 ps of the mean arrival, as the tree stage does, and repairs setup and hold. The nets whose
-       pins changed, and those that the router's last violations name, lose their wires and are
-       routed again in a router process of its own, which retries when the router stops on a pin
-       without access. It goes on only with at most ten router violations.
+       48 ps of the mean arrival, as the tree stage does, and repairs setup and hold to a margin of
+       10 ps of setup and 8 ps of hold on its own estimate, failing if that estimate is negative.
+       The nets whose pins changed, those that the router's last violations name, and those whose
+       wire ends on a routing-grid line inside their own pin (the cause of the router's stops on a
+       pin without access on v6 and v7) lose their wires and are routed again in a router process
+       of its own, which retries when the router still stops there. It goes on only with at most ten
+       router violations.
    * - threshold voltage
      - Gives cells on the worst setup path at SS their SLVT twin, whose outline, pins and metal
        obstructions are checked equal, so no wire moves. A swap stays only if hold at both corners
        stays at or above the smaller of 3 ps and its value before the swap. The stage stops at 3 ps
        of setup slack.
-   * - supply islands
-     - Takes off grid shapes that the M8 cut left without a connection.
 
-On run v7 the route left four violations against a VDD stack. The timing stage added 34 hold
-buffers, routed the changed nets again without a violation and read -2.2 ps of setup at SS, and the
-threshold-voltage stage took two cells to SLVT for +4.6 ps.
+On run v7 the route left four violations against a VDD stack. The timing stage, which then repaired
+only to zero, added 34 hold buffers, routed the changed nets again without a violation and read
+-2.2 ps of setup at SS, and the threshold-voltage stage took two cells to SLVT for +4.6 ps.
 
 Budgets
 -------
