@@ -94,14 +94,14 @@ In this order, each from the run records:
 | folder | content |
 |---|---|
 | rtl/ | SystemVerilog RTL, one module a file, top `mrd` |
-| tb/ | self-checking testbench `mrd_tb`, four-state reset check, harnesses for power and scan, simulation models of the kit's clock gate and SRAM |
+| tb/ | self-checking testbench `mrd_tb`, four-state reset check, harnesses for power, scan and lane gating, simulation models of the kit's clock gate and SRAM |
 | model/ | bit-exact reference model, signal source and case generator |
 | tests/cases/ | test inputs and expected outputs written by `model/gen_cases.py` |
 | constraints/ | SDC for the modes `func` and `shift` |
 | flow/ | flow configuration and the floorplan, pin, power grid, scan and placement scripts |
-| scripts/ | the project's own checks: floorplan, flow constraints, power, SLVT share, scan shift, four-state reset |
+| scripts/ | the project's own checks: floorplan, flow constraints, power and its breakdown, SLVT share, scan shift, lane gating, four-state reset |
 | signoff/ | sign-off configuration, the specification's limits and the open items |
-| doc/ | plan, interface specification, design review |
+| doc/ | plan, interface specification, integration notes, design review |
 | runs/ | table of runs and records of the decisive ones |
 
 ## Tools
@@ -114,13 +114,15 @@ the design. Only `signoff run` giving SIGNOFF PASS signs the design off.
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the CI test, about 40 minutes: model self-check, case regeneration, signoff lock, design, bench, coverage and mutants, four-state reset check and its deliberate faults, flow through placement with its checks and `signoff run --early` |
+| `bash .ci/run` | the CI test: model self-check, case regeneration, signoff lock, design, bench, coverage and mutants, four-state reset check and its deliberate faults, lane-gating check and its deliberate faults, flow through placement with its checks and `signoff run --early` |
 | `make place` | synthesis, floorplan and placement into build/flow |
 | `make ci-flow` | `make place`, the flow's checks, the floorplan check and `signoff run --early` |
-| `make cts`, `make route`, `make final` | clock tree and repair; global route, detailed route, the route and grid ECO, the timing ECO (slew, port-register skew, hold, and the router's last violations), the threshold-voltage ECO (SLVT twins on the worst setup path, no rerouting) and the supply-islands stage; fill, extraction and GDS |
-| `make views` | hand-off views of the final database: GDS, LEF with the L outline, Liberty for the slow and the fast corner, netlist, SPEF, SDC per mode, and their check |
-| `make signoff` | everything through GDS, the views, `signoff run signoff/mrd.toml` in full and the project's own checks (floorplan, supply shorts, power, SLVT share, scan shift); fails unless every part passes |
-| `make power` | standard-cell power of the three bench runs on the final database with its SPEF, with the idle and two-read ratios and the power of each unit |
+| `make cts`, `make route`, `make final` | clock tree (dummy loads off, small inner delay buffers, leaf buffers sized down) and repair; global route, detailed route, the route ECO (the router's last violations, only on request), the timing ECO (slew, port-register skew, setup and hold to a margin of 10 and 8 ps, and the rerouting of the changed nets) and the threshold-voltage ECO (SLVT twins on the worst setup path, no rerouting); fill, extraction and GDS |
+| `make views` | hand-off views of the final database: GDS, LEF with the L outline, Liberty for the slow and the fast corner, netlist, SPEF, SDC per mode, and their check, which leaves out the power reports |
+| `make power` | standard-cell power of the three bench runs on the final database with its SPEF, with the idle and two-read ratios and the power of each unit and each cell; writes the three power reports into the views folder (`POWER_ARGS=--reuse` takes the activity of an earlier call) |
+| `make check-views` | the views and the three power reports, all from the same database |
+| `make signoff` | everything through GDS, then `signoff run signoff/mrd.toml` in full beside the views, the project's own checks (floorplan, supply shorts, power, SLVT share, scan shift) and last `check-views`; fails unless every part passes |
+| `make lane-gating` | no clock edge at an unused lane's gates, on the RTL, in a harness around the bench (`tests/faults/lane_gating_faults.sh` adds two planted faults that it must catch) |
 | `make vt-share` | SLVT share against 25% |
 | `make scan-shift`, `make scan-shift-fault` | shift simulation through every scan chain of the final netlist, and the same with one chain opened, which must fail |
 | `make bumps` | flip-chip feed points on the M9 straps for sign-off's IR analysis |
