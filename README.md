@@ -19,6 +19,12 @@ NUM_CORES=14 SIGNOFF_ARGS=--record`, first at commit 90dfc20 (sign-off then fail
 ps at SS) and then, for the ECO stage and the stages after it, at commit bea1b0c; stage inputs are
 hashed by content, so one `make signoff` at bea1b0c or later rebuilds it.
 
+Since run v7 the specification's limits changed (the outline became a goal of at most 23,100 um2,
+and static IR drop takes each SRAM at its Liberty power alone), and the clock tree, the grid and the
+timing ECO changed (runs/power-route.rst, runs/route.rst). Run v8, the Makefile's default variant,
+carries those changes; until its record lands, the figures here are v7's, judged under the earlier
+limits.
+
 The RTL is frozen at commit 413f165 (doc/plan.rst, "RTL freeze"): a later RTL change needs a reason
 from a report, a review or a failing test, and the plan lists each one with it. This run changed no
 RTL.
