@@ -709,3 +709,55 @@ database that is 158 nets (125 signal, 33 clock), found in 6 s, with ``_00177_``
 of them have 2 nm or less of the pin beyond the line, all SI pins. The retry after a DRT-1231
 stays. The full ECO route with the rule was not run, so whether its first attempt now runs through
 on the whole die is to be seen in the next full run.
+
+Run v8: the tree's power, the grid in the floorplan and the ECO's margins
+-------------------------------------------------------------------------
+
+Run v8 is the Makefile's default variant (``base``), built from an empty build folder at 14 threads
+(the count that the Makefile now fixes): synthesis and placement at commit 8e0ee6a, which gave
+databases equal bit for bit to v7's; the floorplan, with the grid completed there, and everything
+after it at commit c48c1d7 and the commits up to 2b2f7bd, whose inputs are those of 98f5abc.
+
+* Clock tree (runs/power-route.rst, "Run v8: the tree's power in the flow"): 518 dummy loads taken
+  out, 52 inner delay buffers made BUFx2, 896 of 911 leaves sized down and 8 of the late-port step's
+  own leaves too; 1,249 hold buffers (v7: 1,364). After the stage's repair: -1.8 ps of setup at SS,
+  +6.9 ps of hold at FF, on placement estimates.
+* Global route: one overflow on M6 with the adjustment of 0.15 there (GRT-0116, the stage stops),
+  none with 0.10 (M6 10.9% used). Setup -5.0 ps at SS, hold +10.3 ps at FF; 501,529 um.
+* Detailed route: 77 minutes, 2 violations after the last pass (v7: 4), on a clock net of the
+  estimator and one signal net.
+* Timing ECO: extracted slack before repair +11.0 ps of setup at SS and +4.1 ps of hold at FF. The
+  repair, to 10 ps of setup and 8 ps of hold, added six hold buffers and read +11.0 ps and +9.6 ps on
+  its estimate. The router took the 13 changed nets, the 2 nets of the markers and 145 nets whose
+  wire ends on a gcell line inside their own pin; its first attempt ran through in 52 minutes
+  (violations 2,795, 1,965, 1,923, 2, 2, 2, 0), with no DRT-1231. After the route: +11.7 ps of
+  setup at SS, +13.7 ps of hold at SS and +9.6 ps at FF.
+* Threshold-voltage ECO: nothing to do (0 swaps, target 3 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - v7 (bea1b0c)
+     - v8 (98f5abc)
+   * - routed setup at SS before the threshold-voltage ECO (sign-off)
+     - -2.2 ps
+     - +11.7 ps
+   * - setup at SS at sign-off
+     - +4.6 ps (two SLVT swaps)
+     - +11.7 ps (no swap)
+   * - hold at FF at sign-off
+     - +6.5 ps
+     - +9.6 ps
+   * - router violations after the detailed route / after the ECO
+     - 4 / 0
+     - 2 / 0
+   * - ECO router attempts
+     - 2 (the first stopped on DRT-1231)
+     - 1
+   * - wire, vias (sign-off)
+     - 402,005 um, 641,980
+     - 400,937 um, 640,102
+   * - placed cells, cell area (sign-off)
+     - 58,786, 8,161 um2
+     - 58,112, 7,985 um2
