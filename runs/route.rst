@@ -714,9 +714,11 @@ Run v8: the tree's power, the grid in the floorplan and the ECO's margins
 -------------------------------------------------------------------------
 
 Run v8 is the Makefile's default variant (``base``), built from an empty build folder at 14 threads
-(the count that the Makefile now fixes): synthesis and placement at commit 8e0ee6a, which gave
-databases equal bit for bit to v7's; the floorplan, with the grid completed there, and everything
-after it at commit c48c1d7 and the commits up to 2b2f7bd, whose inputs are those of 98f5abc.
+(the count that the Makefile now fixes), stage by stage as the commits landed: synthesis at e895a5a
+(the same netlist as v7's); floorplan, placement and clock tree at c48c1d7 with the tree scripts of
+66056af; global route and the stages after it at 2b2f7bd. ``make final`` and then ``make signoff``
+at 98f5abc found every stage's inputs unchanged and rebuilt nothing, so the stamps show that the
+database is the one those commits build.
 
 * Clock tree (runs/power-route.rst, "Run v8: the tree's power in the flow"): 518 dummy loads taken
   out, 52 inner delay buffers made BUFx2, 896 of 911 leaves sized down and 8 of the late-port step's
