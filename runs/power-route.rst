@@ -355,11 +355,11 @@ Run v8: the tree's power in the flow
 
 Run v8 (the Makefile's default variant ``base``) builds the tree of v7 with the three changes in
 ``flow/post_cts.tcl``: the dummy loads taken out, the inner delay buffers made BUFx2, and the leaves
-sized down. On v7's placement (the same placement as v8's, bit for bit) the clock-tree stage at four
-threads resized 896 of 911 leaves (195 BUFx2, 255 BUFx3, 330 BUFx4f, 116 BUFx6f), sink slew at most
+sized down. On v7's placement the clock-tree stage at four threads (a trial before the run) resized 896 of 911 leaves (195 BUFx2, 255 BUFx3, 330 BUFx4f, 116 BUFx6f), sink slew at most
 50.0 ps at the slow corner, arrivals moved by -64.7 to +7.3 ps; timing after the stage's repair was
--1.8 ps of setup at SS and +6.9 ps of hold at FF (v7: +0.8 and +9.2). ``make power`` on that
-database, with placement estimates of the wires:
+-1.8 ps of setup at SS and +6.9 ps of hold at FF (v7: +0.8 and +9.2). v8's own tree stage, on its
+placement database (whose floorplan carries the completed grid), gave the same counts and slacks.
+``make power`` on the trial's database, with placement estimates of the wires:
 
 .. code-block:: text
 
