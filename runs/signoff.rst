@@ -499,3 +499,68 @@ of at most 1.111 ns on any ``set_max_delay`` in the shift mode (``signoff run --
 unbounded, which sign-off's ``constrained`` check rejects. So the constraint stays as it was, and
 what the tester must meet is written in the integration notes: ``scan_en`` settled within 3,000 ps
 of the clock edge leaves the block more than 4 ns before the next edge at 100 MHz.
+
+Run v8
+------
+
+``make signoff SIGNOFF_ARGS=--record`` at commit 98f5abc, on run v8 (the Makefile's default variant
+``base``, 14 threads; runs/route.rst, "Run v8: the tree's power, the grid in the floorplan and the
+ECO's margins"), with the limits of the specification as they now stand: the outline as a goal of
+at most 23,100 um2 and static IR drop with each SRAM at its Liberty power alone. ``make final``
+found every stage up to date, so the command judged the database as the flow left it.
+
+Verdict: ``SIGNOFF PASS``, 28 checks pass; frozen, antenna, rebuilt, levels, faults and record are
+not applicable (record: the 16 figures were written to runs/signoff.csv, since the limits changed).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - v7 with the threshold-voltage ECO (bea1b0c)
+     - v8 (98f5abc)
+   * - setup at SS / TT / FF
+     - +4.6 / +274 / +367 ps
+     - +11.7 / +270.5 / +357.8 ps
+   * - hold at SS / TT / FF
+     - +23.3 / +12.8 / +6.5 ps
+     - +13.7 / +14.8 / +9.6 ps
+   * - shift setup at SS
+     - +925 ps
+     - +918.7 ps
+   * - worst setup path at SS
+     - ``u_window_buffer/gen_lane[0].sample[4]`` to ``u_whiten/g_row[1].g_column[0].value[16]``
+     - ``u_registers/gen_target[8].gen_lane[1].value[1]`` to ``u_branch_metric/g_lane[1].terms[57]``
+   * - clock-pin slew at TT (limit 60 ps)
+     - 37.0 ps
+     - 47.1 ps (``u_noise_estimator/g_pattern[5].g_lane[1].sum_register[0]``)
+   * - port skew at SS (limit 55.6 ps)
+     - 37.6 ps
+     - 34.8 ps
+   * - electrical: worst slew at SS, worst load
+     - 0.309 ns, 17.6 fF
+     - 0.286 ns, 17.3 fF (FF)
+   * - IR drop VSS / VDD (limit 3%)
+     - 2.94% / 1.85% (SRAMs at 5.06 mW)
+     - 2.27% / 1.87% (SRAMs at their Liberty power)
+   * - routing: violations, shorts, opens
+     - 0, 0, 0
+     - 0, 0, 0 of 58,470 signal nets
+   * - die area (goal at most 23,100 um2)
+     - 23,091 um2
+     - 23,091 um2
+   * - placed cells, cell area, utilization
+     - 58,786, 8,160.8 um2, 50.7%
+     - 58,112, 7,984.6 um2, 49.9%
+   * - wire, vias
+     - 402,005 um, 641,980
+     - 400,937 um, 640,102
+   * - power at TT on the workload, with the SRAMs
+     - 35.27 mW (SRAMs at Liberty plus 2.5 mW each)
+     - 24.26 mW (SRAMs 10.26 mW)
+   * - mutants, all and control
+     - 96.7%, 95%
+     - 96.7%, 95%
+
+DRC ran the kit's deck (258 rules) on 52 of the die's 256 windows, as before; which windows it drew
+was not looked at for this run. Equivalence proved 7,430 of 7,430 registers' next states equal to
+the synthesized netlist, and the gate-level simulations of both netlists passed every bench test.
