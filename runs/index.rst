@@ -259,6 +259,26 @@ end caps.
      - 0 (sign-off)
      - 8,161 (sign-off)
      - 58,786 (sign-off)
+   * - v8 global route (commit 2b2f7bd; tree power steps, grid in the floorplan)
+     - a new one, same netlist as v7
+     - global route
+     - -5.0
+     - -8.8
+     - +11.1 / +10.3
+     - 0 (1 on M6 before the M6 adjustment)
+     - n/a
+     - n/a
+     - n/a
+   * - v8 with the ECOs, signed off (commit 98f5abc): SIGNOFF PASS
+     - the same
+     - sign-off
+     - +11.7 (extracted)
+     - 0
+     - +13.7 / +9.6 (extracted)
+     - 0
+     - 2 (router), 0 after the ECO's reroute, 0 (sign-off)
+     - 7,985 (sign-off)
+     - 58,112 (sign-off)
 
 Area and cell figures of the runs from v3 on that are not marked "(sign-off)" come from ``make
 report`` on the global-routed and the final database; the slack of that report uses placement
@@ -275,6 +295,6 @@ Records of the runs that decided something:
 * ``review-faults.rst``: each high review finding's fix taken out, and the run that fails
 * ``route.rst``: the full detailed route that was stopped, and the one-pass route that followed
 * ``power-route.rst``: power after the clock tree, by unit, and the estimator's multiplexer
-* ``signoff.rst``: the first full sign-off run, on the one-pass route, those of runs v3 to v6, and
-  run v7, the first to pass
+* ``signoff.rst``: the first full sign-off run, on the one-pass route, those of runs v3 to v6,
+  run v7, the first to pass, and run v8, with the limits as they now stand
 * ``power-grid.rst``: the causes of the IR drop and the grid that came of them
