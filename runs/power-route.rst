@@ -374,3 +374,43 @@ A first version of the leaf step, held to 45 ps of sink slew, resized 880 leaves
 (four reads 14.207 mW, two reads 9.221 mW) on the same database; the step's own leaves of the
 late-port step and the limit of 50 ps took the rest. The routed figures of v8 follow in its own
 section below.
+
+Run v8, routed
+--------------
+
+``make power`` inside ``make signoff SIGNOFF_ARGS=--record`` at commit 98f5abc, on v8's
+``6_final`` with its SPEF and propagated clocks, standard cells only (mW: internal, switching,
+leakage, total):
+
+.. code-block:: text
+
+   workload        7.845      6.144      0.055     14.044
+   two_reads       5.086      3.958      0.061      9.105
+   idle            0.292      0.293      0.071      0.657
+   idle/four-read cell power           4.7%      15%     pass
+   two-read/four-read cell power      64.8%      65%     pass
+
+The ratio fell because two-read power fell, from 9.922 mW on v7 to 9.105 mW (-0.817 mW), with
+four-read power from 15.064 to 14.044 mW (-1.020 mW); the three workloads are as the plan defines
+them and as v7 ran them. ``scripts/power/breakdown.py`` on the same run, the groups that moved
+(mW at two reads / four reads, v7 then v8):
+
+.. code-block:: text
+
+   clock buffers, clkbuf       1.567 / 2.081   ->   1.084 / 1.418
+   clock buffers, delaybuf     0.456 / 0.456   ->   0.239 / 0.239
+   clock buffers, leaf_split   0.100 / 0.100   ->   0.047 / 0.047
+   hold buffers                0.150 / 0.277   ->   0.141 / 0.255
+   top logic (dummy loads)     0.256 / 0.444   ->   0.219 / 0.395
+
+The units' own logic and registers stay within 0.02 mW of v7's. The margin to the limit is 0.2
+points, about 0.02 mW at two reads; what holds the ratio near 65% is still the work that both modes
+share (the survivor, the ACS and the pattern sums, runs/power-route.rst, "Where two-read power goes,
+on run v7"), so a later change that adds power to both modes alike moves the ratio up by about 0.65
+of its share.
+
+The attempts on this target, each from a different cause: the estimator's registered read select
+(in the design since the freeze, 68.1% to 65.7% at global routing), the half-rate survivor
+(verified on its own branch and left out, since it would move the ratio by about 0.2 points), and
+the tree's power in every mode (dummy loads, delay buffers and leaf sizes, this run), which closed
+it.
