@@ -404,7 +404,7 @@ them and as v7 ran them. ``scripts/power/breakdown.py`` on the same run, the gro
    top logic (dummy loads)     0.256 / 0.444   ->   0.219 / 0.395
 
 The units' own logic and registers stay within 0.02 mW of v7's. The margin to the limit is 0.2
-points, about 0.03 mW at two reads; what holds the ratio near 65% is still the work that both modes
+points, about 0.024 mW at two reads; what holds the ratio near 65% is still the work that both modes
 share (the survivor, the ACS and the pattern sums, runs/power-route.rst, "Where two-read power goes,
 on run v7"), so power added to both modes alike moves the ratio up by about 0.35 times its share of
 four-read power, and power added at two reads alone by all of it.
