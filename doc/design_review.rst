@@ -49,33 +49,35 @@ or flow run that covers each finding.
      - Power runs are whole back-to-back sectors with the estimator on for 4,096 positions of each.
        Lane isolation and gating cut the fixed share.
      - power script on ``workload``, ``two_reads``, ``idle``, at placement and on the routed
-       database of run v7 at commit bea1b0c: idle 6.2%, two reads 65.9% against 65%, a miss listed
-       in ``signoff/pending``
+       database of run v8 at commit 98f5abc: idle 4.7%, two reads 64.8% against 65% (65.9% on v7,
+       closed by the clock tree's leaf, delay-buffer and dummy-load steps)
    * - R6
      - Isolation by input lane leaves an unused lane's row switching, seven multipliers instead of
        three at two reads.
      - medium
      - A product is live only when its row and column lanes are both used; an unused lane's
        whitened output is zero.
-     - bench ``two_reads``, ``masks``; two-read power run
+     - bench ``two_reads``, ``masks``; two-read power run; ``make lane-gating``, which counts clock
+       edges at unused lanes' gates and catches both surviving mutants
    * - R7
      - The ACS budget left out setup time and derates.
      - medium
      - Budgets are slack in the full sign-off setup: at least -55 ps after placement, positive at
        sign-off.
-     - placement timing report at SS (run place-4: +60.2 ps); sign-off of run v7 at commit
-       bea1b0c, setup +4.6 ps at SS
+     - placement timing report at SS (run place-4: +60.2 ps); sign-off of run v8 at commit
+       98f5abc, setup +11.7 ps at SS without a threshold-voltage swap
    * - R8
      - Straps on M5 and M6 take a fifth of two signal layers.
      - medium
      - M1 and M2 rails and an M8 and M9 mesh joined by via stacks, nothing on M3 to M7.
-     - floorplan check (passes); sign-off of run v7 at commit bea1b0c: no signal net above M7,
-       static drop 1.85% on VDD and 2.94% on VSS
+     - floorplan check (passes); supply-short and grid checks on the floorplan database of run v8;
+       sign-off of run v8 at commit 98f5abc: no signal net above M7, static drop 1.87% on VDD and
+       2.27% on VSS
    * - R9
      - A notch made only of blockages gives a hand-off LEF that covers the data converter.
      - medium
      - The hand-off LEF gives the L as its outline, with no obstruction in the notch.
-     - check of the written views in ``make views`` (run v7 at commit bea1b0c): one ``OVERLAP``
+     - check of the written views in ``make views`` (run v8 at commit 98f5abc): one ``OVERLAP``
        polygon of the L, no obstruction or pin in the notch, nothing drawn in the notch of the GDS
    * - R10
      - A core reset during the acknowledge of a ring read clears the held data while the ack is

@@ -564,3 +564,22 @@ not applicable (record: the 16 figures were written to runs/signoff.csv, since t
 DRC ran the kit's deck (258 rules) on 52 of the die's 256 windows, as before; which windows it drew
 was not looked at for this run. Equivalence proved 7,430 of 7,430 registers' next states equal to
 the synthesized netlist, and the gate-level simulations of both netlists passed every bench test.
+
+Own checks in the same ``make signoff``, every one passing (its SUMMARY):
+
+.. code-block:: text
+
+   PASS  make final
+   PASS  make views
+   PASS  make check-floorplan
+   PASS  make check-supply
+   PASS  make power
+   PASS  make vt-share
+   PASS  make scan-shift
+   PASS  make check-views
+   PASS  signoff run signoff/mrd.toml (verdict PASS, exit 0, log build/signoff/mrd.log)
+
+Supply shorts: none on any layer of ``6_final``. Power: two reads 64.8% of the four-read 14.044 mW,
+idle 4.7% (runs/power-route.rst, "Run v8, routed"), and the three hand-off power reports agree with
+the views' database. SLVT share 0.8%. Scan shift: eight chains of 74 to 1,053 flops, 1,309 shifts,
+every chain delivered every bit. With nothing left failing, ``signoff/pending`` is empty.
