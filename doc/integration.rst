@@ -8,16 +8,18 @@ seen at the ports and in the registers is specified in the interface specificati
 interface), and the reasons behind the floorplan and the budgets are in the plan (Nzara-MRD
 plan).
 
-The figures in the tables marked "run v7" come from run v7 with the threshold-voltage ECO at commit
-bea1b0c, which gave ``SIGNOFF PASS``. They are taken from its sign-off report, its hand-off views
-and its own checks, and the next run will replace them. Every other table states what the block was
-built and closed to, taken from the constraints and the flow settings.
+The figures in the tables marked "run v8 (commit 98f5abc)" come from run v8 at commit 98f5abc,
+which gave ``SIGNOFF PASS`` with 28 checks. They are taken from its sign-off report, its hand-off
+views and its own checks, and the next run will replace them. One figure, the hand timing of
+``scan_en``, exists only for run v7 (commit bea1b0c), and it is marked as v7's where it stands.
+Every other table states what the block was built and closed to, taken from the constraints and
+the flow settings.
 
 Hand-off views
 --------------
 
 ``make views`` writes the views from the final database and checks them. Every check passed on run
-v7.
+v8.
 
 .. list-table::
    :header-rows: 1
@@ -47,14 +49,14 @@ The outline is an L. The die is its bounding rectangle, and the north-east corne
 belongs to the read channel's data converter. The LEF gives the L as one ``OVERLAP`` polygon of six
 corners, and its obstructions cover the L on every layer from the threshold-voltage layers to
 ``Pad`` and stop at the notch. No pin, obstruction, wire or strap of the block lies in the notch on
-any layer, so the converter can be placed there with its own routing. The view check of run v7
+any layer, so the converter can be placed there with its own routing. The view check of run v8
 confirmed each of these on the written LEF and GDS.
 
 Pins are 0.024 x 0.240 um rectangles on the routing tracks of their layer, at least two tracks
 apart. M4 pins sit on the west edge and M5 pins on the south and north edges. Buses are spread
 evenly over their stretch, lowest bit first from the south or the west.
 
-.. list-table:: Outline and pins, run v7 (``mrd.lef``)
+.. list-table:: Outline and pins, run v8 (commit 98f5abc), from ``mrd.lef``
    :header-rows: 1
    :widths: 30 70
 
@@ -101,7 +103,7 @@ pillars feed the M9 straps wherever they cover them (``signoff/mrd.toml`` lists 
 block's place in the chip's array was not known, so a different placement of the array over the
 block needs the analysis again.
 
-.. list-table:: Supply, run v7
+.. list-table:: Supply, run v8 (commit 98f5abc)
    :header-rows: 1
    :widths: 35 65
 
@@ -115,25 +117,26 @@ block needs the analysis again.
      - y = 2.1 to 149.9 um over the west leg (k = 0 to 5), y = 2.1 to 82.7 um over the south leg
        east of it (k = 6 to 10)
    * - feed points
-     - 159 on VDD and 166 on VSS, under four VDD pillars centred at (25, 25), (25, 125), (75, 75)
+     - 159 on VDD and 158 on VSS, under four VDD pillars centred at (25, 25), (25, 125), (75, 75)
        and (125, 25) um and four VSS pillars at (25, 75), (75, 25), (75, 125) and (125, 75) um
    * - static drop, VSS
-     - 2.94% (20.6 mV of 0.70 V at TT) at the centre of SRAM 0, limit 3%
+     - 2.27% (15.9 mV of 0.70 V at TT) at a cell by the west edge at (2.6, 106.4) um, limit 3%
    * - static drop, VDD
-     - 1.85% (12.9 mV) at the core reset synchronizer near (2.9, 90.5) um, limit 3%
+     - 1.87% (13.1 mV) at a branch-metric cell by the east edge at (148.9, 80.7) um, just south of
+       the notch, limit 3%
    * - SRAM power taken by the drop analysis
-     - 5.06 mW each, its Liberty figure on the workload plus 2.5 mW
+     - its Liberty figure on the workload alone, 2.56 to 2.58 mW each
    * - SRAM power, Liberty, workload at TT
      - 2.56 to 2.58 mW each, 10.26 mW for the four (estimate)
    * - standard-cell power, four reads
-     - 15.06 mW, with idle at 6.2% and two reads at 65.9% of it (``make power``, routed database
+     - 14.04 mW, with idle at 4.7% and two reads at 64.8% of it (``make power``, routed database
        with its SPEF)
 
 The drop is static, with ideal supplies at the feed points. The block takes 3% of each rail, so the
 chip's drop from its supply to the pillars must fit in what the chip's budget leaves beyond that,
-because the two add. Run v7's analysis added 2.5 mW to each SRAM's Liberty figure, as the limits of
-that run asked, so its SRAM currents are about twice their Liberty figure and the drop above is on
-the safe side. The SRAM's power comes from a typical-only abstract model and is an estimate.
+because the two add. The analysis takes each SRAM at its Liberty power on the workload and adds
+nothing to it, as the specification's limits now ask. The SRAM's power comes from a typical-only
+abstract model, so it and the drop that it causes are estimates.
 
 Clocks and resets
 -----------------
@@ -171,7 +174,7 @@ that clock's registers, and every register at a port lies within 5% of its clock
 on ``core_clk``) of that mean at every corner. The SoC should therefore treat the mean below as the
 block's insertion delay when it balances its own registers at these interfaces.
 
-.. list-table:: Clock arrival at the registers, run v7 (sign-off, extracted parasitics)
+.. list-table:: Clock arrival, run v8 (commit 98f5abc), sign-off with extracted parasitics
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -180,24 +183,24 @@ block's insertion delay when it balances its own registers at these interfaces.
      - TT
      - FF
    * - ``core_clk``, mean over its registers
-     - 583.7 ps
-     - 403.1 ps
-     - 301.1 ps
+     - 576.5 ps
+     - 393.9 ps
+     - 291.1 ps
    * - ``core_clk``, widest offset of the 201 port registers
-     - 37.6 ps
-     - 25.6 ps
-     - 20.4 ps
+     - 34.8 ps
+     - 26.7 ps
+     - 27.0 ps
    * - ``ring_clk``, mean over its registers
-     - 246.1 ps
-     - 167.0 ps
-     - 122.0 ps
+     - 242.6 ps
+     - 163.3 ps
+     - 118.4 ps
    * - ``ring_clk``, widest offset of the 41 port registers
-     - 13.5 ps
-     - 9.6 ps
+     - 14.8 ps
+     - 9.95 ps
      - 7.6 ps
    * - worst clock-pin slew (limit 60 ps at TT)
      -
-     - 37.0 ps
+     - 47.1 ps
      -
 
 Each reset is asynchronous at its port and synchronized in its own domain on both edges. The clock
@@ -294,7 +297,7 @@ What the neighbours must meet, for each clocked interface:
 * Inputs must be driven no more weakly than by a ``BUFx2_ASAP7_75t_R``, and the wire beyond an
   output must load it with no more than the load above.
 
-.. list-table:: Slack at the ports, run v7 (OpenSTA on the hand-off views, mode func)
+.. list-table:: Port slack, run v8 (commit 98f5abc), OpenSTA on the hand-off views, mode func
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -303,41 +306,42 @@ What the neighbours must meet, for each clocked interface:
      - hold at SS
      - hold at FF
    * - sample stream inputs
-     - +150.2 ps (``s_axis_tvalid`` into a clock-gate enable)
-     - +23.4 ps
-     - +8.9 ps
+     - +125.2 ps (``s_axis_tuser[3]`` into a clock-gate enable)
+     - +26.2 ps
+     - +14.7 ps
    * - ``m_axis_tready``
-     - +103.6 ps (into a clock-gate enable)
-     - +48.5 ps
-     - +21.5 ps
+     - +103.4 ps (into a clock-gate enable)
+     - +63.1 ps
+     - +39.1 ps
    * - ring inputs
-     - +1,962.5 ps
-     - +23.3 ps
-     - +12.2 ps
+     - +1,968.9 ps
+     - +30.1 ps
+     - +16.7 ps
    * - ``s_axis_tready``
-     - +365.0 ps
-     - +174.0 ps
-     - +79.3 ps
+     - +422.5 ps
+     - +123.5 ps
+     - +44.3 ps
    * - decision stream outputs
-     - +380.5 ps
-     - +133.3 ps
-     - +60.8 ps
+     - +433.0 ps
+     - +140.6 ps
+     - +62.9 ps
    * - ring outputs
-     - +2,138.5 ps
-     - +139.2 ps
-     - +67.1 ps
+     - +2,123.5 ps
+     - +157.0 ps
+     - +74.9 ps
 
 This is the margin that the block leaves at each interface with the budgets above. Sign-off's own
-extraction of the same run gave the same worst input and output hold at SS (+23.3 and +133.3 ps).
+extraction of the same run gave +125.3 ps as the worst output hold at SS, also at ``s_axis_tready``.
+Its worst hold at SS lies inside the block (+13.7 ps), so it gives no figure for the inputs alone.
 
 Scan
 ----
 
-Every flop is a scan flop (``SDFHx1``, 7,430 in run v7). The eight chains are stitched after
+Every flop is a scan flop (``SDFHx1``, 7,430 in run v8). The eight chains are stitched after
 global placement in order of location, and each chain holds the flops of one clock only. The scan
 flop has only an inverted output, so a chain of odd length delivers its input inverted.
 
-.. list-table:: Scan chains, run v7 (``scan_chains.txt``)
+.. list-table:: Scan chains, run v8 (commit 98f5abc), from ``scan_chains.txt``
    :header-rows: 1
    :widths: 20 20 20 40
 
@@ -367,7 +371,7 @@ Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. In the functional mode 
 opens every clock gate through its test enable, and ``test_mode`` holds both synchronized resets
 inactive. Both clocks shift at 100 MHz, and the scan ports have 3,000 ps outside the block in and
 out, counted as in the functional mode. The functional ports keep their partners' budgets in that
-mode. On run v7 the shift mode had +925 ps of setup slack at SS, and a shift simulation of the
+mode. On run v8 the shift mode had +918.7 ps of setup slack at SS, and a shift simulation of the
 final netlist passed every bit through every chain (``make scan-shift``, 1,309 shifts).
 
 What was not checked here
@@ -375,7 +379,7 @@ What was not checked here
 
 * DRC ran the kit's deck (258 rules) on 52 of the die's 256 windows, drawn at random, and judged no
   marker of the 18 rules that stock blocks break too. Which parts of the SRAM block the windows of
-  run v7 covered was not looked at. In run v5b none of the windows held the grid's cuts over the
+  run v8 covered was not looked at. In run v5b none of the windows held the grid's cuts over the
   SRAM block, and the deck run on that block alone found M4 spacing markers at the grid's stacks by
   the inner edges of the SRAM columns. Whether they stand with the SRAM's own layout is not known.
 * The SRAM is an abstract model: a LEF, a typical-only Liberty view and no layout. DRC and LVS took
@@ -386,10 +390,11 @@ What was not checked here
 * Power comes from a simulation without cell delays, so it leaves out glitch power.
 * Scan capture (``test_mode`` at 1 and ``scan_en`` at 0) is not a timed mode. Only the functional
   and the shift mode were signed off, and both hold ``scan_en`` by case analysis. Its fall to the
-  scan muxes and clock gates was timed by hand on run v7 (runs/signoff.rst, "Scan enable in the shift
-  mode"): with ``scan_en`` settled 3,000 ps after the clock edge at the port, the last pin has 4.3 ns
-  to spare at SS before the next edge at 100 MHz. The tester must settle ``scan_en`` within that
-  budget.
+  scan muxes and clock gates was timed by hand on run v7 (runs/signoff.rst, "Scan enable in the
+  shift mode") and not again on run v8, so the figure here is v7's: with ``scan_en`` settled
+  3,000 ps after the clock edge at the port, the last pin has 4.3 ns to spare at SS before the next
+  edge at 100 MHz. The tester must settle ``scan_en`` within that budget.
 * The drop is static, at the assumed pillar array, and does not include the chip's own drop.
-* One target is missed and stands in ``signoff/pending``: two-read standard-cell power is 65.9% of
-  four-read power against 65%.
+* Sign-off does not judge the power ratios, which ``make power`` measures. On run v8 two-read
+  standard-cell power is 64.8% of four-read power against 65%, and idle 4.7% against 15%, so both
+  pass.
