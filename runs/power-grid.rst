@@ -226,3 +226,23 @@ its own net. On v6's floorplan it cut 27 straps and dropped no piece, and the ov
 every metal layer. On v6's floorplan it failed with 1,602 shorts on M8, and it passed on the same
 database after the cut. The cut belongs in the floorplan, and was left out of it here only
 because a floorplan change rebuilds the route.
+
+The M4 markers by the SRAM columns
+----------------------------------
+
+The kit's deck run on the SRAM block (v5 and v5b, above) showed M4.S.2 and M4.S.3 markers at the
+grid's stacks by the inner edges of the SRAM columns. They were looked for again on v7's
+``6_final.gds`` with KLayout, by an approximation of M4.S.2 of our own (horizontal M4 tip-to-tip
+spacing under 40 nm), not with the deck itself: 67 markers over the SRAM block, 34 at x = 18.83 to
+18.87 um and 33 at x = 28.90 to 28.94 um, the inner edges of the two columns.
+
+Each lies between two shapes that the flow drew, since the SRAM has no layout here: a grid stack's M4
+landing (1.128 x 0.096 um, ten V4 cuts) on one side and a routed signal wire on an SRAM pin, 36 to
+37 nm away, on the other. The landing ends where the SRAM's own M4 supply stripe ends, which the
+SRAM's LEF puts at x = 0.048 to 16.672 um inside the block, and the signal pins sit at x = 0 to
+0.024 um; in each SRAM, 35 of the 139 signal pins lie in the height of a supply stripe. The abstract
+itself thus places pin and stripe 24 nm apart tip to tip, under the 40 nm of the rule, and with the
+SRAM's own layout in place its stripe would stand at the same spot. The markers come from the SRAM
+abstract's pin placement, not from the grid, and the grid script has nothing to mend. M4.S.3 (which
+the deck computes after taking off the M4.S.2 markers) and M4.S.5 were not rerun, and the deck
+itself was not run on v8's SRAM block.
