@@ -246,3 +246,24 @@ SRAM's own layout in place its stripe would stand at the same spot. The markers 
 abstract's pin placement, not from the grid, and the grid script has nothing to mend. M4.S.3 (which
 the deck computes after taking off the M4.S.2 markers) and M4.S.5 were not rerun, and the deck
 itself was not run on v8's SRAM block.
+
+The grid completed in the floorplan
+-----------------------------------
+
+Up to run v7 the M9 straps were widened and the M8 straps cut around the other net's stacks on the
+routed database, and a last stage took off the pieces that the cut left unconnected. From run v8
+both steps run after pdngen in the floorplan (``flow/pdn_straps.tcl``, sourced by
+``flow/pdn_cuts.tcl``). At the die's east edge the last VSS mesh strap (x = 148.35 um) was reached
+only through the ends of eight VSS M8 straps, each of which the cut severed at the VDD stacks at
+x = 145.47 um; those are the islands that the old stage removed. Where an end piece of a strap keeps
+no stack of its own net and only the other net's stacks stand in the gap, those stacks go instead,
+and the piece stays joined: 76 of 5,369 stacks (32 of them the VDD stacks at x = 145.47 um; the other
+44 at x = 78.645 and 9.22 um, where the piece may have been joined anyway through the SRAM grid,
+which was not checked).
+
+On the floorplan database that v8 built (``2_floorplan.odb``, sha1 59950dc2...), in a work folder of
+its own before the run: ``scripts/check_supply.tcl`` with ``CHECK_STAGE=2_floorplan``, no VDD to VSS
+short on any layer (1,602 on M8 with the cut still after routing); ``check_power_grid -floorplanning``
+on VDD and VSS, no unconnected shape (with the cut alone and no stacks taken off, eight M8 pieces
+and the M9 strap at x = 148.35 um were unconnected, PSM-0069); the floorplan check passed. Sign-off's
+grid check on v8's final database found no pin or shape cut off on either net.

@@ -8,92 +8,73 @@ A noise estimator gives firmware the statistics for new whitening coefficients a
 block is one flat level, `mrd`, on ASAP7 with four 256x64 SRAMs, two-level clock gating and
 operand isolation of unused read lanes.
 
-![Run v7 with the threshold-voltage ECO, signed off: SRAM block in the south-west, detector region on the south edge, notch for the data converter in the north-east; signal wires on M2 to M7](doc/images/mrd_route.png)
+![Run v8, signed off: SRAM block in the south-west, detector region on the south edge, notch for the data converter in the north-east; signal wires on M2 to M7](doc/images/mrd_route.png)
 
 ## Status
 
 Sign-off passes: `signoff run signoff/mrd.toml`, in full with both modes and every corner, gives
-`SIGNOFF PASS` with 28 checks passing on run v7 with the threshold-voltage ECO
-(runs/signoff.rst). That run was built from an empty build folder by `make signoff FLOW_VARIANT=v7
-NUM_CORES=14 SIGNOFF_ARGS=--record`, first at commit 90dfc20 (sign-off then failed on setup, -2.2
-ps at SS) and then, for the ECO stage and the stages after it, at commit bea1b0c; stage inputs are
-hashed by content, so one `make signoff` at bea1b0c or later rebuilds it.
+`SIGNOFF PASS` with 28 checks passing on run v8 (runs/signoff.rst, "Run v8"), under the
+specification's limits as they now stand. v8 is the Makefile's default variant: `make signoff
+SIGNOFF_ARGS=--record` at commit 98f5abc judged it, after the stages had been built from an empty
+build folder at 14 threads, the count the Makefile fixes, as the commits up to 98f5abc landed
+(runs/route.rst, "Run v8"). That `make signoff` found every stage's inputs unchanged and rebuilt
+nothing. The commits after 98f5abc change records, documents and checks that are no stage's input.
 
-Since run v7 the specification's limits changed (the outline became a goal of at most 23,100 um2,
-and static IR drop takes each SRAM at its Liberty power alone), and the clock tree, the grid and the
-timing ECO changed (runs/power-route.rst, runs/route.rst). Run v8, the Makefile's default variant,
-carries those changes; until its record lands, the figures here are v7's, judged under the earlier
-limits.
+Every part of that `make signoff` passed: the flow, the hand-off views with the three power reports (`make check-views`), the floorplan check, supply shorts (none on any layer), power (two reads 64.8% of four-read power, idle 4.7%), SLVT share (0.8%), scan shift and the sign-off command. `signoff/pending` is empty.
+
+Setup has +11.7 ps at SS without the threshold-voltage ECO, which had nothing to do: the timing
+ECO now repairs to 10 ps of setup and 8 ps of hold on its own estimate. The grid is complete in the
+floorplan, where the supply-short and grid checks pass (runs/power-grid.rst, "The grid completed in
+the floorplan").
 
 The RTL is frozen at commit 413f165 (doc/plan.rst, "RTL freeze"): a later RTL change needs a reason
-from a report, a review or a failing test, and the plan lists each one with it. This run changed no
+from a report, a review or a failing test, and the plan lists each one with it. Run v8 changed no
 RTL.
 
-The block still misses one target of the requirements, which sign-off does not judge. What is open:
+No target of the requirements is missed; what remains open is listed under Open work.
 
-* two-read power, 65.9% of four-read power against 65% on v7 (`make power`, the project's own
-  check, which fails; a listed miss in `signoff/pending`). The same `make signoff` passed its other
-  parts: views, floorplan check, supply shorts, SLVT share and scan shift;
-* the items under Open work.
-
-CI passed in full (6 of 6 steps) from a clean checkout of commit 29521e7 with an empty HOME at eight
-threads (CI_JOBS=8, about 19 minutes), and of commit 1437ae5 at one thread (about 38 minutes); the
-commits after 29521e7 change records only. CI stops at placement, so it does not reach the ECO
-stages.
+CI passed in full (6 of 6 steps) from a clean checkout of commit 2b2f7bd with an empty HOME, at CI_JOBS=2 on a machine busy with the layout run (31 minutes); it stops at placement, so it does not reach the clock tree or the ECO stages. The lane-gating step came after that run.
 
 ## Targets and results
 
-Figures come from the runs named in the last column (records in runs/).
+Figures come from run v8 at commit 98f5abc unless the last column says otherwise (records in
+runs/).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock | 1,111 ps at SS, 5% OCV | setup WNS +4.6 ps (extracted); -2.2 ps before the threshold-voltage ECO; +0.1 ps at global routing | sign-off on v7 with the ECOs |
-| hold | non-negative at SS and FF | +6.5 ps at FF, +23.3 ps at SS (extracted) | sign-off on v7 with the ECOs |
-| ring clock | 5 ns | met | sign-off on v7 with the ECOs |
-| scan shift | 100 MHz, both corners | setup +925 ps | sign-off on v7 with the ECOs |
-| clock slew | 60 ps at TT | 37.0 ps, none of 7,430 register clock pins over | sign-off on v7 with the ECOs |
-| port-register skew | 5% of the period (55.6 ps) | 37.6 ps at SS, 25.6 ps at TT, 20.4 ps at FF | sign-off on v7 with the ECOs |
-| electrical | Liberty slew and capacitance, buffered ports | worst slew 0.309 ns at SS (limit 0.32), worst load 17.6 fF (limit 23.0) | sign-off on v7 with the ECOs |
+| core clock | 1,111 ps at SS, 5% OCV | setup WNS +11.7 ps (extracted), no threshold-voltage swap; -5.0 ps at global routing | sign-off on v8 |
+| hold | non-negative at SS and FF | +9.6 ps at FF, +13.7 ps at SS (extracted) | sign-off on v8 |
+| ring clock | 5 ns | met | sign-off on v8 |
+| scan shift | 100 MHz, both corners | setup +919 ps | sign-off on v8 |
+| clock slew | 60 ps at TT | 47.1 ps, none of 7,430 register clock pins over | sign-off on v8 |
+| port-register skew | 5% of the period (55.6 ps) | 34.8 ps at SS, 26.7 ps at TT, 27.0 ps at FF | sign-off on v8 |
+| electrical | Liberty slew and capacitance, buffered ports | worst slew 0.286 ns at SS (limit 0.32), worst load 17.3 fF (limit 23.0) | sign-off on v8 |
 | throughput | at most 36,000 cycles per 4 KiB sector | 33,340 cycles | sign-off bench |
-| cells | about 50,000 placed (ceiling 100,000) | 56,012 synthesized; 58,786 placed; 8,161 um2 of cells | sign-off on v7 with the ECOs |
-| starting utilization | 53% of the L less SRAMs and halos | 53.3% (side 151.9 um) | floorplan check, v7 |
-| SLVT | at most 25% of cells | 0.6% (361 of 58,786 cells) | vt-share, v7 with the ECOs |
-| idle power | at most 15% of four reads | 6.2% (routed, extracted parasitics, propagated clocks) | make power on v7 with the ECOs |
-| two-read power | at most 65% of four reads | 65.9% (four reads 15.06 mW): **missed**; 65.8% on v6 | make power on v7 with the ECOs |
-| routing layers | signals M1 to M7, power M8 and M9 | M2 to M7 for signals, M8 and M9 straps | floorplan check, sign-off on v7 with the ECOs |
-| detailed route | no violation | 0: four markers against a VDD stack after seven router passes, none after the timing ECO's reroute; 402,005 um of wire | sign-off on v7 with the ECOs, runs/route.rst |
-| static IR drop | at most 3% per rail | VDD 1.85%, VSS 2.94% | sign-off on v7 with the ECOs |
+| cells | about 50,000 placed (ceiling 100,000) | 56,012 synthesized; 58,112 placed; 7,985 um2 of cells | sign-off on v8 |
+| outline | goal: die at most 23,100 um2 | 23,091 um2 (the L's bounding square, side 151.9 um) | sign-off goals on v8 |
+| starting utilization | 53% of the L less SRAMs and halos | 53.3% | floorplan check, v8 |
+| SLVT | at most 25% of cells | 0.8% | vt-share on v8 |
+| idle power | at most 15% of four reads | 4.7% (routed, extracted parasitics, propagated clocks); 6.2% on v7 | make power on v8 |
+| two-read power | at most 65% of four reads | 64.8% (two reads 9.105 mW, four reads 14.044 mW); 65.9% on v7 | make power on v8 |
+| routing layers | signals M1 to M7, power M8 and M9 | M2 to M7 for signals, M8 and M9 straps | floorplan check, sign-off on v8 |
+| detailed route | no violation | 0: two markers after seven router passes, none after the timing ECO's reroute; 400,937 um of wire | sign-off on v8, runs/route.rst |
+| static IR drop | at most 3% per rail, each SRAM at its Liberty power | VSS 2.27%, VDD 1.87% | sign-off on v8 |
 | coverage | 90% of lines and branches | 100% and 100% | sign-off coverage |
-| sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks pass | sign-off on v7 with the ECOs |
-
-Sign-off adds the lock's 2.5 mW per SRAM (`macro_mw`) to each SRAM's Liberty power, so its IR
-analysis takes each SRAM at 5.06 mW, twice the 2.5 mW of the requirements; the drop above is at
-sign-off's figure. An own probe with the requirements' 2.5 mW gives 1.42% on VSS
-(runs/power-grid.rst).
+| mutants | 85% of all, 70% of control | 96.7% and 95%; the two survivors are caught by `make lane-gating` | sign-off mutants, runs/function.rst |
+| sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks pass | sign-off on v8 |
 
 ## Open work
 
 In this order, each from the run records:
 
-* Two-read power (runs/power-route.rst): the read select, the half-rate survivor and smaller delay
-  buffers together fall short of 65%; a saving that both modes share lowers the ratio by only 0.35
-  times its share of four-read power, so what is left has to be cut in the two-read mode itself.
-* The timing ECO's repair ends at or above zero on its own estimate, and the route that follows
-  takes a few picoseconds back (v7: -2.2 ps at SS), which the threshold-voltage ECO then mends.
-  The repair should aim at a margin of a few picoseconds instead.
-* The ECO's router goes over the whole die in each pass (11 to 15 minutes a pass on v7) and stops
-  on DRT-1231 at `u_noise_estimator/g_row[2].g_column[1].product_register[4]/SI`, a pin that it did
-  not touch, on both v6 and v7, which costs a full attempt (about 35 minutes). That net should lose
-  its wires before the first attempt.
-* The M8 cut around the other net's stacks (`flow/grid_split.tcl`) and the removal of the islands
-  that it leaves (`flow/grid_islands.tcl`) run on the routed database. Both belong in the
-  floorplan's grid (`flow/pdn.tcl`), where the cut should also keep the mesh's edge straps joined.
-* CI took 19 minutes at eight threads on this machine and 38 at one, against the 20-minute aim.
-* Sign-off's DRC windows have not covered the SRAM block. The kit's deck run on that block alone
-  (v5 and v5b) shows M4.S.2 and M4.S.3 markers at the grid's stacks by the inner edges of the SRAM
-  columns; the SRAMs have no GDS here, so whether they stand is not known (runs/power-grid.rst).
-* The stage stamps hash the inputs' paths with their contents, so a new `FLOW_VARIANT` folder
-  rebuilds from synthesis even when nothing changed (run v5b, runs/signoff.rst).
+* Two-read power passes by 0.2 points (about 0.024 mW at two reads). What holds it near 65% is the work that both modes share, the survivor, the ACS and the pattern sums (runs/power-route.rst, "Where two-read power goes, on run v7"), so any change that adds power to both modes needs the ratio measured again.
+* The scan enable's fall before a capture edge is timed in neither signed-off mode, since both hold `scan_en` by case analysis. Timed by hand on v7 it has over 4 ns to spare at 100 MHz, but the 76 scan pins of the ring domain would need a `set_max_delay` above the specification's 1.111 ns bar in the shift mode (runs/signoff.rst, "Scan enable in the shift mode"); the integration notes give the tester's budget instead.
+* The lane-gating check never sees a counted sector with lane 0 or 1 unused, so 40 of the estimator's gates go unchecked (runs/function.rst, "Lane gating"). Sign-off's mutant figures still count its two survivors, which only that check catches.
+* Only one of the two sets of M9 straps that the drop analysis feeds is a pin in the hand-off LEF; the other lies under the M9 obstruction (doc/integration.rst). Making the mesh's straps pins (`-pins M9` on the mesh grid in `flow/pdn.tcl`) needs a new floorplan and a full run.
+* Clock-pin slew rose from 37.0 to 47.1 ps at TT with the smaller leaves, against 60 ps.
+* Sign-off's DRC windows are drawn at random (52 of 256). The M4 markers by the SRAM columns come from the SRAM abstract's pin placement (runs/power-grid.rst, "The M4 markers by the SRAM columns"); the deck was not run on v8's SRAM block.
+* Run v8 was built stage by stage as its commits landed, and `make signoff` at 98f5abc rebuilt nothing; one uninterrupted `make signoff` from an empty build folder at the closing commit has not been run (about four and a half hours at 14 threads).
+* CI took 31 minutes at CI_JOBS=2 on a loaded machine, and the flow's threads are now fixed at 14, against the 20-minute aim.
 
 ## Layout of the repository
 
