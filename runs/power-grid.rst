@@ -263,7 +263,8 @@ which was not checked).
 
 On the floorplan database that v8 built (``2_floorplan.odb``, sha1 59950dc2...), in a work folder of
 its own before the run: ``scripts/check_supply.tcl`` with ``CHECK_STAGE=2_floorplan``, no VDD to VSS
-short on any layer (1,602 on M8 with the cut still after routing); ``check_power_grid -floorplanning``
+short on any layer (the floorplan of the earlier scripts, whose cut came after routing, had 1,602 on
+M8); ``check_power_grid -floorplanning``
 on VDD and VSS, no unconnected shape (with the cut alone and no stacks taken off, eight M8 pieces
 and the M9 strap at x = 148.35 um were unconnected, PSM-0069); the floorplan check passed. Sign-off's
 grid check on v8's final database found no pin or shape cut off on either net.
