@@ -238,3 +238,28 @@ log:
 The first try of the second round moved ``value[6]`` onto the output of its ICGx1, which drives two
 other registers over 15.8 um; its clock slew came out 83.9 ps at SS on global routes. That run was
 stopped in its detailed route, and the gate sizing went in.
+
+Run v8
+------
+
+The tree stage of run v8 (commit c48c1d7 with the tree scripts of 66056af, 14 threads, 6 min 27 s)
+on v8's placement, from its log:
+
+.. code-block:: text
+
+   Wide leaves split: 9, buffers added: 21
+   Dummy loads taken out: 518
+   Delay buffers taken out: 6, median latency 637.5 ps
+   Delay buffers made BUFx2: 52
+   Clock leaves at BUFx2: 195, BUFx3: 255, BUFx4f: 330, BUFx6f: 116 (of 911)
+   Clock buffers resized: 896 of 911, worst sink slew 50.0 ps, arrival shifts -64.7 to 7.3 ps
+   Early port registers delayed: 5 of 202
+   Clock buffers resized: 8 of 8 (the late-port step's leaves), worst sink slew 45.4 ps
+   after repair, slow: setup WNS -1.8 ps, hold WNS 5.8 ps; fast: hold WNS 6.9 ps (1,249 hold buffers)
+
+The late-port step's second round measured 117 of 202 port registers still more than 35 ps after
+the mean on placement estimates (v7: 2), since the smaller leaves had moved the mean; the widest
+offset at sign-off was 34.8 ps at SS against 55.6 ps. The worst register clock-pin slew at sign-off
+was 47.1 ps at TT (v7: 37.0 ps), against 60 ps. Why the step raises, and the power it saves, are in
+runs/power-route.rst ("Where two-read power goes, on run v7" and "Run v8: the tree's power in the
+flow").
