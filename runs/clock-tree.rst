@@ -257,8 +257,9 @@ on v8's placement, from its log:
    Clock buffers resized: 8 of 8 (the late-port step's leaves), worst sink slew 45.4 ps
    after repair, slow: setup WNS -1.8 ps, hold WNS 5.8 ps; fast: hold WNS 6.9 ps (1,249 hold buffers)
 
-The late-port step's second round measured 117 of 202 port registers still more than 35 ps after
-the mean on placement estimates (v7: 2), since the smaller leaves had moved the mean; the widest
+The late-port step raised 122 of 202 port registers in its first round and 102 in its second
+(v7: 123 and 2), those still more than 35 ps after the mean on placement estimates; why the
+second round found so many was not looked into. The widest
 offset at sign-off was 34.8 ps at SS against 55.6 ps. The worst register clock-pin slew at sign-off
 was 47.1 ps at TT (v7: 37.0 ps), against 60 ps. Why the step raises, and the power it saves, are in
 runs/power-route.rst ("Where two-read power goes, on run v7" and "Run v8: the tree's power in the
