@@ -583,3 +583,14 @@ Supply shorts: none on any layer of ``6_final``. Power: two reads 64.8% of the f
 idle 4.7% (runs/power-route.rst, "Run v8, routed"), and the three hand-off power reports agree with
 the views' database. SLVT share 0.8%. Scan shift: eight chains of 74 to 1,053 flops, 1,309 shifts,
 every chain delivered every bit. With nothing left failing, ``signoff/pending`` is empty.
+
+Run v8 against the release bars
+-------------------------------
+
+``signoff run signoff/mrd.toml --release --out build/signoff/mrd.release -j 12``, started at commit
+4871396 (the pending list emptied) on v8's results as ``make signoff`` had left them: ``SIGNOFF
+PASS``, 29 checks pass; frozen, antenna, rebuilt, levels and faults not applicable. The record
+check, not applicable in the recording run, passed with 18 of 18 figures within their bounds of
+runs/signoff.csv. Every other figure equals that run's (setup +11.7 ps at SS, hold +9.6 ps at FF,
+power 24.26 mW at TT on the workload). The project lists no ``[[fault]]``, so the release bars added
+no planted fault.

@@ -63,6 +63,25 @@ runs/).
 | mutants | 85% of all, 70% of control | 96.7% and 95%; the two survivors are caught by `make lane-gating` | sign-off mutants, runs/function.rst |
 | sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks pass | sign-off on v8 |
 
+## Release 1.0
+
+Release 1.0 is run v8 of this repository. What it was judged on and how:
+
+| item | result |
+|---|---|
+| stages | built from an empty build folder at 14 threads as the commits up to 98f5abc landed (runs/route.rst, "Run v8") |
+| `make signoff SIGNOFF_ARGS=--record` at 98f5abc | every part passes; rebuilt nothing, so the stamps tie the database to those commits (runs/signoff.rst, "Run v8") |
+| `signoff run signoff/mrd.toml` | SIGNOFF PASS, 28 checks |
+| `signoff run signoff/mrd.toml --release`, on the same results | SIGNOFF PASS, 29 checks (the record check too) (runs/signoff.rst, "Run v8 against the release bars") |
+| hand-off views and power reports | `make check-views` passes: GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC per mode, and the three power reports, all of the same database |
+| targets | all met (Targets and results above) |
+| open | the items under Open work; none is a target of the requirements, and `signoff/pending` is empty |
+
+The release does not yet rest on one uninterrupted `make signoff` from an empty build folder at the
+release commit: v8 was built stage by stage while its commits landed, and such a run (about four
+and a half hours at 14 threads) is the step left before the release can be tagged. CI's result at
+the last commit is given under Status.
+
 ## Open work
 
 In this order, each from the run records:
