@@ -33,7 +33,10 @@ RTL.
 
 No target of the requirements is missed; what remains open is listed under Open work.
 
-CI passed in full (6 of 6 steps) from a clean checkout of commit 2b2f7bd with an empty HOME, at CI_JOBS=2 on a machine busy with the layout run (31 minutes); it stops at placement, so it does not reach the clock tree or the ECO stages. The lane-gating step came after that run.
+CI passed in full (7 of 7 steps, the lane-gating check among them) from a clean checkout of commit
+8a6ac46 with an empty HOME at CI_JOBS=4, in 28.5 minutes, part of it beside the release run; the
+commits after 8a6ac46 change records and this README only. CI stops at placement, so it does not
+reach the clock tree or the ECO stages.
 
 ## Targets and results
 
@@ -93,7 +96,7 @@ In this order, each from the run records:
 * Clock-pin slew rose from 37.0 to 47.1 ps at TT with the smaller leaves, against 60 ps.
 * Sign-off's DRC windows are drawn at random (52 of 256). The M4 markers by the SRAM columns come from the SRAM abstract's pin placement (runs/power-grid.rst, "The M4 markers by the SRAM columns"); the deck was not run on v8's SRAM block.
 * Run v8 was built stage by stage as its commits landed, and `make signoff` at 98f5abc rebuilt nothing; one uninterrupted `make signoff` from an empty build folder at the closing commit has not been run (about four and a half hours at 14 threads).
-* CI took 31 minutes at CI_JOBS=2 on a loaded machine, and the flow's threads are now fixed at 14, against the 20-minute aim.
+* CI took 28.5 minutes at CI_JOBS=4 (and 31 at CI_JOBS=2, beside the layout run), against the 20-minute aim; its placement runs at the 14 threads that the Makefile fixes.
 
 ## Layout of the repository
 
