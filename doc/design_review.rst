@@ -58,7 +58,8 @@ or flow run that covers each finding.
      - A product is live only when its row and column lanes are both used; an unused lane's
        whitened output is zero.
      - bench ``two_reads``, ``masks``; two-read power run; ``make lane-gating``, which counts clock
-       edges at unused lanes' gates and catches both surviving mutants
+       edges at unused lanes' gates, checks each of the 122 gates in some run and catches both
+       surviving mutants
    * - R7
      - The ACS budget left out setup time and derates.
      - medium

@@ -265,6 +265,29 @@ def resets_case(source, states):
 CASES = [workload_case, two_reads_case, lengths_case, masks_case, saturation_case, stalls_case, resets_case]
 
 
+# HARNESS CASES
+# Not test cases of the bench: scripts/lane_gating.sh writes them into a scratch folder and runs the
+# bench test named with each from there, so that the bench reads them under that test's name.
+def upper_reads_case(source, states):
+    seed = 107
+    rng = numpy.random.default_rng(seed)
+    sectors = [recorded_sector(rng, source, 8192, 0b1100)]
+    return Case(
+        name="upper_reads",
+        seed=seed,
+        purpose="One sector of 8,192 positions read with lanes 2 and 3 only (mask 1100). The bytes of lanes "
+        "0 and 1 are zero. The sector is counted, so the estimator runs with lanes 0 and 1 unused, which no "
+        "test case does. The coefficients and targets are those of four reads, so the sector loses whitening "
+        "terms and detects worse. The estimator counts the first 4,096 positions.",
+        settings=source.settings(4096),
+        sectors=sectors,
+        counted=[0],
+    )
+
+
+HARNESS_CASES = {"upper_reads": (upper_reads_case, "two_reads")}
+
+
 # SATURATION CENSUS
 def check_saturations(case, results):
     settings = case.settings
@@ -486,18 +509,29 @@ def main():
     parser.add_argument("--states", type=int, choices=[4, 8], default=8)
     parser.add_argument("--out", type=pathlib.Path, default=REPOSITORY / "tests" / "cases")
     parser.add_argument("--only", nargs="*", help="case names to write (default all)")
+    parser.add_argument("--harness", metavar="NAME",
+                        help=f"write only this harness case ({', '.join(HARNESS_CASES)}) into OUT, in the folder of "
+                        "the bench test that runs it")
     arguments = parser.parse_args()
 
     start = time.monotonic()
     source = channel.make_channel(arguments.states)
     total_size = 0
 
-    for make in CASES:
+    if arguments.harness:
+        if arguments.harness not in HARNESS_CASES:
+            parser.error(f"no harness case {arguments.harness}")
+        make, test = HARNESS_CASES[arguments.harness]
+        jobs = [(make, test)]
+    else:
+        jobs = [(make, None) for make in CASES]
+
+    for make, test in jobs:
         case = make(source, arguments.states)
         if arguments.only and case.name not in arguments.only:
             continue
         case_start = time.monotonic()
-        folder = arguments.out / case.name
+        folder = arguments.out / (test or case.name)
         errors, bits = write_case(folder, case, source, arguments.states)
         size = sum(path.stat().st_size for path in folder.iterdir())
         total_size += size

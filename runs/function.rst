@@ -159,5 +159,57 @@ mutants in copies of the RTL and requires the check to pass on the design and to
 runs it. Sign-off's own mutant figures are unchanged (the two still count as survivors there),
 since its mutants are judged by its bench alone.
 
-Not covered: no test case leaves lane 0 or lane 1 unused in a counted sector, so the estimator's 40
-gates of those lanes are never in a window and are not checked.
+Not covered then: no test case leaves lane 0 or lane 1 unused in a counted sector, so the
+estimator's 40 gates of those lanes were never in a window and were not checked.
+
+A third run for lanes 0 and 1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The check now has a third run, ``upper_reads``: one counted sector of 8,192 positions read with
+lanes 2 and 3 only (mask 1100), written by ``model/gen_cases.py --harness upper_reads`` into the
+check's own folder and run there by the bench's ``two_reads`` test, which reads its case from
+``tests/cases`` under the folder it runs in. It is not one of the bench's cases, so sign-off's bench,
+coverage and mutants do not see it. The bench checks its decisions and estimator results against
+the model as for any case. The check also passes only when each of the 122 gates was in an
+unused-lane sector of at least one run, from the list of unchecked gates that every run prints.
+
+Verilator, one thread, on the RTL of the release commit with the new scripts (about 4 minutes to
+build, a few seconds per run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL or case
+     - ``masks``
+     - ``two_reads``
+     - ``upper_reads``
+     - check
+   * - as committed
+     - pass, 34 gates checked
+     - pass, 67 gates checked
+     - pass, 67 gates checked
+     - **pass**, all 122 gates checked in some run
+   * - pair (3,2) enable held open
+     - pass
+     - fail
+     - pass
+     - **fail**: estimator product (3,2), edge 1 while its lane is unused
+   * - whitening row 0 gate held open
+     - fail
+     - pass
+     - fail
+     - **fail**: whitening row 0 output, edge 2 while its lane is unused
+   * - pair (1,0) enable held open
+     - pass
+     - pass
+     - fail
+     - **fail**: estimator product (1,0), edge 1 while its lane is unused
+   * - as committed, with the ``upper_reads`` sector read with mask 0011 instead
+     - pass
+     - pass
+     - pass
+     - **fail**: 40 of the 122 gates not checked in any run
+
+The first four rows are ``tests/faults/lane_gating_faults.sh`` (CI's lane-gating step); the pair
+(1,0) fault is new there and only the new run catches it. The last row was run once by hand on a
+copy of the repository, to see the census fail.
