@@ -82,8 +82,10 @@ add_pdn_connect -grid mesh -layers {M8 M9} -max_rows 1 -cut_pitch {0.114 0.114}
 
 # SRAMS
 # Each SRAM's M4 supply stripes run east-west under the M9 straps of both sets and are joined where
-# they cross, by stacks as wide as the strap. Built last, so that the second set is there to join.
+# they cross. Built last, so that the second set is there to join. A stack as wide as the strap had
+# M7 landings 1.51 um wide, against the rules' 0.64 um (M7.W.2); six columns of cuts keep them at
+# 0.60 um. Each SRAM's current passes these stacks, so they keep as many columns as that allows.
 define_pdn_grid -name sram -macro -cells fakeram_256x64 -voltage_domains CORE -halo {2.5 2.5 2.5 2.5}
-add_pdn_connect -grid sram -layers {M4 M9} -cut_pitch {0.114 0.114}
+add_pdn_connect -grid sram -layers {M4 M9} -cut_pitch {0.114 0.114} -max_columns 6
 # The platform's via rule gives these stacks a single V5 cut; flow/pdn_cuts.tcl, after pdngen, gives
 # them rows of cuts (POST_PDN_TCL)
