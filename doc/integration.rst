@@ -8,7 +8,9 @@ seen at the ports and in the registers is specified in the interface specificati
 interface), and the reasons behind the floorplan and the budgets are in the plan (Nzara-MRD
 plan).
 
-The figures in the tables marked "run v8 (commit 98f5abc)" come from run v8 at commit 98f5abc,
+Run v9 (commit e969cb0), which differs from v8 only in the SRAM supply stacks, also passes
+sign-off; its figures are in runs/signoff.rst, "Run v9" (worst drop 2.66%), and will replace these
+tables with the release run. The figures in the tables marked "run v8 (commit 98f5abc)" come from run v8 at commit 98f5abc,
 which gave ``SIGNOFF PASS`` with 28 checks. They are taken from its sign-off report, its hand-off
 views and its own checks, and the next run will replace them. One figure, the hand timing of
 ``scan_en``, exists only for run v7 (commit bea1b0c), and it is marked as v7's where it stands.
@@ -378,10 +380,15 @@ What was not checked here
 -------------------------
 
 * DRC ran the kit's deck (258 rules) on 52 of the die's 256 windows, drawn at random, and judged no
-  marker of the 18 rules that stock blocks break too. Which parts of the SRAM block the windows of
-  run v8 covered was not looked at. In run v5b none of the windows held the grid's cuts over the
-  SRAM block, and the deck run on that block alone found M4 spacing markers at the grid's stacks by
-  the inner edges of the SRAM columns. Whether they stand with the SRAM's own layout is not known.
+  marker of the 18 rules that stock blocks break too. No window of run v8 covered an SRAM stack: none
+  of its markers lies in the SRAM block, where every stack carries markers of the stock rules.
+  The deck run on that block alone (runs/power-grid.rst, "The kit's deck on v8's SRAM block") found
+  M7.W.2 at all 1,248 stacks from the SRAMs' M4 stripes to the M9 straps, whose M7 landings were
+  1.51 um wide against 0.64 um; from commit e969cb0 on the stacks have six columns of cuts and the
+  deck finds none there on the floorplan. It also finds M4.S.2 between grid landings and signal
+  wires on SRAM pins by the inner edges of the SRAM columns, which come from the SRAM abstract's pin
+  placement (pin and stripe 24 nm apart tip to tip); whether they stand with the SRAM's own layout
+  is not known.
 * The SRAM is an abstract model: a LEF, a typical-only Liberty view and no layout. DRC and LVS took
   it as its LEF pins, paths through it are timed from the typical view with 10% derates, and its
   power is the Liberty figure. Timing at the SRAM pins, the SRAM power and the drop are estimates.

@@ -288,8 +288,10 @@ A second set of pairs lies halfway between the first. It joins M8 straps (1.6 um
 the rails' stacks and the tracks that they take are not doubled. M8 cannot cross the SRAMs, whose
 own grid takes M5 to M8, and without the second set the straps over the SRAM block reached a feed
 point only along their own length. Each SRAM stripe is joined to every strap of its net that
-crosses it by a stack as wide as the strap, whose V5 level gets rows of cuts after the grid is
-built, because the platform's rule gives it a single cut.
+crosses it by a stack of six columns of cuts, whose V5 level gets rows of cuts after the grid is
+built, because the platform's rule gives it a single cut. Six columns keep the stack's M7 landing at
+0.60 um, under the 0.64 um that the rules allow on M7; up to run v8 the stacks were as wide as the
+strap (14 columns, 1.51 um).
 
 Two steps after pdngen, in the floorplan itself (``flow/pdn_straps.tcl``), complete the grid, so
 that the floorplan's database already passes the supply-short and grid checks:

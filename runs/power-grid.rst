@@ -268,3 +268,87 @@ M8); ``check_power_grid -floorplanning``
 on VDD and VSS, no unconnected shape (with the cut alone and no stacks taken off, eight M8 pieces
 and the M9 strap at x = 148.35 um were unconnected, PSM-0069); the floorplan check passed. Sign-off's
 grid check on v8's final database found no pin or shape cut off on either net.
+
+The kit's deck on v8's SRAM block
+---------------------------------
+
+The kit's KLayout deck (``asap7.lydrc``, its 258 rules, eight threads) was run on its own on the
+SRAM block (x = 2 to 47.5 um, y = 2 to 86.5 um) of run v8's ``6_final.gds``, clipped and flattened
+into a GDS of its own with KLayout (155 s). The markers were split into those within 0.5 um of the
+clip's edge, where the clip cuts cells and wires, and the rest; only classes with markers inside are
+listed. Classes marked stock are those that sign-off does not judge, since stock blocks break them
+too ('signoff help decks').
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - inside the clip
+     - at its edge
+     - where
+   * - M7.W.2 (M7 at most 0.64 um wide), not stock
+     - 1,133
+     - 115
+     - the M7 landing of every one of the 1,248 SRAM stacks (M4 to M9), 1.06 to 1.51 um wide
+   * - M4.S.2, not stock
+     - 132
+     - 2
+     - x = 18.83 to 28.94 um, the inner edges of the SRAM columns (the SRAM abstract's pin
+       placement, above)
+   * - M5.W.2, M8.S.8, M8.W.2 to M8.W.4, V2 to V7 AUX.2 (stock)
+     - 62,409 in all
+     - 1,969
+     - the same stacks and the channel's rails
+   * - M4.S.3, M4.S.5, M5.S.5, M1.S.2, M1.S.6, LIG.S.4-5, GATE.ACTIVE.S.4, V0.S.1, V1.S.4 (stock)
+     - 911 in all
+     - 4
+     - the channel's cells and their wires, and the SRAM pins' wires
+   * - ACTIVE, SELECT, SDT, V3, V4, M4.W.1, V5.M5.EN.1
+     - 0
+     - 70
+     - cells and wires cut by the clip
+
+M7.W.2 is a rule that sign-off judges, and it is broken at all 1,248 SRAM stacks: the stacks from
+the SRAMs' M4 stripes to the M9 straps (``add_pdn_connect -grid sram -layers {M4 M9}`` in
+``flow/pdn.tcl``) are as wide as the strap, 14 columns of cuts, so their M7 landings are 1.51 um wide
+(1.06 um where a strap is cut short). Sign-off's DRC did not see them: none of the 18,509 markers of
+its 52 windows on v8 lies in the SRAM block. The same markers, 1,248 of them, are on v8's floorplan
+database already (the deck on a GDS that KLayout made from its DEF, the grid alone).
+
+The cause is the stack's width, so the fix is in the grid script: ``-max_columns 6`` on that
+connect keeps six columns of cuts and landings of 0.60 um. On a floorplan built with it in a work
+folder of its own (otherwise the inputs of v8), the deck on the SRAM block found no M7.W.2, M8.S.8 or
+M8.W.4 marker; M5.W.2 stays at every stack (0.59 um against 0.48, stock), and the AUX.2 markers fall
+with the cut count. Each SRAM's current passes these stacks, so the fewer cuts (6 instead of 14 a
+layer) raise the drop at the SRAMs; by the v5 probe above (a quarter of one stack's V5 resistance
+took 0.41 points off), the estimate is a few tenths of a point on VSS, against v8's 2.27%. The
+change moves the placement, because the routability pass of global placement sees the grid over
+the SRAMs, so it was carried on to global routing in the same work folder (at the lowest priority,
+beside the release run, at the flow's 14 threads), against v8's own databases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - at global routing
+     - v8
+     - v8 with six-column SRAM stacks
+   * - setup WNS at SS, TNS
+     - -5.0 ps, -8.8 ps
+     - -1.3 ps, -1.9 ps
+   * - hold WNS at SS / FF
+     - +11.1 / +10.3 ps
+     - +11.8 / +10.0 ps
+   * - overflow, wire length
+     - 0, 501,529 um
+     - 0, 499,553 um
+   * - four-read cell power, placement parasitics
+     - 14.183 mW
+     - 14.189 mW
+   * - two reads, idle (share of four reads)
+     - 9.200 mW (64.87%), 4.7%
+     - 9.209 mW (64.90%), 4.9%
+
+Power comes from ``scripts/power/power.sh`` on each ``5_1_grt.odb`` with placement parasitics (v8's
+routed figure was 64.8%). The flow takes the change from commit e969cb0 on. Run v9 carried it through
+sign-off (runs/signoff.rst, "Run v9"): the drop rose from 2.27% to 2.66%, and the deck on v9's SRAM
+block finds no M7.W.2.

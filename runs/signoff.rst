@@ -594,3 +594,112 @@ check, not applicable in the recording run, passed with 18 of 18 figures within 
 runs/signoff.csv. Every other figure equals that run's (setup +11.7 ps at SS, hold +9.6 ps at FF,
 power 24.26 mW at TT on the workload). The project lists no ``[[fault]]``, so the release bars added
 no planted fault.
+
+The release run at 746922a, stopped by an out-of-memory kill
+-------------------------------------------------------------
+
+``make signoff`` with no arguments was started at commit 746922a from an empty build folder (the
+stage-by-stage build of v8 moved aside) at 07:28. It did not complete, through a fault of the work
+around it, not of the flow: at 09:41 the kernel's out-of-memory killer stopped the timing ECO's
+router (23 GB resident), because a second flow's detailed route (24 GB, the SRAM-stack probe of
+runs/power-grid.rst, "The kit's deck on v8's SRAM block") had been started beside it on the same
+47 GB machine. The ECO stage then failed as it should ("the router stopped without a result or a
+DRT-1231"), and so did every later part that needs ``6_final``: the SUMMARY gave PASS for the
+floorplan check only, and ``signoff run`` gave SIGNOFF FAIL on the missing database.
+
+What the run did show is that the flow repeats from an empty folder at 14 threads. Against v8's own
+stage-by-stage databases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - result
+     - against v8
+   * - ``1_2_yosys.v``, ``2_floorplan.odb``, ``3_place.odb``, ``4_cts.odb``, ``route.guide``
+     - identical files (md5)
+   * - detailed route, violations after each pass
+     - 19,483, 2,986, 1,949, 113, 11, 5, 2 in both; 400,824 um of wire in both
+   * - parasitics of the routed design before the timing ECO (``5_4_eco_before.spef``)
+     - identical apart from the date in the header
+
+The databases from global routing on differ as files but not in these results. Stages took 11 min
+to placement, 6 for the tree, 6 for global routing and 84 for the detailed route (beside the probe
+at the lowest priority). No two detailed routes may run side by side on this machine; the next
+release run is to have the machine to itself.
+
+CI passed 7 of 7 on a clean clone of 746922a with an empty HOME (CI_JOBS=4) during the same run, at
+the lowest priority, in 1,646 s.
+
+Run v9
+------
+
+Run v9 is v8 with the SRAM stacks of six cut columns (commit e969cb0; runs/power-grid.rst, "The
+kit's deck on v8's SRAM block"). It was built stage by stage in a work folder of its own, at 14
+threads: synthesis taken over from v8 (the same content by its stamp), then the floorplan, placement,
+tree and global route beside the release run at the lowest priority, and the rest after that run had
+stopped. ``make signoff`` with no arguments then found every stage up to date and passed every part:
+
+.. code-block:: text
+
+   PASS  make final
+   PASS  make views
+   PASS  make check-floorplan
+   PASS  make check-supply
+   PASS  make power
+   PASS  make vt-share
+   PASS  make scan-shift
+   PASS  make check-views
+   PASS  signoff run signoff/mrd.toml (verdict PASS, exit 0, log build/signoff/mrd.log)
+
+Verdict: ``SIGNOFF PASS``, 28 checks pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - v8 (98f5abc)
+     - v9 (e969cb0)
+   * - setup at SS / TT / FF
+     - +11.7 / +270.5 / +357.8 ps
+     - +11.5 / +273.6 / +357.7 ps
+   * - hold at SS / FF
+     - +13.7 / +9.6 ps
+     - +11.9 / +8.7 ps
+   * - shift setup at SS
+     - +918.7 ps
+     - +920.7 ps
+   * - threshold-voltage ECO
+     - no swap
+     - no swap (the timing ECO's estimate +12.7 ps, after its reroute +11.5 ps)
+   * - detailed route: markers after each pass, after the timing ECO's reroute
+     - 19,483 ... 2; 0
+     - 20,343, 2,954, 2,100, 220, 93, 21, 10; 0
+   * - IR drop, worst rail (limit 3%)
+     - 2.27% (15.9 mV)
+     - 2.66% (18.6 mV)
+   * - clock-pin slew, port skew at SS
+     - 47.1 ps, 34.8 ps
+     - 41.1 ps, 31.0 ps
+   * - placed cells, cell area, utilization
+     - 58,112, 7,984.6 um2, 49.9%
+     - 58,058, 7,982.1 um2, 49.9%
+   * - wire, vias
+     - 400,937 um, 640,102
+     - 399,591 um, 640,664
+   * - DRC markers of stock rules in sign-off's windows
+     - 18,509
+     - 18,881
+   * - power at TT on the workload (SRAMs)
+     - 24.26 mW (10.26)
+     - 24.26 mW (10.26)
+   * - make power: four reads, two reads, idle
+     - 14.044 mW, 9.105 mW (64.8%), 4.7%
+     - 14.045 mW, 9.107 mW (64.8%), 4.9%
+   * - SLVT share
+     - 0.8%
+     - 0.3%
+
+The drop rose by 0.39 points with the fewer cuts in the SRAM stacks, as estimated. The kit's deck
+on the SRAM block of v9's ``6_final.gds`` (clipped as for v8) finds no M7.W.2 marker; of the rules
+that sign-off judges, only M4.S.2 is left inside the block (132, the SRAM abstract's pin placement).
+v9 was not built by one ``make signoff`` from an empty folder, so it is not a release.
