@@ -132,7 +132,7 @@ outline:
 Sign-off of run v3, one router pass
 ===================================
 
-``make signoff FLOW_VARIANT=v3 NUM_CORES=12 SIGNOFF_ARGS=--record`` ran on run v3 of this session
+``make signoff FLOW_VARIANT=v3 NUM_CORES=12 SIGNOFF_ARGS=--record`` ran on run v3
 with the route redone in one router pass (runs/route.rst), so that the new power grid, clock tree
 and timing could be judged on a routed, extracted design. The ECO stage, now with a per-corner
 extraction, read setup +0.5 ps and hold +15.3 / +3.7 ps at SS / FF, and left the database
