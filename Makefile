@@ -50,7 +50,7 @@ VT_INPUTS := $(RESULTS)/5_4_eco.odb $(RESULTS)/5_1_grt.sdc $(DESIGN_CONFIG) flow
 FINAL_INPUTS := $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(DESIGN_CONFIG) flow/finish.mk flow/final_report.tcl \
   flow/final_timing.tcl
 
-.PHONY: all synth floorplan place cts route final image report clock-report port-skew check-supply check-floorplan flow-checks ci-flow clean-flow lane-gating FORCE
+.PHONY: all synth floorplan place cts route final image route-image report clock-report port-skew port-figures check-supply check-floorplan flow-checks ci-flow clean-flow lane-gating FORCE
 all: place
 
 $(STAMPS)/synth.hash: FORCE
@@ -155,6 +155,14 @@ image:
 	  openroad -no_init -gui -exit scripts/save_layout_image.tcl
 	convert $(REPORTS)/placement.jpg $(WORK_HOME)/$(FLOW_VARIANT)_placement.png
 
+# PICTURE OF THE ROUTED LAYOUT
+# doc/images/mrd_route.png is this picture of the run that the README names
+route-image:
+	mkdir -p $(REPORTS)
+	LAYOUT_DB=$(RESULTS)/6_final.odb LAYOUT_VIEW=route LAYOUT_IMAGE=$(REPORTS)/route.jpg QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -gui -exit scripts/save_layout_image.tcl
+	convert $(REPORTS)/route.jpg -resize 640x640 -colors 256 $(WORK_HOME)/$(FLOW_VARIANT)_route.png
+
 # CHECKS AND RECORD
 # On the database as it stands; ci-flow builds it first
 report:
@@ -167,6 +175,12 @@ clock-report:
 # Clock arrival at the port registers against their mean, on REPORT_STAGE (default 4_cts)
 port-skew:
 	$(ORFS) run RUN_SCRIPT=scripts/port_skew.tcl RUN_LOG_NAME_STEM=port_skew
+
+# Clock arrival and port slack of the functional mode, and the scan enable's paths in the shift mode,
+# on the hand-off views
+port-figures:
+	$(VIEWS_RUN) RUN_SCRIPT=scripts/port_figures.tcl RUN_LOG_NAME_STEM=port_figures_func PORT_FIGURES_MODE=func
+	$(VIEWS_RUN) RUN_SCRIPT=scripts/port_figures.tcl RUN_LOG_NAME_STEM=port_figures_shift PORT_FIGURES_MODE=shift
 
 # VDD to VSS shorts on every metal layer of CHECK_STAGE (default 6_final)
 check-supply:

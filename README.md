@@ -120,6 +120,8 @@ the design. Only `signoff run` giving SIGNOFF PASS signs the design off.
 | `make check-views` | the views and the three power reports, all from the same database |
 | `make signoff` | everything through GDS, then `signoff run signoff/mrd.toml` in full beside the views, the project's own checks (floorplan, supply shorts, power, SLVT share, scan shift) and last `check-views`; fails unless every part passes |
 | `make lane-gating` | no clock edge at an unused lane's gates, on the RTL, in a harness around the bench (`tests/faults/lane_gating_faults.sh` adds three planted faults that it must catch) |
+| `make port-figures` | clock arrival at the port registers, worst slack of each interface's ports in the functional mode, and the scan enable's paths in the shift mode, timed on the hand-off views (the integration notes' figures) |
+| `make route-image` | picture of the routed layout, as doc/images/mrd_route.png |
 | `make vt-share` | SLVT share against 25% |
 | `make scan-shift`, `make scan-shift-fault` | shift simulation through every scan chain of the final netlist, and the same with one chain opened, which must fail |
 | `make bumps` | flip-chip feed points on the M9 straps for sign-off's IR analysis |
