@@ -8,20 +8,16 @@ seen at the ports and in the registers is specified in the interface specificati
 interface), and the reasons behind the floorplan and the budgets are in the plan (Nzara-MRD
 plan).
 
-Run v9 (commit e969cb0), which differs from v8 only in the SRAM supply stacks, also passes
-sign-off; its figures are in runs/signoff.rst, "Run v9" (worst drop 2.66%), and will replace these
-tables with the release run. The figures in the tables marked "run v8 (commit 98f5abc)" come from run v8 at commit 98f5abc,
-which gave ``SIGNOFF PASS`` with 28 checks. They are taken from its sign-off report, its hand-off
-views and its own checks, and the next run will replace them. One figure, the hand timing of
-``scan_en``, exists only for run v7 (commit bea1b0c), and it is marked as v7's where it stands.
-Every other table states what the block was built and closed to, taken from the constraints and
-the flow settings.
+The figures in the tables marked "run v9 (commit e969cb0)" come from run v9, which gave ``SIGNOFF
+PASS`` with 28 checks (runs/signoff.rst, "Run v9"). They are taken from its sign-off report, its
+hand-off views, ``make port-figures`` on those views and its own checks. Every other table states
+what the block was built and closed to, taken from the constraints and the flow settings.
 
 Hand-off views
 --------------
 
 ``make views`` writes the views from the final database and checks them. Every check passed on run
-v8.
+v9.
 
 .. list-table::
    :header-rows: 1
@@ -51,14 +47,14 @@ The outline is an L. The die is its bounding rectangle, and the north-east corne
 belongs to the read channel's data converter. The LEF gives the L as one ``OVERLAP`` polygon of six
 corners, and its obstructions cover the L on every layer from the threshold-voltage layers to
 ``Pad`` and stop at the notch. No pin, obstruction, wire or strap of the block lies in the notch on
-any layer, so the converter can be placed there with its own routing. The view check of run v8
+any layer, so the converter can be placed there with its own routing. The view check of run v9
 confirmed each of these on the written LEF and GDS.
 
 Pins are 0.024 x 0.240 um rectangles on the routing tracks of their layer, at least two tracks
 apart. M4 pins sit on the west edge and M5 pins on the south and north edges. Buses are spread
 evenly over their stretch, lowest bit first from the south or the west.
 
-.. list-table:: Outline and pins, run v8 (commit 98f5abc), from ``mrd.lef``
+.. list-table:: Outline and pins, run v9 (commit e969cb0), from ``mrd.lef``
    :header-rows: 1
    :widths: 30 70
 
@@ -105,7 +101,7 @@ pillars feed the M9 straps wherever they cover them (``signoff/mrd.toml`` lists 
 block's place in the chip's array was not known, so a different placement of the array over the
 block needs the analysis again.
 
-.. list-table:: Supply, run v8 (commit 98f5abc)
+.. list-table:: Supply, run v9 (commit e969cb0)
    :header-rows: 1
    :widths: 35 65
 
@@ -122,16 +118,16 @@ block needs the analysis again.
      - 159 on VDD and 158 on VSS, under four VDD pillars centred at (25, 25), (25, 125), (75, 75)
        and (125, 25) um and four VSS pillars at (25, 75), (75, 25), (75, 125) and (125, 75) um
    * - static drop, VSS
-     - 2.27% (15.9 mV of 0.70 V at TT) at a cell by the west edge at (2.6, 106.4) um, limit 3%
+     - 2.66% (18.6 mV of 0.70 V at TT) at a cell by the west edge at (2.4, 106.9) um, limit 3%
    * - static drop, VDD
-     - 1.87% (13.1 mV) at a branch-metric cell by the east edge at (148.9, 80.7) um, just south of
-       the notch, limit 3%
+     - 2.49% (17.4 mV) at a cell by the east edge at (149.0, 80.7) um, just south of the notch,
+       limit 3%
    * - SRAM power taken by the drop analysis
      - its Liberty figure on the workload alone, 2.56 to 2.58 mW each
    * - SRAM power, Liberty, workload at TT
      - 2.56 to 2.58 mW each, 10.26 mW for the four (estimate)
    * - standard-cell power, four reads
-     - 14.04 mW, with idle at 4.7% and two reads at 64.8% of it (``make power``, routed database
+     - 14.05 mW, with idle at 4.9% and two reads at 64.8% of it (``make power``, routed database
        with its SPEF)
 
 The drop is static, with ideal supplies at the feed points. The block takes 3% of each rail, so the
@@ -176,7 +172,7 @@ that clock's registers, and every register at a port lies within 5% of its clock
 on ``core_clk``) of that mean at every corner. The SoC should therefore treat the mean below as the
 block's insertion delay when it balances its own registers at these interfaces.
 
-.. list-table:: Clock arrival, run v8 (commit 98f5abc), sign-off with extracted parasitics
+.. list-table:: Clock arrival, run v9 (commit e969cb0), with extracted parasitics
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -185,25 +181,29 @@ block's insertion delay when it balances its own registers at these interfaces.
      - TT
      - FF
    * - ``core_clk``, mean over its registers
-     - 576.5 ps
-     - 393.9 ps
-     - 291.1 ps
-   * - ``core_clk``, widest offset of the 201 port registers
-     - 34.8 ps
-     - 26.7 ps
-     - 27.0 ps
+     - 567.5 ps
+     - 387.1 ps
+     - 285.8 ps
+   * - ``core_clk``, widest offset of the 202 port registers
+     - 31.0 ps
+     - not measured
+     - 20.1 ps
    * - ``ring_clk``, mean over its registers
-     - 242.6 ps
-     - 163.3 ps
-     - 118.4 ps
-   * - ``ring_clk``, widest offset of the 41 port registers
-     - 14.8 ps
-     - 9.95 ps
-     - 7.6 ps
+     - 232.7 ps
+     - 157.2 ps
+     - 114.2 ps
+   * - ``ring_clk``, widest offset of the 42 port registers
+     - 14.5 ps
+     - not measured
+     - 6.7 ps
    * - worst clock-pin slew (limit 60 ps at TT)
      -
-     - 47.1 ps
+     - 41.1 ps
      -
+
+The means come from sign-off's report, and the offsets from ``make port-figures``, which times the
+flow's two corners only. Sign-off's own figure, the widest offset over every corner and both clocks,
+is 31.0 ps.
 
 Each reset is asynchronous at its port and synchronized in its own domain on both edges. The clock
 of the domain must run while its reset is low, and the reset must stay low over at least one rising
@@ -299,7 +299,7 @@ What the neighbours must meet, for each clocked interface:
 * Inputs must be driven no more weakly than by a ``BUFx2_ASAP7_75t_R``, and the wire beyond an
   output must load it with no more than the load above.
 
-.. list-table:: Port slack, run v8 (commit 98f5abc), OpenSTA on the hand-off views, mode func
+.. list-table:: Port slack, run v9 (commit e969cb0), ``make port-figures`` on the hand-off views, mode func
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -308,42 +308,49 @@ What the neighbours must meet, for each clocked interface:
      - hold at SS
      - hold at FF
    * - sample stream inputs
-     - +125.2 ps (``s_axis_tuser[3]`` into a clock-gate enable)
-     - +26.2 ps
-     - +14.7 ps
+     - +120.9 ps (``s_axis_tvalid`` into a clock-gate enable)
+     - +29.5 ps
+     - +9.8 ps
    * - ``m_axis_tready``
-     - +103.4 ps (into a clock-gate enable)
-     - +63.1 ps
-     - +39.1 ps
+     - +119.6 ps (into a clock-gate enable)
+     - +50.1 ps
+     - +31.2 ps
    * - ring inputs
-     - +1,968.9 ps
-     - +30.1 ps
-     - +16.7 ps
+     - +1,957.2 ps
+     - +16.1 ps
+     - +10.1 ps
+   * - scan inputs
+     - +208.9 ps
+     - +28.7 ps
+     - +10.5 ps
    * - ``s_axis_tready``
-     - +422.5 ps
-     - +123.5 ps
-     - +44.3 ps
+     - +418.5 ps
+     - +132.8 ps
+     - +51.8 ps
    * - decision stream outputs
-     - +433.0 ps
-     - +140.6 ps
-     - +62.9 ps
+     - +426.9 ps
+     - +144.7 ps
+     - +64.5 ps
    * - ring outputs
-     - +2,123.5 ps
-     - +157.0 ps
-     - +74.9 ps
+     - +2,136.2 ps
+     - +152.2 ps
+     - +75.9 ps
+   * - scan outputs
+     - +248.6 ps
+     - +146.1 ps
+     - +72.0 ps
 
-This is the margin that the block leaves at each interface with the budgets above. Sign-off's own
-extraction of the same run gave +125.3 ps as the worst output hold at SS, also at ``s_axis_tready``.
-Its worst hold at SS lies inside the block (+13.7 ps), so it gives no figure for the inputs alone.
+This is the margin that the block leaves at each interface with the budgets above. Sign-off's worst
+hold of the whole block, +11.9 ps at SS and +8.7 ps at FF, lies between registers inside it.
 
 Scan
 ----
 
-Every flop is a scan flop (``SDFHx1``, 7,430 in run v8). The eight chains are stitched after
+Every flop is a scan flop (``SDFHx1``, 7,430 in run v9). The eight chains are stitched after
 global placement in order of location, and each chain holds the flops of one clock only. The scan
 flop has only an inverted output, so a chain of odd length delivers its input inverted.
 
-.. list-table:: Scan chains, run v8 (commit 98f5abc), from ``scan_chains.txt``
+.. list-table:: Scan chains, run v9 (commit e969cb0), from ``scan_chains.txt``
    :header-rows: 1
    :widths: 20 20 20 40
 
@@ -373,35 +380,36 @@ Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. In the functional mode 
 opens every clock gate through its test enable, and ``test_mode`` holds both synchronized resets
 inactive. Both clocks shift at 100 MHz, and the scan ports have 3,000 ps outside the block in and
 out, counted as in the functional mode. The functional ports keep their partners' budgets in that
-mode. On run v8 the shift mode had +918.7 ps of setup slack at SS, and a shift simulation of the
+mode. On run v9 the shift mode had +920.7 ps of setup slack at SS, and a shift simulation of the
 final netlist passed every bit through every chain (``make scan-shift``, 1,309 shifts).
 
 What was not checked here
 -------------------------
 
 * DRC ran the kit's deck (258 rules) on 52 of the die's 256 windows, drawn at random, and judged no
-  marker of the 18 rules that stock blocks break too. No window of run v8 covered an SRAM stack: none
-  of its markers lies in the SRAM block, where every stack carries markers of the stock rules.
-  The deck run on that block alone (runs/power-grid.rst, "The kit's deck on v8's SRAM block") found
-  M7.W.2 at all 1,248 stacks from the SRAMs' M4 stripes to the M9 straps, whose M7 landings were
-  1.51 um wide against 0.64 um; from commit e969cb0 on the stacks have six columns of cuts and the
-  deck finds none there on the floorplan. It also finds M4.S.2 between grid landings and signal
-  wires on SRAM pins by the inner edges of the SRAM columns, which come from the SRAM abstract's pin
-  placement (pin and stripe 24 nm apart tip to tip); whether they stand with the SRAM's own layout
-  is not known.
+  marker of the 18 rules that stock blocks break too. On run v8 no window covered an SRAM stack.
+  The deck run on the SRAM block alone (runs/power-grid.rst, "The kit's deck on v8's SRAM block")
+  found M7.W.2 at all 1,248 of v8's stacks from the SRAMs' M4 stripes to the M9 straps, whose M7
+  landings were up to 1.51 um wide against 0.64 um. Run v9's stacks have six columns of cuts, and
+  the deck finds no M7.W.2 on v9's SRAM block. It still finds 132 M4.S.2 markers there, between
+  grid landings and signal wires on SRAM pins by the inner edges of the SRAM columns. They come from
+  the SRAM abstract's pin placement (pin and stripe 24 nm apart tip to tip), and whether they stand
+  with the SRAM's own layout is not known. The rest of the die was not run through the whole deck.
 * The SRAM is an abstract model: a LEF, a typical-only Liberty view and no layout. DRC and LVS took
   it as its LEF pins, paths through it are timed from the typical view with 10% derates, and its
   power is the Liberty figure. Timing at the SRAM pins, the SRAM power and the drop are estimates.
 * ASAP7 has no LVS deck. Sign-off traced the GDS's metal and vias to the cells' pins and extracted
   no devices. The kit has no antenna rules.
 * Power comes from a simulation without cell delays, so it leaves out glitch power.
-* Scan capture (``test_mode`` at 1 and ``scan_en`` at 0) is not a timed mode. Only the functional
-  and the shift mode were signed off, and both hold ``scan_en`` by case analysis. Its fall to the
-  scan muxes and clock gates was timed by hand on run v7 (runs/signoff.rst, "Scan enable in the
-  shift mode") and not again on run v8, so the figure here is v7's: with ``scan_en`` settled
-  3,000 ps after the clock edge at the port, the last pin has 4.3 ns to spare at SS before the next
-  edge at 100 MHz. The tester must settle ``scan_en`` within that budget.
+* Scan capture (``test_mode`` at 1 and ``scan_en`` at 0) is not a signed-off mode. Only the
+  functional and the shift mode were signed off, and both hold ``scan_en`` by case analysis
+  (runs/signoff.rst, "Scan enable in the shift mode"). ``make port-figures`` times its paths on the
+  views of run v9 in the shift mode, with ``scan_en`` settled 3,000 ps after the clock edge at the
+  port and the ring's 76 scan enables held to the 10 ns shift period in place of the crossing bound.
+  At SS the last of the 7,622 ``core_clk`` pins has +4,654.7 ps to spare and the last ``ring_clk``
+  pin +4,491.7 ps, and hold at the ``core_clk`` pins is +26.1 ps at SS and +13.7 ps at FF. The
+  tester must settle ``scan_en`` within that budget.
 * The drop is static, at the assumed pillar array, and does not include the chip's own drop.
-* Sign-off does not judge the power ratios, which ``make power`` measures. On run v8 two-read
-  standard-cell power is 64.8% of four-read power against 65%, and idle 4.7% against 15%, so both
+* Sign-off does not judge the power ratios, which ``make power`` measures. On run v9 two-read
+  standard-cell power is 64.8% of four-read power against 65%, and idle 4.9% against 15%, so both
   pass.
