@@ -2,16 +2,16 @@ name,figure,value
 mrd,bench_sector_cycles,33340
 mrd,bench_window_end_ns,121374
 mrd,bench_window_start_ns,11394
-mrd,cell_area_um2,7984.62
+mrd,cell_area_um2,7982.11
 mrd,core_area_um2,21796.4
 mrd,die_area_um2,23090.6
 mrd,excepted_endpoints,152
 mrd,exceptions,10
-mrd,hold_slack_ns,0.009607
+mrd,hold_slack_ns,0.00872
 mrd,max_delays_ns,1.111
 mrd,period_ns,1.111
-mrd,power_mw,24.2576
-mrd,setup_slack_ns,0.011746
+mrd,power_mw,24.2585
+mrd,setup_slack_ns,0.011518
 mrd,synth_cells,56012
 mrd,timed_endpoints,30944
-mrd,wire_length_um,400937
+mrd,wire_length_um,399591

@@ -703,3 +703,10 @@ The drop rose by 0.39 points with the fewer cuts in the SRAM stacks, as estimate
 on the SRAM block of v9's ``6_final.gds`` (clipped as for v8) finds no M7.W.2 marker; of the rules
 that sign-off judges, only M4.S.2 is left inside the block (132, the SRAM abstract's pin placement).
 v9 was not built by one ``make signoff`` from an empty folder, so it is not a release.
+
+Its figures were then recorded for the release run to be compared against: ``signoff run
+signoff/mrd.toml --record --out build/signoff/mrd.record -j 4`` on v9's results, from a checkout of
+commit 775f9ff in the same work folder, gave ``SIGNOFF PASS`` with 27 checks and wrote the 16
+figures to runs/signoff.csv (setup +11.518 ps, hold +8.72 ps, power 24.259 mW, wire 399,591 um).
+In that folder the lock check had nothing to compare and was not applicable; it passes in every
+run from the project's own place.
