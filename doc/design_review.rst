@@ -49,8 +49,8 @@ or flow run that covers each finding.
      - Power runs are whole back-to-back sectors with the estimator on for 4,096 positions of each.
        Lane isolation and gating cut the fixed share.
      - power script on ``workload``, ``two_reads``, ``idle``, at placement and on the routed
-       database of run v8 at commit 98f5abc: idle 4.7%, two reads 64.8% against 65% (65.9% on v7,
-       closed by the clock tree's leaf, delay-buffer and dummy-load steps)
+       database of the release run at commit 775f9ff: idle 4.9%, two reads 64.8% against 65% (65.9%
+       on v7, closed by the clock tree's leaf, delay-buffer and dummy-load steps)
    * - R6
      - Isolation by input lane leaves an unused lane's row switching, seven multipliers instead of
        three at two reads.
@@ -65,21 +65,22 @@ or flow run that covers each finding.
      - medium
      - Budgets are slack in the full sign-off setup: at least -55 ps after placement, positive at
        sign-off.
-     - placement timing report at SS (run place-4: +60.2 ps); sign-off of run v8 at commit
-       98f5abc, setup +11.7 ps at SS without a threshold-voltage swap
+     - placement timing report at SS (run place-4: +60.2 ps); sign-off of the release run at commit
+       775f9ff, setup +11.5 ps at SS without a threshold-voltage swap
    * - R8
      - Straps on M5 and M6 take a fifth of two signal layers.
      - medium
      - M1 and M2 rails and an M8 and M9 mesh joined by via stacks, nothing on M3 to M7.
      - floorplan check (passes); supply-short and grid checks on the floorplan database of run v8;
-       sign-off of run v8 at commit 98f5abc: no signal net above M7, static drop 1.87% on VDD and
-       2.27% on VSS
+       sign-off of the release run at commit 775f9ff: no signal net above M7, static drop 2.49% on
+       VDD and 2.66% on VSS
    * - R9
      - A notch made only of blockages gives a hand-off LEF that covers the data converter.
      - medium
      - The hand-off LEF gives the L as its outline, with no obstruction in the notch.
-     - check of the written views in ``make views`` (run v8 at commit 98f5abc): one ``OVERLAP``
-       polygon of the L, no obstruction or pin in the notch, nothing drawn in the notch of the GDS
+     - check of the written views in ``make views`` (the release run at commit 775f9ff): one
+       ``OVERLAP`` polygon of the L, no obstruction or pin in the notch, nothing drawn in the notch
+       of the GDS
    * - R10
      - A core reset during the acknowledge of a ring read clears the held data while the ack is
        still crossing, so the ring takes zero data without an error. A short reset can repeat an

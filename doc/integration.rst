@@ -8,16 +8,17 @@ seen at the ports and in the registers is specified in the interface specificati
 interface), and the reasons behind the floorplan and the budgets are in the plan (Nzara-MRD
 plan).
 
-The figures in the tables marked "run v9 (commit e969cb0)" come from run v9, which gave ``SIGNOFF
-PASS`` with 28 checks (runs/signoff.rst, "Run v9"). They are taken from its sign-off report, its
-hand-off views, ``make port-figures`` on those views and its own checks. Every other table states
+The figures in the tables marked "release run (commit 775f9ff)" come from the release run, one
+``make signoff`` from an empty build folder, which gave ``SIGNOFF PASS`` (runs/signoff.rst, "The
+release run at 775f9ff"). They are taken from its sign-off report, its hand-off views, ``make
+port-figures`` on those views and its own checks. Every other table states
 what the block was built and closed to, taken from the constraints and the flow settings.
 
 Hand-off views
 --------------
 
-``make views`` writes the views from the final database and checks them. Every check passed on run
-v9.
+``make views`` writes the views from the final database and checks them. Every check passed on the
+release run.
 
 .. list-table::
    :header-rows: 1
@@ -47,14 +48,14 @@ The outline is an L. The die is its bounding rectangle, and the north-east corne
 belongs to the read channel's data converter. The LEF gives the L as one ``OVERLAP`` polygon of six
 corners, and its obstructions cover the L on every layer from the threshold-voltage layers to
 ``Pad`` and stop at the notch. No pin, obstruction, wire or strap of the block lies in the notch on
-any layer, so the converter can be placed there with its own routing. The view check of run v9
+any layer, so the converter can be placed there with its own routing. The view check of the release run
 confirmed each of these on the written LEF and GDS.
 
 Pins are 0.024 x 0.240 um rectangles on the routing tracks of their layer, at least two tracks
 apart. M4 pins sit on the west edge and M5 pins on the south and north edges. Buses are spread
 evenly over their stretch, lowest bit first from the south or the west.
 
-.. list-table:: Outline and pins, run v9 (commit e969cb0), from ``mrd.lef``
+.. list-table:: Outline and pins, release run (commit 775f9ff), from ``mrd.lef``
    :header-rows: 1
    :widths: 30 70
 
@@ -101,7 +102,7 @@ pillars feed the M9 straps wherever they cover them (``signoff/mrd.toml`` lists 
 block's place in the chip's array was not known, so a different placement of the array over the
 block needs the analysis again.
 
-.. list-table:: Supply, run v9 (commit e969cb0)
+.. list-table:: Supply, release run (commit 775f9ff)
    :header-rows: 1
    :widths: 35 65
 
@@ -172,7 +173,7 @@ that clock's registers, and every register at a port lies within 5% of its clock
 on ``core_clk``) of that mean at every corner. The SoC should therefore treat the mean below as the
 block's insertion delay when it balances its own registers at these interfaces.
 
-.. list-table:: Clock arrival, run v9 (commit e969cb0), with extracted parasitics
+.. list-table:: Clock arrival, release run (commit 775f9ff), with extracted parasitics
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -299,7 +300,7 @@ What the neighbours must meet, for each clocked interface:
 * Inputs must be driven no more weakly than by a ``BUFx2_ASAP7_75t_R``, and the wire beyond an
   output must load it with no more than the load above.
 
-.. list-table:: Port slack, run v9 (commit e969cb0), ``make port-figures`` on the hand-off views, mode func
+.. list-table:: Port slack, release run (commit 775f9ff), ``make port-figures`` on the hand-off views, mode func
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -346,11 +347,11 @@ hold of the whole block, +11.9 ps at SS and +8.7 ps at FF, lies between register
 Scan
 ----
 
-Every flop is a scan flop (``SDFHx1``, 7,430 in run v9). The eight chains are stitched after
+Every flop is a scan flop (``SDFHx1``, 7,430 in the release run). The eight chains are stitched after
 global placement in order of location, and each chain holds the flops of one clock only. The scan
 flop has only an inverted output, so a chain of odd length delivers its input inverted.
 
-.. list-table:: Scan chains, run v9 (commit e969cb0), from ``scan_chains.txt``
+.. list-table:: Scan chains, release run (commit 775f9ff), from ``scan_chains.txt``
    :header-rows: 1
    :widths: 20 20 20 40
 
@@ -380,7 +381,7 @@ Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. In the functional mode 
 opens every clock gate through its test enable, and ``test_mode`` holds both synchronized resets
 inactive. Both clocks shift at 100 MHz, and the scan ports have 3,000 ps outside the block in and
 out, counted as in the functional mode. The functional ports keep their partners' budgets in that
-mode. On run v9 the shift mode had +920.7 ps of setup slack at SS, and a shift simulation of the
+mode. On the release run the shift mode had +920.7 ps of setup slack at SS, and a shift simulation of the
 final netlist passed every bit through every chain (``make scan-shift``, 1,309 shifts).
 
 What was not checked here
@@ -391,7 +392,8 @@ What was not checked here
   The deck run on the SRAM block alone (runs/power-grid.rst, "The kit's deck on v8's SRAM block")
   found M7.W.2 at all 1,248 of v8's stacks from the SRAMs' M4 stripes to the M9 straps, whose M7
   landings were up to 1.51 um wide against 0.64 um. Run v9's stacks have six columns of cuts, and
-  the deck finds no M7.W.2 on v9's SRAM block. It still finds 132 M4.S.2 markers there, between
+  the deck finds no M7.W.2 on v9's SRAM block. The release run's GDS equals v9's record for record,
+  apart from the dates in its headers. It still finds 132 M4.S.2 markers there, between
   grid landings and signal wires on SRAM pins by the inner edges of the SRAM columns. They come from
   the SRAM abstract's pin placement (pin and stripe 24 nm apart tip to tip), and whether they stand
   with the SRAM's own layout is not known. The rest of the die was not run through the whole deck.
@@ -404,12 +406,12 @@ What was not checked here
 * Scan capture (``test_mode`` at 1 and ``scan_en`` at 0) is not a signed-off mode. Only the
   functional and the shift mode were signed off, and both hold ``scan_en`` by case analysis
   (runs/signoff.rst, "Scan enable in the shift mode"). ``make port-figures`` times its paths on the
-  views of run v9 in the shift mode, with ``scan_en`` settled 3,000 ps after the clock edge at the
+  views of the release run in the shift mode, with ``scan_en`` settled 3,000 ps after the clock edge at the
   port and the ring's 76 scan enables held to the 10 ns shift period in place of the crossing bound.
   At SS the last of the 7,622 ``core_clk`` pins has +4,654.7 ps to spare and the last ``ring_clk``
   pin +4,491.7 ps, and hold at the ``core_clk`` pins is +26.1 ps at SS and +13.7 ps at FF. The
   tester must settle ``scan_en`` within that budget.
 * The drop is static, at the assumed pillar array, and does not include the chip's own drop.
-* Sign-off does not judge the power ratios, which ``make power`` measures. On run v9 two-read
+* Sign-off does not judge the power ratios, which ``make power`` measures. On the release run two-read
   standard-cell power is 64.8% of four-read power against 65%, and idle 4.9% against 15%, so both
   pass.

@@ -279,6 +279,38 @@ end caps.
      - 2 (router), 0 after the ECO's reroute, 0 (sign-off)
      - 7,985 (sign-off)
      - 58,112 (sign-off)
+   * - release attempt at 746922a (v8's flow, from an empty build folder): stopped in the timing
+       ECO by an out-of-memory kill
+     - a new one, identical to v8's
+     - timing ECO
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - the same router markers as v8 at every pass
+     - n/a
+     - n/a
+   * - v9 (commit e969cb0; SRAM stacks of six cut columns), signed off: SIGNOFF PASS
+     - v8's, taken over by identical content
+     - sign-off
+     - +11.5 (extracted)
+     - 0
+     - +11.9 / +8.7 (extracted)
+     - 0
+     - 10 (router), 0 after the ECO's reroute, 0 (sign-off)
+     - 7,982 (sign-off)
+     - 58,058 (sign-off)
+   * - release run (commit 775f9ff, from an empty build folder): SIGNOFF PASS, and SIGNOFF PASS
+       at the release bars
+     - a new one, identical to v8's
+     - sign-off
+     - +11.5 (extracted)
+     - 0
+     - +11.9 / +8.7 (extracted)
+     - 0
+     - 10 (router), 0 after the ECO's reroute, 0 (sign-off)
+     - 7,982 (sign-off)
+     - 58,058 (sign-off)
 
 Area and cell figures of the runs from v3 on that are not marked "(sign-off)" come from ``make
 report`` on the global-routed and the final database; the slack of that report uses placement
@@ -296,5 +328,6 @@ Records of the runs that decided something:
 * ``route.rst``: the full detailed route that was stopped, and the one-pass route that followed
 * ``power-route.rst``: power after the clock tree, by unit, and the estimator's multiplexer
 * ``signoff.rst``: the first full sign-off run, on the one-pass route, those of runs v3 to v6,
-  run v7, the first to pass, and run v8, with the limits as they now stand
+  run v7, the first to pass, runs v8 and v9, with the limits as they now stand, and the release
+  run
 * ``power-grid.rst``: the causes of the IR drop and the grid that came of them

@@ -710,3 +710,46 @@ commit 775f9ff in the same work folder, gave ``SIGNOFF PASS`` with 27 checks and
 figures to runs/signoff.csv (setup +11.518 ps, hold +8.72 ps, power 24.259 mW, wire 399,591 um).
 In that folder the lock check had nothing to compare and was not applicable; it passes in every
 run from the project's own place.
+
+The release run at 775f9ff
+--------------------------
+
+``make signoff`` with no arguments at commit 775f9ff, from an empty build folder, with the machine
+to itself apart from CI and sign-off runs at low priority (14 flow threads, 14:56 to 19:04, 4.1
+hours). Every part passed:
+
+.. code-block:: text
+
+   PASS  make final
+   PASS  make views
+   PASS  make check-floorplan
+   PASS  make check-supply
+   PASS  make power
+   PASS  make vt-share
+   PASS  make scan-shift
+   PASS  make check-views
+   PASS  signoff run signoff/mrd.toml (verdict PASS, exit 0, log build/signoff/mrd.log)
+
+Sign-off: ``SIGNOFF PASS mrd: 29 passed; not applicable: frozen, antenna, rebuilt, levels,
+faults``. The record check passed, with the figures that ``--record`` had written from v9. The own
+checks gave ``POWER PASS: four reads 14.045 mW, two reads 64.8% (limit 65%), idle 4.9% (limit
+15%)``, ``VT SHARE PASS: SLVT 0.3% of cells``, ``SCAN SHIFT PASS: 8 chains of 74 to 1053 flops,
+1309 shifts``, no supply short on any layer, and ``views: all checks passed`` with the three power
+reports made from the views' database.
+
+Then ``signoff run signoff/mrd.toml --release --out build/signoff/mrd.release -j 8`` on those
+results: ``SIGNOFF PASS mrd: 29 passed``, with the same checks not applicable, the lock passed and
+the record 18 of 18 items within their bounds. The pending list is empty, so the release bars had
+no open row to refuse.
+
+The run repeated v9 exactly. Synthesis equals v8's and v9's netlist, the floorplan and tree
+databases are byte for byte v9's, the router gave the same markers at every pass (20,343, 2,954,
+2,100, 220, 93, 21, 10, and the timing ECO's reroute 2,801 down to 0), and the final netlist, DEF,
+LEF, Liberty, SDC and scan chains equal v9's. The SPEF and GDS differ from v9's only in their
+dates. Every figure of the table under "Run v9" therefore stands for the release run: setup
++11.5 / +273.6 / +357.7 ps at SS / TT / FF, hold +11.9 ps at SS and +8.7 ps at FF, drop 2.66% on
+VSS and 2.49% on VDD, 58,058 cells, 399,591 um of wire, 24.26 mW at TT with the SRAMs.
+
+``make port-figures`` on the release run's views gave the integration notes' clock arrival, port
+slack and scan-enable figures, the same lines as on v9's views. ``make route-image`` gave
+doc/images/mrd_route.png.

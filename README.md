@@ -8,83 +8,77 @@ A noise estimator gives firmware the statistics for new whitening coefficients a
 block is one flat level, `mrd`, on ASAP7 with four 256x64 SRAMs, two-level clock gating and
 operand isolation of unused read lanes.
 
-![Run v8: SRAM block in the south-west, detector region on the south edge, notch for the data converter in the north-east; signal wires on M2 to M7](doc/images/mrd_route.png)
+![The release run: SRAM block in the south-west, detector region on the south edge, notch for the data converter in the north-east; signal wires on M2 to M7](doc/images/mrd_route.png)
 
 ## Status
 
-Sign-off passes on run v9 at commit e969cb0: `make signoff` with no arguments passed every part (the
-flow, the hand-off views with the three power reports, the floorplan check, supply shorts, power,
-SLVT share, scan shift, and `signoff run signoff/mrd.toml` with `SIGNOFF PASS`, 28 checks) under
-the specification's limits as they now stand (runs/signoff.rst, "Run v9"). v9 is v8 with the SRAM
-supply stacks narrowed to six cut columns: the kit's deck, run on the SRAM block alone, had found
-M7.W.2 at all 1,248 of v8's stacks, where sign-off's sampled windows never fell; it finds none on
-v9 (runs/power-grid.rst, "The kit's deck on v8's SRAM block"). v9 was built stage by stage at 14
-threads in a work folder, so it is not yet a release.
-
-The release run at 746922a, one `make signoff` from an empty build folder, did not complete: the
-kernel's out-of-memory killer stopped its timing ECO because a second detailed route had been
-started beside it. Up to that point it repeated v8 exactly (the same files to the tree, the same
-router markers at every pass and the same routed parasitics; runs/signoff.rst, "The release run at
-746922a, stopped by an out-of-memory kill"). Release 1.0 is therefore not tagged.
+Release 1.0 is the release run at commit 775f9ff: one `make signoff` with no arguments from an empty
+build folder passed every part (the flow, the hand-off views with the three power reports, the
+floorplan check, supply shorts, power, SLVT share, scan shift, and `signoff run signoff/mrd.toml`
+with `SIGNOFF PASS`), and `signoff run signoff/mrd.toml --release` on its results gave `SIGNOFF PASS` with 29 checks
+(runs/signoff.rst, "The release run at 775f9ff"). The run repeated run v9 exactly: the same
+floorplan and tree databases, the same router markers at every pass, and the same final netlist,
+DEF and parasitics.
 
 Setup has +11.5 ps at SS without the threshold-voltage ECO. The grid is complete in the floorplan.
-The RTL is frozen at commit 413f165 (doc/plan.rst, "RTL freeze"); v8 and v9 changed no RTL.
+The RTL is frozen at commit 413f165 (doc/plan.rst, "RTL freeze"); no later run changed RTL.
 
 No target of the requirements is missed; what remains open is listed under Open work.
 
-CI passed in full (7 of 7 steps) from a clean checkout of commit e969cb0 with an empty HOME at
-CI_JOBS=4, in 24.4 minutes at the lowest priority beside the v9 route, and of 746922a in 27.4
-minutes; the commits after e969cb0 change records and this README only. CI stops at placement.
+CI runs the flow through placement beside the function checks, and stops at placement. CI_LINE
 
 ## Targets and results
 
-Figures come from run v9 at commit e969cb0 unless the last column says otherwise (records in
-runs/).
+Figures come from the release run at commit 775f9ff unless the last column says otherwise
+(records in runs/).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock | 1,111 ps at SS, 5% OCV | setup WNS +11.5 ps (extracted), no threshold-voltage swap; -1.3 ps at global routing | sign-off on v9 |
-| hold | non-negative at SS and FF | +8.7 ps at FF, +11.9 ps at SS (extracted) | sign-off on v9 |
-| ring clock | 5 ns | met | sign-off on v9 |
-| scan shift | 100 MHz, both corners | setup +921 ps | sign-off on v9 |
-| clock slew | 60 ps at TT | 41.1 ps | sign-off on v9 |
-| port-register skew | 5% of the period (55.6 ps) | 31.0 ps at SS | sign-off on v9 |
-| electrical | Liberty slew and capacitance, buffered ports | worst slew 0.286 ns at SS (limit 0.32), worst load 17.3 fF (limit 23.0) | sign-off on v9 |
+| core clock | 1,111 ps at SS, 5% OCV | setup WNS +11.5 ps (extracted), no threshold-voltage swap; -1.3 ps at global routing | sign-off, release run |
+| hold | non-negative at SS and FF | +8.7 ps at FF, +11.9 ps at SS (extracted) | sign-off, release run |
+| ring clock | 5 ns | met | sign-off, release run |
+| scan shift | 100 MHz, both corners | setup +921 ps | sign-off, release run |
+| clock slew | 60 ps at TT | 41.1 ps | sign-off, release run |
+| port-register skew | 5% of the period (55.6 ps) | 31.0 ps at SS | sign-off, release run |
+| electrical | Liberty slew and capacitance, buffered ports | worst slew 0.286 ns at SS (limit 0.32), worst load 17.3 fF (limit 23.0) | sign-off, release run |
 | throughput | at most 36,000 cycles per 4 KiB sector | 33,340 cycles | sign-off bench |
-| cells | about 50,000 placed (ceiling 100,000) | 56,012 synthesized; 58,058 placed; 7,982 um2 of cells | sign-off on v9 |
-| outline | goal: die at most 23,100 um2 | 23,091 um2 (the L's bounding square, side 151.9 um) | sign-off goals on v9 |
-| starting utilization | 53% of the L less SRAMs and halos | 53.3% | floorplan check, v9 |
-| SLVT | at most 25% of cells | 0.3% | vt-share on v9 |
-| idle power | at most 15% of four reads | 4.9% (routed, extracted parasitics, propagated clocks) | make power on v9 |
-| two-read power | at most 65% of four reads | 64.8% (two reads 9.107 mW, four reads 14.045 mW); 65.9% on v7 | make power on v9 |
-| routing layers | signals M1 to M7, power M8 and M9 | M2 to M7 for signals, M8 and M9 straps | floorplan check, sign-off on v9 |
-| detailed route | no violation | 0: ten markers after seven router passes, none after the timing ECO's reroute; 399,591 um of wire | sign-off on v9, runs/route.rst |
-| static IR drop | at most 3% per rail, each SRAM at its Liberty power | 2.66% on the worst rail (v8 2.27%) | sign-off on v9 |
+| cells | about 50,000 placed (ceiling 100,000) | 56,012 synthesized; 58,058 placed; 7,982 um2 of cells | sign-off, release run |
+| outline | goal: die at most 23,100 um2 | 23,091 um2 (the L's bounding square, side 151.9 um) | sign-off goals, release run |
+| starting utilization | 53% of the L less SRAMs and halos | 53.3% | floorplan check, release run |
+| SLVT | at most 25% of cells | 0.3% | vt-share, release run |
+| idle power | at most 15% of four reads | 4.9% (routed, extracted parasitics, propagated clocks) | make power, release run |
+| two-read power | at most 65% of four reads | 64.8% (two reads 9.107 mW, four reads 14.045 mW); 65.9% on v7 | make power, release run |
+| routing layers | signals M1 to M7, power M8 and M9 | M2 to M7 for signals, M8 and M9 straps | floorplan check, sign-off, release run |
+| detailed route | no violation | 0: ten markers after seven router passes, none after the timing ECO's reroute; 399,591 um of wire | sign-off, release run, runs/route.rst |
+| static IR drop | at most 3% per rail, each SRAM at its Liberty power | 2.66% on VSS, 2.49% on VDD | sign-off, release run |
 | coverage | 90% of lines and branches | 100% and 100% | sign-off coverage |
 | mutants | 85% of all, 70% of control | 96.7% and 95%; the two survivors are caught by `make lane-gating` | sign-off mutants, runs/function.rst |
-| sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks pass | sign-off on v9 |
+| sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks pass | sign-off, release run |
 
 ## Release 1.0
 
-Not tagged. Release 1.0 is to rest on one `make signoff` from an empty build folder at the release
-commit, then `signoff run signoff/mrd.toml --release` on its results. The attempt at 746922a (v8)
-was stopped by an out-of-memory kill caused beside it, not by the flow, and v8 is in any case
-superseded by v9, whose SRAM stacks no longer break M7.W.2. On v8's stage-by-stage results
-`signoff run --release` gave SIGNOFF PASS with 29 checks (runs/signoff.rst, "Run v8 against the
-release bars"); that run was not repeated on v9.
+| item | value |
+|---|---|
+| commit of the run | 775f9ff (the tag `v1.0` is at the commit that records it; the commits between change documents, records, CI and two report targets, and no file that a stage of `make signoff` reads) |
+| run | `make signoff` with no arguments from an empty build folder, 14 flow threads, 4.1 hours |
+| its verdict | every part passed; `signoff run signoff/mrd.toml`: SIGNOFF PASS, 29 checks pass (the record among them, against v9's recorded figures) |
+| release bars | `signoff run signoff/mrd.toml --release` on its results: SIGNOFF PASS, 29 checks pass, lock and record included |
+| hand-off views | `make check-views` passed: GDS, LEF, Liberty at SS and FF, netlists, SPEF, SDC per mode and the three power reports, all from `6_final.odb` |
+| targets | every one met, as in the table above |
+
+What stays open, each with its reason, is listed under Open work. None of it is a row of
+signoff/pending, which is empty, so the release bars had no open row to refuse.
 
 ## Open work
 
 In this order, each from the run records:
 
-* One `make signoff` from an empty build folder at the closing commit (v9's flow), with the machine to itself (about four hours at 14 threads; two detailed routes side by side exceed its 47 GB), then `signoff run --release` on it, the record in runs/ and the tag.
-* Two-read power passes by 0.2 points (9.107 mW against 14.045 mW on v9). What holds it near 65% is the work that both modes share (runs/power-route.rst, "Where two-read power goes, on run v7").
-* The scan enable's fall before a capture edge is timed in neither signed-off mode; timed by hand on v7 it has over 4 ns to spare at 100 MHz, but the ring domain's 76 scan pins would need a `set_max_delay` above the specification's 1.111 ns bar in the shift mode (runs/signoff.rst, "Scan enable in the shift mode").
-* Sign-off's mutant figures still count two survivors, which only `make lane-gating` catches; that check now covers all 122 lane gates (runs/function.rst, "A third run for lanes 0 and 1").
+* Two-read power passes by 0.2 points (9.107 mW against 14.045 mW). What holds it near 65% is the work that both modes share (runs/power-route.rst, "Where two-read power goes, on run v7").
+* The scan enable's fall before a capture edge is timed in neither signed-off mode, because the ring domain's 76 scan enables would need a `set_max_delay` above the specification's 1.111 ns bar in the shift mode (runs/signoff.rst, "Scan enable in the shift mode"). `make port-figures` times it on the views instead: +4,654.7 ps at SS to the last core pin and +4,491.7 ps to the last ring pin (doc/integration.rst).
+* Sign-off's mutant figures still count two survivors, which only `make lane-gating` catches, since sign-off's bench may not look inside the design; that check covers all 122 lane gates (runs/function.rst, "A third run for lanes 0 and 1").
 * Only one of the two sets of M9 straps that the drop analysis feeds is a pin in the hand-off LEF (doc/integration.rst); `-pins M9` on the mesh grid in `flow/pdn.tcl` needs a full run.
-* Sign-off's DRC windows are drawn at random (52 of 256). The kit's deck on the SRAM block alone leaves 132 M4.S.2 markers on v9, from the SRAM abstract's pin placement (runs/power-grid.rst).
-* The integration notes' tables still give v8's figures; v9's are in runs/signoff.rst, "Run v9".
-* CI takes 24 to 28 minutes at CI_JOBS=4, against the 20-minute aim.
+* Sign-off's DRC windows are drawn at random (52 of 256). The kit's deck on the SRAM block alone leaves 132 M4.S.2 markers, from the SRAM abstract's pin placement (runs/power-grid.rst).
+* CI_OPEN
 
 ## Layout of the repository
 
