@@ -25,7 +25,11 @@ The RTL is frozen at commit 413f165 (doc/plan.rst, "RTL freeze"); no later run c
 
 No target of the requirements is missed; what remains open is listed under Open work.
 
-CI runs the flow through placement beside the function checks, and stops at placement. CI_LINE
+CI runs the flow through placement beside the function checks, and stops at placement. It
+passed in full (7 of 7 steps) from a clean checkout with an empty HOME at CI_JOBS=4: at commit
+775f9ff, the release run's, in 88 minutes with the steps one after another, and at commit 1b21ea7,
+the first with the flow beside the function checks, in 46 minutes. Both ran at the lowest priority
+beside the release run's route, so neither time is that of an idle machine.
 
 ## Targets and results
 
@@ -78,7 +82,7 @@ In this order, each from the run records:
 * Sign-off's mutant figures still count two survivors, which only `make lane-gating` catches, since sign-off's bench may not look inside the design; that check covers all 122 lane gates (runs/function.rst, "A third run for lanes 0 and 1").
 * Only one of the two sets of M9 straps that the drop analysis feeds is a pin in the hand-off LEF (doc/integration.rst); `-pins M9` on the mesh grid in `flow/pdn.tcl` needs a full run.
 * Sign-off's DRC windows are drawn at random (52 of 256). The kit's deck on the SRAM block alone leaves 132 M4.S.2 markers, from the SRAM abstract's pin placement (runs/power-grid.rst).
-* CI_OPEN
+* CI's time on an idle machine with the flow beside the function checks is not yet measured; the last one on an idle machine, with the steps one after another, took 24 to 28 minutes against the 20-minute aim.
 
 ## Layout of the repository
 
