@@ -716,7 +716,11 @@ The release run at 775f9ff
 
 ``make signoff`` with no arguments at commit 775f9ff, from an empty build folder, with the machine
 to itself apart from CI and sign-off runs at low priority (14 flow threads, 14:56 to 19:04, 4.1
-hours). Every part passed:
+hours). While it ran, three commits landed in the same checkout: two report targets in the
+Makefile (``port-figures``, ``route-image``) and their script, which ``make signoff`` does not use;
+runs/signoff.csv with v9's figures, written by ``--record`` before the run reached its sign-off
+stage, so that the run's record check compared against them; and CI. No stage input of the flow
+changed, so every stage ran on 775f9ff's content. Every part passed:
 
 .. code-block:: text
 
@@ -753,3 +757,8 @@ VSS and 2.49% on VDD, 58,058 cells, 399,591 um of wire, 24.26 mW at TT with the 
 ``make port-figures`` on the release run's views gave the integration notes' clock arrival, port
 slack and scan-enable figures, the same lines as on v9's views. ``make route-image`` gave
 doc/images/mrd_route.png.
+
+CI at the recording commit ece5fed, from a clean checkout with an empty HOME at CI_JOBS=4 on an
+otherwise idle machine: ``7 passed, 0 failed`` in 1,230 s, with the flow through placement beside
+the function checks. At 775f9ff, with the steps one after another and at the lowest priority beside
+the release run, CI passed 7 of 7 in 5,287 s.

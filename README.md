@@ -25,11 +25,11 @@ The RTL is frozen at commit 413f165 (doc/plan.rst, "RTL freeze"); no later run c
 
 No target of the requirements is missed; what remains open is listed under Open work.
 
-CI runs the flow through placement beside the function checks, and stops at placement. It
-passed in full (7 of 7 steps) from a clean checkout with an empty HOME at CI_JOBS=4: at commit
-775f9ff, the release run's, in 88 minutes with the steps one after another, and at commit 1b21ea7,
-the first with the flow beside the function checks, in 46 minutes. Both ran at the lowest priority
-beside the release run's route, so neither time is that of an idle machine.
+CI runs the flow through placement beside the function checks, and stops at placement. It passed
+in full (7 of 7 steps) from a clean checkout of commit ece5fed with an empty HOME at CI_JOBS=4, in
+20.5 minutes on an otherwise idle machine; the commits after it change this README and the run
+records only. At 775f9ff, the release run's commit, CI also passed 7 of 7, in 88 minutes with its
+steps one after another at the lowest priority beside the release run.
 
 ## Targets and results
 
@@ -57,13 +57,13 @@ Figures come from the release run at commit 775f9ff unless the last column says 
 | static IR drop | at most 3% per rail, each SRAM at its Liberty power | 2.66% on VSS, 2.49% on VDD | sign-off, release run |
 | coverage | 90% of lines and branches | 100% and 100% | sign-off coverage |
 | mutants | 85% of all, 70% of control | 96.7% and 95%; the two survivors are caught by `make lane-gating` | sign-off mutants, runs/function.rst |
-| sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks pass | sign-off, release run |
+| sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks pass, and the same at the release bars | sign-off, release run |
 
 ## Release 1.0
 
 | item | value |
 |---|---|
-| commit of the run | 775f9ff (the tag `v1.0` is at the commit that records it; the commits between change documents, records, CI and two report targets, and no file that a stage of `make signoff` reads) |
+| commit of the run | started at 775f9ff; the tag `v1.0` is at the commit that records it. Between them, besides documents and CI, the Makefile gained two report targets that `make signoff` does not use, and runs/signoff.csv took v9's recorded figures before the run's sign-off stage, whose record check read them |
 | run | `make signoff` with no arguments from an empty build folder, 14 flow threads, 4.1 hours |
 | its verdict | every part passed; `signoff run signoff/mrd.toml`: SIGNOFF PASS, 29 checks pass (the record among them, against v9's recorded figures) |
 | release bars | `signoff run signoff/mrd.toml --release` on its results: SIGNOFF PASS, 29 checks pass, lock and record included |
@@ -82,7 +82,7 @@ In this order, each from the run records:
 * Sign-off's mutant figures still count two survivors, which only `make lane-gating` catches, since sign-off's bench may not look inside the design; that check covers all 122 lane gates (runs/function.rst, "A third run for lanes 0 and 1").
 * Only one of the two sets of M9 straps that the drop analysis feeds is a pin in the hand-off LEF (doc/integration.rst); `-pins M9` on the mesh grid in `flow/pdn.tcl` needs a full run.
 * Sign-off's DRC windows are drawn at random (52 of 256). The kit's deck on the SRAM block alone leaves 132 M4.S.2 markers, from the SRAM abstract's pin placement (runs/power-grid.rst).
-* CI's time on an idle machine with the flow beside the function checks is not yet measured; the last one on an idle machine, with the steps one after another, took 24 to 28 minutes against the 20-minute aim.
+* CI takes 20.5 minutes at CI_JOBS=4, just over the 20-minute aim.
 
 ## Layout of the repository
 
