@@ -69,7 +69,8 @@ add_pdn_connect -grid core -layers {M2 M9} -max_columns 2 -cut_pitch {0.114 0.11
 # straps and, over the SRAMs, the SRAMs' stripes, but not the rails, so that the rails' stacks (and
 # the tracks that they take from M3 to M8) are not doubled. The same estimate then gave 3.1% and 2.7%,
 # with the feed points on the first set of straps left out; sign-off's run is the figure that counts.
-define_pdn_grid -name mesh -voltage_domains CORE
+# The drop analysis feeds both sets, so both are the block's supply pins.
+define_pdn_grid -name mesh -voltage_domains CORE -pins M9
 add_pdn_stripe -grid mesh -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.025
 # The offset is taken modulo the pitch: pdngen starts the pattern at the offset, so with the first
 # set's offset plus half a pitch (13.74 um, above the pitch) the pair that belongs 0.38 um from the

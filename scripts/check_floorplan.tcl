@@ -355,6 +355,38 @@ foreach bterm [$block getBTerms] {
 }
 check {$high_pins == 0} "no signal pin above $top_layer ($high_pins)"
 
+# Every M9 strap of the supplies, both sets, is a pin box of its own net, since the chip's bumps land
+# on all of them and the drop analysis feeds them all
+set m9 [$tech findLayer M9]
+set straps 0
+set unpinned {}
+foreach name {VDD VSS} {
+  set net [$block findNet $name]
+  set pin_boxes {}
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach pin_shape [$bpin getBoxes] {
+        if {[$pin_shape getTechLayer] eq $m9} {
+          lappend pin_boxes [box $pin_shape]
+        }
+      }
+    }
+  }
+  foreach swire [$net getSWires] {
+    foreach shape [$swire getWires] {
+      if {[$shape isVia] || [$shape getTechLayer] ne $m9 || [$shape getDY] <= 2 * [$shape getDX]} {
+        continue
+      }
+      incr straps
+      if {[box $shape] ni $pin_boxes} {
+        lappend unpinned "$name [um [$shape xMin]]"
+      }
+    }
+  }
+}
+check {$straps > 0 && ![llength $unpinned]} \
+  "every M9 supply strap is a pin of its net ($straps straps, [llength $unpinned] not pins: [lrange $unpinned 0 5])"
+
 # DETECTOR REGION AND SCAN CHAINS
 # Both are made after global placement
 if {$stage ne "2_floorplan"} {
