@@ -50,7 +50,7 @@ VT_INPUTS := $(RESULTS)/5_4_eco.odb $(RESULTS)/5_1_grt.sdc $(DESIGN_CONFIG) flow
 FINAL_INPUTS := $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(DESIGN_CONFIG) flow/finish.mk flow/final_report.tcl \
   flow/final_timing.tcl
 
-.PHONY: all synth floorplan place cts route final image route-image report clock-report port-skew port-figures check-supply check-floorplan flow-checks ci-flow clean-flow lane-gating FORCE
+.PHONY: all synth floorplan place cts route final image route-image report clock-report port-skew port-figures check-supply check-floorplan floorplan-faults flow-checks ci-flow clean-flow lane-gating FORCE
 all: place
 
 $(STAMPS)/synth.hash: FORCE
@@ -197,6 +197,10 @@ check-floorplan:
 lane-gating:
 	scripts/lane_gating.sh
 
+# The floorplan check on copies of the floorplan database, one with a planted fault that it must catch
+floorplan-faults:
+	WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(FLOW_VARIANT) FLOW_HOME=$(FLOW_HOME) tests/faults/floorplan_faults.sh
+
 # Each set of constraints is checked, and the target fails if any failed
 flow-checks:
 	status=0; \
@@ -207,7 +211,7 @@ flow-checks:
 
 ci-flow: place
 	status=0; \
-	$(MAKE) --no-print-directory -k flow-checks check-floorplan report || status=1; \
+	$(MAKE) --no-print-directory -k flow-checks check-floorplan floorplan-faults report || status=1; \
 	signoff run signoff/mrd.toml --early $(RESULTS)/3_place.odb --out build/signoff/mrd.ci-flow -j $(NUM_CORES) || status=1; \
 	exit $$status
 
