@@ -50,7 +50,7 @@ VT_INPUTS := $(RESULTS)/5_4_eco.odb $(RESULTS)/5_1_grt.sdc $(DESIGN_CONFIG) flow
 FINAL_INPUTS := $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(DESIGN_CONFIG) flow/finish.mk flow/final_report.tcl \
   flow/final_timing.tcl
 
-.PHONY: all synth floorplan place cts route final image route-image report clock-report port-skew port-figures check-supply check-floorplan floorplan-faults flow-checks ci-flow clean-flow lane-gating FORCE
+.PHONY: all synth floorplan place cts route final image route-image report clock-report port-skew port-figures check-supply drc-die check-floorplan floorplan-faults flow-checks ci-flow clean-flow lane-gating FORCE
 all: place
 
 $(STAMPS)/synth.hash: FORCE
@@ -181,6 +181,15 @@ port-skew:
 port-figures:
 	$(VIEWS_RUN) RUN_SCRIPT=scripts/port_figures.tcl RUN_LOG_NAME_STEM=port_figures_func PORT_FIGURES_MODE=func
 	$(VIEWS_RUN) RUN_SCRIPT=scripts/port_figures.tcl RUN_LOG_NAME_STEM=port_figures_shift PORT_FIGURES_MODE=shift
+
+# The flow's rule deck on the whole final GDS, its markers by rule against those of the flow's stock
+# design gcd, built once into its own folder (scripts/drc_die.py). A record, not a sign-off.
+STOCK_WORK := $(abspath $(WORK_HOME))/stock
+drc-die:
+	test -f $(STOCK_WORK)/results/asap7/gcd/base/6_final.gds || $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	  DESIGN_CONFIG=$(FLOW_HOME)/designs/asap7/gcd/config.mk WORK_HOME=$(STOCK_WORK) NUM_CORES=1 > $(STOCK_WORK).log 2>&1
+	python3 scripts/drc_die.py $(STOCK_WORK)/results/asap7/gcd/base/6_final.gds $(REPORTS)/drc_stock
+	python3 scripts/drc_die.py $(RESULTS)/6_final.gds $(REPORTS)/drc_die --baseline $(REPORTS)/drc_stock/drc.lyrdb
 
 # VDD to VSS shorts on every metal layer of CHECK_STAGE (default 6_final)
 check-supply:
