@@ -80,7 +80,7 @@ In this order, each from the run records:
 * Two-read power passes by 0.2 points (9.107 mW against 14.045 mW). What holds it near 65% is the work that both modes share (runs/power-route.rst, "Where two-read power goes, on run v7").
 * The scan enable's fall before a capture edge is timed in neither signed-off mode, because the ring domain's 76 scan enables would need a `set_max_delay` above the specification's 1.111 ns bar in the shift mode (runs/signoff.rst, "Scan enable in the shift mode"). `make port-figures` times it on the views instead: +4,654.7 ps at SS to the last core pin and +4,491.7 ps to the last ring pin (doc/integration.rst).
 * Sign-off's mutant figures still count two survivors, which only `make lane-gating` catches, since sign-off's bench may not look inside the design; that check covers all 122 lane gates (runs/function.rst, "A third run for lanes 0 and 1").
-* Only one of the two sets of M9 straps that the drop analysis feeds is a pin in the hand-off LEF (doc/integration.rst); `-pins M9` on the mesh grid in `flow/pdn.tcl` needs a full run.
+* In the release run's hand-off LEF only one of the two sets of M9 straps that the drop analysis feeds is a pin (doc/integration.rst). Since commit e2fb8d1, `flow/pdn.tcl` makes the second set pins too (`-pins M9` on the mesh grid), and the floorplan check requires every M9 strap to be a pin of its net (on the floorplan of that commit: 45 straps, all pins; `make floorplan-faults` shows the check failing when one pin is removed). No full run with it is recorded yet.
 * Sign-off's DRC windows are drawn at random (52 of 256). The kit's deck on the SRAM block alone leaves 132 M4.S.2 markers, from the SRAM abstract's pin placement (runs/power-grid.rst).
 * CI takes 20.5 minutes at CI_JOBS=4, just over the 20-minute aim.
 
@@ -111,7 +111,7 @@ the design. Only `signoff run` giving SIGNOFF PASS signs the design off.
 |---|---|
 | `bash .ci/run` | the CI test: model self-check, case regeneration, signoff lock, design, bench, coverage and mutants, four-state reset check and its deliberate faults, lane-gating check and its deliberate faults, flow through placement with its checks and `signoff run --early` |
 | `make place` | synthesis, floorplan and placement into build/flow |
-| `make ci-flow` | `make place`, the flow's checks, the floorplan check and `signoff run --early` |
+| `make ci-flow` | `make place`, the flow's checks, the floorplan check and its planted fault (`make floorplan-faults`) and `signoff run --early` |
 | `make cts`, `make route`, `make final` | clock tree (dummy loads off, small inner delay buffers, leaf buffers sized down) and repair; global route, detailed route, the route ECO (the router's last violations, only on request), the timing ECO (slew, port-register skew, setup and hold to a margin of 10 and 8 ps, and the rerouting of the changed nets) and the threshold-voltage ECO (SLVT twins on the worst setup path, no rerouting); fill, extraction and GDS |
 | `make views` | hand-off views of the final database: GDS, LEF with the L outline, Liberty for the slow and the fast corner, netlist, SPEF, SDC per mode, and their check, which leaves out the power reports |
 | `make power` | standard-cell power of the three bench runs on the final database with its SPEF, with the idle and two-read ratios and the power of each unit and each cell; writes the three power reports into the views folder (`POWER_ARGS=--reuse` takes the activity of an earlier call) |
@@ -125,6 +125,8 @@ the design. Only `signoff run` giving SIGNOFF PASS signs the design off.
 | `make bumps` | flip-chip feed points on the M9 straps for sign-off's IR analysis |
 | `make check-supply` | VDD to VSS shorts on every metal layer of the final database (`CHECK_STAGE` names another) |
 | `make check-floorplan` | floorplan, pin, keep-out, layer, utilization and scan-chain checks on the floorplan and placement |
+| `make floorplan-faults` | the floorplan check on a copy of the floorplan database with one M9 strap's pin removed, which must fail, and on an unchanged copy, which must pass |
+| `make drc-die` | the flow's KLayout rule deck on the whole final GDS, markers by rule against those of the flow's stock design gcd (a record; only sign-off judges DRC) |
 | `scripts/xcheck.sh` | four-state Icarus run: no control output unknown after reset |
 | `python3 model/check_model.py` | self-check of the reference model |
 | `python3 model/gen_cases.py` | regenerates tests/cases |
