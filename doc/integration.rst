@@ -92,9 +92,12 @@ Supply
 The block's supply pins are its M9 straps, which run north to south over the whole height of each
 leg. The straps come in VDD and VSS pairs, 1.0 um apart, and the pairs repeat every 13.365 um. A
 second set of pairs lies halfway between them and joins the M8 straps and the SRAMs' supply
-stripes. That second set is drawn in the GDS but is not a pin of the LEF, where it lies under the
-M9 obstruction. The feed points of the drop analysis land on both sets, so the SoC's pillars over
-the block must reach the second set as well, or the drop will be higher than the figure below.
+stripes. Since commit e2fb8d1 both sets are pins of VDD and VSS in the LEF; the release run's LEF
+(commit 775f9ff) has only the first set as pins and the second under the M9 obstruction. The pin
+rows below come from the floorplan of the run at e2fb8d1, whose abstract (``write_abstract_lef``,
+as ``make views`` writes it) has 22 M9 pin rectangles on VDD and 23 on VSS. The feed points of the
+drop analysis land on both sets, so the SoC's pillars over the block must reach both, or the drop
+will be higher than the figure below.
 
 The drop analysis assumed the SoC's flip-chip array: copper pillars of 25 um on a 50 um pitch, VDD
 and VSS alternating in a checkerboard, with a VDD pillar centred at (25, 25) um of the block. The
@@ -108,13 +111,16 @@ block needs the analysis again.
 
    * - item
      - value
-   * - VSS pins
-     - 11 M9 straps, 2.0 um wide, left edges at x = 8.02 + 13.365 k um
-   * - VDD pins
-     - 11 M9 straps, 2.0 um wide, left edges at x = 11.02 + 13.365 k um
+   * - VSS pins (run at e2fb8d1)
+     - 23 M9 straps: the first set, 11 straps 2.0 um wide with left edges at x = 8.02 + 13.365 k um
+       (k = 0 to 10); the second set, 11 straps 2.0 um wide at x = 1.337 + 13.365 k um (k = 1 to 11)
+       and one 1.6 um wide at x = 1.737 um by the west edge
+   * - VDD pins (run at e2fb8d1)
+     - 22 M9 straps, 2.0 um wide: the first set with left edges at x = 11.02 + 13.365 k um, the second
+       at x = 4.337 + 13.365 k um (k = 0 to 10 for each)
    * - strap extent
-     - y = 2.1 to 149.9 um over the west leg (k = 0 to 5), y = 2.1 to 82.7 um over the south leg
-       east of it (k = 6 to 10)
+     - y = 2.1 to 149.9 um for straps whose left edge lies west of x = 86 um (the west leg),
+       y = 2.1 to 82.7 um for the rest (the south leg east of it)
    * - feed points
      - 159 on VDD and 158 on VSS, under four VDD pillars centred at (25, 25), (25, 125), (75, 75)
        and (125, 25) um and four VSS pillars at (25, 75), (75, 25), (75, 125) and (125, 75) um
