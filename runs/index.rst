@@ -311,6 +311,16 @@ end caps.
      - 10 (router), 0 after the ECO's reroute, 0 (sign-off)
      - 7,982 (sign-off)
      - 58,058 (sign-off)
+   * - run at e2fb8d1 (from an empty build folder; both sets of M9 straps as pins): SIGNOFF PASS
+     - a new one, identical in its figures to the release run's
+     - sign-off
+     - +11.5 (extracted)
+     - 0
+     - +11.9 / +8.7 (extracted)
+     - 0
+     - 10 (router), 0 after the ECO's reroute, 0 (sign-off)
+     - 7,982 (sign-off)
+     - 58,058 (sign-off)
 
 Area and cell figures of the runs from v3 on that are not marked "(sign-off)" come from ``make
 report`` on the global-routed and the final database; the slack of that report uses placement

@@ -762,3 +762,32 @@ CI at the recording commit ece5fed, from a clean checkout with an empty HOME at 
 otherwise idle machine: ``7 passed, 0 failed`` in 1,230 s, with the flow through placement beside
 the function checks. At 775f9ff, with the steps one after another and at the lowest priority beside
 the release run, CI passed 7 of 7 in 5,287 s.
+
+The run at e2fb8d1: both sets of M9 straps as pins
+--------------------------------------------------
+
+``make signoff`` with no arguments at commit e2fb8d1, from an empty build folder on a new machine
+(14 flow threads, started 20:34, sign-off verdict at 03:23 the next day, 6.8 hours; the detailed
+route and the timing ECO's reroute took most of it). The one flow change from the release run is
+``-pins M9`` on the mesh grid in ``flow/pdn.tcl``, so that the second set of M9 straps, which the
+drop analysis feeds as well, becomes supply pins. While the run went on, commits landed in the same
+checkout that change no stage input: ``make floorplan-faults`` and ``make drc-die`` with their
+scripts, the floorplan check's strap-pin line (read by ``make check-floorplan`` after the flow), and
+documents.
+
+The run repeated the release run: global route -1.3 ps of setup at SS, the router's markers 20,343,
+2,954, 2,100, 220, 93, 21 and 10 at its seven passes, the timing ECO's reroute from 2,801 to 0, and
+the final report's setup +11.5 ps and hold +11.9 ps at SS. ``signoff run signoff/mrd.toml``:
+``SIGNOFF PASS mrd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``, the
+record check 18 of 18 within bounds, with the same figures as v9 and the release run (setup
++11.518 ps, hold +8.72 ps, 24.258 mW, 399,591 um of wire, 56,012 synthesized cells), drop 2.66% on
+VSS and 2.49% on VDD, and 18,881 markers of the 17 rules that stock blocks break in its 52 DRC
+windows.
+
+The floorplan check found all 45 M9 straps pins of their nets (22 on VDD, 23 on VSS), and the
+hand-off LEF ``mrd.lef`` has 22 M9 pin rectangles on VDD and 23 on VSS, at the positions that the
+integration notes list; the release run's LEF had 11 on each.
+
+Of the project's own parts, ``make final``, ``make views`` (``views: all checks passed``) and ``make
+check-floorplan`` had passed when this record was first written; the others were still running,
+and their results follow below if they landed.

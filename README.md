@@ -25,6 +25,13 @@ The RTL is frozen at commit 413f165 (doc/plan.rst, "RTL freeze"); no later run c
 
 No target of the requirements is missed; what remains open is listed under Open work.
 
+After the release, one change: both sets of M9 straps are now supply pins (`-pins M9` on the mesh
+grid in `flow/pdn.tcl`, commit e2fb8d1), since the drop analysis feeds both; the release run's LEF
+had only the first set. `make signoff` from an empty build folder at e2fb8d1 gave `SIGNOFF PASS`
+with 29 checks and the same figures as the release run, and its LEF has all 45 straps as pins
+(runs/signoff.rst, "The run at e2fb8d1: both sets of M9 straps as pins"). The floorplan check
+requires every M9 strap to be a pin, and `make floorplan-faults` shows it failing when one is not.
+
 CI runs the flow through placement beside the function checks, and stops at placement. It passed
 in full (7 of 7 steps) from a clean checkout of commit ece5fed with an empty HOME at CI_JOBS=4, in
 20.5 minutes on an otherwise idle machine; the commits after it change this README and the run
@@ -80,9 +87,8 @@ In this order, each from the run records:
 * Two-read power passes by 0.2 points (9.107 mW against 14.045 mW). What holds it near 65% is the work that both modes share (runs/power-route.rst, "Where two-read power goes, on run v7").
 * The scan enable's fall before a capture edge is timed in neither signed-off mode, because the ring domain's 76 scan enables would need a `set_max_delay` above the specification's 1.111 ns bar in the shift mode (runs/signoff.rst, "Scan enable in the shift mode"). `make port-figures` times it on the views instead: +4,654.7 ps at SS to the last core pin and +4,491.7 ps to the last ring pin (doc/integration.rst).
 * Sign-off's mutant figures still count two survivors, which only `make lane-gating` catches, since sign-off's bench may not look inside the design; that check covers all 122 lane gates (runs/function.rst, "A third run for lanes 0 and 1").
-* In the release run's hand-off LEF only one of the two sets of M9 straps that the drop analysis feeds is a pin (doc/integration.rst). Since commit e2fb8d1, `flow/pdn.tcl` makes the second set pins too (`-pins M9` on the mesh grid), and the floorplan check requires every M9 strap to be a pin of its net (on the floorplan of that commit: 45 straps, all pins; `make floorplan-faults` shows the check failing when one pin is removed). No full run with it is recorded yet.
 * Sign-off's DRC windows are drawn at random (52 of 256). The kit's deck on the SRAM block alone leaves 132 M4.S.2 markers, from the SRAM abstract's pin placement (runs/power-grid.rst).
-* CI takes 20.5 minutes at CI_JOBS=4, just over the 20-minute aim.
+* CI took 20.5 minutes at CI_JOBS=4 on an idle machine here, just over the 20-minute aim, and 1,158 s at commit 43fc0a2 in the CI service. At 816dece it passed 7 of 7 in 3,941 s, at the lowest priority beside the run at e2fb8d1, which is not a timing figure.
 
 ## Layout of the repository
 
