@@ -789,9 +789,10 @@ hand-off LEF ``mrd.lef`` has 22 M9 pin rectangles on VDD and 23 on VSS, at the p
 integration notes list; the release run's LEF had 11 on each.
 
 Of the project's own parts, ``make final``, ``make views`` (``views: all checks passed``), ``make
-check-floorplan`` and ``make check-supply`` (no VDD to VSS short on any layer) passed. ``make
-power``, ``make vt-share``, ``make scan-shift`` and ``make check-views`` had not finished when this
-record was written, so ``make signoff`` as a whole has no verdict here and the run is not a release.
+check-floorplan``, ``make check-supply`` (no VDD to VSS short on any layer), ``make power``
+(``POWER PASS: four reads 14.045 mW, two reads 64.8% (limit 65%), idle 4.9% (limit 15%)``) and
+``make vt-share`` (SLVT 0.3%) passed. ``make scan-shift`` and ``make check-views`` had not finished
+when this record was written, so ``make signoff`` as a whole has no verdict here and the run is not a release.
 ``signoff run signoff/mrd.toml --release --out build/signoff/mrd.release -j 8`` on its results gave
 ``SIGNOFF PASS mrd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``.
 ``make drc-die`` on its GDS had not finished after 55 minutes (the deck's hierarchical mode on one
