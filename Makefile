@@ -50,7 +50,7 @@ VT_INPUTS := $(RESULTS)/5_4_eco.odb $(RESULTS)/5_1_grt.sdc $(DESIGN_CONFIG) flow
 FINAL_INPUTS := $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(DESIGN_CONFIG) flow/finish.mk flow/final_report.tcl \
   flow/final_timing.tcl
 
-.PHONY: all synth floorplan place cts route final image route-image report clock-report port-skew port-figures check-supply drc-die check-floorplan floorplan-faults flow-checks ci-flow clean-flow lane-gating FORCE
+.PHONY: all synth floorplan place cts route final image route-image report clock-report port-skew port-figures check-supply drc-die check-floorplan floorplan-faults flow-checks flow-check-flow flow-check-func flow-check-shift ci-flow clean-flow lane-gating FORCE
 all: place
 
 $(STAMPS)/synth.hash: FORCE
@@ -211,17 +211,28 @@ floorplan-faults:
 	WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(FLOW_VARIANT) FLOW_HOME=$(FLOW_HOME) tests/faults/floorplan_faults.sh
 
 # Each set of constraints is checked, and the target fails if any failed
+FLOW_CHECKS := flow-check-flow flow-check-func flow-check-shift
 flow-checks:
-	status=0; \
-	$(ORFS) run RUN_SCRIPT=scripts/check_flow.tcl RUN_LOG_NAME_STEM=check_flow || status=1; \
-	$(ORFS) run RUN_SCRIPT=scripts/check_flow.tcl RUN_LOG_NAME_STEM=check_flow_func CHECK_SDC=constraints/mrd_func.sdc || status=1; \
-	$(ORFS) run RUN_SCRIPT=scripts/check_flow.tcl RUN_LOG_NAME_STEM=check_flow_shift CHECK_SDC=constraints/mrd_shift.sdc || status=1; \
-	exit $$status
+	$(MAKE) --no-print-directory -k $(FLOW_CHECKS)
 
+flow-check-flow:
+	$(ORFS) run RUN_SCRIPT=scripts/check_flow.tcl RUN_LOG_NAME_STEM=check_flow
+
+flow-check-func flow-check-shift: flow-check-%:
+	$(ORFS) run RUN_SCRIPT=scripts/check_flow.tcl RUN_LOG_NAME_STEM=check_flow_$* CHECK_SDC=constraints/mrd_$*.sdc
+
+# The checks on the placed design read it only and write their own logs, so they run side by side,
+# each output kept whole; signoff's early run goes beside them, its output printed after
+CI_EARLY_LOG := build/signoff/mrd.ci-flow.log
 ci-flow: place
+	mkdir -p $(dir $(CI_EARLY_LOG))
 	status=0; \
-	$(MAKE) --no-print-directory -k flow-checks check-floorplan floorplan-faults report || status=1; \
-	signoff run signoff/mrd.toml --early $(RESULTS)/3_place.odb --out build/signoff/mrd.ci-flow -j $(NUM_CORES) || status=1; \
+	signoff run signoff/mrd.toml --early $(RESULTS)/3_place.odb --out build/signoff/mrd.ci-flow -j $(NUM_CORES) \
+	  > $(CI_EARLY_LOG) 2>&1 & early=$$!; \
+	$(MAKE) --no-print-directory -k -j 8 --output-sync=target $(FLOW_CHECKS) check-floorplan floorplan-faults report \
+	  || status=1; \
+	wait $$early || status=1; \
+	cat $(CI_EARLY_LOG); \
 	exit $$status
 
 clean-flow:

@@ -11,8 +11,11 @@ plan).
 The figures in the tables marked "release run (commit 775f9ff)" come from the release run, one
 ``make signoff`` from an empty build folder, which gave ``SIGNOFF PASS`` (runs/signoff.rst, "The
 release run at 775f9ff"). They are taken from its sign-off report, its hand-off views, ``make
-port-figures`` on those views and its own checks. Every other table states
-what the block was built and closed to, taken from the constraints and the flow settings.
+port-figures`` on those views and its own checks. Release 1.1, the run at e2fb8d1 (runs/signoff.rst,
+"The run at e2fb8d1: both sets of M9 straps as pins"), gave the same sign-off figures, scan chains
+and power, and its LEF has both sets of M9 straps as supply pins (Supply); ``make port-figures``
+was not run on its views. Every other table states what the block was built and closed to, taken
+from the constraints and the flow settings.
 
 Hand-off views
 --------------
@@ -92,10 +95,10 @@ Supply
 The block's supply pins are its M9 straps, which run north to south over the whole height of each
 leg. The straps come in VDD and VSS pairs, 1.0 um apart, and the pairs repeat every 13.365 um. A
 second set of pairs lies halfway between them and joins the M8 straps and the SRAMs' supply
-stripes. Since commit e2fb8d1 both sets are pins of VDD and VSS in the LEF; the release run's LEF
-(commit 775f9ff) has only the first set as pins and the second under the M9 obstruction. The pin
-rows below come from the floorplan of the run at e2fb8d1, whose abstract (``write_abstract_lef``,
-as ``make views`` writes it) has 22 M9 pin rectangles on VDD and 23 on VSS. The feed points of the
+stripes. Since commit e2fb8d1 both sets are pins of VDD and VSS in the LEF: release 1.1's LEF (the
+run at e2fb8d1) has 22 M9 pin rectangles on VDD and 23 on VSS, as ``make views`` writes it with
+``write_abstract_lef``, while release 1.0's (commit 775f9ff) has only the first set as pins and the
+second under the M9 obstruction. The pin rows below come from release 1.1's floorplan. The feed points of the
 drop analysis land on both sets, so the SoC's pillars over the block must reach both, or the drop
 will be higher than the figure below.
 

@@ -311,7 +311,8 @@ end caps.
      - 10 (router), 0 after the ECO's reroute, 0 (sign-off)
      - 7,982 (sign-off)
      - 58,058 (sign-off)
-   * - run at e2fb8d1 (from an empty build folder; both sets of M9 straps as pins): SIGNOFF PASS
+   * - release 1.1, the run at e2fb8d1 (from an empty build folder; both sets of M9 straps as
+       pins), its own parts completed by ``make signoff`` at fd02a9e: SIGNOFF PASS, every part passed
      - a new one, identical in its figures to the release run's
      - sign-off
      - +11.5 (extracted)

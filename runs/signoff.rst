@@ -792,8 +792,52 @@ Of the project's own parts, ``make final``, ``make views`` (``views: all checks 
 check-floorplan``, ``make check-supply`` (no VDD to VSS short on any layer), ``make power``
 (``POWER PASS: four reads 14.045 mW, two reads 64.8% (limit 65%), idle 4.9% (limit 15%)``) and
 ``make vt-share`` (SLVT 0.3%) passed. ``make scan-shift`` and ``make check-views`` had not finished
-when this record was written, so ``make signoff`` as a whole has no verdict here and the run is not a release.
+when the machine stopped, so that first ``make signoff`` ended without its summary.
 ``signoff run signoff/mrd.toml --release --out build/signoff/mrd.release -j 8`` on its results gave
 ``SIGNOFF PASS mrd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``.
 ``make drc-die`` on its GDS had not finished after 55 minutes (the deck's hierarchical mode on one
 core), so DRC over the whole die was not obtained.
+
+``make signoff`` with no arguments, again, at commit fd02a9e on the same build folder: every stage's
+stamp matched its inputs, so ``make final`` rebuilt nothing, and the parts ran on the same
+``6_final.odb`` in 66 minutes (the sign-off command, beside them, took 27). Its summary::
+
+   PASS  make final
+   PASS  make views
+   PASS  make check-floorplan
+   PASS  make check-supply
+   PASS  make power
+   PASS  make vt-share
+   PASS  make scan-shift
+   PASS  make check-views
+   PASS  signoff run signoff/mrd.toml (verdict PASS, exit 0, log build/signoff/mrd.log)
+
+with ``SIGNOFF PASS mrd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``, the
+record 18 of 18 within bounds and the same figures as above, and of the own parts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - result
+   * - power at TT, extracted parasitics
+     - four reads 14.045 mW of cells (7.858 internal, 6.135 switching, 0.052 leakage), two reads
+       9.107 mW (64.8%), idle 0.691 mW (4.9%); SRAMs 10.212 mW, an estimate from their
+       typical-only model
+   * - SLVT share
+     - 190 of 58,058 cells, 0.3%
+   * - scan shift on the final netlist
+     - 7,430 scan flops in 8 chains (seven of 1,048 to 1,053 flops, one of 74), 1,309 shifts, no
+       bit lost
+   * - hand-off views with the power reports
+     - ``views: all checks passed``, every view and report from this ``6_final.odb``
+
+Sign-off's electrical check on this run: worst slew 0.281 ns at SS (``u_registers/_08230_/A2``,
+limit 0.32 ns) and worst load 17.15 fF at FF (``u_noise_estimator/_15415_/Y``, limit 23.04 fF). The
+README's targets table had carried run v8's 0.286 ns and 17.3 fF under the release run's name; it
+now gives these.
+
+``signoff run signoff/mrd.toml --release --out build/signoff/mrd.release -j 8`` at fd02a9e on the
+same results, after that ``make signoff``: ``SIGNOFF PASS mrd: 29 passed; not applicable: frozen,
+antenna, rebuilt, levels, faults``, lock and record passed, in 35 minutes. With every part of
+``make signoff`` passed and the release bars passed, this run is release 1.1.

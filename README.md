@@ -12,59 +12,72 @@ operand isolation of unused read lanes.
 
 ## Status
 
-Release 1.0 is the release run at commit 775f9ff: one `make signoff` with no arguments from an empty
-build folder passed every part (the flow, the hand-off views with the three power reports, the
-floorplan check, supply shorts, power, SLVT share, scan shift, and `signoff run signoff/mrd.toml`
-with `SIGNOFF PASS`), and `signoff run signoff/mrd.toml --release` on its results gave `SIGNOFF PASS` with 29 checks
-(runs/signoff.rst, "The release run at 775f9ff"). The run repeated run v9 exactly: the same
-floorplan and tree databases, the same router markers at every pass, and the same final netlist,
-DEF and parasitics.
+Release 1.1 is the run at commit e2fb8d1 (runs/signoff.rst, "The run at e2fb8d1: both sets of M9
+straps as pins"). `make signoff` with no arguments from an empty build folder built the flow
+through GDS and gave `SIGNOFF PASS` with 29 checks; the machine stopped before its last own parts
+(scan shift, the views' check) had run. `make signoff` with no arguments, again at commit fd02a9e
+on the same build folder, rebuilt nothing, since every stage's stamp matched its inputs, and every
+part passed: the flow, the hand-off views with the three power reports, the floorplan check,
+supply shorts, power, SLVT share, scan shift, and `signoff run signoff/mrd.toml` with `SIGNOFF
+PASS`, 29 checks. `signoff run signoff/mrd.toml --release` on its results gave `SIGNOFF PASS` with
+29 checks, the lock among them.
+
+Its one change from release 1.0 (commit 775f9ff, runs/signoff.rst, "The release run at 775f9ff"):
+both sets of M9 straps are supply pins (`-pins M9` on the mesh grid in `flow/pdn.tcl`), since the
+drop analysis feeds both; release 1.0's LEF had only the first set. Every figure equals release
+1.0's: the same router markers at every pass, setup, hold, drop, cells, wire and power. The
+floorplan check requires every M9 strap to be a pin, and `make floorplan-faults` shows it failing
+when one is not.
 
 Setup has +11.5 ps at SS without the threshold-voltage ECO. The grid is complete in the floorplan.
 The RTL is frozen at commit 413f165 (doc/plan.rst, "RTL freeze"); no later run changed RTL.
 
 No target of the requirements is missed; what remains open is listed under Open work.
 
-After the release, one change: both sets of M9 straps are now supply pins (`-pins M9` on the mesh
-grid in `flow/pdn.tcl`, commit e2fb8d1), since the drop analysis feeds both; the release run's LEF
-had only the first set. `make signoff` from an empty build folder at e2fb8d1 gave `SIGNOFF PASS`
-with 29 checks and the same figures as the release run, and its LEF has all 45 straps as pins
-(runs/signoff.rst, "The run at e2fb8d1: both sets of M9 straps as pins"). The floorplan check
-requires every M9 strap to be a pin, and `make floorplan-faults` shows it failing when one is not.
-
 CI runs the flow through placement beside the function checks, and stops at placement. It passed
 in full (7 of 7 steps) from a clean checkout of commit ece5fed with an empty HOME at CI_JOBS=4, in
-20.5 minutes on an otherwise idle machine; the commits after it change this README and the run
-records only. At 775f9ff, the release run's commit, CI also passed 7 of 7, in 88 minutes with its
-steps one after another at the lowest priority beside the release run.
+20.5 minutes on an otherwise idle machine. At fd02a9e it passed 7 of 7 the same way in 2,405 s, at
+a lower priority beside the second `make signoff` and the release bars, which is not a timing figure.
 
 ## Targets and results
 
-Figures come from the release run at commit 775f9ff unless the last column says otherwise
-(records in runs/).
+Figures come from release 1.1, the run at commit e2fb8d1, unless the last column says otherwise;
+release 1.0 at commit 775f9ff gave the same figures where its record gives them (records in runs/).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock | 1,111 ps at SS, 5% OCV | setup WNS +11.5 ps (extracted), no threshold-voltage swap; -1.3 ps at global routing | sign-off, release run |
-| hold | non-negative at SS and FF | +8.7 ps at FF, +11.9 ps at SS (extracted) | sign-off, release run |
-| ring clock | 5 ns | met | sign-off, release run |
-| scan shift | 100 MHz, both corners | setup +921 ps | sign-off, release run |
-| clock slew | 60 ps at TT | 41.1 ps | sign-off, release run |
-| port-register skew | 5% of the period (55.6 ps) | 31.0 ps at SS | sign-off, release run |
-| electrical | Liberty slew and capacitance, buffered ports | worst slew 0.286 ns at SS (limit 0.32), worst load 17.3 fF (limit 23.0) | sign-off, release run |
+| core clock | 1,111 ps at SS, 5% OCV | setup WNS +11.5 ps (extracted), no threshold-voltage swap; -1.3 ps at global routing | sign-off, release 1.1 |
+| hold | non-negative at SS and FF | +8.7 ps at FF, +11.9 ps at SS (extracted) | sign-off, release 1.1 |
+| ring clock | 5 ns | met | sign-off, release 1.1 |
+| scan shift | 100 MHz, both corners | setup +921 ps | sign-off, release 1.1 |
+| clock slew | 60 ps at TT | 41.1 ps | sign-off, release 1.1 |
+| port-register skew | 5% of the period (55.6 ps) | 31.0 ps at SS | sign-off, release 1.1 |
+| electrical | Liberty slew and capacitance, buffered ports | worst slew 0.281 ns at SS (limit 0.32), worst load 17.15 fF at FF (limit 23.04) | sign-off, release 1.1 |
 | throughput | at most 36,000 cycles per 4 KiB sector | 33,340 cycles | sign-off bench |
-| cells | about 50,000 placed (ceiling 100,000) | 56,012 synthesized; 58,058 placed; 7,982 um2 of cells | sign-off, release run |
-| outline | goal: die at most 23,100 um2 | 23,091 um2 (the L's bounding square, side 151.9 um) | sign-off goals, release run |
-| starting utilization | 53% of the L less SRAMs and halos | 53.3% | floorplan check, release run |
-| SLVT | at most 25% of cells | 0.3% | vt-share, release run |
-| idle power | at most 15% of four reads | 4.9% (routed, extracted parasitics, propagated clocks) | make power, release run |
-| two-read power | at most 65% of four reads | 64.8% (two reads 9.107 mW, four reads 14.045 mW); 65.9% on v7 | make power, release run |
-| routing layers | signals M1 to M7, power M8 and M9 | M2 to M7 for signals, M8 and M9 straps | floorplan check, sign-off, release run |
-| detailed route | no violation | 0: ten markers after seven router passes, none after the timing ECO's reroute; 399,591 um of wire | sign-off, release run, runs/route.rst |
-| static IR drop | at most 3% per rail, each SRAM at its Liberty power | 2.66% on VSS, 2.49% on VDD | sign-off, release run |
+| cells | about 50,000 placed (ceiling 100,000) | 56,012 synthesized; 58,058 placed; 7,982 um2 of cells | sign-off, release 1.1 |
+| outline | goal: die at most 23,100 um2 | 23,091 um2 (the L's bounding square, side 151.9 um) | sign-off goals, release 1.1 |
+| starting utilization | 53% of the L less SRAMs and halos | 53.3% | floorplan check, release 1.1 |
+| SLVT | at most 25% of cells | 0.3% | vt-share, release 1.1 |
+| idle power | at most 15% of four reads | 4.9% (routed, extracted parasitics, propagated clocks) | make power, release 1.1 |
+| two-read power | at most 65% of four reads | 64.8% (two reads 9.107 mW, four reads 14.045 mW); 65.9% on v7 | make power, release 1.1 |
+| routing layers | signals M1 to M7, power M8 and M9 | M2 to M7 for signals, M8 and M9 straps | floorplan check, sign-off, release 1.1 |
+| detailed route | no violation | 0: ten markers after seven router passes, none after the timing ECO's reroute; 399,591 um of wire | sign-off, release 1.1, runs/route.rst |
+| static IR drop | at most 3% per rail, each SRAM at its Liberty power | 2.66% on VSS, 2.49% on VDD | sign-off, release 1.1 |
 | coverage | 90% of lines and branches | 100% and 100% | sign-off coverage |
 | mutants | 85% of all, 70% of control | 96.7% and 95%; the two survivors are caught by `make lane-gating` | sign-off mutants, runs/function.rst |
-| sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks pass, and the same at the release bars | sign-off, release run |
+| sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks pass, and the same at the release bars | sign-off, release 1.1 |
+
+## Release 1.1
+
+| item | value |
+|---|---|
+| commit of the run | the flow ran from an empty build folder at e2fb8d1; the run's own parts and the release bars ran at fd02a9e on that build folder, whose stage stamps matched every input, so nothing was rebuilt. Between the two commits only documents and two targets that `make signoff` does not use (`make floorplan-faults`, `make drc-die`), with their scripts, changed. The tag `v1.1` is at the commit that records it |
+| run | `make signoff` with no arguments from an empty build folder at e2fb8d1, 14 flow threads, 6.8 hours to the sign-off verdict (`SIGNOFF PASS`, 29 checks); the machine stopped before its scan shift and the views' check. `make signoff` with no arguments again at fd02a9e: every part passed in 66 minutes |
+| its verdict | every part passed; `signoff run signoff/mrd.toml`: SIGNOFF PASS, 29 checks pass, the record 18 of 18 within bounds |
+| release bars | `signoff run signoff/mrd.toml --release` on its results at fd02a9e: SIGNOFF PASS, 29 checks pass, lock and record included |
+| hand-off views | `make check-views` passed: GDS, LEF with all 45 M9 straps as supply pins, Liberty at SS and FF, netlists, SPEF, SDC per mode and the three power reports, all from `6_final.odb` |
+| targets | every one met, as in the table above |
+| change from 1.0 | both sets of M9 straps are supply pins; every figure equal to release 1.0's |
 
 ## Release 1.0
 
@@ -88,7 +101,7 @@ In this order, each from the run records:
 * The scan enable's fall before a capture edge is timed in neither signed-off mode, because the ring domain's 76 scan enables would need a `set_max_delay` above the specification's 1.111 ns bar in the shift mode (runs/signoff.rst, "Scan enable in the shift mode"). `make port-figures` times it on the views instead: +4,654.7 ps at SS to the last core pin and +4,491.7 ps to the last ring pin (doc/integration.rst).
 * Sign-off's mutant figures still count two survivors, which only `make lane-gating` catches, since sign-off's bench may not look inside the design; that check covers all 122 lane gates (runs/function.rst, "A third run for lanes 0 and 1").
 * Sign-off's DRC windows are drawn at random (52 of 256). The kit's deck on the SRAM block alone leaves 132 M4.S.2 markers, from the SRAM abstract's pin placement (runs/power-grid.rst).
-* CI took 20.5 minutes at CI_JOBS=4 on an idle machine here, just over the 20-minute aim, and 1,158 s at commit 43fc0a2 in the CI service. At 816dece it passed 7 of 7 in 3,941 s, at the lowest priority beside the run at e2fb8d1, which is not a timing figure.
+* CI took 20.5 minutes at CI_JOBS=4 on an idle machine here, just over the 20-minute aim; the CI service measured 1,158 s at commit 43fc0a2 and 2,304 s at fd02a9e. `make ci-flow` now runs its checks on the placed design side by side: on a placed build here they took 176 s, where one after another they had taken 12 minutes in the CI run at fd02a9e beside other work. CI's time since that change has not been measured.
 
 ## Layout of the repository
 
@@ -117,7 +130,7 @@ the design. Only `signoff run` giving SIGNOFF PASS signs the design off.
 |---|---|
 | `bash .ci/run` | the CI test: model self-check, case regeneration, signoff lock, design, bench, coverage and mutants, four-state reset check and its deliberate faults, lane-gating check and its deliberate faults, flow through placement with its checks and `signoff run --early` |
 | `make place` | synthesis, floorplan and placement into build/flow |
-| `make ci-flow` | `make place`, the flow's checks, the floorplan check and its planted fault (`make floorplan-faults`) and `signoff run --early` |
+| `make ci-flow` | `make place`, then side by side the flow's checks, the floorplan check and its planted fault (`make floorplan-faults`) and `signoff run --early`; fails if any fails |
 | `make cts`, `make route`, `make final` | clock tree (dummy loads off, small inner delay buffers, leaf buffers sized down) and repair; global route, detailed route, the route ECO (the router's last violations, only on request), the timing ECO (slew, port-register skew, setup and hold to a margin of 10 and 8 ps, and the rerouting of the changed nets) and the threshold-voltage ECO (SLVT twins on the worst setup path, no rerouting); fill, extraction and GDS |
 | `make views` | hand-off views of the final database: GDS, LEF with the L outline, Liberty for the slow and the fast corner, netlist, SPEF, SDC per mode, and their check, which leaves out the power reports |
 | `make power` | standard-cell power of the three bench runs on the final database with its SPEF, with the idle and two-read ratios and the power of each unit and each cell; writes the three power reports into the views folder (`POWER_ARGS=--reuse` takes the activity of an earlier call) |
