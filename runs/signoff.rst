@@ -841,3 +841,12 @@ now gives these.
 same results, after that ``make signoff``: ``SIGNOFF PASS mrd: 29 passed; not applicable: frozen,
 antenna, rebuilt, levels, faults``, lock and record passed, in 35 minutes. With every part of
 ``make signoff`` passed and the release bars passed, this run is release 1.1.
+
+At 3d36e90, ``make ci-flow`` runs its checks on the placed design (the three constraint checks, the
+floorplan check, its planted fault and the flow report) side by side with ``make -k -j 8
+--output-sync=target``, and ``signoff run --early`` beside them, and fails if any fails. On the
+placed build of a CI clone, beside the release bars, the whole target took 176 s and passed; in the
+CI run at fd02a9e the same checks one after another had taken 12 minutes beside other work. It was
+seen to fail twice on bad inputs in that clone: with the floorplan check's utilization target moved
+to 63% (``FAIL  starting utilization 53.3%``, exit 2, the other checks still ran and passed), and
+with ``NUM_CORES=abc``, which stops the early sign-off run (exit 2).

@@ -71,7 +71,7 @@ release 1.0 at commit 775f9ff gave the same figures where its record gives them 
 
 | item | value |
 |---|---|
-| commit of the run | the flow ran from an empty build folder at e2fb8d1; the run's own parts and the release bars ran at fd02a9e on that build folder, whose stage stamps matched every input, so nothing was rebuilt. Between the two commits only documents and two targets that `make signoff` does not use (`make floorplan-faults`, `make drc-die`), with their scripts, changed. The tag `v1.1` is at the commit that records it |
+| commit of the run | the flow ran from an empty build folder at e2fb8d1; the run's own parts and the release bars ran at fd02a9e on that build folder, whose stage stamps matched every input, so nothing was rebuilt. Between the two commits only documents and two targets that `make signoff` does not use (`make floorplan-faults`, `make drc-die`), with their scripts, changed. The tag `v1.1` is at the commit that records it, which also makes `make ci-flow` run its checks side by side; `make signoff` does not use that target |
 | run | `make signoff` with no arguments from an empty build folder at e2fb8d1, 14 flow threads, 6.8 hours to the sign-off verdict (`SIGNOFF PASS`, 29 checks); the machine stopped before its scan shift and the views' check. `make signoff` with no arguments again at fd02a9e: every part passed in 66 minutes |
 | its verdict | every part passed; `signoff run signoff/mrd.toml`: SIGNOFF PASS, 29 checks pass, the record 18 of 18 within bounds |
 | release bars | `signoff run signoff/mrd.toml --release` on its results at fd02a9e: SIGNOFF PASS, 29 checks pass, lock and record included |
