@@ -50,7 +50,7 @@ VT_INPUTS := $(RESULTS)/5_4_eco.odb $(RESULTS)/5_1_grt.sdc $(DESIGN_CONFIG) flow
 FINAL_INPUTS := $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(DESIGN_CONFIG) flow/finish.mk flow/final_report.tcl \
   flow/final_timing.tcl
 
-.PHONY: all synth floorplan place cts route final image route-image report clock-report port-skew port-figures check-supply drc-die check-floorplan floorplan-faults flow-checks flow-check-flow flow-check-func flow-check-shift ci-flow clean-flow lane-gating FORCE
+.PHONY: all synth floorplan place cts route final image route-image report clock-report port-skew port-figures check-supply drc-die drc-seeds drc-windows check-floorplan floorplan-faults flow-checks flow-check-flow flow-check-func flow-check-shift ci-flow clean-flow lane-gating FORCE
 all: place
 
 $(STAMPS)/synth.hash: FORCE
@@ -190,6 +190,26 @@ drc-die:
 	  DESIGN_CONFIG=$(FLOW_HOME)/designs/asap7/gcd/config.mk WORK_HOME=$(STOCK_WORK) NUM_CORES=1 > $(STOCK_WORK).log 2>&1
 	python3 scripts/drc_die.py $(STOCK_WORK)/results/asap7/gcd/base/6_final.gds $(REPORTS)/drc_stock
 	python3 scripts/drc_die.py $(RESULTS)/6_final.gds $(REPORTS)/drc_die --baseline $(REPORTS)/drc_stock/drc.lyrdb
+
+# Sign-off's deck on further random draws of the die's windows: one `signoff run --only drc --seed N`
+# for each seed, in its own folder. drc-windows maps the windows that the full run and those draws
+# have checked (scripts/drc_windows.py). A record for review; the full run alone judges the design.
+DRC_SEEDS ?= 1
+DRC_SEED_CORES ?= 4
+PYTHON_EXE ?= python3
+drc-seeds:
+	mkdir -p build/signoff
+	status=0; \
+	for seed in $(DRC_SEEDS); do \
+	  signoff run signoff/mrd.toml --only drc --seed $$seed --out build/signoff/drc.seed$$seed \
+	    -j $(DRC_SEED_CORES) > build/signoff/drc.seed$$seed.log 2>&1 || status=1; \
+	  echo "seed $$seed: $$(grep ' drc ' build/signoff/drc.seed$$seed.log | tail -1)"; \
+	done; \
+	exit $$status
+
+drc-windows:
+	$(PYTHON_EXE) scripts/drc_windows.py $(SIGNOFF_OUT) $(wildcard build/signoff/drc.seed*/) \
+	  --gds $(RESULTS)/6_final.gds --map $(REPORTS)/drc_windows.txt
 
 # VDD to VSS shorts on every metal layer of CHECK_STAGE (default 6_final)
 check-supply:

@@ -145,6 +145,8 @@ the design. Only `signoff run` giving SIGNOFF PASS signs the design off.
 | `make check-supply` | VDD to VSS shorts on every metal layer of the final database (`CHECK_STAGE` names another) |
 | `make check-floorplan` | floorplan, pin, keep-out, layer, utilization and scan-chain checks on the floorplan and placement |
 | `make floorplan-faults` | the floorplan check on a copy of the floorplan database with one M9 strap's pin removed, which must fail, and on an unchanged copy, which must pass |
+| `make drc-seeds DRC_SEEDS="1 2"` | sign-off's DRC alone (`signoff run --only drc --seed N`) on another random draw of the die's windows for each seed, each in build/signoff/drc.seedN |
+| `make drc-windows` | map of the windows that the full sign-off run and those draws checked, with the squares that hold no transistor marked apart (scripts/drc_windows.py) |
 | `make drc-die` | the flow's KLayout rule deck on the whole final GDS, markers by rule against those of the flow's stock design gcd (a record; only sign-off judges DRC) |
 | `scripts/xcheck.sh` | four-state Icarus run: no control output unknown after reset |
 | `python3 model/check_model.py` | self-check of the reference model |
