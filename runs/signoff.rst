@@ -850,3 +850,9 @@ CI run at fd02a9e the same checks one after another had taken 12 minutes beside 
 seen to fail twice on bad inputs in that clone: with the floorplan check's utilization target moved
 to 63% (``FAIL  starting utilization 53.3%``, exit 2, the other checks still ran and passed), and
 with ``NUM_CORES=abc``, which stops the early sign-off run (exit 2).
+
+CI from clean clones with an empty HOME at CI_JOBS=4: at fd02a9e ``7 passed, 0 failed`` in 2,405 s,
+at a lower priority beside the second ``make signoff`` and the release bars; at cee5135, the commit
+of tag ``v1.1``, ``7 passed, 0 failed`` in 1,780 s, beside a four-core ``signoff run --only drc``
+for its first 17 minutes and the single-core ``make drc-die`` throughout. Global placement took
+453 s of it; ``make ci-flow``'s checks after placement, side by side, took about two minutes (3_place.odb written at 06:58:24, the flow step's result at 07:00:31).
