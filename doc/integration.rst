@@ -396,8 +396,12 @@ final netlist passed every bit through every chain (``make scan-shift``, 1,309 s
 What was not checked here
 -------------------------
 
-* DRC ran the kit's deck (258 rules) on 52 of the die's 256 windows, drawn at random, and judged no
-  marker of the 18 rules that stock blocks break too. On run v8 no window covered an SRAM stack.
+* Sign-off's DRC ran the kit's deck (258 rules) on 52 of the die's 256 windows, drawn at random,
+  and judges no marker in the rules that stock blocks break too. On release 1.1, 20 further draws
+  (``signoff run --only drc --seed N``) passed as well, and together the draws checked all 178
+  windows that hold a transistor; no draw covered the SRAM block's squares or the notch
+  (runs/signoff.rst, "DRC on further draws of windows, on release 1.1"). The deck did not run on
+  the whole GDS at once, which took longer than two hours in its latch-up rule.
   The deck run on the SRAM block alone (runs/power-grid.rst, "The kit's deck on v8's SRAM block")
   found M7.W.2 at all 1,248 of v8's stacks from the SRAMs' M4 stripes to the M9 straps, whose M7
   landings were up to 1.51 um wide against 0.64 um. Run v9's stacks have six columns of cuts, and

@@ -856,3 +856,53 @@ at a lower priority beside the second ``make signoff`` and the release bars; at 
 of tag ``v1.1``, ``7 passed, 0 failed`` in 1,780 s, beside a four-core ``signoff run --only drc``
 for its first 17 minutes and the single-core ``make drc-die`` throughout. Global placement took
 453 s of it; ``make ci-flow``'s checks after placement, side by side, took about two minutes (3_place.odb written at 06:58:24, the flow step's result at 07:00:31).
+
+DRC on further draws of windows, on release 1.1
+-----------------------------------------------
+
+Sign-off's DRC runs the kit's deck on 52 of the die's 256 windows of about 9.5 um, drawn at random,
+and ``--seed`` draws others. On release 1.1's final GDS, ``make drc-seeds`` ran ``signoff run
+signoff/mrd.toml --only drc --seed N`` for the seeds 1 to 20, three or four at a time on three or four
+cores each (813 to 1,147 s a seed). Every draw gave ``PASS  drc  3 of 3 items passed``: the GDS
+matches the database, and no marker in a rule that stock blocks do not break. The stock markers
+per draw ranged from 16,941 to 20,614, in 16 to 21 rules; over all draws they fall in 21 rules,
+the most in V5.M6.AUX.2, V7.M8.AUX.2, M1.S.2, V2.M3.AUX.2, LIG.S.4-5 and M8.W.2.
+
+``make drc-windows`` (scripts/drc_windows.py) places each window that the draws wrote on the
+16 x 16 grid, by the grid square holding most of the clip's via area, and marks the squares in
+which the final GDS has no cell with a transistor gate. With the full run's draw and the 20
+further draws, 179 of the 256 squares were checked at least once, among them all 178 squares that
+hold a transistor. The squares without a transistor are the notch and the SRAM block, whose SRAMs
+have no layout here; the draws reach none of them but one square on the SRAM block's north edge.
+The map (``#`` checked, ``-`` never checked and without a transistor, north up, written by ``make
+drc-windows`` to ``drc_windows.txt`` in the reports folder)::
+
+   y 15 ##########------
+   y 14 ##########------
+   y 13 ##########------
+   y 12 ##########------
+   y 11 ##########------
+   y 10 ##########------
+   y  9 ##########------
+   y  8 --#-############
+   y  7 --#--###########
+   y  6 --#--###########
+   y  5 --#--###########
+   y  4 --#--###########
+   y  3 --#--###########
+   y  2 --#--###########
+   y  1 --#--###########
+   y  0 --#--###########
+
+The script was seen to fail on a copy of a report without the DRC check, on a folder with one
+window GDS too few, and on a "window" that was the whole final GDS (two squares with nearly the same
+via area). A window with no via at all cannot be placed and counts as not checked; two windows of
+seed 13, with only a sliver of one cell by the notch, are such.
+
+``make drc-die``, the deck on the whole GDS at once, was stopped after 2 hours 15 minutes on one
+core at 18 GB: the deck's hierarchical mode spent its last two hours in the latch-up rule
+ACTIVE.LUP.1, which grows every device's active area by 30 um. A flat run in tiles was tried on
+the flow's stock gcd (the deck's three settings changed in a copy): 232 s on four threads against
+130 s hierarchical, most of it in GATE.AUX.2, which grows every gate by 1 mm, so it would not
+serve the full die either, and the change was not kept. The draws above stand in for the whole-die
+run.

@@ -4,7 +4,8 @@ Sign-off runs the kit's deck on a random draw of the die's windows (52 of 256 he
 `signoff run ... --only drc --seed N` draws others. This reads the output folders of such runs and
 places each clipped window GDS that sign-off wrote on the die's grid: the window is the grid square
 that holds the most via area of the clip (V1 to V9; a clip keeps whole wires and cells, which reach
-beyond it, while its vias lie within a via's width of it). It prints each run's DRC verdict and figures, and the union of the windows checked, as a map.
+beyond it, while its vias lie within a via's width of it). A window without a via cannot be placed:
+it is listed, and counts as no window checked. It prints each run's DRC verdict and figures, and the union of the windows checked, as a map.
 
     $PYTHON_EXE scripts/drc_windows.py OUT_FOLDER [OUT_FOLDER ...] [--gds FINAL.gds] [--map FILE]
 
@@ -57,7 +58,7 @@ VIA_LAYERS = (21, 25, 35, 45, 55, 65, 75, 85, 95)
 
 
 def place_window(path, grid):
-    """Grid square (column, row) that holds the most via area of the clip, and the die's box"""
+    """Grid square (column, row) that holds the most via area of the clip, or None without a via"""
     layout = db.Layout()
     layout.read(path)
     tops = layout.top_cells()
@@ -71,9 +72,11 @@ def place_window(path, grid):
     for index in layout.layer_indexes():
         if layout.get_info(index).layer in VIA_LAYERS:
             region.insert(db.Region(top.begin_shapes_rec(index)))
-    region.merge()
     width = die.width() / grid
     height = die.height() / grid
+    if region.is_empty():
+        return None
+    region.merge()
     areas = []
     for column in range(grid):
         for row in range(grid):
@@ -83,11 +86,11 @@ def place_window(path, grid):
     areas.sort(reverse=True)
     best, second = areas[0], areas[1]
     if best[0] == 0:
-        fail(f"{path} has no via")
+        fail(f"{path} has no via area")
     # A neighbour holds at most the vias on the square's edge
     if second[0] >= 0.9 * best[0]:
         fail(f"{path}: squares {best[1:]} and {second[1:]} hold nearly the same area")
-    return (best[1], best[2]), die.to_dtype(layout.dbu)
+    return (best[1], best[2])
 
 
 # GDS layer of the transistor gate
@@ -134,6 +137,7 @@ def main():
     parser.add_argument("--map", help="write the map and the table to this file too")
     args = parser.parse_args()
     union = {}
+    unplaced = []
     lines = []
     grid = None
     for folder in args.folders:
@@ -150,14 +154,18 @@ def main():
             fail(f"{folder}: {len(paths)} window GDS files, the note says {drawn}")
         squares = set()
         for path in paths:
-            square, die = place_window(path, grid)
+            square = place_window(path, grid)
+            if square is None:
+                unplaced.append(path)
+                continue
+            if square in squares:
+                fail(f"{path}: a second window of this run on square {square}")
             squares.add(square)
-        if len(squares) != drawn:
-            fail(f"{folder}: {drawn} windows fall on {len(squares)} squares")
         new = len(squares - set(union))
         for square in squares:
             union.setdefault(square, os.path.basename(os.path.normpath(folder)))
         lines.append(f"{os.path.basename(os.path.normpath(folder)):24} drc {status:5} windows {drawn:3}  "
+                     f"placed {len(squares):3}  "
                      f"new {new:3}  union {len(union):3} of {total}  "
                      f"markers judged {figures.get('drc_violations')}, stock {figures.get('drc_stock_markers')}")
     devices = device_squares(args.gds, grid) if args.gds else None
@@ -178,7 +186,9 @@ def main():
         legend += ", '-' never and without a transistor"
     lines += ["", f"map of the {grid} x {grid} windows, north up, x to the east ({legend}):"] + rows
     lines += ["", "never checked (column, row): " + (", ".join(f"({c},{r})" for c, r in missing) or "none")]
-    summary = f"{len(union)} of {grid * grid} windows checked in {len(args.folders)} runs"
+    lines += ["windows without a via, not placed: " + (", ".join(unplaced) or "none")]
+    summary = (f"{len(union)} of {grid * grid} windows checked in {len(args.folders)} runs"
+               f" ({len(unplaced)} windows without a via not placed)")
     if devices is not None:
         summary += (f"; of the {len(devices)} squares with transistors, {len(devices & set(union))} checked"
                     f" and {len(devices - set(union))} never")
