@@ -150,7 +150,7 @@ the design. Only `signoff run` giving SIGNOFF PASS signs the design off.
 | `make floorplan-faults` | the floorplan check on a copy of the floorplan database with one M9 strap's pin removed, which must fail, and on an unchanged copy, which must pass |
 | `make drc-seeds DRC_SEEDS="1 2"` | sign-off's DRC alone (`signoff run --only drc --seed N`) on another random draw of the die's windows for each seed, each in build/signoff/drc.seedN |
 | `make drc-windows` | map of the windows that the full sign-off run and those draws checked, with the squares that hold no transistor marked apart (scripts/drc_windows.py) |
-| `make drc-die` | the flow's KLayout rule deck on the whole final GDS, markers by rule against those of the flow's stock design gcd (a record; only sign-off judges DRC) |
+| `make drc-die` | the flow's KLayout rule deck on the whole final GDS, markers by rule against those of the flow's stock design gcd (a record; only sign-off judges DRC). On this design it did not finish: the deck's latch-up rule ran over two hours |
 | `scripts/xcheck.sh` | four-state Icarus run: no control output unknown after reset |
 | `python3 model/check_model.py` | self-check of the reference model |
 | `python3 model/gen_cases.py` | regenerates tests/cases |
