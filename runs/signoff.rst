@@ -857,6 +857,11 @@ of tag ``v1.1``, ``7 passed, 0 failed`` in 1,780 s, beside a four-core ``signoff
 for its first 17 minutes and the single-core ``make drc-die`` throughout. Global placement took
 453 s of it; ``make ci-flow``'s checks after placement, side by side, took about two minutes (3_place.odb written at 06:58:24, the flow step's result at 07:00:31).
 
+At cbe5ac4, on an otherwise idle machine, CI passed ``7 passed, 0 failed`` in 1,840 s: the function
+steps ended after about 21 minutes (mutants 635 s at four cores), and the flow through placement
+with its checks took 31 minutes (ABC 185 s, global placement 432 s), ten more than at ece5fed; the
+cause was not examined.
+
 DRC on further draws of windows, on release 1.1
 -----------------------------------------------
 

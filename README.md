@@ -40,7 +40,13 @@ in full (7 of 7 steps) from a clean checkout of commit ece5fed with an empty HOM
 a lower priority beside the second `make signoff` and the release bars, which is not a timing figure.
 At cee5135, the commit of tag `v1.1`, it passed 7 of 7 the same way in 1,780 s (29.7 minutes), with
 `make ci-flow`'s checks side by side, beside a sign-off DRC run on four cores for its first 17
-minutes and a single-core rule-deck run throughout.
+minutes and a single-core rule-deck run throughout. At cbe5ac4 it passed 7 of 7 the same way in 1,840 s (30.7
+minutes) on an otherwise idle machine: the flow through placement, the long pole, took 31 minutes
+of it, ten more than at ece5fed, and where the difference lies was not examined.
+
+Sign-off's DRC, on 20 further draws of its windows with `make drc-seeds`, passed every draw, and the
+draws together checked all 178 windows that hold a transistor (runs/signoff.rst, "DRC on further
+draws of windows, on release 1.1").
 
 ## Targets and results
 
@@ -104,7 +110,7 @@ In this order, each from the run records:
 * The scan enable's fall before a capture edge is timed in neither signed-off mode, because the ring domain's 76 scan enables would need a `set_max_delay` above the specification's 1.111 ns bar in the shift mode (runs/signoff.rst, "Scan enable in the shift mode"). `make port-figures` times it on the views instead: +4,654.7 ps at SS to the last core pin and +4,491.7 ps to the last ring pin (doc/integration.rst).
 * Sign-off's mutant figures still count two survivors, which only `make lane-gating` catches, since sign-off's bench may not look inside the design; that check covers all 122 lane gates (runs/function.rst, "A third run for lanes 0 and 1").
 * Sign-off's DRC windows are drawn at random (52 of 256). On release 1.1, 20 further draws with `make drc-seeds` all passed, and with the full run's draw they checked every one of the 178 windows that hold a transistor (179 of 256 in all) (runs/signoff.rst, "DRC on further draws of windows, on release 1.1"). The SRAM block's squares are outside every draw; the kit's deck on the SRAM block alone leaves 132 M4.S.2 markers, from the SRAM abstract's pin placement (runs/power-grid.rst). The deck on the whole GDS at once (`make drc-die`) did not finish: its latch-up rule ran two hours on one core and 18 GB before it was stopped.
-* CI took 20.5 minutes at CI_JOBS=4 on an idle machine here, just over the 20-minute aim; the CI service measured 1,158 s at commit 43fc0a2 and 2,304 s at fd02a9e. `make ci-flow` now runs its checks on the placed design side by side: on a placed build here they took 176 s, where one after another they had taken 12 minutes in the CI run at fd02a9e beside other work. At cee5135, with that change, CI took 1,780 s here beside other work (Status); it has not been timed on an idle machine since.
+* CI took 20.5 minutes at CI_JOBS=4 on an idle machine here, just over the 20-minute aim; the CI service measured 1,158 s at commit 43fc0a2 and 2,304 s at fd02a9e. `make ci-flow` now runs its checks on the placed design side by side: on a placed build here they took 176 s, where one after another they had taken 12 minutes in the CI run at fd02a9e beside other work. With that change, CI took 1,840 s at cbe5ac4 on an otherwise idle machine here, over the aim: the flow through placement took 31 minutes, against about 20 at ece5fed, for a cause not yet found.
 
 ## Layout of the repository
 
