@@ -220,7 +220,9 @@ of the domain must run while its reset is low, and the reset must stay low over 
 edge of that clock. The path from the port to the first synchronizer stage is bounded by one core
 period and has no hold check. The logic behind the port is in reset from the third rising edge after
 the port falls until the third rising edge after it rises, and no port accepts or offers a transfer
-in that time.
+in that time. A transfer can still complete at the third rising edge after the port falls. After
+the rise, a ring frame can start at the fourth rising edge and a sample beat can be taken from the
+fifth.
 
 .. list-table:: A reset of one domain alone
    :header-rows: 1
@@ -236,7 +238,10 @@ in that time.
    * - ``ring_rst_n``
      - ``ring_out_valid`` goes low and the bytes in flight are dropped. An open access is
        abandoned, though the core may still complete it. The sector in progress and every register
-       are untouched. The first frame after the reset may see ``BUSY``.
+       are untouched. The first frame after the reset may see ``BUSY``. The core clock must run at
+       200 MHz or faster from the access that the reset cuts until the first access after the reset
+       has been answered. With a slower or stopped core clock, that access can report the cut
+       access's outcome as its own.
 
 The first beat that the block accepts after a core reset starts a new sector. On a core reset the
 retry DMA must therefore abandon its sector and restart at a sector's first beat, and the LDPC

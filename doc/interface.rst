@@ -137,9 +137,11 @@ ignored. Bytes of lanes that the mask marks unused are don't-care.
 At least one lane must be used. Two to four reads are the intended use. A mask of a single lane is
 detected as well, as a plain single-read Viterbi detector.
 
-The block takes one beat per cycle while it fills a window buffer half and stops taking beats
-(``tready`` low) while both halves are full. With neither stream stalled, one 32,768-position sector
-takes at most 36,000 core cycles from its first accepted beat to its last decision beat.
+The block takes one beat per cycle while it fills a window buffer half. Once both halves are taken
+it accepts at most two further beats and then holds ``tready`` low until a half is free. Apart from
+a core reset (see Resets), ``tready`` is low only then. With neither stream stalled, one
+32,768-position sector takes at most 36,000 core cycles from its first accepted beat to its last
+decision beat.
 
 Decision stream
 ---------------
@@ -202,10 +204,11 @@ the same order as the coefficients.
 
 Writing 1 to ``CONTROL.EST_START`` clears every result and arms the estimator. The first sector
 whose first position reaches the whitening output after that write is counted, for its first
-``min(N, EST_LENGTH)`` positions. ``EST_DONE`` is then set and every result holds until the next
-``EST_START``, so results never mix two sectors. Because a sector whose first position has already
-passed is never counted, an ``EST_START`` written during a sector counts the next one. An
-``EST_START`` while armed or running clears and arms again.
+``min(N, EST_LENGTH)`` positions. ``EST_DONE`` is then set, no later than four core cycles after the
+decision beat that holds the last counted position is first offered on ``m_axis``. Every result
+holds until the next ``EST_START``, so results never mix two sectors. An ``EST_START`` written
+during a sector counts that sector if its first position has not yet reached the whitening output,
+and the next one otherwise. An ``EST_START`` while armed or running clears and arms again.
 
 Registers
 ---------
@@ -242,12 +245,15 @@ values read sign-extended to the full slot. Unlisted addresses read as zero and 
      - RO, W1C
      - 0x00
      - bit 0 ``SECTOR_ACTIVE``, bit 1 ``EST_ARMED``, bit 2 ``EST_RUNNING``, bit 3 ``EST_DONE``,
-       bit 4 ``WRITE_DROPPED`` (sticky, write 1 to clear)
+       bit 4 ``WRITE_DROPPED`` (sticky, write 1 to clear). Bits 1 to 3 are the estimator's state,
+       with at most one set, and ``EST_START`` sets ``EST_ARMED`` and clears the other two. Bits 7
+       to 5 read 0, and writing bits 0 to 3 has no effect.
    * - 0x0004, 0x0005
      - ``EST_LENGTH``
      - RW*
      - 4096
-     - 13 bits, 1 to 4096 positions; 0 and values above 4096 mean 4096
+     - 13 bits, read back as written. Values 1 to 4096 count that many positions, and 0 and
+       values above 4096 count 4096.
    * - 0x0010 + 2k
      - ``COEF[k]``
      - RW*
@@ -277,11 +283,11 @@ values read sign-extended to the full slot. Unlisted addresses read as zero and 
 The coefficients reset to the identity: ``COEF`` of the pairs (0,0), (1,1), (2,2) and (3,3) is 128
 (1.0) and the others are 0.
 
-``SECTOR_ACTIVE`` is set when a sector's first beat is accepted and cleared when its last decision
-beat is taken. A write to an RW* register while ``SECTOR_ACTIVE`` is set is dropped, reported as
-refused on the ring and sets ``WRITE_DROPPED``. ``CONTROL`` and ``STATUS`` can be written at any
-time. Firmware reads results only after ``EST_DONE``, because a running estimate changes between
-the bytes of one value.
+``SECTOR_ACTIVE`` is set from a sector's first accepted beat until the last decision beat of every
+accepted sector has been taken. A write to an RW* register while ``SECTOR_ACTIVE`` is set is
+dropped, reported as refused on the ring and sets ``WRITE_DROPPED``. ``CONTROL`` and ``STATUS`` can
+be written at any time. Firmware reads results only after ``EST_DONE``, because a running estimate
+changes between the bytes of one value.
 
 Register ring
 -------------
@@ -336,22 +342,26 @@ in byte 8 of the same frame.
   firmware must repeat it. The held address and data of the open access are not changed.
 * ``PENDING``: the access was issued but not acknowledged when byte 8 left. This happens only when
   the core clock is stopped or much slower than specified. The access finishes later, and the next
-  frame may see ``BUSY``.
+  frame may see ``BUSY``. Around a ring reset the limit under Resets applies instead.
+
+Apart from the limit around a ring reset given under Resets, the core clock may be stopped or run
+at any speed below 900 MHz, and frames then see ``PENDING`` and ``BUSY`` as described above.
 
 Exactly one status bit is set in byte 9 of a frame that reached byte 3. A frame for this node
 shorter than four bytes makes no access. A frame that ends after byte 3 but before byte 9 makes
-its access and reports nothing. Byte 0 of a frame for this node must come at least 8 ring cycles
-after byte 0 of the previous frame that issued an access, or it may see ``BUSY``. A 10-byte frame
-followed by one idle cycle always meets this.
+its access and has no status byte. Byte 8, where the frame has one, is replaced as in the table.
+Byte 0 of a frame for this node must come at least 8 ring cycles after byte 0 of the previous frame
+that issued an access, or it may see ``BUSY``. A 10-byte frame followed by one idle cycle always
+meets this.
 
 Resets
 ------
 
 Each reset is asynchronous at its port and synchronized inside its own domain. The logic behind a
 reset port is in reset from the third rising edge of its clock after the port falls until the third
-rising edge after the port rises. No port accepts or offers a transfer in that time. A transfer
-offered after that, for example a ring frame whose byte 0 arrives in the next cycle, is handled
-normally.
+rising edge after the port rises. No port accepts or offers a transfer in that time, but a transfer
+can still complete at the third rising edge after the port falls. After the rise, a ring frame can
+start at the fourth rising edge and a sample beat can be taken from the fifth.
 
 A core reset clears the datapath, the window buffer's state, any beat held on ``m_axis``, every
 register to its reset value and the estimator. While it acts, ``s_axis_tready`` and
@@ -367,6 +377,10 @@ request, the core completes it, so a write can still take effect. The node issue
 until the core's acknowledge of the abandoned one has fallen, so the first frame after a ring reset
 may see ``BUSY``. The sector in progress and every register are untouched.
 
+A ring reset needs the core clock running at 200 MHz or faster from the access that it cuts until
+the first access after the reset has been answered. With a slower or stopped core clock, that access
+can report the cut access's outcome as its own.
+
 Ordering and conflicts
 ----------------------
 
@@ -379,7 +393,8 @@ Ordering and conflicts
    * - write to an RW* register during a sector
      - dropped, ``REFUSED``, ``WRITE_DROPPED`` set
    * - ``EST_START`` during a sector
-     - clears results, counts the next sector
+     - clears results, counts that sector if its first position has not yet reached the whitening
+       output, and the next one otherwise
    * - a second frame while an access is open
      - dropped, ``BUSY``; the open access is unchanged
    * - ring access during a core reset
