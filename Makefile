@@ -78,7 +78,7 @@ $(STAMPS)/eco.hash: $(RESULTS)/5_4_eco_routed.odb FORCE
 	@scripts/stamp.sh $@ "$(DONT_USE) $(ECO_TIMING_ROUTE_LIMIT) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN)" $(ECO_INPUTS)
 
 $(STAMPS)/vt.hash: $(RESULTS)/5_4_eco.odb FORCE
-	@scripts/stamp.sh $@ "$(ECO_VT_TARGET) $(ECO_VT_HOLD_FLOOR)" $(VT_INPUTS)
+	@scripts/stamp.sh $@ "$(ECO_VT_TARGET) $(ECO_VT_HOLD_FLOOR) $(ECO_VT_RECOVER_FLOOR)" $(VT_INPUTS)
 
 $(STAMPS)/final.hash: $(RESULTS)/5_route.odb FORCE
 	@scripts/stamp.sh $@ "$(DONT_USE)" $(FINAL_INPUTS)

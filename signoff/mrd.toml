@@ -94,6 +94,7 @@ reason = "read data and refusal are held by the core side while the acknowledge 
 # POWER AND IR DROP
 # Power over the workload's sustained traffic, between the window figures that the bench prints
 [power]
+corner = "SS"                  # the specification's targets, the drop's included, are set at SS
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
 

@@ -341,8 +341,9 @@ if not with_power:
 for name, title in (workloads.items() if with_power else []):
     report = f"mrd_power_{name}.rpt"
     text = text_of(report)
-    if not check(text.startswith(f"Power of mrd in the {title} run,"),
-                 f"{report} is there and gives the power of the {title} run"):
+    # The specification sets its power targets at the slow corner
+    if not check(text.startswith(f"Power of mrd in the {title} run, at SS"),
+                 f"{report} is there and gives the power of the {title} run at SS"):
         continue
 
     def field(label):

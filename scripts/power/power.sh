@@ -74,6 +74,8 @@ export POWER_DESIGN=$design
 export POWER_SPEF=$spef
 export POWER_SCOPE=$scope
 export POWER_SDC=constraints/mrd_func.sdc
+# The specification sets its power targets at the slow corner (0.63 V, 100 C)
+export POWER_CORNER=SS
 export POWER_REPORTS=$reports
 export POWER_DESIGN_SHA256=$design_sha256
 export POWER_REUSE=$reuse

@@ -3,10 +3,10 @@ set design $::env(POWER_DESIGN)
 set step $::env(POWER_STEP)
 
 # LIBRARIES
-# Power is taken at the typical corner, only for the threshold flavours that the design uses
+# Only the threshold flavours that the design uses, at the corner of power.sh
 suppress_msg 1212
 foreach flavour $::env(POWER_FLAVOURS) {
-  foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_*_${flavour}VT_TT_*.lib*] {
+  foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_*_${flavour}VT_$::env(POWER_CORNER)_*.lib*] {
     read_liberty $lib
   }
 }

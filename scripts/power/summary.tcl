@@ -64,7 +64,7 @@ foreach run $runs {
 
 # TABLE
 puts ""
-puts "Standard-cell power at TT of $design, parasitics: $figure(workload,parasitics)"
+puts "Standard-cell power at $::env(POWER_CORNER) of $design, parasitics: $figure(workload,parasitics)"
 puts ""
 puts [format "%-10s %10s %10s %10s %10s %10s %10s %8s" run internal switching leakage cells SRAMs annotated cycles]
 puts [format "%-10s %10s %10s %10s %10s %10s %10s %8s" "" mW mW mW mW mW "pins %" ""]
@@ -140,7 +140,7 @@ if {$reports ne ""} {
 
     set path $reports/mrd_power_$name.rpt
     set stream [open $path w]
-    puts $stream "Power of mrd in the $title run, at TT"
+    puts $stream "Power of mrd in the $title run, at $::env(POWER_CORNER)"
     puts $stream ""
     puts $stream [format "%-22s %s" database $design]
     puts $stream [format "%-22s %s" "database sha256" $::env(POWER_DESIGN_SHA256)]
