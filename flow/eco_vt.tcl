@@ -174,7 +174,7 @@ report_state "after [llength $swapped] SLVT swaps"
 # to those with little. After a round, its swaps left below the setup floor, or driving a pin over
 # its slew or load limit, are undone pass by pass, and a round that never clears is undone whole.
 # The floor is the smaller of ECO_VT_RECOVER_FLOOR and the setup slack before recovery. Clock-tree
-# cells, clock gates and flops are left alone.
+# cells, clock gates, flops and fillers are left alone.
 set recover_floor [expr {[env_var_exists_and_non_empty ECO_VT_RECOVER_FLOOR] ? $::env(ECO_VT_RECOVER_FLOOR) : 10.0}]
 lassign [timing_state] slow_setup slow_hold fast_setup fast_hold
 set recover_floor [expr {min($recover_floor, $slow_setup)}]
@@ -191,7 +191,8 @@ foreach net [sta::find_all_clk_nets] {
 set candidates {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isSequential] || [string match ICG* [$master getName]] || [$inst isDoNotTouch]} {
+  if {[$master getType] ne "CORE" || [$master isSequential] || [string match ICG* [$master getName]]
+      || [$inst isDoNotTouch]} {
     continue
   }
   if {[regexp {^(clkbuf|clkload|delaybuf|sram_clock|leaf_split|port_delay)} [$inst getName]]} {
