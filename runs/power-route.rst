@@ -414,3 +414,52 @@ The attempts on this target, each from a different cause: the estimator's regist
 (verified on its own branch and left out, since it would move the ratio by about 0.2 points), and
 the tree's power in every mode (dummy loads, delay buffers and leaf sizes, this run), which closed
 it.
+
+Power and drop at SS
+--------------------
+
+The specification sets every target at SS (0.63 V, 100 C), the two power ratios and the static drop
+among them. Until commit ec4d9da, ``make power`` read the TT libraries and sign-off took its drop at
+its default, the typical corner, so release 1.1's 64.8% and 4.9% and its drop of 2.66% were TT
+figures. Both now run at SS (``POWER_CORNER`` in ``scripts/power/power.sh``, ``corner = "SS"``
+under ``[power]`` in ``signoff/mrd.toml``).
+
+The flow at d9d3411 repeated release 1.1 through detailed routing (router markers 20,343, 2,954,
+2,100, 220, 93, 21 at the first six passes, as before). Its routed database after the route ECO and
+before the timing ECO (``5_4_eco_routed.odb``, with the timing ECO's own extraction) was measured
+at once, in a work folder of its own, since the full run could not reach sign-off in the time left.
+
+``scripts/power/power.sh`` at SS on that database (mW):
+
+.. code-block:: text
+
+   run          internal  switching    leakage      cells
+   workload        6.523      4.733      0.507     11.763
+   two_reads       4.218      3.050      0.570      7.837
+   idle            0.256      0.235      0.662      1.153
+   idle/four-read cell power           9.8%      15%     pass
+   two-read/four-read cell power      66.6%      65%     FAIL
+
+Leakage is 4.3% of four-read power at SS against 0.4% at TT, and it is larger at two reads than at
+four, because the unused lanes rest in states that leak more. LVT cells give 0.456 of the 0.507 mW
+at four reads and 0.518 of 0.570 mW at two. Without leakage the ratio would be 64.6%, so what
+breaks the target at SS is the leakage of the LVT logic.
+
+``signoff run --only power,ir`` at SS on the same database (its own simulation and extraction):
+21.96 mW with the SRAMs (10.26 mW, their Liberty figure, 2.56 to 2.58 mW each), static drop 2.65%
+on VSS (16.7 mV of 0.63 V, at ``input75`` by the west edge) and 2.54% on VDD (16.0 mV, at
+(149.0, 80.7) um by the notch), limit 3%. The drop therefore holds at SS on this database.
+
+Leakage recovery
+~~~~~~~~~~~~~~~~
+
+The threshold-voltage ECO (``flow/eco_vt.tcl``) now gives every LVT logic cell whose setup slack at
+SS allows it the RVT master, which has the same outline and pins, so no wire changes. It works in
+rounds, from cells with 400 ps of slack above the floor down to 25 ps, and undoes a round's swaps
+that leave a path below the floor (10 ps, or the slack before recovery if less) or break a slew or
+load limit. Clock-tree cells, clock gates, flops and fillers are left alone. A master swap drops the
+parasitics of the cell's nets from the timer (seen on the tree database with placement estimates,
+where hold fell by 60 ps and setup rose by 8 ps after a round), so the SPEF is read again after every
+round and every undo pass. The first version also took the fill cells, 185,000 of them, as
+candidates; on the routed database it stopped after its last round with a corrupt Tcl command name,
+and fillers are now skipped (commit d9d3411).

@@ -12,6 +12,16 @@ operand isolation of unused read lanes.
 
 ## Status
 
+**Not signed off at the specification's power corner.** The requirements set every target at SS,
+the power ratios and the static drop among them; release 1.1 took them at TT. `make power` and
+sign-off's power and drop now run at SS (commit ec4d9da). On the routed database of the flow at
+commit d9d3411, before its timing ECO, two-read standard-cell power is 66.6% of four-read power at
+SS (limit 65%) and idle 9.8% (limit 15%); sign-off's static drop at SS is 2.65% on VSS and 2.54% on
+VDD (limit 3%) (runs/power-route.rst, "Power and drop at SS"). The two-read target is missed there
+and stands in signoff/pending. The threshold-voltage ECO's new leakage recovery was being measured
+on that database, and the full `make signoff` at d9d3411 had not reached its threshold-voltage ECO,
+when this was written.
+
 Release 1.1 is the run at commit e2fb8d1 (runs/signoff.rst, "The run at e2fb8d1: both sets of M9
 straps as pins"). `make signoff` with no arguments from an empty build folder built the flow
 through GDS and gave `SIGNOFF PASS` with 29 checks; the machine stopped before its last own parts
@@ -32,7 +42,8 @@ when one is not.
 Setup has +11.5 ps at SS without the threshold-voltage ECO. The grid is complete in the floorplan.
 The RTL is frozen at commit 413f165 (doc/plan.rst, "RTL freeze"); no later run changed RTL.
 
-No target of the requirements is missed; what remains open is listed under Open work.
+Release 1.1 met every target at the corners it used, but took power and drop at TT; at SS the
+two-read power target is open, as above. What remains open is listed under Open work.
 
 CI runs the flow through placement beside the function checks, and stops at placement. It passed
 in full (7 of 7 steps) from a clean checkout of commit ece5fed with an empty HOME at CI_JOBS=4, in
