@@ -127,18 +127,24 @@ block needs the analysis again.
    * - feed points
      - 159 on VDD and 158 on VSS, under four VDD pillars centred at (25, 25), (25, 125), (75, 75)
        and (125, 25) um and four VSS pillars at (25, 75), (75, 25), (75, 125) and (125, 75) um
-   * - static drop, VSS
-     - 2.66% (18.6 mV of 0.70 V at TT) at a cell by the west edge at (2.4, 106.9) um, limit 3%
-   * - static drop, VDD
-     - 2.49% (17.4 mV) at a cell by the east edge at (149.0, 80.7) um, just south of the notch,
-       limit 3%
+   * - static drop at SS, VSS
+     - 2.65% (16.7 mV of 0.63 V) at a cell by the west edge at (2.6, 106.9) um, limit 3% (flow at
+       d9d3411, routed database before its timing ECO); 2.66% (18.6 mV of 0.70 V) at TT on
+       release 1.1
+   * - static drop at SS, VDD
+     - 2.54% (16.0 mV) at a cell by the east edge at (149.0, 80.7) um, just south of the notch,
+       limit 3% (the same database); 2.49% (17.4 mV) at TT on release 1.1
    * - SRAM power taken by the drop analysis
      - its Liberty figure on the workload alone, 2.56 to 2.58 mW each
-   * - SRAM power, Liberty, workload at TT
-     - 2.56 to 2.58 mW each, 10.26 mW for the four (estimate)
-   * - standard-cell power, four reads
-     - 14.05 mW, with idle at 4.9% and two reads at 64.8% of it (``make power``, routed database
-       with its SPEF)
+   * - SRAM power, Liberty, workload
+     - 2.56 to 2.58 mW each, 10.26 mW for the four, from the one typical view at every corner
+       (estimate)
+   * - standard-cell power at SS, four reads
+     - 11.76 mW, with idle at 9.8% and two reads at 66.6% of it; with the leakage recovery of the
+       threshold-voltage ECO 10.83 mW, idle 6.6% and two reads 65.3%, limit 65% (``make
+       power``, the same database with its SPEF)
+   * - standard-cell power at TT, four reads
+     - 14.05 mW, with idle at 4.9% and two reads at 64.8% of it (release 1.1)
 
 The drop is static, with ideal supplies at the feed points. The block takes 3% of each rail, so the
 chip's drop from its supply to the pillars must fit in what the chip's budget leaves beyond that,
@@ -430,6 +436,7 @@ What was not checked here
   pin +4,491.7 ps, and hold at the ``core_clk`` pins is +26.1 ps at SS and +13.7 ps at FF. The
   tester must settle ``scan_en`` within that budget.
 * The drop is static, at the assumed pillar array, and does not include the chip's own drop.
-* Sign-off does not judge the power ratios, which ``make power`` measures. On the release run two-read
-  standard-cell power is 64.8% of four-read power against 65%, and idle 4.9% against 15%, so both
-  pass.
+* Sign-off does not judge the power ratios, which ``make power`` measures at SS, the corner of the
+  specification's targets. The hand-off power reports of release 1.1 were taken at TT. At SS, on
+  the routed database of the flow at d9d3411 with the leakage recovery, two-read standard-cell power
+  is 65.3% of four-read power against 65% (missed), and idle 6.6% against 15%.

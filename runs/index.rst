@@ -322,6 +322,16 @@ end caps.
      - 10 (router), 0 after the ECO's reroute, 0 (sign-off)
      - 7,982 (sign-off)
      - 58,058 (sign-off)
+   * - d9d3411, routed database before the timing ECO (power and drop at SS)
+     - as release 1.1 (the same router markers at every pass)
+     - detailed route and route ECO; the full run stopped in the timing ECO's reroute
+     - -5.1 (extracted)
+     - -5.1
+     - +11.3 / -0.4
+     - not read
+     - 10 (router)
+     - not read
+     - not read
 
 Area and cell figures of the runs from v3 on that are not marked "(sign-off)" come from ``make
 report`` on the global-routed and the final database; the slack of that report uses placement
@@ -337,7 +347,7 @@ Records of the runs that decided something:
 * ``clock-tree.rst``: the first designed clock tree, with setup repair, and global routing
 * ``review-faults.rst``: each high review finding's fix taken out, and the run that fails
 * ``route.rst``: the full detailed route that was stopped, and the one-pass route that followed
-* ``power-route.rst``: power after the clock tree, by unit, and the estimator's multiplexer
+* ``power-route.rst``: power after the clock tree, by unit, and the estimator's multiplexer, and power and drop at SS with the leakage recovery
 * ``signoff.rst``: the first full sign-off run, on the one-pass route, those of runs v3 to v6,
   run v7, the first to pass, runs v8 and v9, with the limits as they now stand, and the release
   run

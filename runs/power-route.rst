@@ -463,3 +463,34 @@ where hold fell by 60 ps and setup rose by 8 ps after a round), so the SPEF is r
 round and every undo pass. The first version also took the fill cells, 185,000 of them, as
 candidates; on the routed database it stopped after its last round with a corrupt Tcl command name,
 and fillers are now skipped (commit d9d3411).
+
+The recovery on the same routed database (``flow/eco_vt.tcl`` run alone in a work folder of its own,
+at d9d3411): one SLVT swap first took setup from -5.1 to +8.2 ps, since this database has not had
+the timing ECO; then 40,520 of 47,505 LVT logic cells took RVT, with 5,369 swaps undone,
+setup WNS +8.6 ps at SS and hold +10.8 / -0.5 ps at SS / FF after it, and no slew or load violation.
+``scripts/power/power.sh`` at SS on its result, with the activity of the runs above (the names do
+not change):
+
+.. code-block:: text
+
+   run          internal  switching    leakage      cells
+   workload        5.994      4.663      0.175     10.832
+   two_reads       3.871      3.005      0.199      7.074
+   idle            0.256      0.235      0.229      0.720
+   idle/four-read cell power           6.6%      15%     pass
+   two-read/four-read cell power      65.3%      65%     FAIL
+
+Leakage fell from 0.507 to 0.175 mW at four reads and from 0.570 to 0.199 mW at two, and internal
+power fell by 0.53 and 0.35 mW with it, as the RVT cells' tables give. The two-read ratio came down
+from 66.6% to 65.3%, still 0.3 points over the limit. What is left is the dynamic power that both
+modes share (64.6% of four-read power without leakage) and the leakage of the 6,985 cells that setup
+keeps at LVT. The next attempt is power recovery before routing (smaller cells and RVT where slack
+allows, in the tree stage), with a new route. The hold figure at FF is the database's own before the
+timing ECO (-0.4 ps before recovery); that run of the script had its two hold and timing stops
+turned into messages, so that it would write its database, since hold is repaired only by the timing
+ECO that comes before it in the flow.
+
+Not done here: the full ``make signoff`` at d9d3411, whose flow includes the recovery, had reached
+the timing ECO's reroute when this was recorded, so neither its final database nor a sign-off run
+on it exists. The figures above come from the routed database before the timing ECO, which changes
+a few hundred cells and nets.

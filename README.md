@@ -13,14 +13,22 @@ operand isolation of unused read lanes.
 ## Status
 
 **Not signed off at the specification's power corner.** The requirements set every target at SS,
-the power ratios and the static drop among them; release 1.1 took them at TT. `make power` and
-sign-off's power and drop now run at SS (commit ec4d9da). On the routed database of the flow at
-commit d9d3411, before its timing ECO, two-read standard-cell power is 66.6% of four-read power at
-SS (limit 65%) and idle 9.8% (limit 15%); sign-off's static drop at SS is 2.65% on VSS and 2.54% on
-VDD (limit 3%) (runs/power-route.rst, "Power and drop at SS"). The two-read target is missed there
-and stands in signoff/pending. The threshold-voltage ECO's new leakage recovery was being measured
-on that database, and the full `make signoff` at d9d3411 had not reached its threshold-voltage ECO,
-when this was written.
+the power ratios and the static drop among them. Release 1.1 took them at TT. `make power` and
+sign-off's power and drop now run at SS (commit ec4d9da), and release 1.1's power figures do not
+show that the targets are met there. On the routed database of the flow at commit d9d3411, before
+its timing ECO (runs/power-route.rst, "Power and drop at SS"):
+
+* two-read standard-cell power is 66.6% of four-read power at SS (limit 65%), idle 9.8% (limit 15%),
+  because LVT leakage is 4.3% of four-read power at SS and larger at two reads;
+* the threshold-voltage ECO's new leakage recovery gives 40,520 of 47,505 LVT logic cells
+  their RVT twins at no loss of setup (WNS +8.6 ps at SS), which takes leakage from 0.507 to 0.175
+  mW at four reads, the two-read ratio to **65.3%** (limit 65%, missed) and idle to 6.6%;
+* sign-off's static drop at SS is 2.65% on VSS and 2.54% on VDD (limit 3%), SRAMs at their Liberty
+  power of 2.56 to 2.58 mW each.
+
+The two-read target is therefore still missed at SS, by 0.3 points, and the design is not signed
+off. It stands in signoff/pending. A full `make signoff` at d9d3411, with the recovery in its flow,
+was in its timing ECO when this was written, so no sign-off run covers the current flow.
 
 Release 1.1 is the run at commit e2fb8d1 (runs/signoff.rst, "The run at e2fb8d1: both sets of M9
 straps as pins"). `make signoff` with no arguments from an empty build folder built the flow
@@ -62,6 +70,7 @@ draws of windows, on release 1.1").
 ## Targets and results
 
 Figures come from release 1.1, the run at commit e2fb8d1, unless the last column says otherwise;
+the power and drop figures are at SS, from the flow at d9d3411;
 release 1.0 at commit 775f9ff gave the same figures where its record gives them (records in runs/).
 
 | target | limit | measured | run |
@@ -78,14 +87,14 @@ release 1.0 at commit 775f9ff gave the same figures where its record gives them 
 | outline | goal: die at most 23,100 um2 | 23,091 um2 (the L's bounding square, side 151.9 um) | sign-off goals, release 1.1 |
 | starting utilization | 53% of the L less SRAMs and halos | 53.3% | floorplan check, release 1.1 |
 | SLVT | at most 25% of cells | 0.3% | vt-share, release 1.1 |
-| idle power | at most 15% of four reads | 4.9% (routed, extracted parasitics, propagated clocks) | make power, release 1.1 |
-| two-read power | at most 65% of four reads | 64.8% (two reads 9.107 mW, four reads 14.045 mW); 65.9% on v7 | make power, release 1.1 |
+| idle power | at most 15% of four reads, at SS | 6.6% at SS with leakage recovery, 9.8% without (routed, extracted, propagated clocks); 4.9% at TT on release 1.1 | make power, d9d3411 before its timing ECO |
+| two-read power | at most 65% of four reads, at SS | **65.3% at SS with leakage recovery (missed)**, 66.6% without (two reads 7.837 mW, four reads 11.763 mW); 64.8% at TT on release 1.1 | make power, d9d3411 before its timing ECO |
 | routing layers | signals M1 to M7, power M8 and M9 | M2 to M7 for signals, M8 and M9 straps | floorplan check, sign-off, release 1.1 |
 | detailed route | no violation | 0: ten markers after seven router passes, none after the timing ECO's reroute; 399,591 um of wire | sign-off, release 1.1, runs/route.rst |
-| static IR drop | at most 3% per rail, each SRAM at its Liberty power | 2.66% on VSS, 2.49% on VDD | sign-off, release 1.1 |
+| static IR drop | at most 3% per rail at SS, each SRAM at its Liberty power | 2.65% on VSS, 2.54% on VDD at SS (16.7 and 16.0 mV of 0.63 V); 2.66% and 2.49% at TT on release 1.1 | sign-off power and ir at SS, d9d3411 before its timing ECO |
 | coverage | 90% of lines and branches | 100% and 100% | sign-off coverage |
 | mutants | 85% of all, 70% of control | 96.7% and 95%; the two survivors are caught by `make lane-gating` | sign-off mutants, runs/function.rst |
-| sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks pass, and the same at the release bars | sign-off, release 1.1 |
+| sign-off | SIGNOFF PASS | not run on the current flow; release 1.1 gave SIGNOFF PASS with 29 checks with power and drop at TT | sign-off, release 1.1 |
 
 ## Release 1.1
 
@@ -95,8 +104,8 @@ release 1.0 at commit 775f9ff gave the same figures where its record gives them 
 | run | `make signoff` with no arguments from an empty build folder at e2fb8d1, 14 flow threads, 6.8 hours to the sign-off verdict (`SIGNOFF PASS`, 29 checks); the machine stopped before its scan shift and the views' check. `make signoff` with no arguments again at fd02a9e: every part passed in 66 minutes |
 | its verdict | every part passed; `signoff run signoff/mrd.toml`: SIGNOFF PASS, 29 checks pass, the record 18 of 18 within bounds |
 | release bars | `signoff run signoff/mrd.toml --release` on its results at fd02a9e: SIGNOFF PASS, 29 checks pass, lock and record included |
-| hand-off views | `make check-views` passed: GDS, LEF with all 45 M9 straps as supply pins, Liberty at SS and FF, netlists, SPEF, SDC per mode and the three power reports, all from `6_final.odb` |
-| targets | every one met, as in the table above |
+| hand-off views | `make check-views` passed: GDS, LEF with all 45 M9 straps as supply pins, Liberty at SS and FF, netlists, SPEF, SDC per mode and the three power reports at TT, all from `6_final.odb` |
+| targets | every one met with power and drop at TT; the specification sets them at SS, where two-read power is open (Status) |
 | change from 1.0 | both sets of M9 straps are supply pins; every figure equal to release 1.0's |
 
 ## Release 1.0
@@ -107,8 +116,8 @@ release 1.0 at commit 775f9ff gave the same figures where its record gives them 
 | run | `make signoff` with no arguments from an empty build folder, 14 flow threads, 4.1 hours |
 | its verdict | every part passed; `signoff run signoff/mrd.toml`: SIGNOFF PASS, 29 checks pass (the record among them, against v9's recorded figures) |
 | release bars | `signoff run signoff/mrd.toml --release` on its results: SIGNOFF PASS, 29 checks pass, lock and record included |
-| hand-off views | `make check-views` passed: GDS, LEF, Liberty at SS and FF, netlists, SPEF, SDC per mode and the three power reports, all from `6_final.odb` |
-| targets | every one met, as in the table above |
+| hand-off views | `make check-views` passed: GDS, LEF, Liberty at SS and FF, netlists, SPEF, SDC per mode and the three power reports at TT, all from `6_final.odb` |
+| targets | every one met with power and drop at TT; the specification sets them at SS, where two-read power is open (Status) |
 
 What stays open, each with its reason, is listed under Open work. None of it is a row of
 signoff/pending, which is empty, so the release bars had no open row to refuse.
@@ -117,7 +126,8 @@ signoff/pending, which is empty, so the release bars had no open row to refuse.
 
 In this order, each from the run records:
 
-* Two-read power passes by 0.2 points (9.107 mW against 14.045 mW). What holds it near 65% is the work that both modes share (runs/power-route.rst, "Where two-read power goes, on run v7").
+* Two-read power at SS: 65.3% with leakage recovery against 65%. What is left is the dynamic power that both modes share (64.6% without leakage) and the leakage of the LVT cells that setup keeps. The next attempt is power recovery before routing (smaller cells and RVT where slack allows, in the tree stage), then a full run and sign-off at SS.
+* The full `make signoff` at d9d3411, with the leakage recovery in its threshold-voltage ECO, has to be run to the end and recorded; the figures above come from its routed database before the timing ECO.
 * The scan enable's fall before a capture edge is timed in neither signed-off mode, because the ring domain's 76 scan enables would need a `set_max_delay` above the specification's 1.111 ns bar in the shift mode (runs/signoff.rst, "Scan enable in the shift mode"). `make port-figures` times it on the views instead: +4,654.7 ps at SS to the last core pin and +4,491.7 ps to the last ring pin (doc/integration.rst).
 * Sign-off's mutant figures still count two survivors, which only `make lane-gating` catches, since sign-off's bench may not look inside the design; that check covers all 122 lane gates (runs/function.rst, "A third run for lanes 0 and 1").
 * Sign-off's DRC windows are drawn at random (52 of 256). On release 1.1, 20 further draws with `make drc-seeds` all passed, and with the full run's draw they checked every one of the 178 windows that hold a transistor (179 of 256 in all) (runs/signoff.rst, "DRC on further draws of windows, on release 1.1"). The SRAM block's squares are outside every draw; the kit's deck on the SRAM block alone leaves 132 M4.S.2 markers, from the SRAM abstract's pin placement (runs/power-grid.rst). The deck on the whole GDS at once (`make drc-die`) did not finish: its latch-up rule ran two hours on one core and 18 GB before it was stopped.
@@ -151,9 +161,9 @@ the design. Only `signoff run` giving SIGNOFF PASS signs the design off.
 | `bash .ci/run` | the CI test: model self-check, case regeneration, signoff lock, design, bench, coverage and mutants, four-state reset check and its deliberate faults, lane-gating check and its deliberate faults, flow through placement with its checks and `signoff run --early` |
 | `make place` | synthesis, floorplan and placement into build/flow |
 | `make ci-flow` | `make place`, then side by side the flow's checks, the floorplan check and its planted fault (`make floorplan-faults`) and `signoff run --early`; fails if any fails |
-| `make cts`, `make route`, `make final` | clock tree (dummy loads off, small inner delay buffers, leaf buffers sized down) and repair; global route, detailed route, the route ECO (the router's last violations, only on request), the timing ECO (slew, port-register skew, setup and hold to a margin of 10 and 8 ps, and the rerouting of the changed nets) and the threshold-voltage ECO (SLVT twins on the worst setup path, no rerouting); fill, extraction and GDS |
+| `make cts`, `make route`, `make final` | clock tree (dummy loads off, small inner delay buffers, leaf buffers sized down) and repair; global route, detailed route, the route ECO (the router's last violations, only on request), the timing ECO (slew, port-register skew, setup and hold to a margin of 10 and 8 ps, and the rerouting of the changed nets) and the threshold-voltage ECO (SLVT twins on the worst setup path, then RVT twins for LVT cells with setup slack at SS, no rerouting); fill, extraction and GDS |
 | `make views` | hand-off views of the final database: GDS, LEF with the L outline, Liberty for the slow and the fast corner, netlist, SPEF, SDC per mode, and their check, which leaves out the power reports |
-| `make power` | standard-cell power of the three bench runs on the final database with its SPEF, with the idle and two-read ratios and the power of each unit and each cell; writes the three power reports into the views folder (`POWER_ARGS=--reuse` takes the activity of an earlier call) |
+| `make power` | standard-cell power at SS of the three bench runs on the final database with its SPEF, with the idle and two-read ratios and the power of each unit and each cell; writes the three power reports into the views folder (`POWER_ARGS=--reuse` takes the activity of an earlier call) |
 | `make check-views` | the views and the three power reports, all from the same database |
 | `make signoff` | everything through GDS, then `signoff run signoff/mrd.toml` in full beside the views, the project's own checks (floorplan, supply shorts, power, SLVT share, scan shift) and last `check-views`; fails unless every part passes |
 | `make lane-gating` | no clock edge at an unused lane's gates, on the RTL, in a harness around the bench (`tests/faults/lane_gating_faults.sh` adds three planted faults that it must catch) |
