@@ -61,7 +61,8 @@ At cee5135, the commit of tag `v1.1`, it passed 7 of 7 the same way in 1,780 s (
 `make ci-flow`'s checks side by side, beside a sign-off DRC run on four cores for its first 17
 minutes and a single-core rule-deck run throughout. At cbe5ac4 it passed 7 of 7 the same way in 1,840 s (30.7
 minutes) on an otherwise idle machine: the flow through placement, the long pole, took 31 minutes
-of it, ten more than at ece5fed, and where the difference lies was not examined.
+of it, ten more than at ece5fed, and where the difference lies was not examined. At ec4d9da it passed 7 of 7 the same way in
+2,040 s, beside the tail of a detailed route, which is not a timing figure.
 
 Sign-off's DRC, on 20 further draws of its windows with `make drc-seeds`, passed every draw, and the
 draws together checked all 178 windows that hold a transistor (runs/signoff.rst, "DRC on further
