@@ -332,6 +332,17 @@ end caps.
      - 10 (router)
      - not read
      - not read
+   * - the run at 9bf6b4a (the flow of d9d3411 from its timing ECO on, leakage recovery, power and
+       drop at SS): SIGNOFF PASS, two-read power 65.3% at SS (missed)
+     - as release 1.1
+     - sign-off
+     - +10.1 (extracted)
+     - 0
+     - +11.35 / +8.25 (extracted)
+     - 0
+     - 10 (router), 0 after the ECO's reroute, 0 (sign-off)
+     - 7,982 (sign-off)
+     - 58,058 (sign-off)
 
 Area and cell figures of the runs from v3 on that are not marked "(sign-off)" come from ``make
 report`` on the global-routed and the final database; the slack of that report uses placement

@@ -484,13 +484,73 @@ Leakage fell from 0.507 to 0.175 mW at four reads and from 0.570 to 0.199 mW at 
 power fell by 0.53 and 0.35 mW with it, as the RVT cells' tables give. The two-read ratio came down
 from 66.6% to 65.3%, still 0.3 points over the limit. What is left is the dynamic power that both
 modes share (64.6% of four-read power without leakage) and the leakage of the 6,985 cells that setup
-keeps at LVT. The next attempt is power recovery before routing (smaller cells and RVT where slack
-allows, in the tree stage), with a new route. The hold figure at FF is the database's own before the
+keeps at LVT. Power recovery before routing (smaller cells where slack allows) would cut both
+modes' power in about the same proportion and leave the ratio near where it is, so the next attempt
+is a cut in what runs at the full rate in both modes: the half-rate survivor columns (below). The hold figure at FF is the database's own before the
 timing ECO (-0.4 ps before recovery); that run of the script had its two hold and timing stops
 turned into messages, so that it would write its database, since hold is repaired only by the timing
 ECO that comes before it in the flow.
 
-Not done here: the full ``make signoff`` at d9d3411, whose flow includes the recovery, had reached
-the timing ECO's reroute when this was recorded, so neither its final database nor a sign-off run
-on it exists. The figures above come from the routed database before the timing ECO, which changes
-a few hundred cells and nets.
+The full ``make signoff`` at 9bf6b4a, with the recovery in its flow, gave the same figures on its
+final database within 3 uW (four reads 10.835 mW, two reads 65.3%, idle 6.7%), with setup +10.1 ps
+at SS after the recovery and a static drop of 2.58% on VSS and 2.35% on VDD at SS (runs/signoff.rst,
+"The run at 9bf6b4a: leakage recovery, power and drop at SS").
+
+Half-rate survivor columns at the tree stage
+--------------------------------------------
+
+The plan's half-rate survivor columns were written again on the branch ``survivor-half-rate``. Only
+the youngest stored column (the decision that entered each state, 8 flops) and a phase flop load on
+every step; the 360 flops of columns 3 to 47 sit behind a clock gate of their own and move two
+positions on every second step. ``make survivor-check`` compares the module cycle by cycle with the
+one-step module in Verilator (every sector length from 1 to 98, gaps, abandoned sectors, resets
+through the flush, eight random runs of a million cycles) and proves the two equal by k-induction
+(sby with yices, under ``scan_en`` low and the sequencing rule). ``make survivor-faults`` plants
+four bugs, and both checks caught each. On the branch's last commit, sign-off's lock, design, bench
+(15 of 15), coverage (815 of 815 lines, 340 of 340 branches) and mutants (29 of 30, 19 of 20, the
+same two survivors as on the main line) passed, and so did the four-state reset check.
+
+Three forms went through the flow to the tree stage (``make cts``, then ``make power`` at SS on
+``4_cts.odb`` with placement estimates, no leakage recovery), against the main line's tree database
+of the run at 9bf6b4a:
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - four reads (mW)
+     - two reads (mW)
+     - ratio
+     - survivor at two reads (mW)
+     - ACS at two reads (mW)
+     - setup WNS after the tree (ps)
+   * - one-step exchange (main line)
+     - 11.865
+     - 7.906
+     - 66.6%
+     - 0.925
+     - 0.758
+     - -1.2
+   * - half rate, two-step select as one case on decision and young bit (8261080)
+     - 11.705
+     - 7.733
+     - 66.1%
+     - 0.722
+     - 0.758
+     - -1.0
+   * - half rate, decision at the first level of the select (0af0c2c)
+     - 11.931
+     - 7.971
+     - 66.8%
+     - 0.893
+     - 0.894
+     - -2.7
+
+The second form puts this step's decision at the first level of the 4:1 select, so each registered
+decision drives 180 selects instead of 45; synthesis then buffered and sized up the decision
+network, which shows in the survivor and in the ACS, whose decision flops drive it. The branch now
+selects each predecessor's row by its young bit first and by the decision last (a11ac72), so that a
+decision drives 45 selects as in the one-step exchange. Its tree-stage run had not finished when
+this was written. The first form's saving, 0.20 mW in the survivor and 0.09 mW in the clock
+buffers at two reads, would take the 65.3% of the run at 9bf6b4a to about 64.8% if it adds to the
+leakage recovery; that is an estimate until a full run measures it.

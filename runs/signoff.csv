@@ -7,11 +7,11 @@ mrd,core_area_um2,21796.4
 mrd,die_area_um2,23090.6
 mrd,excepted_endpoints,152
 mrd,exceptions,10
-mrd,hold_slack_ns,0.00872
+mrd,hold_slack_ns,0.008253
 mrd,max_delays_ns,1.111
 mrd,period_ns,1.111
-mrd,power_mw,24.2585
-mrd,setup_slack_ns,0.011518
+mrd,power_mw,21.0558
+mrd,setup_slack_ns,0.010115
 mrd,synth_cells,56012
 mrd,timed_endpoints,30944
 mrd,wire_length_um,399591

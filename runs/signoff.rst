@@ -911,3 +911,84 @@ the flow's stock gcd (the deck's three settings changed in a copy): 232 s on fou
 130 s hierarchical, most of it in GATE.AUX.2, which grows every gate by 1 mm, so it would not
 serve the full die either, and the change was not kept. The draws above stand in for the whole-die
 run.
+
+The run at 9bf6b4a: leakage recovery, power and drop at SS
+----------------------------------------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` at commit 9bf6b4a, on the build folder of the flow started at
+d9d3411 on this machine, whose stages through the route ECO were complete. The commits between the
+two change only documents, so every stamp up to the route ECO matched and the run started at the
+timing ECO (23:47, summary at 04:28, 4.7 hours, of which the timing ECO and its reroute took 2.6). It is
+the first full run with power and drop at SS and with the leakage recovery in the threshold-voltage
+ECO.
+
+The flow repeated release 1.1 up to that ECO: router markers 20,343, 2,954, 2,100, 220, 93, 21
+and 10 at its seven passes, the timing ECO's reroute from 2,801 to 0, and setup +11.5 ps and hold
++11.9 / +8.7 ps at SS / FF after it. The threshold-voltage ECO made no SLVT swap, since setup was
+above its 10 ps target, and its recovery gave 40,468 of 47,505 LVT logic cells their RVT twins:
+
+.. code-block:: text
+
+   VT ECO: recovery round at 400 ps above the floor: 12409 swaps kept, 0 undone in 0 passes, setup WNS 11.9 ps at SS
+   VT ECO: recovery round at 250 ps above the floor: 13960 swaps kept, 0 undone in 0 passes, setup WNS 11.9 ps at SS
+   VT ECO: recovery round at 160 ps above the floor: 6779 swaps kept, 294 undone in 1 passes, setup WNS 12.2 ps at SS
+   VT ECO: recovery round at 100 ps above the floor: 4815 swaps kept, 1139 undone in 1 passes, setup WNS 11.6 ps at SS
+   VT ECO: recovery round at 60 ps above the floor: 1734 swaps kept, 1932 undone in 1 passes, setup WNS 11.6 ps at SS
+   VT ECO: recovery round at 40 ps above the floor: 671 swaps kept, 979 undone in 2 passes, setup WNS 10.2 ps at SS
+   VT ECO: recovery round at 25 ps above the floor: 100 swaps kept, 1064 undone in 1 passes, setup WNS 10.1 ps at SS
+   VT ECO: 40468 of 47505 LVT cells took RVT; slew violations 0, load violations 0
+   VT ECO after leakage recovery: setup WNS 10.1 ps at SS (TNS 0.0 ps), 342.5 ps at FF; hold WNS 11.3 ps at SS, 8.3 ps at FF
+
+``signoff run signoff/mrd.toml --record``: ``SIGNOFF PASS mrd: 28 passed; not applicable: frozen,
+antenna, rebuilt, levels, faults, record``. The record check is not applicable because the run wrote
+its figures to runs/signoff.csv instead of comparing them. Against release 1.1 the figures that moved
+are those of the swaps and of the corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1 (power and drop at TT)
+     - this run (power and drop at SS)
+   * - setup WNS at SS
+     - +11.5 ps
+     - +10.1 ps
+   * - hold WNS at SS / FF
+     - +11.9 / +8.7 ps
+     - +11.35 / +8.25 ps
+   * - worst slew at SS (limit 0.32 ns)
+     - 0.281 ns
+     - 0.290 ns
+   * - power with the SRAMs, workload
+     - 24.26 mW at TT
+     - 21.06 mW at SS (SRAMs 10.26 mW)
+   * - static drop, VSS / VDD
+     - 2.66% / 2.49% at TT
+     - 2.58% (16.3 mV at ``input75``) / 2.35% (14.8 mV) at SS
+
+Cells, wire (399,591 um), DRC (0 violations, 18,881 markers of the rules that stock blocks break),
+LVS, equivalence, mutants (96.7% and 95%) and the bench are as before.
+
+Of the project's own parts, ``make final``, ``make views``, ``make check-floorplan``, ``make
+check-supply``, ``make vt-share`` (SLVT 0.3%), ``make scan-shift`` (8 chains, 1,309 shifts) and
+``make check-views`` passed. ``make power`` failed:
+
+.. code-block:: text
+
+   run          internal  switching    leakage      cells      SRAMs  annotated   cycles
+   workload        5.995      4.663      0.176     10.835     10.212      100.0    32826
+   two_reads       3.870      3.005      0.200      7.075     10.212      100.0    32826
+   idle            0.256      0.235      0.230      0.721     10.201      100.0    32826
+   idle/four-read cell power           6.7%      15%     pass
+   two-read/four-read cell power      65.3%      65%     FAIL
+
+These equal, within 3 uW, the figures measured on the routed database before the timing ECO with
+the recovery run on its own (runs/power-route.rst, "Power and drop at SS"). The summary of ``make
+signoff`` lists ``FAIL  make power`` and every other part as passed, so the design is not signed
+off. The hand-off power reports now come from this run and are titled at SS. ``make check-views``
+was seen to fail on a copy of these views in which the two-read report's title named TT (``FAIL
+mrd_power_two_reads.rpt is there and gives the power of the two-read run at SS``), and to pass on an
+unchanged copy.
+
+Not run: the release bars, since two-read power is open, and ``make route-image``; the placement
+and wiring are release 1.1's, and only cell masters differ.

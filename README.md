@@ -12,23 +12,24 @@ operand isolation of unused read lanes.
 
 ## Status
 
-**Not signed off at the specification's power corner.** The requirements set every target at SS,
-the power ratios and the static drop among them. Release 1.1 took them at TT. `make power` and
-sign-off's power and drop now run at SS (commit ec4d9da), and release 1.1's power figures do not
-show that the targets are met there. On the routed database of the flow at commit d9d3411, before
-its timing ECO (runs/power-route.rst, "Power and drop at SS"):
+**Not signed off: two-read power misses its target at SS by 0.3 points.** The requirements set every
+target at SS, the power ratios and the static drop among them. `make signoff SIGNOFF_ARGS=--record`
+at commit 9bf6b4a (runs/signoff.rst, "The run at 9bf6b4a: leakage recovery, power and drop at SS")
+is the current layout, with the leakage recovery in its threshold-voltage ECO and power and drop
+taken at SS:
 
-* two-read standard-cell power is 66.6% of four-read power at SS (limit 65%), idle 9.8% (limit 15%),
-  because LVT leakage is 4.3% of four-read power at SS and larger at two reads;
-* the threshold-voltage ECO's new leakage recovery gives 40,520 of 47,505 LVT logic cells
-  their RVT twins at no loss of setup (WNS +8.6 ps at SS), which takes leakage from 0.507 to 0.175
-  mW at four reads, the two-read ratio to **65.3%** (limit 65%, missed) and idle to 6.6%;
-* sign-off's static drop at SS is 2.65% on VSS and 2.54% on VDD (limit 3%), SRAMs at their Liberty
-  power of 2.56 to 2.58 mW each.
+* `signoff run signoff/mrd.toml`: `SIGNOFF PASS` with 28 checks, setup +10.1 ps at SS, hold +8.25
+  ps at FF, static drop 2.58% on VSS and 2.35% on VDD at SS (limit 3%);
+* `make power` at SS on its final database: two-read standard-cell power **65.3%** of four-read power
+  (limit 65%, missed), idle 6.7% (limit 15%), four reads 10.835 mW;
+* every other part of `make signoff` passed: the flow, the hand-off views with their three power
+  reports at SS, the floorplan check, supply shorts, SLVT share and scan shift.
 
-The two-read target is therefore still missed at SS, by 0.3 points, and the design is not signed
-off. It stands in signoff/pending. A full `make signoff` at d9d3411, with the recovery in its flow,
-was in its timing ECO when this was written, so no sign-off run covers the current flow.
+Two-read power stands in signoff/pending. The leakage recovery gave 40,468 of 47,505 LVT logic
+cells their RVT twins and took the ratio from 66.6% to 65.3%; what is left is dynamic power that
+both modes share. The plan's half-rate survivor columns cut exactly that. They are written and
+verified on the branch `survivor-half-rate` and are not on the main line, since no full flow has
+run on them (runs/power-route.rst, "Half-rate survivor columns at the tree stage").
 
 Release 1.1 is the run at commit e2fb8d1 (runs/signoff.rst, "The run at e2fb8d1: both sets of M9
 straps as pins"). `make signoff` with no arguments from an empty build folder built the flow
@@ -47,8 +48,8 @@ drop analysis feeds both; release 1.0's LEF had only the first set. Every figure
 floorplan check requires every M9 strap to be a pin, and `make floorplan-faults` shows it failing
 when one is not.
 
-Setup has +11.5 ps at SS without the threshold-voltage ECO. The grid is complete in the floorplan.
-The RTL is frozen at commit 413f165 (doc/plan.rst, "RTL freeze"); no later run changed RTL.
+The grid is complete in the floorplan. The RTL is frozen at commit 413f165 (doc/plan.rst, "RTL
+freeze"); no later run on the main line changed RTL.
 
 Release 1.1 met every target at the corners it used, but took power and drop at TT; at SS the
 two-read power target is open, as above. What remains open is listed under Open work.
@@ -70,32 +71,31 @@ draws of windows, on release 1.1").
 
 ## Targets and results
 
-Figures come from release 1.1, the run at commit e2fb8d1, unless the last column says otherwise;
-the power and drop figures are at SS, from the flow at d9d3411;
-release 1.0 at commit 775f9ff gave the same figures where its record gives them (records in runs/).
+Figures come from the run at commit 9bf6b4a (runs/signoff.rst, "The run at 9bf6b4a: leakage
+recovery, power and drop at SS"), with power and drop at SS, unless the last column says otherwise.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock | 1,111 ps at SS, 5% OCV | setup WNS +11.5 ps (extracted), no threshold-voltage swap; -1.3 ps at global routing | sign-off, release 1.1 |
-| hold | non-negative at SS and FF | +8.7 ps at FF, +11.9 ps at SS (extracted) | sign-off, release 1.1 |
-| ring clock | 5 ns | met | sign-off, release 1.1 |
-| scan shift | 100 MHz, both corners | setup +921 ps | sign-off, release 1.1 |
-| clock slew | 60 ps at TT | 41.1 ps | sign-off, release 1.1 |
-| port-register skew | 5% of the period (55.6 ps) | 31.0 ps at SS | sign-off, release 1.1 |
-| electrical | Liberty slew and capacitance, buffered ports | worst slew 0.281 ns at SS (limit 0.32), worst load 17.15 fF at FF (limit 23.04) | sign-off, release 1.1 |
-| throughput | at most 36,000 cycles per 4 KiB sector | 33,340 cycles | sign-off bench |
-| cells | about 50,000 placed (ceiling 100,000) | 56,012 synthesized; 58,058 placed; 7,982 um2 of cells | sign-off, release 1.1 |
-| outline | goal: die at most 23,100 um2 | 23,091 um2 (the L's bounding square, side 151.9 um) | sign-off goals, release 1.1 |
+| core clock | 1,111 ps at SS, 5% OCV | setup WNS +10.1 ps (extracted), after the leakage recovery; +11.5 ps before it; -1.3 ps at global routing | sign-off, 9bf6b4a |
+| hold | non-negative at SS and FF | +8.25 ps at FF, +11.35 ps at SS (extracted) | sign-off, 9bf6b4a |
+| ring clock | 5 ns | met | sign-off, 9bf6b4a |
+| scan shift | 100 MHz, both corners | setup +912 ps | sign-off, 9bf6b4a |
+| clock slew | 60 ps at TT | 41.1 ps | sign-off, 9bf6b4a |
+| port-register skew | 5% of the period (55.6 ps) | 31.0 ps at SS | sign-off, 9bf6b4a |
+| electrical | Liberty slew and capacitance, buffered ports | worst slew 0.290 ns at SS (limit 0.32), worst load 17.15 fF at FF (limit 23.04) | sign-off, 9bf6b4a |
+| throughput | at most 36,000 cycles per 4 KiB sector | 33,340 cycles | sign-off bench, 9bf6b4a |
+| cells | about 50,000 placed (ceiling 100,000) | 56,012 synthesized; 58,058 placed; 7,982 um2 of cells | sign-off, 9bf6b4a |
+| outline | goal: die at most 23,100 um2 | 23,091 um2 (the L's bounding square, side 151.9 um) | sign-off goals, 9bf6b4a |
 | starting utilization | 53% of the L less SRAMs and halos | 53.3% | floorplan check, release 1.1 |
-| SLVT | at most 25% of cells | 0.3% | vt-share, release 1.1 |
-| idle power | at most 15% of four reads, at SS | 6.6% at SS with leakage recovery, 9.8% without (routed, extracted, propagated clocks); 4.9% at TT on release 1.1 | make power, d9d3411 before its timing ECO |
-| two-read power | at most 65% of four reads, at SS | **65.3% at SS with leakage recovery (missed)**, 66.6% without (two reads 7.837 mW, four reads 11.763 mW); 64.8% at TT on release 1.1 | make power, d9d3411 before its timing ECO |
-| routing layers | signals M1 to M7, power M8 and M9 | M2 to M7 for signals, M8 and M9 straps | floorplan check, sign-off, release 1.1 |
-| detailed route | no violation | 0: ten markers after seven router passes, none after the timing ECO's reroute; 399,591 um of wire | sign-off, release 1.1, runs/route.rst |
-| static IR drop | at most 3% per rail at SS, each SRAM at its Liberty power | 2.65% on VSS, 2.54% on VDD at SS (16.7 and 16.0 mV of 0.63 V); 2.66% and 2.49% at TT on release 1.1 | sign-off power and ir at SS, d9d3411 before its timing ECO |
-| coverage | 90% of lines and branches | 100% and 100% | sign-off coverage |
+| SLVT | at most 25% of cells | 0.3% | vt-share, 9bf6b4a |
+| idle power | at most 15% of four reads, at SS | 6.7% (routed, extracted, propagated clocks) | make power, 9bf6b4a |
+| two-read power | at most 65% of four reads, at SS | **65.3% (missed)**: two reads 7.075 mW, four reads 10.835 mW; 66.6% before the leakage recovery | make power, 9bf6b4a |
+| routing layers | signals M1 to M7, power M8 and M9 | M2 to M7 for signals, M8 and M9 straps | floorplan check, sign-off, 9bf6b4a |
+| detailed route | no violation | 0: ten markers after seven router passes, none after the timing ECO's reroute; 399,591 um of wire | sign-off, 9bf6b4a, runs/route.rst |
+| static IR drop | at most 3% per rail at SS, each SRAM at its Liberty power | 2.58% on VSS, 2.35% on VDD (16.3 and 14.8 mV of 0.63 V) | sign-off power and ir, 9bf6b4a |
+| coverage | 90% of lines and branches | 100% and 100% | sign-off coverage, 9bf6b4a |
 | mutants | 85% of all, 70% of control | 96.7% and 95%; the two survivors are caught by `make lane-gating` | sign-off mutants, runs/function.rst |
-| sign-off | SIGNOFF PASS | not run on the current flow; release 1.1 gave SIGNOFF PASS with 29 checks with power and drop at TT | sign-off, release 1.1 |
+| sign-off | SIGNOFF PASS, and every target held | SIGNOFF PASS with 28 checks; not signed off, because two-read power is missed | sign-off and make signoff, 9bf6b4a |
 
 ## Release 1.1
 
@@ -127,8 +127,8 @@ signoff/pending, which is empty, so the release bars had no open row to refuse.
 
 In this order, each from the run records:
 
-* Two-read power at SS: 65.3% with leakage recovery against 65%. What is left is the dynamic power that both modes share (64.6% without leakage) and the leakage of the LVT cells that setup keeps. The next attempt is power recovery before routing (smaller cells and RVT where slack allows, in the tree stage), then a full run and sign-off at SS.
-* The full `make signoff` at d9d3411, with the leakage recovery in its threshold-voltage ECO, has to be run to the end and recorded; the figures above come from its routed database before the timing ECO.
+* Two-read power at SS: 65.3% against 65% on the run at 9bf6b4a. What is left is dynamic power that both modes share. The next attempt is the half-rate survivor columns on the branch `survivor-half-rate`: a full `make signoff` on it, then a merge into the main line if it passes (runs/power-route.rst, "Half-rate survivor columns at the tree stage").
+* The release bars have not been run on 9bf6b4a, since two-read power is open; the hand-off views of that run are complete, with their power reports at SS.
 * The scan enable's fall before a capture edge is timed in neither signed-off mode, because the ring domain's 76 scan enables would need a `set_max_delay` above the specification's 1.111 ns bar in the shift mode (runs/signoff.rst, "Scan enable in the shift mode"). `make port-figures` times it on the views instead: +4,654.7 ps at SS to the last core pin and +4,491.7 ps to the last ring pin (doc/integration.rst).
 * Sign-off's mutant figures still count two survivors, which only `make lane-gating` catches, since sign-off's bench may not look inside the design; that check covers all 122 lane gates (runs/function.rst, "A third run for lanes 0 and 1").
 * Sign-off's DRC windows are drawn at random (52 of 256). On release 1.1, 20 further draws with `make drc-seeds` all passed, and with the full run's draw they checked every one of the 178 windows that hold a transistor (179 of 256 in all) (runs/signoff.rst, "DRC on further draws of windows, on release 1.1"). The SRAM block's squares are outside every draw; the kit's deck on the SRAM block alone leaves 132 M4.S.2 markers, from the SRAM abstract's pin placement (runs/power-grid.rst). The deck on the whole GDS at once (`make drc-die`) did not finish: its latch-up rule ran two hours on one core and 18 GB before it was stopped.
