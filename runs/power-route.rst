@@ -545,12 +545,26 @@ of the run at 9bf6b4a:
      - 0.893
      - 0.894
      - -2.7
+   * - half rate, young bits first and decision last (a11ac72)
+     - 11.985
+     - 8.001
+     - 66.8%
+     - 0.853
+     - 0.890
+     - -3.6
 
-The second form puts this step's decision at the first level of the 4:1 select, so each registered
-decision drives 180 selects instead of 45; synthesis then buffered and sized up the decision
-network, which shows in the survivor and in the ACS, whose decision flops drive it. The branch now
-selects each predecessor's row by its young bit first and by the decision last (a11ac72), so that a
-decision drives 45 selects as in the one-step exchange. Its tree-stage run had not finished when
-this was written. The first form's saving, 0.20 mW in the survivor and 0.09 mW in the clock
-buffers at two reads, would take the 65.3% of the run at 9bf6b4a to about 64.8% if it adds to the
-leakage recovery; that is an estimate until a full run measures it.
+The survivor's flops fall from 0.613 mW to 0.356 to 0.376 mW at two reads in every form, which is
+the saving that the change was made for. Its other cells rise from 0.315 mW to 0.373 mW in the
+first form and 0.482 mW in the last, whose 2,305 cells against 2,165 carry more of the select
+logic. The ACS has the same cells in every run, but its switching power at two reads rose from
+0.300 mW in the first form's run to 0.424 mW in the last one's, mostly on the path-metric flops'
+nets, so it comes from placement and not from the change. The detector region grows with the
+survivor (638 um2 of cells against 572, at the same density), and the placements differ. With the
+first form the ratio fell by 0.5 points at the tree stage, and with the two later forms it rose by
+0.2 points, so at this size the change's net effect is no larger than the spread between
+placements. The branch therefore stays off the main line. The first form's select (a case on the
+decision and the young bit) gave the smallest logic. Written with constant indices, so that Icarus
+reads it without warnings, it is the form to take further. Its ratio can only be judged from a
+routed run with the leakage recovery, and the saving that is certain, 0.24 mW of flop power at two
+reads, would move the ratio by about 0.5 points at most. The tree-stage runs used the flow's
+fixed thread count, and their databases are not kept in the repository.

@@ -27,9 +27,12 @@ taken at SS:
 
 Two-read power stands in signoff/pending. The leakage recovery gave 40,468 of 47,505 LVT logic
 cells their RVT twins and took the ratio from 66.6% to 65.3%; what is left is dynamic power that
-both modes share. The plan's half-rate survivor columns cut exactly that. They are written and
-verified on the branch `survivor-half-rate` and are not on the main line, since no full flow has
-run on them (runs/power-route.rst, "Half-rate survivor columns at the tree stage").
+both modes share. The plan's half-rate survivor columns cut part of it: on the branch
+`survivor-half-rate` they are written and verified, and cut the survivor's flop power at two reads
+by 0.24 mW. At the tree stage, though, the two-read ratio moved by -0.5 to +0.2 points across three
+forms and placements, no more than the spread between placements. The branch is therefore not on
+the main line, and no full flow has run on it (runs/power-route.rst, "Half-rate survivor columns
+at the tree stage").
 
 Release 1.1 is the run at commit e2fb8d1 (runs/signoff.rst, "The run at e2fb8d1: both sets of M9
 straps as pins"). `make signoff` with no arguments from an empty build folder built the flow
@@ -63,7 +66,8 @@ At cee5135, the commit of tag `v1.1`, it passed 7 of 7 the same way in 1,780 s (
 minutes and a single-core rule-deck run throughout. At cbe5ac4 it passed 7 of 7 the same way in 1,840 s (30.7
 minutes) on an otherwise idle machine: the flow through placement, the long pole, took 31 minutes
 of it, ten more than at ece5fed, and where the difference lies was not examined. At ec4d9da it passed 7 of 7 the same way in
-2,040 s, beside the tail of a detailed route, which is not a timing figure.
+2,040 s, beside the tail of a detailed route, which is not a timing figure. At 5cd27e9 it passed 7 of 7 the same way in 2,014 s,
+beside a flow run through the tree stage and a power analysis, which is not a timing figure either.
 
 Sign-off's DRC, on 20 further draws of its windows with `make drc-seeds`, passed every draw, and the
 draws together checked all 178 windows that hold a transistor (runs/signoff.rst, "DRC on further
@@ -127,8 +131,9 @@ signoff/pending, which is empty, so the release bars had no open row to refuse.
 
 In this order, each from the run records:
 
-* Two-read power at SS: 65.3% against 65% on the run at 9bf6b4a. What is left is dynamic power that both modes share. The next attempt is the half-rate survivor columns on the branch `survivor-half-rate`: a full `make signoff` on it, then a merge into the main line if it passes (runs/power-route.rst, "Half-rate survivor columns at the tree stage").
+* Two-read power at SS: 65.3% against 65% on the run at 9bf6b4a. What is left is dynamic power that both modes share. The half-rate survivor columns on the branch `survivor-half-rate` save 0.24 mW of flop power at two reads, but their select logic and the spread between placements leave the net effect at the tree stage between -0.5 and +0.2 points. A routed run with the leakage recovery is needed to judge them, and the other shared power (ACS, clock tree, branch-metric sums) has to be cut as well to leave a margin (runs/power-route.rst, "Half-rate survivor columns at the tree stage").
 * The release bars have not been run on 9bf6b4a, since two-read power is open; the hand-off views of that run are complete, with their power reports at SS.
+* A full run from an empty build folder takes about eight hours. The detailed route took 3.2 of them (d9d3411) and the timing ECO 2.6 (9bf6b4a), although that ECO reroutes only about 180 nets: its router passes over the whole die again, from 2,801 markers down to none. A reroute confined to those nets would shorten every later run by about two hours.
 * The scan enable's fall before a capture edge is timed in neither signed-off mode, because the ring domain's 76 scan enables would need a `set_max_delay` above the specification's 1.111 ns bar in the shift mode (runs/signoff.rst, "Scan enable in the shift mode"). `make port-figures` times it on the views instead: +4,654.7 ps at SS to the last core pin and +4,491.7 ps to the last ring pin (doc/integration.rst).
 * Sign-off's mutant figures still count two survivors, which only `make lane-gating` catches, since sign-off's bench may not look inside the design; that check covers all 122 lane gates (runs/function.rst, "A third run for lanes 0 and 1").
 * Sign-off's DRC windows are drawn at random (52 of 256). On release 1.1, 20 further draws with `make drc-seeds` all passed, and with the full run's draw they checked every one of the 178 windows that hold a transistor (179 of 256 in all) (runs/signoff.rst, "DRC on further draws of windows, on release 1.1"). The SRAM block's squares are outside every draw; the kit's deck on the SRAM block alone leaves 132 M4.S.2 markers, from the SRAM abstract's pin placement (runs/power-grid.rst). The deck on the whole GDS at once (`make drc-die`) did not finish: its latch-up rule ran two hours on one core and 18 GB before it was stopped.
