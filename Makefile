@@ -47,6 +47,8 @@ ECO_INPUTS := $(RESULTS)/5_4_eco_routed.odb $(RESULTS)/5_1_grt.sdc $(DESIGN_CONF
   flow/eco_clock.tcl flow/clock_raise.tcl
 VT_INPUTS := $(RESULTS)/5_4_eco.odb $(RESULTS)/5_1_grt.sdc $(DESIGN_CONFIG) flow/eco_vt.tcl $(FLOW_SDC) \
   $(wildcard constraints/*.sdc)
+POWER_ECO_INPUTS := $(RESULTS)/5_4_vt.odb $(RESULTS)/5_1_grt.sdc $(DESIGN_CONFIG) flow/eco_power.tcl flow/eco_router.tcl \
+  $(FLOW_SDC) $(wildcard constraints/*.sdc)
 FINAL_INPUTS := $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(DESIGN_CONFIG) flow/finish.mk flow/final_report.tcl \
   flow/final_timing.tcl
 
@@ -79,6 +81,9 @@ $(STAMPS)/eco.hash: $(RESULTS)/5_4_eco_routed.odb FORCE
 
 $(STAMPS)/vt.hash: $(RESULTS)/5_4_eco.odb FORCE
 	@scripts/stamp.sh $@ "$(ECO_VT_TARGET) $(ECO_VT_HOLD_FLOOR) $(ECO_VT_RECOVER_FLOOR)" $(VT_INPUTS)
+
+$(STAMPS)/power_eco.hash: $(RESULTS)/5_4_vt.odb FORCE
+	@scripts/stamp.sh $@ "$(ECO_POWER_SETUP_FLOOR) $(ECO_POWER_HOLD_FLOOR) $(ECO_POWER_SIZES) $(ECO_POWER_GATES) $(ECO_VT_RECOVER_FLOOR)" $(POWER_ECO_INPUTS)
 
 $(STAMPS)/final.hash: $(RESULTS)/5_route.odb FORCE
 	@scripts/stamp.sh $@ "$(DONT_USE)" $(FINAL_INPUTS)
@@ -135,9 +140,14 @@ $(RESULTS)/5_4_eco.odb: $(STAMPS)/eco.hash
 $(RESULTS)/5_4_vt.odb: $(STAMPS)/vt.hash
 	$(ORFS) run RUN_SCRIPT=flow/eco_vt.tcl RUN_LOG_NAME_STEM=5_4_vt
 
-# The grid is complete from the floorplan on, so the routed database is the threshold-voltage ECO's
-$(RESULTS)/5_route.odb: $(RESULTS)/5_4_vt.odb
-	cp $(RESULTS)/5_4_vt.odb $@
+# CLOCK POWER ECO: the builder's BUFx12 that run at every read count made smaller where timing and
+# clock slew allow, and their nets routed again (flow/eco_power.tcl)
+$(RESULTS)/5_4_power.odb: $(STAMPS)/power_eco.hash
+	$(ORFS) run RUN_SCRIPT=flow/eco_power.tcl RUN_LOG_NAME_STEM=5_4_power
+
+# The grid is complete from the floorplan on, so the routed database is the clock power ECO's
+$(RESULTS)/5_route.odb: $(RESULTS)/5_4_power.odb
+	cp $(RESULTS)/5_4_power.odb $@
 	cp $(RESULTS)/5_1_grt.sdc $(RESULTS)/5_route.sdc
 
 # EXTRACTION, FINAL REPORT, GDS
