@@ -83,7 +83,7 @@ $(STAMPS)/vt.hash: $(RESULTS)/5_4_eco.odb FORCE
 	@scripts/stamp.sh $@ "$(ECO_VT_TARGET) $(ECO_VT_HOLD_FLOOR) $(ECO_VT_RECOVER_FLOOR)" $(VT_INPUTS)
 
 $(STAMPS)/power_eco.hash: $(RESULTS)/5_4_vt.odb FORCE
-	@scripts/stamp.sh $@ "$(ECO_POWER_SETUP_FLOOR) $(ECO_POWER_HOLD_FLOOR) $(ECO_POWER_SIZES) $(ECO_POWER_GATES) $(ECO_VT_RECOVER_FLOOR)" $(POWER_ECO_INPUTS)
+	@scripts/stamp.sh $@ "$(ECO_POWER_SETUP_FLOOR) $(ECO_POWER_HOLD_FLOOR) $(ECO_POWER_SIZES) $(ECO_POWER_GATES)" $(POWER_ECO_INPUTS)
 
 $(STAMPS)/final.hash: $(RESULTS)/5_route.odb FORCE
 	@scripts/stamp.sh $@ "$(DONT_USE)" $(FINAL_INPUTS)
