@@ -333,7 +333,7 @@ The global router holds back 50% of M2, 40% of M3, 25% of M4, 15% of M5 and M7 a
 holds back 25% of every layer, so that long connections climb and the pin-access layers keep room.
 The placer's target density of 0.56 stays a little above the utilization after placement for the
 same reason. The detailed router runs seven passes and writes its database even when a few
-violations remain. Three stages then work on the routed database, so that the placement and route
+violations remain. Four stages then work on the routed database, so that the placement and route
 stay as they are:
 
 .. list-table::
@@ -359,7 +359,15 @@ stay as they are:
      - Gives cells on the worst setup path at SS their SLVT twin, whose outline, pins and metal
        obstructions are checked equal, so no wire moves. A swap stays only if hold at both corners
        stays at or above the smaller of 3 ps and its value before the swap. The stage stops at 3 ps
-       of setup slack.
+       of setup slack. Then LVT cells with setup slack to spare at SS take their RVT twin, in rounds
+       from the most slack down, above a floor of 10 ps.
+   * - clock power
+     - Gives each of the tree builder's ``BUFx12`` above the clock gates, or below the gates whose
+       enables follow the data's valid flags, the smallest of ``BUFx2``, ``BUFx3``, ``BUFx4f`` and
+       ``BUFx6f`` that keeps its sinks' clock slew within 50 ps at SS, setup at 6 ps and hold at 5 ps
+       at both corners on the extracted parasitics. These buffers run at every read count, so their
+       power weighs on the two-read share of four-read power. The nets on the changed buffers' pins
+       are routed again, and the stage fails if timing after that route is not met.
 
 On run v7 the route left four violations against a VDD stack. The timing stage, which then repaired
 only to zero, added 34 hold buffers, routed the changed nets again without a violation and read
@@ -410,19 +418,21 @@ The margins that the flow keeps, each below its sign-off limit:
      - flow
      - sign-off
    * - port-register clock offset
-     - 40 ps early, 35 ps late at the tree; 48 ps in the timing ECO
+     - 40 ps early, 35 ps late at the tree; 48 ps in the timing ECO; not held in the clock power ECO
      - 5% of 1,111 ps, 55.6 ps
    * - data slew
      - repair aims 20% under each pin's limit, 0.256 ns on the 0.32 ns pins
      - Liberty limit, 0.32 ns
    * - clock-pin slew
-     - leaves split above 45 ps at SS on placement estimates
+     - leaves split above 45 ps at SS on placement estimates; 50 ps at SS in the clock power ECO, on
+       extracted parasitics
      - 60 ps at TT
    * - hold
-     - 10 ps at the tree; in the threshold-voltage ECO 3 ps, or the value before a swap if lower
+     - 10 ps at the tree; in the threshold-voltage ECO 3 ps, or the value before a swap if lower; 5 ps
+       in the clock power ECO
      - 0 ps at SS and FF
    * - setup
-     - 3 ps in the threshold-voltage ECO
+     - 3 ps in the threshold-voltage ECO; 6 ps in the clock power ECO
      - 0 ps at SS
 
 RTL freeze

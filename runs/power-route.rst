@@ -568,3 +568,76 @@ reads it without warnings, it is the form to take further. Its ratio can only be
 routed run with the leakage recovery, and the saving that is certain, 0.24 mW of flop power at two
 reads, would move the ratio by about 0.5 points at most. The tree-stage runs used the flow's
 fixed thread count, and their databases are not kept in the repository.
+
+Clock buffers made smaller on the routed database
+-------------------------------------------------
+
+On the run at 9bf6b4a two-read power missed its limit by 0.032 mW at fixed four-read power. A saving
+that both modes share lowers the ratio by only about 0.35 of it, so the miss was 0.093 mW of shared
+power. The power of every cell in that run's two ``make power`` runs (``instances.txt``), split by
+the clock gate nearest above each clock buffer, showed where such power still lay in the tree: the
+41 BUFx12 buffers above every clock gate took 0.284 mW at two reads and the same at four, and the
+46 BUFx12 below the gates of the stages, the add-compare-select, the survivor memory and the
+estimator's control, whose enables follow the data's valid flags, 0.226 mW in both runs. The 265
+BUFx12 below the gates of single lanes took 0.116 mW at two reads and 0.208 mW at four. The
+tree builder takes BUFx12 for every buffer (``flow/cts.mk``), and the leaf step of
+``flow/post_cts.tcl`` sizes only the leaves; most of these buffers drive one to four buffer or
+clock-gate inputs, and each BUFx12 takes about 3.5 uW of internal power at the clock rate, a BUFx2
+about 0.4 uW.
+
+``flow/eco_power.tcl`` is a stage after the threshold-voltage ECO. On the extracted parasitics it
+gives each of those BUFx12 the smallest of BUFx2, BUFx3, BUFx4f and BUFx6f that keeps its sinks'
+clock slew within 50 ps at SS, setup at SS at 6 ps or more, hold at SS and at FF at 5 ps or more,
+and no new slew or load violation; the nets on the changed buffers' pins are then routed again. A
+swap between two masters of one Liberty library keeps the parasitics of the nets on the cell's
+pins: in a probe, the clock arrival below one buffer made BUFx4f was 440.821 ps both right after
+the swap and after the SPEF was read again. Buffers below the gates of single lanes are left alone,
+since below the gates of lanes 2 and 3 a smaller buffer cuts four-read power alone and raises the
+ratio.
+
+Trials on the routed database of the run at 9bf6b4a, with its SPEF and the activity files of its
+``make power`` (``scripts/power/power.sh --saif``, analysis only; the nets of the changed buffers
+keep their old wires):
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - two reads (mW)
+     - four reads (mW)
+     - ratio
+     - idle
+   * - as signed off at 9bf6b4a
+     - 7.075
+     - 10.835
+     - 65.3%
+     - 6.7%
+   * - a first probe: every clock buffer above the gates or below those gates tried, largest first
+       (62 of 156 made smaller; none of the BUFx6f, BUFx4f and BUFx3 leaves could be)
+     - 6.951
+     - 10.711
+     - 64.9%
+     - 6.1%
+   * - the stage before its route (``ECO_POWER_STOP_BEFORE_ROUTE``): 59 of 87 BUFx12
+     - 6.955
+     - 10.715
+     - 64.9%
+     - 6.1%
+
+In the stage's trial setup at SS went from +10.1 to +8.4 ps and hold at FF from +8.3 ps to its floor
+of 5.0 ps; the floor on hold at FF refused most of the 28 buffers left. The stage does not hold the
+port-register clock offset as the timing ECO does (48 ps); ``scripts/port_skew.tcl`` on the trial
+database, with the SPEF read in place of its estimates, gave the largest offset from the mean at
+42.8 ps at SS (31.0 ps before), under sign-off's 55.6 ps. Both modes lost 0.120 mW, so the ratio
+fell by 0.4 points, to 0.010 mW of two-read power under the limit.
+
+A second pass of leakage recovery, on the LVT cells that the threshold-voltage ECO had refused, was
+in the stage's first run and is not in the flow. After its first round of 696 swaps the session's
+setup WNS at SS read -752.3 ps, and its undo step found no swapped cell below the floor. In a probe
+on the database before the stage, the same kind of swaps took the timer's setup WNS at SS from
++10.1 ps to -1,309 ps after 100 swaps and back to +10.1 ps once the SPEF was read again: a swap to
+the RVT master, which lies in another Liberty library, drops the parasitics of the nets on the
+cell's pins, which is why ``flow/eco_vt.tcl`` reads the SPEF again after every round. The first run
+was stopped there, before its route; its estimated gain, from the same per-cell figures with the
+libraries' leakage and internal-power ratios of RVT to LVT, was at most 0.017 mW of the 0.032 mW
+miss.

@@ -167,7 +167,7 @@ the design. Only `signoff run` giving SIGNOFF PASS signs the design off.
 | `bash .ci/run` | the CI test: model self-check, case regeneration, signoff lock, design, bench, coverage and mutants, four-state reset check and its deliberate faults, lane-gating check and its deliberate faults, flow through placement with its checks and `signoff run --early` |
 | `make place` | synthesis, floorplan and placement into build/flow |
 | `make ci-flow` | `make place`, then side by side the flow's checks, the floorplan check and its planted fault (`make floorplan-faults`) and `signoff run --early`; fails if any fails |
-| `make cts`, `make route`, `make final` | clock tree (dummy loads off, small inner delay buffers, leaf buffers sized down) and repair; global route, detailed route, the route ECO (the router's last violations, only on request), the timing ECO (slew, port-register skew, setup and hold to a margin of 10 and 8 ps, and the rerouting of the changed nets) and the threshold-voltage ECO (SLVT twins on the worst setup path, then RVT twins for LVT cells with setup slack at SS, no rerouting); fill, extraction and GDS |
+| `make cts`, `make route`, `make final` | clock tree (dummy loads off, small inner delay buffers, leaf buffers sized down) and repair; global route, detailed route, the route ECO (the router's last violations, only on request), the timing ECO (slew, port-register skew, setup and hold to a margin of 10 and 8 ps, and the rerouting of the changed nets) and the threshold-voltage ECO (SLVT twins on the worst setup path, then RVT twins for LVT cells with setup slack at SS, no rerouting) and the clock power ECO (the tree builder's BUFx12 that run at every read count made smaller within clock slew, setup and hold floors, and their nets routed again); fill, extraction and GDS |
 | `make views` | hand-off views of the final database: GDS, LEF with the L outline, Liberty for the slow and the fast corner, netlist, SPEF, SDC per mode, and their check, which leaves out the power reports |
 | `make power` | standard-cell power at SS of the three bench runs on the final database with its SPEF, with the idle and two-read ratios and the power of each unit and each cell; writes the three power reports into the views folder (`POWER_ARGS=--reuse` takes the activity of an earlier call) |
 | `make check-views` | the views and the three power reports, all from the same database |
