@@ -249,3 +249,4 @@ if {$slow_setup < 0 || $fast_setup < 0 || $slow_hold < 0 || $fast_hold < 0} {
     $slow_setup $fast_setup $slow_hold $fast_hold]
 }
 
+file rename -force $routed $::env(RESULTS_DIR)/5_4_power.odb
