@@ -641,3 +641,25 @@ cell's pins, which is why ``flow/eco_vt.tcl`` reads the SPEF again after every r
 was stopped there, before its route; its estimated gain, from the same per-cell figures with the
 libraries' leakage and internal-power ratios of RVT to LVT, was at most 0.017 mW of the 0.032 mW
 miss.
+
+The stage in the flow ran inside ``make signoff SIGNOFF_ARGS=--record`` at commit e5910be, on the
+build folder of the run at 9bf6b4a, so it started from that run's threshold-voltage ECO database.
+It made the same 59 of its 87 BUFx12 smaller as its trial (35 to BUFx2, 8 each to BUFx3, BUFx4f and
+BUFx6f) and routed 82 clock nets again. The router's first attempt stopped in its third pass on a
+pin without access point (``DRT-1231`` at the scan-enable pin of a sample-store register, net
+``net5545``); that net lost its wires as well and the second attempt went from 1,231 markers to none
+in nine passes (1,231, 1,004, 1,004, 27, 21, 14, 6, 6, 0) in 2 h 28 min, 399,582 um of wire. The
+stage does not take the wires off the nets that end on a routing-grid line inside their own pins
+before the route, as the timing ECO does (runs/route.rst, "The ECO router's DRT-1231"), which would
+likely have spared the first attempt. On the parasitics extracted after the route: setup +9.0 ps at
+SS, hold +19.6 ps at SS and +4.9 ps at FF.
+
+The script at e5910be had lost its last line, the rename of the routed database to
+``5_4_power.odb``, when the recovery pass was taken out, so the stage ended without its output and
+``make signoff`` stopped at the copy to ``5_route.odb``. The line is back at commit d2f4a64. The
+routed database that the stage had written was renamed by hand and the stage's stamp brought to the
+new script, so that make went on from it; no other step of the stage was repeated.
+
+``scripts/power/power.sh`` on the final database of that run with its own SPEF and the activity
+files of the run at 9bf6b4a (analysis only): four reads 10.715 mW, two reads 6.955 mW, 64.9%, idle
+6.1%, the same as the trial to the microwatt.
