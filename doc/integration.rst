@@ -14,9 +14,10 @@ release run at 775f9ff"). They are taken from its sign-off report, its hand-off 
 port-figures`` on those views and its own checks. Release 1.1, the run at e2fb8d1 (runs/signoff.rst,
 "The run at e2fb8d1: both sets of M9 straps as pins"), gave the same sign-off figures, scan chains
 and power, and its LEF has both sets of M9 straps as supply pins (Supply); ``make port-figures``
-was not run on its views. The power and drop figures at SS come from the run at 9bf6b4a
-(runs/signoff.rst, "The run at 9bf6b4a: leakage recovery, power and drop at SS"), which has release
-1.1's placement and wiring with LVT cells swapped to RVT where setup allowed. Every other table
+was not run on its views. The power and drop figures at SS come from the run at d2f4a64
+(runs/signoff.rst, "The run at d2f4a64: clock buffers made smaller"), which has release 1.1's
+placement and wiring with LVT cells swapped to RVT where setup allowed, and 59 clock buffers made
+smaller with their 82 clock nets routed again. Every other table
 states what the block was built and closed to, taken from the constraints and the flow settings.
 
 Hand-off views
@@ -130,19 +131,19 @@ block needs the analysis again.
      - 159 on VDD and 158 on VSS, under four VDD pillars centred at (25, 25), (25, 125), (75, 75)
        and (125, 25) um and four VSS pillars at (25, 75), (75, 25), (75, 125) and (125, 75) um
    * - static drop at SS, VSS
-     - 2.58% (16.3 mV of 0.63 V) at a cell by the west edge at (2.6, 106.9) um, limit 3% (run at
-       9bf6b4a); 2.66% (18.6 mV of 0.70 V) at TT on release 1.1
+     - 2.57% (16.2 mV of 0.63 V) at a cell by the west edge at (2.6, 106.9) um, limit 3% (run at
+       d2f4a64); 2.66% (18.6 mV of 0.70 V) at TT on release 1.1
    * - static drop at SS, VDD
-     - 2.35% (14.8 mV) at a cell by the east edge at (149.0, 80.7) um, just south of the notch,
-       limit 3% (run at 9bf6b4a); 2.49% (17.4 mV) at TT on release 1.1
+     - 2.34% (14.8 mV) at a cell by the east edge at (149.0, 80.7) um, just south of the notch,
+       limit 3% (run at d2f4a64); 2.49% (17.4 mV) at TT on release 1.1
    * - SRAM power taken by the drop analysis
      - its Liberty figure on the workload alone, 2.56 to 2.58 mW each
    * - SRAM power, Liberty, workload
      - 2.56 to 2.58 mW each, 10.26 mW for the four, from the one typical view at every corner
        (estimate)
    * - standard-cell power at SS, four reads
-     - 10.835 mW, with idle at 6.7% and two reads at 65.3% of it, limit 65% (``make power`` on the
-       run at 9bf6b4a, with the leakage recovery of the threshold-voltage ECO, and its SPEF)
+     - 10.715 mW, with idle at 6.1% and two reads at 64.9% of it, limit 65% (the power script on the
+       final database of the run at d2f4a64 with its SPEF)
    * - standard-cell power at TT, four reads
      - 14.05 mW, with idle at 4.9% and two reads at 64.8% of it (release 1.1)
 
@@ -438,5 +439,5 @@ What was not checked here
 * The drop is static, at the assumed pillar array, and does not include the chip's own drop.
 * Sign-off does not judge the power ratios, which ``make power`` measures at SS, the corner of the
   specification's targets. The hand-off power reports of release 1.1 were taken at TT. Those of the
-  run at 9bf6b4a are at SS: two-read standard-cell power is 65.3% of four-read power against 65%
-  (missed), and idle 6.7% against 15%. That run passed sign-off but is not signed off.
+  run at d2f4a64 are at SS: two-read standard-cell power is 64.9% of four-read power against 65%,
+  and idle 6.1% against 15%.

@@ -343,6 +343,17 @@ end caps.
      - 10 (router), 0 after the ECO's reroute, 0 (sign-off)
      - 7,982 (sign-off)
      - 58,058 (sign-off)
+   * - the run at d2f4a64 (the run at 9bf6b4a with the clock power ECO, from that stage on):
+       SIGNOFF PASS, two-read power 64.9% at SS
+     - as release 1.1
+     - sign-off
+     - +8.97 (extracted)
+     - 0
+     - +15.61 / +4.92 (extracted)
+     - 0
+     - 0 after the clock power ECO's reroute, 0 (sign-off)
+     - 7,974 (sign-off)
+     - 58,058 (sign-off)
 
 Area and cell figures of the runs from v3 on that are not marked "(sign-off)" come from ``make
 report`` on the global-routed and the final database; the slack of that report uses placement
@@ -358,7 +369,7 @@ Records of the runs that decided something:
 * ``clock-tree.rst``: the first designed clock tree, with setup repair, and global routing
 * ``review-faults.rst``: each high review finding's fix taken out, and the run that fails
 * ``route.rst``: the full detailed route that was stopped, and the one-pass route that followed
-* ``power-route.rst``: power after the clock tree, by unit, and the estimator's multiplexer, and power and drop at SS with the leakage recovery
+* ``power-route.rst``: power after the clock tree, by unit, and the estimator's multiplexer, power and drop at SS with the leakage recovery, and the clock buffers made smaller on the routed database
 * ``signoff.rst``: the first full sign-off run, on the one-pass route, those of runs v3 to v6,
   run v7, the first to pass, runs v8 and v9, with the limits as they now stand, and the release
   run
