@@ -142,8 +142,8 @@ block needs the analysis again.
      - 2.56 to 2.58 mW each, 10.26 mW for the four, from the one typical view at every corner
        (estimate)
    * - standard-cell power at SS, four reads
-     - 10.715 mW, with idle at 6.1% and two reads at 64.9% of it, limit 65% (the power script on the
-       final database of the run at d2f4a64 with its SPEF)
+     - 10.715 mW, with idle at 6.1% and two reads at 64.9% of it, limit 65% (``make power`` on the
+       run at d2f4a64, with its SPEF)
    * - standard-cell power at TT, four reads
      - 14.05 mW, with idle at 4.9% and two reads at 64.8% of it (release 1.1)
 

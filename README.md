@@ -12,7 +12,7 @@ operand isolation of unused read lanes.
 
 ## Status
 
-**Every target met at SS at commit d2f4a64; `make signoff`'s own checks after power still running at this commit; release bars not run.**
+**Every target met at SS: `make signoff` passed in full at commit d2f4a64; the release bars were not run.**
 The requirements set every target at SS, the power ratios and the static drop among them.
 `make signoff SIGNOFF_ARGS=--record` at commit d2f4a64 (runs/signoff.rst, "The run at d2f4a64:
 clock buffers made smaller") is the current layout. It adds the clock power ECO to the run at
@@ -22,12 +22,11 @@ floors on clock slew, setup and hold, and their 82 clock nets routed again (runs
 
 * `signoff run signoff/mrd.toml`: `SIGNOFF PASS` with 28 checks, setup +8.97 ps at SS, hold +4.92
   ps at FF and +15.61 ps at SS, static drop 2.57% on VSS and 2.34% on VDD at SS (limit 3%);
-* `scripts/power/power.sh` at SS on its final database with its SPEF, a new simulation of the three
-  runs, beside `make signoff`: two-read standard-cell power 64.9% of four-read power (limit 65%),
-  idle 6.1% (limit 15%), four reads 10.715 mW, two reads 6.955 mW;
-* of the other parts of `make signoff`, the flow, the hand-off views, the floorplan check and supply
-  shorts passed; its own `make power`, SLVT share, scan shift and the views' check were still
-  running.
+* `make power` at SS on its final database: two-read standard-cell power 64.9% of four-read power
+  (limit 65%), idle 6.1% (limit 15%), four reads 10.715 mW, two reads 6.955 mW;
+* every other part of `make signoff` passed: the flow, the hand-off views with their three power
+  reports at SS, the floorplan check, supply shorts, SLVT share (0.3%), scan shift and the views'
+  check.
 
 The run began at the new stage on the build folder of the run at 9bf6b4a. Its script had lost its
 last line, the rename of the routed database, so the routed database was renamed by hand and the
@@ -95,7 +94,7 @@ made smaller"), with power and drop at SS, unless the last column says otherwise
 | cells | about 50,000 placed (ceiling 100,000) | 56,012 synthesized; 58,058 placed; 7,974 um2 of cells | sign-off, d2f4a64 |
 | outline | goal: die at most 23,100 um2 | 23,091 um2 (the L's bounding square, side 151.9 um) | sign-off goals, d2f4a64 |
 | starting utilization | 53% of the L less SRAMs and halos | 53.3% | floorplan check, release 1.1 |
-| SLVT | at most 25% of cells | 0.3% | vt-share, 9bf6b4a |
+| SLVT | at most 25% of cells | 0.3% | vt-share, d2f4a64 |
 | idle power | at most 15% of four reads, at SS | 6.1% (routed, extracted, propagated clocks) | make power, d2f4a64 |
 | two-read power | at most 65% of four reads, at SS | 64.9%: two reads 6.955 mW, four reads 10.715 mW; 65.3% before the clock power ECO, 66.6% before the leakage recovery | make power, d2f4a64 |
 | routing layers | signals M1 to M7, power M8 and M9 | M2 to M7 for signals, M8 and M9 straps | floorplan check, sign-off, d2f4a64 |
