@@ -632,7 +632,7 @@ database, with the SPEF read in place of its estimates, gave the largest offset 
 fell by 0.4 points, to 0.010 mW of two-read power under the limit.
 
 A second pass of leakage recovery, on the LVT cells that the threshold-voltage ECO had refused, was
-in the stage's first run and is not in the flow. After its first round of 696 swaps the session's
+in the stage's first run and is not in the flow. After its first round of 696 swaps the stage's
 setup WNS at SS read -752.3 ps, and its undo step found no swapped cell below the floor. In a probe
 on the database before the stage, the same kind of swaps took the timer's setup WNS at SS from
 +10.1 ps to -1,309 ps after 100 swaps and back to +10.1 ps once the SPEF was read again: a swap to

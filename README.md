@@ -135,7 +135,7 @@ signoff/pending, which is empty, so the release bars had no open row to refuse.
 In this order, each from the run records:
 
 * Two-read power at SS is 64.9% against 65%, 0.010 mW of two-read power under the limit: close enough that a placement change could cross it. The half-rate survivor columns on the branch `survivor-half-rate` (runs/power-route.rst, "Half-rate survivor columns at the tree stage") and the buffers below the clock gates that the clock power ECO leaves at BUFx12 are where more margin lies.
-* The clock power ECO does not hold the port-register clock offset, as the timing ECO does (43.9 ps at SS on its run, limit 55.6 ps), and does not take the wires off nets split inside their own pins before its route, so its router stopped once on a pin without access point and routed the whole die a second time (runs/power-route.rst). A second leakage-recovery pass in it was taken out, since it left the session's timing without the parasitics of the swapped cells; it would need the SPEF read again after each round, as the threshold-voltage ECO does.
+* The clock power ECO does not hold the port-register clock offset, as the timing ECO does (43.9 ps at SS on its run, limit 55.6 ps), and does not take the wires off nets split inside their own pins before its route, so its router stopped once on a pin without access point and routed the whole die a second time (runs/power-route.rst). A second leakage-recovery pass in it was taken out, since it left the timer without the parasitics of the swapped cells' nets; it would need the SPEF read again after each round, as the threshold-voltage ECO does.
 * The release bars have not been run on d2f4a64.
 * A full run from an empty build folder takes about eight hours. The detailed route took 3.2 of them (d9d3411) and the timing ECO 2.6 (9bf6b4a), although that ECO reroutes only about 180 nets: its router passes over the whole die again, from 2,801 markers down to none. The clock power ECO's router does the same for 82 clock nets: 2 h 28 min from 1,231 markers to none on d2f4a64's run, after a first attempt stopped at 40 minutes. A reroute confined to the changed nets would shorten every later run by four to five hours.
 * The scan enable's fall before a capture edge is timed in neither signed-off mode, because the ring domain's 76 scan enables would need a `set_max_delay` above the specification's 1.111 ns bar in the shift mode (runs/signoff.rst, "Scan enable in the shift mode"). `make port-figures` times it on the views instead: +4,654.7 ps at SS to the last core pin and +4,491.7 ps to the last ring pin (doc/integration.rst).
