@@ -42,6 +42,7 @@
       "+test=lengths",
       "+test=masks",
       "+test=saturation",
+      "+test=noise",
       "+test=core_reset",
       "+test=ring_reset",
       "+test=registers"

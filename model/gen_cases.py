@@ -72,6 +72,19 @@ def zero_run_sector(rng, positions, mask, last_value):
     return Sector(samples, mask, None, mask)
 
 
+def noise_sector(rng, source, positions, mask):
+    # The channel's media and electronic noise with no written signal, as read from an erased part
+    # of the track. Bytes of unused lanes are zero.
+    media = rng.normal(0.0, source.media_sigma, positions)
+    samples = numpy.zeros((positions, mrd_model.LANES), dtype=int)
+    for lane in range(mrd_model.LANES):
+        if mrd_model.lane_active(mask, lane):
+            electronic = rng.normal(0.0, source.electronic_sigma, positions)
+            analog = source.read_gains[lane] * media + electronic
+            samples[:, lane] = numpy.clip(numpy.rint(analog), -128, 127)
+    return Sector(samples.tolist(), mask, None, mask)
+
+
 def extreme_samples(rng, source, positions):
     written = source.write_bits(rng, positions)
     recorded, _ = source.read_samples(rng, written)
@@ -262,7 +275,28 @@ def resets_case(source, states):
     )
 
 
-CASES = [workload_case, two_reads_case, lengths_case, masks_case, saturation_case, stalls_case, resets_case]
+def noise_case(source, states):
+    seed = 108
+    rng = numpy.random.default_rng(seed)
+    sectors = [noise_sector(rng, source, 4096, 0b1111), noise_sector(rng, source, 2048, 0b0011)]
+    return Case(
+        name="noise",
+        seed=seed,
+        purpose="Two sectors of the channel's noise alone, with no written signal, as read from an erased part "
+        "of the track: 4,096 positions with four reads and 2,048 positions with lanes 0 and 1 (mask 0011), "
+        "whose lanes 2 and 3 are zero. The coefficients and targets are those of the recordings. With no "
+        "signal the states' paths often disagree at the decision depth, so a decision depends on which "
+        "state is best and on taking the bit from that state's own path. The samples are not a recording, "
+        "so no bit error rate is given. The estimator counts sector 0.",
+        settings=source.settings(4096),
+        sectors=sectors,
+        counted=[0],
+        check=check_unmerged,
+    )
+
+
+CASES = [workload_case, two_reads_case, lengths_case, masks_case, saturation_case, stalls_case, resets_case,
+         noise_case]
 
 
 # HARNESS CASES
@@ -354,6 +388,37 @@ def check_dropped_lanes(case, results):
             raise RuntimeError(f"masks case: terms left over on lane {lane} would change no decision")
         lines.append(f"    lane {lane}: {changed} decisions")
     return ["Decisions that change if a dropped lane's last terms were added at the next sector's start:"] + lines
+
+
+# UNMERGED PATHS CHECK
+# The case is kept only if, in every sector, a good share of the decisions taken from the best
+# state's path (positions from DEPTH on) differ from the bit of the same position on the path into
+# some other state, so that taking the bit from a wrong state changes decisions.
+UNMERGED_MIN_SHARE = 0.1
+
+
+def check_unmerged(case, results):
+    states = case.settings.states
+    lines = ["Decisions taken from the best state's path where the path into another state holds the "
+             "other bit:"]
+    for index, result in enumerate(results):
+        pm = [0] * states
+        survivors = [0] * states
+        emitted = 0
+        differing = 0
+        for n, metrics in enumerate(result.metrics):
+            pm, dec = mrd_model.acs(pm, metrics, states)
+            survivors, column = mrd_model.exchange(survivors, dec, states)
+            if n >= mrd_model.DEPTH:
+                best = mrd_model.best_state(pm)
+                emitted += 1
+                if any(bit != column[best] for bit in column):
+                    differing += 1
+        if emitted == 0 or differing < UNMERGED_MIN_SHARE * emitted:
+            raise RuntimeError(f"{case.name} case: sector {index} has {differing} of {emitted} decisions where "
+                               "the states' paths disagree")
+        lines.append(f"    sector {index}: {differing} of {emitted}")
+    return lines
 
 
 # FILE WRITING

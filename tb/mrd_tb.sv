@@ -134,11 +134,17 @@ module mrd_tb;
   end
 
   // CLOCKS
+  // The core clock may be stopped (Register ring section of the interface specification): while
+  // core_clock_stopped is set it stays low, and it rises again as soon as the flag clears.
+  bit core_clock_stopped;
+  initial core_clock_stopped = 1'b0;
+
   initial begin
     core_clk = 1'b0;
     #(0.1);
     forever begin
       #(core_low_ns);
+      if (core_clock_stopped) wait (!core_clock_stopped);
       core_clk = 1'b1;
       #(core_high_ns);
       core_clk = 1'b0;
@@ -532,22 +538,71 @@ module mrd_tb;
     s_axis_held_cycles = 0;
   end
 
+  // A change of core_rst_n at the time of a rising edge of core_clk leaves open which of the two
+  // the synchronizer saw first, so the window below then starts one edge later and ends one earlier.
+  realtime core_rst_change_ns;
+  realtime core_rise_ns;
+  bit      core_reset_tied;
+  int      core_release_edges;
+  bit      core_reset_acted;
+  longint  reset_window_edges_checked;
+
+  initial begin
+    core_rst_change_ns = -1.0;
+    core_rise_ns = -2.0;
+    core_reset_tied = 1'b0;
+    core_release_edges = 0;
+    core_reset_acted = 1'b0;
+    reset_window_edges_checked = 0;
+  end
+
+  always @(core_rst_n) begin
+    core_rst_change_ns = $realtime;
+    core_reset_tied = (core_rise_ns == $realtime);
+  end
+
   always @(posedge core_clk) begin
+    int first_edge;
+    int last_edge;
+
+    core_rise_ns = $realtime;
+    if (core_rst_change_ns == $realtime) core_reset_tied = 1'b1;
+
+    // Edges of core_clk that see core_rst_n low since it fell, and high since it rose
     if (!core_rst_n) begin
       core_reset_edges++;
+      core_release_edges = 0;
+      if (core_reset_edges >= RESET_SYNC_EDGES) core_reset_acted = 1'b1;
     end else begin
+      if (core_reset_edges > 0) core_release_edges = 0;
       core_reset_edges = 0;
+      core_release_edges++;
     end
+
+    // Resets section: the logic behind the port is in reset from the third edge after the port
+    // falls until the third edge after it rises, a transfer can still complete at the third edge
+    // after the fall, and a sample beat can be taken from the fifth edge after the rise. So the
+    // values that this edge samples must be low from the fourth edge after the fall, for tvalid up
+    // to the third edge after the rise and for tready up to the fourth.
+    first_edge = RESET_SYNC_EDGES + (core_reset_tied ? 2 : 1);
+    last_edge = RESET_SYNC_EDGES - (core_reset_tied ? 1 : 0);
+    if (core_reset_edges >= first_edge
+        || (core_reset_acted && core_rst_n && core_release_edges <= last_edge + 1)) begin
+      reset_window_edges_checked++;
+      if (s_axis_tready !== 1'b0) begin
+        fail($sformatf("s_axis_tready is %b at core cycle %0d, edge %0d after core_rst_n %s", s_axis_tready,
+                       core_cycle, core_rst_n ? core_release_edges : core_reset_edges, core_rst_n ? "rose" : "fell"));
+      end
+      if (m_axis_tvalid !== 1'b0 && (!core_rst_n || core_release_edges <= last_edge)) begin
+        fail($sformatf("m_axis_tvalid is %b at core cycle %0d, edge %0d after core_rst_n %s", m_axis_tvalid,
+                       core_cycle, core_rst_n ? core_release_edges : core_reset_edges, core_rst_n ? "rose" : "fell"));
+      end
+    end
+    if (core_rst_n && core_release_edges > last_edge + 1) core_reset_acted = 1'b0;
 
     // Synchronizer and port flop
     if (core_reset_edges >= RESET_SYNC_EDGES + 2) begin
       core_reset_seen = 1'b1;
-      if (s_axis_tready !== 1'b0) begin
-        fail($sformatf("s_axis_tready is %b during core reset at core cycle %0d", s_axis_tready, core_cycle));
-      end
-      if (m_axis_tvalid !== 1'b0) begin
-        fail($sformatf("m_axis_tvalid is %b during core reset at core cycle %0d", m_axis_tvalid, core_cycle));
-      end
     end
 
     if (core_reset_seen && core_rst_n) begin
@@ -1725,6 +1780,80 @@ module mrd_tb;
     check(busy_count > 0, "no back-to-back frame was reported BUSY");
   endtask
 
+  // Read frames with the core clock stopped from before byte 0 until a start time that moves across
+  // the frame (Register ring section: the core clock may be stopped, and bytes 8 and 9 always agree).
+  // Each frame must be DONE with the read data or PENDING with 0, and once a start is too late for
+  // byte 8, every later start is PENDING too. The steps are finer than a ring cycle, so that some start
+  // puts the acknowledge in each ring cycle of the sweep, the one in which byte 8 arrives included.
+  localparam realtime STOP_FIRST_NS = 2.0 * RING_PERIOD_NS;
+  localparam realtime STOP_LAST_NS = 13.0 * RING_PERIOD_NS;
+  localparam realtime STOP_STEP_NS = 0.7;
+  localparam int STOP_SETTLE_CYCLES = 12;
+
+  task automatic ring_access_clock_stopped(input bit write, input logic [15:0] address, input logic [7:0] value,
+                                           input realtime restart_ns, output logic [7:0] data,
+                                           output logic [7:0] status);
+    @(negedge core_clk);
+    core_clock_stopped = 1'b1;
+    fork
+      ring_access(write, address, value, data, status);
+      begin
+        @(posedge ring_in_valid);
+        #(restart_ns);
+        core_clock_stopped = 1'b0;
+      end
+    join
+    // The access closes with the clock running before the next frame
+    repeat (STOP_SETTLE_CYCLES) @(negedge ring_clk);
+  endtask
+
+  task automatic test_registers_stopped_clock();
+    logic [7:0] data;
+    logic [7:0] status;
+    logic [7:0] old_value;
+    int done_count;
+    int pending_count;
+    realtime last_done_ns;
+    realtime first_pending_ns;
+
+    done_count = 0;
+    pending_count = 0;
+    last_done_ns = -1.0;
+    first_pending_ns = -1.0;
+    for (realtime restart = STOP_FIRST_NS; restart <= STOP_LAST_NS; restart += STOP_STEP_NS) begin
+      ring_access_clock_stopped(1'b0, ADDRESS_ID, 8'h00, restart, data, status);
+      if (status == RING_DONE) begin
+        done_count++;
+        last_done_ns = restart;
+        check(data == ID_VALUE, $sformatf("read of ID with the core clock started %0.1f ns after byte 0: DONE with data %h",
+                                          restart, data));
+        check(first_pending_ns < 0.0,
+              $sformatf("read of ID with the core clock started %0.1f ns after byte 0 was DONE, one started at %0.1f ns was PENDING",
+                        restart, first_pending_ns));
+      end else if (status == RING_PENDING) begin
+        pending_count++;
+        if (first_pending_ns < 0.0) first_pending_ns = restart;
+        check(data == 8'h00, $sformatf("read of ID with the core clock started %0.1f ns after byte 0: PENDING with data %h",
+                                       restart, data));
+      end else begin
+        fail($sformatf("read of ID with the core clock started %0.1f ns after byte 0: status %s, expected DONE or PENDING",
+                       restart, status_name(status)));
+      end
+    end
+    $display("core clock stopped: %0d reads DONE (last start %0.1f ns after byte 0), %0d PENDING (first %0.1f ns)",
+             done_count, last_done_ns, pending_count, first_pending_ns);
+    check(done_count > 0 && pending_count > 0, "stopped core clock: the sweep did not see both DONE and PENDING");
+    reg_expect(ADDRESS_ID, ID_VALUE, "ID after the stopped-clock reads");
+
+    // A write reported PENDING is still performed
+    reg_read(ADDRESS_EST_LENGTH_LO, old_value);
+    ring_access_clock_stopped(1'b1, ADDRESS_EST_LENGTH_LO, ~old_value, STOP_LAST_NS, data, status);
+    check(status == RING_PENDING, $sformatf("write with the core clock started %0.1f ns after byte 0: status %s, expected PENDING",
+                                            STOP_LAST_NS, status_name(status)));
+    reg_expect(ADDRESS_EST_LENGTH_LO, ~old_value, "EST_LENGTH_LO after a write reported PENDING");
+    reg_write(ADDRESS_EST_LENGTH_LO, old_value);
+  endtask
+
   localparam int LONG_FRAME_BYTES = 40;
 
   // Frames for other nodes, short frames and long frames
@@ -1829,6 +1958,7 @@ module mrd_tb;
     test_registers_unmapped();
     test_registers_readback();
     test_registers_busy();
+    test_registers_stopped_clock();
     test_registers_ring_frames();
 
     // Case configuration and an armed estimator
@@ -1927,6 +2057,9 @@ module mrd_tb;
       end
       "saturation": begin
         run_case_stream("saturation");
+      end
+      "noise": begin
+        run_case_stream("noise");
       end
       "core_reset": begin
         test_core_reset();

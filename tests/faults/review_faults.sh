@@ -87,69 +87,7 @@ runs_of() {
   esac
 }
 
-# ONE FINDING
-# Writes one line to result: FAILED for a run that failed as expected, SURVIVED or BROKEN otherwise.
-check_finding() {
-  local finding=$1
-  local folder=$work/$finding
-  rm -rf "$folder"
-  mkdir -p "$folder/rtl"
-  cp rtl/*.sv "$folder/rtl/"
-  if ! apply_fault "$finding" "$folder/rtl" > "$folder/apply.log" 2>&1; then
-    echo "BROKEN fault edit did not apply, see $folder/apply.log" > "$folder/result"
-    return
-  fi
+. tests/faults/fault_runs.sh
 
-  local design="$folder/rtl/mrd_pkg.sv $(ls $folder/rtl/*.sv | grep -v mrd_pkg.sv) tb/models/ICGx1_ASAP7_75t_R.v tb/models/fakeram_256x64.v"
-  if ! verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
-      -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique -O1 -CFLAGS -O1 \
-      $design tb/mrd_tb.sv --top-module mrd_tb -Mdir "$folder/obj" > "$folder/build.log" 2>&1; then
-    echo "BROKEN build failed, see $folder/build.log" > "$folder/result"
-    return
-  fi
-
-  local line=""
-  local verdict=FAILED
-  for run in $(runs_of "$finding"); do
-    local log=$folder/$run.log
-    local extra=""
-    [ "$run" = stalls ] && extra="+seed=1"
-    timeout 1800 "$folder/obj/Vmrd_tb" +verilator+seed+1 +test=$run $extra +period_ns=1.111 > "$log" 2>&1
-    local seen
-    seen=$(grep -m1 '%Error\|BENCH FAIL' "$log")
-    if [ -z "$seen" ] && grep -q '^BENCH PASS' "$log"; then
-      verdict=SURVIVED
-      seen="BENCH PASS"
-    fi
-    if [ -z "$seen" ]; then
-      [ "$verdict" = FAILED ] && verdict=BROKEN
-      seen="no verdict in $log"
-    fi
-    line="$line $run: ${seen:0:160};"
-  done
-  echo "$verdict$line" > "$folder/result"
-}
-
-# Two findings at a time, two build threads each; arguments pick some of them
-findings=${*:-R1 R2 R3 R4 R10 R4b}
-set -- $findings
-while [ $# -gt 0 ]; do
-  check_finding "$1" &
-  if [ $# -gt 1 ]; then
-    check_finding "$2" &
-    shift
-  fi
-  shift
-  wait
-done
-
-status=0
-for finding in $findings; do
-  result=$(cat "$work/$finding/result" 2>/dev/null || echo "BROKEN no result")
-  printf "%-4s %s\n" "$finding" "$result"
-  case $result in
-    FAILED*) ;;
-    *) status=1 ;;
-  esac
-done
-exit $status
+# Arguments pick some of the findings
+run_findings ${*:-R1 R2 R3 R4 R10 R4b}
