@@ -213,3 +213,91 @@ build, a few seconds per run):
 The first four rows are ``tests/faults/lane_gating_faults.sh`` (CI's lane-gating step); the pair
 (1,0) fault is new there and only the new run catches it. The last row was run once by hand on a
 copy of the repository, to see the census fail.
+
+Faults at the ports that the bench let pass
+-------------------------------------------
+
+Three one-line faults passed every run of the bench at commit af2a59f, and so every CI step that
+runs it. Each was applied to a copy of the RTL and the eleven runs of that commit were run on it,
+with ``tests/faults/port_faults.sh`` on a checkout of af2a59f and every run named: all eleven
+passed on each copy. The RTL was not changed; the bench and the cases now have a test for each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 32 30
+
+   * - fault
+     - change
+     - why no run failed
+     - new test
+   * - P1
+     - ``rtl/mrd_ring_node.sv``: ``if (slot_rdata)`` before the status load becomes
+       ``if (!(slot_rdata))``, so byte 9 reports the outcome one ring cycle before the one that
+       byte 8 took
+     - with the core clock running the core acknowledges by cycle 7 (Register ring section of the
+       interface specification), long before byte 8, so both cycles see the same outcome
+     - ``registers``: 79 reads of ID with the core clock stopped from before byte 0 until a start
+       0.7 ns later each time, from 10 to 65 ns after byte 0. Each must be DONE with ID's value or
+       PENDING with 0, no DONE may follow a PENDING, and both must be seen. A write reported PENDING
+       must still be performed
+   * - P2
+     - ``rtl/mrd_stream_out.sv``: the port reset's clear of the output's ``out_valid`` removed, so
+       ``m_axis_tvalid`` stays up until the synchronized reset clears it one edge later
+     - the port monitor checked ``tvalid`` and ``tready`` from the fifth core edge after
+       ``core_rst_n`` falls; the Resets section allows a transfer only up to the third
+     - the monitor checks both low from the fourth edge after the fall, and after the rise
+       ``tvalid`` through the third edge and ``tready`` through the fourth (a beat can be taken from
+       the fifth). Where the port changes at a clock edge, the window starts one edge later and
+       ends one earlier, since the synchronizer may have seen either first
+   * - P3
+     - ``rtl/mrd_survivor.sv``: a node of the best-state tree whose right child wins takes the
+       decision bit of node ``2k - 1`` instead of ``2k + 1``
+     - in the cases the paths into all eight states hold the same bit at the decision depth, so
+       any state's bit is the best state's
+     - case and run ``noise``: a sector of 4,096 positions at four reads and one of 2,048 at two, of
+       the channel's noise alone with no written signal, as read from an erased part of the track.
+       At 3,295 of the first sector's 4,048 decisions from the best state's path, and 1,254 of the
+       second's 2,000, some other state's path holds the other bit (``tests/cases/noise/meta.txt``).
+       ``model/gen_cases.py`` fails the case if that share falls below 10% in a sector
+
+For P3, a probe on the model (a script outside the repository) counted the same thing over the
+seven other cases: the paths agreed at every emitted decision except 80 of ``masks``, in its
+zero-sample sectors, and the fault changed none of them.
+
+``tests/faults/port_faults.sh`` now applies the three faults to copies of the RTL, builds each with
+Verilator and requires the named run to fail; CI runs it. Its engine is shared with
+``tests/faults/review_faults.sh`` in ``tests/faults/fault_runs.sh``. At commit ba8ad1a it printed,
+in 3 min 9 s with the three side by side::
+
+   P1   FAILED registers: ... read of 0000 with status PENDING returned data 4d, expected 0;
+   P2   FAILED core_reset: ... m_axis_tvalid is 1 at core cycle 14910, edge 4 after core_rst_n fell;
+   P3   FAILED noise: ... case noise sector 0 decision beat 0 of 128: got tdata 44180018 tlast 0, expected 45555555 tla;
+
+On the RTL as committed, ``registers`` saw 26 reads DONE (the last with the clock started 27.5 ns
+after byte 0) and 53 PENDING (the first at 28.2 ns), and all twelve runs passed.
+``signoff run signoff/mrd.toml --only lock,design,bench,coverage,mutants -j 6`` at ba8ad1a:
+
+::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 12 s
+   PASS  bench        16 of 16 items passed, 86 s
+   PASS  coverage     3 of 3 items passed, 88 s
+   PASS  mutants      2 of 2 items passed, 256 s
+
+``signoff run signoff/mrd.toml --only gatesim -j 2`` at ba8ad1a, on the synthesized netlist that
+this machine's flow had just rebuilt from the same RTL, passed 12 of its 13 items: each of the twelve
+runs on that netlist from three random starts and from all ones. The thirteenth, the final netlist,
+ended as ``ERROR`` with ``files.odb: there is no file
+build/flow/results/asap7/mrd/base/6_final.odb``, since the flow had not reached it.
+
+Coverage reached 801 of 801 lines and 326 of 326 branches, as at af2a59f. The mutant draw and its two
+survivors are the same as on the bench before, 29 of 30 caught over all modules and 19 of 20 in
+control logic. The twelve runs took 17.5 s of simulation in the tool, against 14.3 s for the eleven
+before (the new ones beside a flow run, the earlier ones not): ``registers`` 3.0 s (2.2), ``core_reset`` 3.4 s (2.9) and ``noise`` 0.5 s.
+
+The same weakness on the ring side, found by reasoning and shown by a probe: the ring monitor also
+starts its reset check at the fifth ring edge after ``ring_rst_n`` falls. With ``& ~rst_port`` taken
+out of ``ring_out_valid``'s load in ``rtl/mrd_ring_node.sv``, ``ring_reset``, ``core_reset`` and
+``registers`` all passed; the same fault on ``s_axis_tready`` in ``rtl/mrd_stream_in.sv`` fails
+``core_reset`` at edge 4, as P2 does. The ring monitor has not been changed.

@@ -364,7 +364,8 @@ Records of the runs that decided something:
 * ``first-synthesis.rst``: cell count and the number of trellis states
 * ``placement.rst``: the placed design against the -55 ps budget
 * ``power-placement.rst``: the three power runs at placement
-* ``function.rst``: bench, coverage, mutants and gate-level simulation in the sign-off tool
+* ``function.rst``: bench, coverage, mutants and gate-level simulation in the sign-off tool, and
+  the faults at the ports that the bench let pass
 * ``trial-route.rst``: the first pass through the stock clock tree and routing
 * ``clock-tree.rst``: the first designed clock tree, with setup repair, and global routing
 * ``review-faults.rst``: each high review finding's fix taken out, and the run that fails

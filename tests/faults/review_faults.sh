@@ -36,8 +36,8 @@ if finding == "R1":
          "      rd_mask <= beat_mask;\n")
 elif finding == "R2":
     edit("mrd_noise_estimator.sv",
-         "    .pop        (dec_valid),\n",
-         "    .pop        (pop_delay[52]),\n")
+         "    .pop         (dec_valid),\n",
+         "    .pop         (pop_delay[52]),\n")
     edit("mrd_noise_estimator.sv",
          "  mrd_sample_fifo #(\n",
          "  logic [52:0] pop_delay;\n\n"

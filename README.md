@@ -28,6 +28,16 @@ floors on clock slew, setup and hold, and their 82 clock nets routed again (runs
   reports at SS, the floorplan check, supply shorts, SLVT share (0.3%), scan shift and the views'
   check.
 
+**The bench has changed since that run** (commit ba8ad1a, runs/function.rst, "Faults at the ports
+that the bench let pass"): `registers` reads with the core clock stopped, the port monitor checks
+the stream ports from the fourth edge of a core reset, and a new case and run, `noise`, sends
+sectors of noise alone, so that three one-line faults that passed every run now fail one. With it,
+at ba8ad1a, sign-off's lock, design, bench (12 runs), coverage and mutants passed, and its
+gate-level simulation passed every run on the synthesized netlist, which this machine's flow
+rebuilt from the same RTL. The gate-level runs on the final netlist have not been run with the new
+bench, since this machine's build folder was empty and its flow had not reached the final database.
+The sign-off verdict above is the run at d2f4a64 with the earlier bench.
+
 The run began at the new stage on the build folder of the run at 9bf6b4a. Its script had lost its
 last line, the rename of the routed database, so the routed database was renamed by hand and the
 stage's stamp brought to the repaired script; no other step was repeated (runs/signoff.rst). The
@@ -100,8 +110,8 @@ made smaller"), with power and drop at SS, unless the last column says otherwise
 | routing layers | signals M1 to M7, power M8 and M9 | M2 to M7 for signals, M8 and M9 straps | floorplan check, sign-off, d2f4a64 |
 | detailed route | no violation | 0: ten markers after seven router passes, none after the timing ECO's reroute and none after the clock power ECO's; 399,583 um of wire | sign-off, d2f4a64, runs/route.rst |
 | static IR drop | at most 3% per rail at SS, each SRAM at its Liberty power | 2.57% on VSS, 2.34% on VDD (16.2 and 14.8 mV of 0.63 V) | sign-off power and ir, d2f4a64 |
-| coverage | 90% of lines and branches | 100% and 100% | sign-off coverage, d2f4a64 |
-| mutants | 85% of all, 70% of control | 96.7% and 95%; the two survivors are caught by `make lane-gating` | sign-off mutants, runs/function.rst |
+| coverage | 90% of lines and branches | 100% and 100% (801 lines, 326 branches) | sign-off coverage, d2f4a64; the same on the new bench at ba8ad1a |
+| mutants | 85% of all, 70% of control | 96.7% and 95%; the two survivors are caught by `make lane-gating` | sign-off mutants, runs/function.rst; the same on the new bench at ba8ad1a |
 | sign-off | SIGNOFF PASS, and every target held | SIGNOFF PASS with 28 checks, every part of `make signoff` passed; release bars not run | sign-off and make signoff, d2f4a64 |
 
 ## Release 1.1
@@ -136,7 +146,8 @@ In this order, each from the run records:
 
 * Two-read power at SS is 64.9% against 65%, 0.010 mW of two-read power under the limit: close enough that a placement change could cross it. The half-rate survivor columns on the branch `survivor-half-rate` (runs/power-route.rst, "Half-rate survivor columns at the tree stage") and the buffers below the clock gates that the clock power ECO leaves at BUFx12 are where more margin lies.
 * The clock power ECO does not hold the port-register clock offset, as the timing ECO does (43.9 ps at SS on its run, limit 55.6 ps), and does not take the wires off nets split inside their own pins before its route, so its router stopped once on a pin without access point and routed the whole die a second time (runs/power-route.rst). A second leakage-recovery pass in it was taken out, since it left the timer without the parasitics of the swapped cells' nets; it would need the SPEF read again after each round, as the threshold-voltage ECO does.
-* The release bars have not been run on d2f4a64.
+* The release bars have not been run on d2f4a64, and sign-off has not been run in full with the bench of ba8ad1a: its gate-level runs on the final netlist wait for a final database (Status).
+* The ring monitor of the bench starts its reset check at the fifth ring edge after `ring_rst_n` falls, where the Resets section allows `ring_out_valid` only up to the third. With `& ~rst_port` taken out of `ring_out_valid`'s load in `rtl/mrd_ring_node.sv`, `ring_reset`, `core_reset` and `registers` all passed (runs/function.rst, "Faults at the ports that the bench let pass"). The monitor has not been changed.
 * A full run from an empty build folder takes about eight hours. The detailed route took 3.2 of them (d9d3411) and the timing ECO 2.6 (9bf6b4a), although that ECO reroutes only about 180 nets: its router passes over the whole die again, from 2,801 markers down to none. The clock power ECO's router does the same for 82 clock nets: 2 h 28 min from 1,231 markers to none on d2f4a64's run, after a first attempt stopped at 40 minutes. A reroute confined to the changed nets would shorten every later run by four to five hours.
 * The scan enable's fall before a capture edge is timed in neither signed-off mode, because the ring domain's 76 scan enables would need a `set_max_delay` above the specification's 1.111 ns bar in the shift mode (runs/signoff.rst, "Scan enable in the shift mode"). `make port-figures` times it on the views instead: +4,654.7 ps at SS to the last core pin and +4,491.7 ps to the last ring pin (doc/integration.rst).
 * Sign-off's mutant figures still count two survivors, which only `make lane-gating` catches, since sign-off's bench may not look inside the design; that check covers all 122 lane gates (runs/function.rst, "A third run for lanes 0 and 1").
@@ -168,7 +179,7 @@ the design. Only `signoff run` giving SIGNOFF PASS signs the design off.
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the CI test: model self-check, case regeneration, signoff lock, design, bench, coverage and mutants, four-state reset check and its deliberate faults, lane-gating check and its deliberate faults, flow through placement with its checks and `signoff run --early` |
+| `bash .ci/run` | the CI test: model self-check, case regeneration, signoff lock, design, bench, coverage and mutants, four-state reset check and its deliberate faults, lane-gating check and its deliberate faults, the bench's faults at the ports (`tests/faults/port_faults.sh`), flow through placement with its checks and `signoff run --early` |
 | `make place` | synthesis, floorplan and placement into build/flow |
 | `make ci-flow` | `make place`, then side by side the flow's checks, the floorplan check and its planted fault (`make floorplan-faults`) and `signoff run --early`; fails if any fails |
 | `make cts`, `make route`, `make final` | clock tree (dummy loads off, small inner delay buffers, leaf buffers sized down) and repair; global route, detailed route, the route ECO (the router's last violations, only on request), the timing ECO (slew, port-register skew, setup and hold to a margin of 10 and 8 ps, and the rerouting of the changed nets) and the threshold-voltage ECO (SLVT twins on the worst setup path, then RVT twins for LVT cells with setup slack at SS, no rerouting) and the clock power ECO (the tree builder's BUFx12 that run at every read count made smaller within clock slew, setup and hold floors, and their nets routed again); fill, extraction and GDS |
@@ -188,6 +199,8 @@ the design. Only `signoff run` giving SIGNOFF PASS signs the design off.
 | `make drc-seeds DRC_SEEDS="1 2"` | sign-off's DRC alone (`signoff run --only drc --seed N`) on another random draw of the die's windows for each seed, each in build/signoff/drc.seedN |
 | `make drc-windows` | map of the windows that the full sign-off run and those draws checked, with the squares that hold no transistor marked apart (scripts/drc_windows.py) |
 | `make drc-die` | the flow's KLayout rule deck on the whole final GDS, markers by rule against those of the flow's stock design gcd (a record; only sign-off judges DRC). On this design it did not finish: the deck's latch-up rule ran over two hours |
+| `tests/faults/port_faults.sh` | three one-line faults that change what the ports show, each on a copy of the RTL, with the bench run that must fail on it (`registers`, `core_reset`, `noise`); fails unless all three runs fail |
+| `tests/faults/review_faults.sh` | the fixes of the design review's high findings taken out of copies of the RTL, each with the bench run that must fail (runs/review-faults.rst) |
 | `scripts/xcheck.sh` | four-state Icarus run: no control output unknown after reset |
 | `python3 model/check_model.py` | self-check of the reference model |
 | `python3 model/gen_cases.py` | regenerates tests/cases |
