@@ -28,7 +28,13 @@ floors on clock slew, setup and hold, and their 82 clock nets routed again (runs
   reports at SS, the floorplan check, supply shorts, SLVT share (0.3%), scan shift and the views'
   check.
 
-**The bench has changed since that run** (commit ba8ad1a, runs/function.rst, "Faults at the ports
+The run began at the new stage on the build folder of the run at 9bf6b4a. Its script had lost its
+last line, the rename of the routed database, so the routed database was renamed by hand and the
+stage's stamp brought to the repaired script; no other step was repeated (runs/signoff.rst). The
+release bars (`signoff run signoff/mrd.toml --release`) were not run on this run, and no release is
+tagged from it.
+
+**The bench has changed since the run at d2f4a64** (commit ba8ad1a, runs/function.rst, "Faults at the ports
 that the bench let pass"): `registers` reads with the core clock stopped, the port monitor checks
 the stream ports from the fourth edge of a core reset, and a new case and run, `noise`, sends
 sectors of noise alone, so that three one-line faults that passed every run now fail one. With it,
@@ -37,12 +43,6 @@ gate-level simulation passed every run on the synthesized netlist, which this ma
 rebuilt from the same RTL. The gate-level runs on the final netlist have not been run with the new
 bench, since this machine's build folder was empty and its flow had not reached the final database.
 The sign-off verdict above is the run at d2f4a64 with the earlier bench.
-
-The run began at the new stage on the build folder of the run at 9bf6b4a. Its script had lost its
-last line, the rename of the routed database, so the routed database was renamed by hand and the
-stage's stamp brought to the repaired script; no other step was repeated (runs/signoff.rst). The
-release bars (`signoff run signoff/mrd.toml --release`) were not run on this run, and no release is
-tagged from it.
 
 Release 1.1 is the run at commit e2fb8d1 (runs/signoff.rst, "The run at e2fb8d1: both sets of M9
 straps as pins"). `make signoff` with no arguments from an empty build folder built the flow
