@@ -11,9 +11,8 @@ power runs and has no bench run. R4b is a second fault against R4, found by the 
 below.
 
 The script shares its build and run steps with ``tests/faults/port_faults.sh`` through
-``tests/faults/fault_runs.sh``. At commit ba8ad1a with R2's edit brought to the present text of the
-estimator, it printed ``FAILED`` for all six findings with the failure lines of the table, in two
-calls (the five others, then R2 alone).
+``tests/faults/fault_runs.sh``. At commits ba8ad1a and 97f4f99 it printed ``FAILED`` for all six
+findings with the failure lines of the table, in two calls (the five others, then R2 alone).
 
 .. list-table::
    :header-rows: 1
