@@ -80,7 +80,9 @@ of it, ten more than at ece5fed, and where the difference lies was not examined.
 beside a flow run through the tree stage and a power analysis, which is not a timing figure either.
 At e5910be, whose flow differs from d2f4a64's only in the clock power ECO's last line, it passed 7
 of 7 the same way in 4,351 s at a lower priority beside a detailed route, which is not a timing
-figure.
+figure. At 97f4f99, with the port-fault step added, it passed 8 of 8 the same way in 3,587 s
+at a lower priority beside a detailed route and with the flow's 14 threads of its own, which is not
+a timing figure either.
 
 Sign-off's DRC, on 20 further draws of its windows with `make drc-seeds`, passed every draw, and the
 draws together checked all 178 windows that hold a transistor (runs/signoff.rst, "DRC on further
