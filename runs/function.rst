@@ -260,6 +260,10 @@ passed on each copy. The RTL was not changed; the bench and the cases now have a
        second's 2,000, some other state's path holds the other bit (``tests/cases/noise/meta.txt``).
        ``model/gen_cases.py`` fails the case if that share falls below 10% in a sector
 
+The census check was seen to fail on a case without that property: a probe (a script outside the
+repository) gave it the ``workload`` case through ``write_case``, and it stopped with ``workload case:
+sector 0 has 0 of 32720 decisions where the states' paths disagree``.
+
 For P3, a probe on the model (a script outside the repository) counted the same thing over the
 seven other cases: the paths agreed at every emitted decision except 80 of ``masks``, in its
 zero-sample sectors, and the fault changed none of them.
