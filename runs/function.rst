@@ -304,4 +304,55 @@ The same weakness on the ring side, found by reasoning and shown by a probe: the
 starts its reset check at the fifth ring edge after ``ring_rst_n`` falls. With ``& ~rst_port`` taken
 out of ``ring_out_valid``'s load in ``rtl/mrd_ring_node.sv``, ``ring_reset``, ``core_reset`` and
 ``registers`` all passed; the same fault on ``s_axis_tready`` in ``rtl/mrd_stream_in.sv`` fails
-``core_reset`` at edge 4, as P2 does. The ring monitor has not been changed.
+``core_reset`` at edge 4, as P2 does. The next section mends the ring monitor.
+
+Reset windows of the ring monitor
+---------------------------------
+
+The ring monitor set its reset window only from the fifth ring edge that saw ``ring_rst_n`` low and
+ended it at the rise, and it checked forwarding only where the last seven edges had all seen the
+port high, so from the seventh edge after the rise and never in the edges before the reset acts. The
+core monitor's protocol checks (a held beat stays unchanged, no unknown control output) were off
+from the first edge that saw ``core_rst_n`` low, although the logic is not in reset until the third.
+The RTL was not changed; the bench now has:
+
+* ``ring_out_valid`` low at every edge from the fourth after ``ring_rst_n`` falls up to the third
+  after it rises (Resets section of the interface specification), with the core monitor's slack of
+  one edge at each end where the port changes at a clock edge;
+* the forwarding check wherever neither load behind the sampled value was in reset: up to the third
+  edge after the fall and from the fourth after the rise, once a first ring reset has run its course.
+  Bytes taken in reset and the rest of their frames are expected dropped, as before;
+* the core monitor's held-beat and unknown-output checks up to the third edge after ``core_rst_n``
+  falls (the second where it fell at an edge), and from the first edge after the rise;
+* in ``ring_reset``, a check that each of the six resets cut in mid-frame began its window right
+  after an edge that saw ``ring_out_valid`` high, so that the cut case stays exercised.
+
+Two faults were added to ``tests/faults/port_faults.sh``. P4 is the probe above: in
+``rtl/mrd_ring_node.sv``, ``ring_out_valid <= forward_valid & ~rst_port;`` becomes
+``ring_out_valid <= forward_valid;``. P5 takes the port reset from the synchronizer's first stage
+(``rst_port = ~stage1 & ~test_mode`` in ``rtl/mrd_reset_sync.sv``), so that every port flop is
+cleared one edge before the logic may stop a transfer. Before the change, on a copy of the tree at
+6069078 with the new script, P4 ran ``SURVIVED ring_reset: BENCH PASS``; P5, built by a probe script
+outside the repository with the same copy's bench, passed ``ring_reset`` and ``core_reset``. After it, the script printed, with the
+five side by side::
+
+   P1   FAILED registers: ... read of 0000 with status PENDING returned data 4d, expected 0;
+   P2   FAILED core_reset: ... m_axis_tvalid is 1 at core cycle 14910, edge 4 after core_rst_n fell;
+   P3   FAILED noise: ... case noise sector 0 decision beat 0 of 128: got tdata 44180018 tlast 0, expected 45555555 tla;
+   P4   FAILED ring_reset: ... ring_out_valid is 1 at ring cycle 2418, edge 4 after ring_rst_n fell;
+   P5   FAILED core_reset: ... m_axis_tvalid withdrawn without tready at core cycle 14909;
+        ring_reset: ... ring_out_valid 0 at ring cycle 2417, ring_in_valid two cycles before was 1 ...
+
+On the RTL as committed, ``signoff run signoff/mrd.toml --only lock,design,bench,coverage,mutants
+-j 4`` with the amended bench, beside the flow's clock power ECO:
+
+::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 14 s
+   PASS  coverage     3 of 3 items passed, 159 s
+   PASS  bench        16 of 16 items passed, 159 s
+   PASS  mutants      2 of 2 items passed, 357 s
+
+Coverage stayed at 801 of 801 lines and 326 of 326 branches, and the mutants at 29 of 30 over all
+modules and 19 of 20 in control logic, with the same two survivors.

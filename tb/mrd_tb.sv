@@ -520,7 +520,8 @@ module mrd_tb;
   logic   previous_ready;
   logic [31:0] previous_data;
   logic   previous_last;
-  logic   previous_reset_n;
+  bit     core_active;
+  bit     previous_active;
   longint m_axis_valid_cycles;
   longint m_axis_held_cycles;
   longint s_axis_held_cycles;
@@ -532,7 +533,8 @@ module mrd_tb;
     previous_ready = 1'b0;
     previous_data = '0;
     previous_last = 1'b0;
-    previous_reset_n = 1'b0;
+    core_active = 1'b0;
+    previous_active = 1'b0;
     m_axis_valid_cycles = 0;
     m_axis_held_cycles = 0;
     s_axis_held_cycles = 0;
@@ -604,8 +606,13 @@ module mrd_tb;
     if (core_reset_edges >= RESET_SYNC_EDGES + 2) begin
       core_reset_seen = 1'b1;
     end
+    // The ports' rules hold outside the reset: up to the third edge after core_rst_n falls, one
+    // earlier where it fell at an edge, and from the edge after the rise on, where the window above
+    // has tvalid low
+    core_active = core_reset_seen
+                  && (core_rst_n === 1'b1 || core_reset_edges <= RESET_SYNC_EDGES - (core_reset_tied ? 1 : 0));
 
-    if (core_reset_seen && core_rst_n) begin
+    if (core_active) begin
       if ($isunknown(s_axis_tready) || $isunknown(m_axis_tvalid)) begin
         fail($sformatf("unknown control output after reset: s_axis_tready %b m_axis_tvalid %b",
                        s_axis_tready, m_axis_tvalid));
@@ -616,7 +623,7 @@ module mrd_tb;
     end
 
     // Held beat stays unchanged
-    if (core_reset_seen && core_rst_n && previous_reset_n && previous_valid && !previous_ready) begin
+    if (core_active && previous_active && previous_valid && !previous_ready) begin
       if (m_axis_tvalid !== 1'b1) begin
         fail($sformatf("m_axis_tvalid withdrawn without tready at core cycle %0d", core_cycle));
       end else if (m_axis_tdata !== previous_data || m_axis_tlast !== previous_last) begin
@@ -637,7 +644,7 @@ module mrd_tb;
     previous_ready = m_axis_tready;
     previous_data = m_axis_tdata;
     previous_last = m_axis_tlast;
-    previous_reset_n = core_rst_n;
+    previous_active = core_active;
   end
 
   // RING MONITOR
@@ -650,6 +657,14 @@ module mrd_tb;
   bit     ring_in_ours_history [0:2];
   logic   ring_reset_history [0:RESET_SYNC_EDGES+3];
   int     ring_reset_edges = 0;
+  int     ring_release_edges = 0;
+  bit     ring_reset_acted = 1'b0;
+  longint ring_reset_edges_checked = 0;
+  // Ring resets whose window began right after an edge that saw ring_out_valid high
+  int     ring_reset_cut_valid = 0;
+  logic   ring_out_valid_before = 1'b0;
+  // Set once a ring reset has run its course, since the node's state before that is unknown
+  bit     ring_state_known = 1'b0;
   int     ring_in_index;
   bit     ring_in_ours;
   bit     ring_in_dropped;
@@ -679,11 +694,26 @@ module mrd_tb;
     end
   end
 
+  // As for core_rst_n, a change of ring_rst_n at the time of a rising edge of ring_clk moves the
+  // window below one edge later at its start and one edge earlier at its end.
+  realtime ring_rst_change_ns = -1.0;
+  realtime ring_rise_ns = -2.0;
+  bit      ring_reset_tied = 1'b0;
+
+  always @(ring_rst_n) begin
+    ring_rst_change_ns = $realtime;
+    ring_reset_tied = (ring_rise_ns == $realtime);
+  end
+
   always @(posedge ring_clk) begin
     bit strict;
     bit in_reset;
+    int first_edge;
+    int last_edge;
 
     ring_cycle++;
+    ring_rise_ns = $realtime;
+    if (ring_rst_change_ns == $realtime) ring_reset_tied = 1'b1;
 
     // Input side framing
     if (ring_in_valid === 1'b1) begin
@@ -723,23 +753,45 @@ module mrd_tb;
     end
     ring_in_dropped_history[0] = ring_in_dropped;
 
-    // Forwarding check away from ring reset edges
-    strict = 1'b1;
-    in_reset = 1'b1;
-    for (int i = 0; i <= RESET_SYNC_EDGES + 3; i++) begin
-      if (ring_reset_history[i] !== 1'b1) strict = 1'b0;
-    end
-    // Counted from real samples only, since the state before the first edge is unknown
+    // Edges of ring_clk that see ring_rst_n low since it fell, and high since it rose, counted from
+    // real samples only, since the state before the first edge is unknown
     if (ring_rst_n === 1'b0) begin
       ring_reset_edges++;
+      ring_release_edges = 0;
+      if (ring_reset_edges >= RESET_SYNC_EDGES) ring_reset_acted = 1'b1;
     end else begin
+      if (ring_reset_edges > 0) ring_release_edges = 0;
       ring_reset_edges = 0;
+      ring_release_edges++;
     end
-    if (ring_reset_edges < RESET_SYNC_EDGES + 2) begin
-      in_reset = 1'b0;
+
+    // Resets section: the node is in reset from the third edge after ring_rst_n falls until the
+    // third edge after it rises, and a ring reset sets ring_out_valid low. So the value that this
+    // edge samples must be low from the fourth edge after the fall up to the third after the rise.
+    first_edge = RESET_SYNC_EDGES + (ring_reset_tied ? 2 : 1);
+    last_edge = RESET_SYNC_EDGES - (ring_reset_tied ? 1 : 0);
+    in_reset = (ring_reset_edges >= first_edge)
+               || (ring_reset_acted && ring_rst_n === 1'b1 && ring_release_edges <= last_edge);
+    if (in_reset && ring_reset_edges == first_edge && ring_out_valid_before === 1'b1) ring_reset_cut_valid++;
+    if (ring_rst_n === 1'b1 && ring_release_edges > last_edge) begin
+      if (ring_reset_acted) ring_state_known = 1'b1;
+      ring_reset_acted = 1'b0;
     end
-    if (in_reset && ring_out_valid !== 1'b0) begin
-      fail($sformatf("ring_out_valid is %b during ring reset at ring cycle %0d", ring_out_valid, ring_cycle));
+    ring_out_valid_before = ring_out_valid;
+
+    // Forwarding check. The value that this edge samples was loaded at the edge before from what the
+    // node took in at the edge before that, so the check holds where neither load was in reset: up to
+    // the third edge after ring_rst_n falls and from the fourth after it rises. Bytes taken in reset and
+    // the rest of their frames are dropped, which the dropped history tells.
+    strict = ring_state_known
+             && ((ring_rst_n === 1'b0 && ring_reset_edges <= RESET_SYNC_EDGES - (ring_reset_tied ? 1 : 0))
+                 || (ring_rst_n === 1'b1 && ring_release_edges >= RESET_SYNC_EDGES + 1 + (ring_reset_tied ? 1 : 0)));
+    if (in_reset) begin
+      ring_reset_edges_checked++;
+      if (ring_out_valid !== 1'b0) begin
+        fail($sformatf("ring_out_valid is %b at ring cycle %0d, edge %0d after ring_rst_n %s", ring_out_valid,
+                       ring_cycle, ring_rst_n ? ring_release_edges : ring_reset_edges, ring_rst_n ? "rose" : "fell"));
+      end
     end
     if (strict) begin
       if ($isunknown(ring_out_valid)) begin
@@ -1581,6 +1633,7 @@ module mrd_tb;
     logic [7:0] length_value;
     int cuts [6] = '{1, 3, 4, 6, 8, 11};
     int resets_in_traffic;
+    int cut_valid_before;
 
     source_scramble = 1'b1;
     load_case("resets");
@@ -1599,6 +1652,7 @@ module mrd_tb;
       wait_sectors(sector_count, "sectors through ring resets");
       begin
         resets_in_traffic = 0;
+        cut_valid_before = ring_reset_cut_valid;
         foreach (cuts[k]) begin
           if (sectors_completed < sector_count) resets_in_traffic++;
           ring_reset_in_frame(cuts[k], 6 + k);
@@ -1613,6 +1667,10 @@ module mrd_tb;
           repeat (600) @(negedge core_clk);
         end
         check(resets_in_traffic == 6, $sformatf("only %0d of 6 ring resets came during traffic", resets_in_traffic));
+        // Each cut puts the ring monitor's first reset edge right after one that saw ring_out_valid high
+        check(ring_reset_cut_valid - cut_valid_before == 6,
+              $sformatf("%0d of 6 ring resets began their window after ring_out_valid high",
+                        ring_reset_cut_valid - cut_valid_before));
       end
     join
     wait_est_done("sector 1 after ring resets");

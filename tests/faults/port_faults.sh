@@ -10,7 +10,14 @@
 # P3 column_neighbour: a node of the survivor's best-state tree whose right child wins takes the
 #    decision bit of node 2k-1 instead of 2k+1 (rtl/mrd_survivor.sv).
 #    noise must fail: its sectors of noise alone leave the states' paths unmerged at the decision depth.
-# Arguments pick some of the faults. The three go side by side, two build threads each.
+# P4 ring_valid_kept: the ring output's valid flop loads forward_valid without the port reset's gate,
+#    so ring_out_valid stays up one ring cycle into a ring reset cut in mid-frame (rtl/mrd_ring_node.sv).
+#    ring_reset must fail: its ring monitor checks ring_out_valid from the fourth edge after ring_rst_n falls.
+# P5 port_reset_early: the port reset is taken from the synchronizer's first stage, so every port flop
+#    is cleared one edge before the logic may stop a transfer (rtl/mrd_reset_sync.sv).
+#    core_reset must fail: a beat held at the third edge after core_rst_n falls is withdrawn.
+#    ring_reset must fail: ring_out_valid falls at the third edge after ring_rst_n falls, in mid-frame.
+# Arguments pick some of the faults. They go side by side, two build threads each.
 set -u
 cd "$(dirname "$0")/../.."
 work=${FAULTS_WORK:-build/faults/port}
@@ -37,6 +44,14 @@ elif finding == "P2":
     edit("mrd_stream_out.sv",
          "      if (rst_port) begin\n        out_valid <= 1'b0;\n",
          "      if (rst_port) begin\n        ;\n")
+elif finding == "P4":
+    edit("mrd_ring_node.sv",
+         "      ring_out_valid <= forward_valid & ~rst_port;\n",
+         "      ring_out_valid <= forward_valid;\n")
+elif finding == "P5":
+    edit("mrd_reset_sync.sv",
+         "  assign rst_port = ~stage2 & ~test_mode;\n",
+         "  assign rst_port = ~stage1 & ~test_mode;\n")
 elif finding == "P3":
     edit("mrd_survivor.sv",
          "        node_column[k] = node_column[2 * k + 1];\n",
@@ -52,9 +67,11 @@ runs_of() {
     P1) echo registers ;;
     P2) echo core_reset ;;
     P3) echo noise ;;
+    P4) echo ring_reset ;;
+    P5) echo core_reset ring_reset ;;
   esac
 }
 
 . tests/faults/fault_runs.sh
 
-FAULT_JOBS=${FAULT_JOBS:-3} run_findings ${*:-P1 P2 P3}
+FAULT_JOBS=${FAULT_JOBS:-5} run_findings ${*:-P1 P2 P3 P4 P5}

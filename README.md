@@ -150,7 +150,6 @@ In this order, each from the run records:
 * Two-read power at SS is 64.9% against 65%, 0.010 mW of two-read power under the limit: close enough that a placement change could cross it. The half-rate survivor columns on the branch `survivor-half-rate` (runs/power-route.rst, "Half-rate survivor columns at the tree stage") and the buffers below the clock gates that the clock power ECO leaves at BUFx12 are where more margin lies.
 * The clock power ECO does not hold the port-register clock offset, as the timing ECO does (43.9 ps at SS on its run, limit 55.6 ps), and does not take the wires off nets split inside their own pins before its route, so its router stopped once on a pin without access point and routed the whole die a second time (runs/power-route.rst). A second leakage-recovery pass in it was taken out, since it left the timer without the parasitics of the swapped cells' nets; it would need the SPEF read again after each round, as the threshold-voltage ECO does.
 * The release bars have not been run on d2f4a64, and sign-off has not been run in full with the bench of ba8ad1a: its gate-level runs on the final netlist wait for a final database (Status).
-* The ring monitor of the bench starts its reset check at the fifth ring edge after `ring_rst_n` falls, where the Resets section allows `ring_out_valid` only up to the third. With `& ~rst_port` taken out of `ring_out_valid`'s load in `rtl/mrd_ring_node.sv`, `ring_reset`, `core_reset` and `registers` all passed (runs/function.rst, "Faults at the ports that the bench let pass"). The monitor has not been changed.
 * A full run from an empty build folder takes about eight hours. The detailed route took 3.2 of them (d9d3411) and the timing ECO 2.6 (9bf6b4a), although that ECO reroutes only about 180 nets: its router passes over the whole die again, from 2,801 markers down to none. The clock power ECO's router does the same for 82 clock nets: 2 h 28 min from 1,231 markers to none on d2f4a64's run, after a first attempt stopped at 40 minutes. A reroute confined to the changed nets would shorten every later run by four to five hours.
 * The scan enable's fall before a capture edge is timed in neither signed-off mode, because the ring domain's 76 scan enables would need a `set_max_delay` above the specification's 1.111 ns bar in the shift mode (runs/signoff.rst, "Scan enable in the shift mode"). `make port-figures` times it on the views instead: +4,654.7 ps at SS to the last core pin and +4,491.7 ps to the last ring pin (doc/integration.rst).
 * Sign-off's mutant figures still count two survivors, which only `make lane-gating` catches, since sign-off's bench may not look inside the design; that check covers all 122 lane gates (runs/function.rst, "A third run for lanes 0 and 1").
@@ -202,7 +201,7 @@ the design. Only `signoff run` giving SIGNOFF PASS signs the design off.
 | `make drc-seeds DRC_SEEDS="1 2"` | sign-off's DRC alone (`signoff run --only drc --seed N`) on another random draw of the die's windows for each seed, each in build/signoff/drc.seedN |
 | `make drc-windows` | map of the windows that the full sign-off run and those draws checked, with the squares that hold no transistor marked apart (scripts/drc_windows.py) |
 | `make drc-die` | the flow's KLayout rule deck on the whole final GDS, markers by rule against those of the flow's stock design gcd (a record; only sign-off judges DRC). On this design it did not finish: the deck's latch-up rule ran over two hours |
-| `tests/faults/port_faults.sh` | three one-line faults that change what the ports show, each on a copy of the RTL, with the bench run that must fail on it (`registers`, `core_reset`, `noise`); fails unless all three runs fail |
+| `tests/faults/port_faults.sh` | five one-line faults that change what the ports show, each on a copy of the RTL, with the bench runs that must fail on it (`registers`, `core_reset`, `noise`, `ring_reset`, and `core_reset` with `ring_reset`); fails unless every named run fails |
 | `tests/faults/review_faults.sh` | the fixes of the design review's high findings taken out of copies of the RTL, each with the bench run that must fail (runs/review-faults.rst) |
 | `scripts/xcheck.sh` | four-state Icarus run: no control output unknown after reset |
 | `python3 model/check_model.py` | self-check of the reference model |
