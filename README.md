@@ -83,7 +83,10 @@ of 7 the same way in 4,351 s at a lower priority beside a detailed route, which 
 figure. At 97f4f99, with the port-fault step added, it passed 8 of 8 the same way in 3,587 s
 at a lower priority beside a detailed route and with the flow's 14 threads of its own, which is not
 a timing figure either. At 5ff29e5 it passed 8 of 8 from a clean checkout with an empty HOME at
-CI_JOBS=8 in 1,045 s (17.4 minutes) on an otherwise idle machine, under the 20-minute aim.
+CI_JOBS=8 in 1,045 s (17.4 minutes) on an otherwise idle machine, under the 20-minute aim. At 61dc450, with the
+port-fault step's fourth and fifth faults, it passed 8 of 8 from a clean checkout with an empty HOME
+at CI_JOBS=8 in 4,202 s, at a lower priority beside the clock power ECO's route, which is not a
+timing figure.
 
 Sign-off's DRC, on 20 further draws of its windows with `make drc-seeds`, passed every draw, and the
 draws together checked all 178 windows that hold a transistor (runs/signoff.rst, "DRC on further
