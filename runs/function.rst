@@ -356,3 +356,8 @@ On the RTL as committed, ``signoff run signoff/mrd.toml --only lock,design,bench
 
 Coverage stayed at 801 of 801 lines and 326 of 326 branches, and the mutants at 29 of 30 over all
 modules and 19 of 20 in control logic, with the same two survivors.
+
+The full sign-off at 63739a4 ran the amended bench with the rest of the flow: its gate-level
+simulation passed all twelve runs on the synthesized and on the final netlist, each from three random
+starts and from all ones (runs/signoff.rst, "The run at 63739a4: the amended bench on a rebuilt
+build folder").

@@ -354,6 +354,17 @@ end caps.
      - 0 after the clock power ECO's reroute, 0 (sign-off)
      - 7,974 (sign-off)
      - 58,058 (sign-off)
+   * - the run at 63739a4 (d2f4a64's flow from an empty build folder, with the amended bench):
+       SIGNOFF PASS, every part of ``make signoff`` passed, every figure equal to d2f4a64's
+     - as release 1.1
+     - sign-off
+     - +8.97 (extracted)
+     - 0
+     - +15.61 / +4.92 (extracted)
+     - 0
+     - 0 after the clock power ECO's reroute, 0 (sign-off)
+     - 7,974 (sign-off)
+     - 58,058 (sign-off)
 
 Area and cell figures of the runs from v3 on that are not marked "(sign-off)" come from ``make
 report`` on the global-routed and the final database; the slack of that report uses placement
@@ -372,6 +383,6 @@ Records of the runs that decided something:
 * ``route.rst``: the full detailed route that was stopped, and the one-pass route that followed
 * ``power-route.rst``: power after the clock tree, by unit, and the estimator's multiplexer, power and drop at SS with the leakage recovery, and the clock buffers made smaller on the routed database
 * ``signoff.rst``: the first full sign-off run, on the one-pass route, those of runs v3 to v6,
-  run v7, the first to pass, runs v8 and v9, with the limits as they now stand, and the release
-  run
+  run v7, the first to pass, runs v8 and v9, with the limits as they now stand, the release
+  run, and the runs at d2f4a64 and 63739a4
 * ``power-grid.rst``: the causes of the IR drop and the grid that came of them

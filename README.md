@@ -8,41 +8,39 @@ A noise estimator gives firmware the statistics for new whitening coefficients a
 block is one flat level, `mrd`, on ASAP7 with four 256x64 SRAMs, two-level clock gating and
 operand isolation of unused read lanes.
 
-![The release run: SRAM block in the south-west, detector region on the south edge, notch for the data converter in the north-east; signal wires on M2 to M7](doc/images/mrd_route.png)
+![The run at 63739a4: SRAM block in the south-west, detector region on the south edge, notch for the data converter in the north-east; signal wires on M2 to M7](doc/images/mrd_route.png)
 
 ## Status
 
-**Every target met at SS: `make signoff` passed in full at commit d2f4a64; the release bars were not run.**
+**Every target met at SS: `make signoff` passed in full at commit 63739a4, with the current bench; the release bars were not run.**
 The requirements set every target at SS, the power ratios and the static drop among them.
-`make signoff SIGNOFF_ARGS=--record` at commit d2f4a64 (runs/signoff.rst, "The run at d2f4a64:
-clock buffers made smaller") is the current layout. It adds the clock power ECO to the run at
-9bf6b4a: the tree builder's BUFx12 that run at every read count, 59 of them, made smaller within
-floors on clock slew, setup and hold, and their 82 clock nets routed again (runs/power-route.rst,
-"Clock buffers made smaller on the routed database"):
+`make signoff SIGNOFF_ARGS=--record` at commit 63739a4 (runs/signoff.rst, "The run at 63739a4: the
+amended bench on a rebuilt build folder") is the current layout. Its flow was built from an empty
+build folder and is the flow of d2f4a64, whose clock power ECO made 59 of the tree builder's BUFx12
+smaller within floors on clock slew, setup and hold and routed their 82 clock nets again
+(runs/power-route.rst, "Clock buffers made smaller on the routed database"); every figure equals
+that run's:
 
 * `signoff run signoff/mrd.toml`: `SIGNOFF PASS` with 28 checks, setup +8.97 ps at SS, hold +4.92
-  ps at FF and +15.61 ps at SS, static drop 2.57% on VSS and 2.34% on VDD at SS (limit 3%);
+  ps at FF and +15.61 ps at SS, static drop 2.57% on VSS and 2.34% on VDD at SS (limit 3%); its
+  gate-level simulation ran the bench's twelve runs on the synthesized and on the final netlist,
+  each from three random starts and from all ones, and all 24 items passed;
 * `make power` at SS on its final database: two-read standard-cell power 64.9% of four-read power
   (limit 65%), idle 6.1% (limit 15%), four reads 10.715 mW, two reads 6.955 mW;
 * every other part of `make signoff` passed: the flow, the hand-off views with their three power
   reports at SS, the floorplan check, supply shorts, SLVT share (0.3%), scan shift and the views'
   check.
 
-The run began at the new stage on the build folder of the run at 9bf6b4a. Its script had lost its
-last line, the rename of the routed database, so the routed database was renamed by hand and the
-stage's stamp brought to the repaired script; no other step was repeated (runs/signoff.rst). The
-release bars (`signoff run signoff/mrd.toml --release`) were not run on this run, and no release is
-tagged from it.
+The release bars (`signoff run signoff/mrd.toml --release`) were not run on this run, and no
+release is tagged from it.
 
-**The bench has changed since the run at d2f4a64** (commit ba8ad1a, runs/function.rst, "Faults at the ports
-that the bench let pass"): `registers` reads with the core clock stopped, the port monitor checks
-the stream ports from the fourth edge of a core reset, and a new case and run, `noise`, sends
-sectors of noise alone, so that three one-line faults that passed every run now fail one. With it,
-at ba8ad1a, sign-off's lock, design, bench (12 runs), coverage and mutants passed, and its
-gate-level simulation passed every run on the synthesized netlist, which the flow had rebuilt
-from the same RTL in an empty build folder. The gate-level runs on the final netlist have not been run with the new
-bench, since that rebuilt flow had not reached the final database.
-The sign-off verdict above is the run at d2f4a64 with the earlier bench.
+The bench checks each port against the Resets section of the interface specification: the stream
+ports and `ring_out_valid` quiet from the fourth edge after their reset falls to the third (`tready`
+the fourth) after it rises, and the ports' own rules, forwarding on the ring among them, in the
+edges outside that window. `tests/faults/port_faults.sh`, which CI runs, applies five one-line
+faults at the ports to copies of the RTL and requires each to fail its named runs
+(runs/function.rst, "Faults at the ports that the bench let pass" and "Reset windows of the ring
+monitor").
 
 Release 1.1 is the run at commit e2fb8d1 (runs/signoff.rst, "The run at e2fb8d1: both sets of M9
 straps as pins"). `make signoff` with no arguments from an empty build folder built the flow
@@ -94,31 +92,32 @@ draws of windows, on release 1.1").
 
 ## Targets and results
 
-Figures come from the run at commit d2f4a64 (runs/signoff.rst, "The run at d2f4a64: clock buffers
-made smaller"), with power and drop at SS, unless the last column says otherwise.
+Figures come from the run at commit 63739a4 (runs/signoff.rst, "The run at 63739a4: the amended
+bench on a rebuilt build folder"), with power and drop at SS, unless the last column says otherwise.
+They equal those of the run at d2f4a64, which had the same flow.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock | 1,111 ps at SS, 5% OCV | setup WNS +8.97 ps (extracted); +10.1 ps before the clock power ECO, +11.5 ps before the leakage recovery | sign-off, d2f4a64 |
-| hold | non-negative at SS and FF | +4.92 ps at FF, +15.61 ps at SS (extracted) | sign-off, d2f4a64 |
-| ring clock | 5 ns | met | sign-off, d2f4a64 |
-| scan shift | 100 MHz, both corners | setup +912 ps | sign-off, d2f4a64 |
-| clock slew | 60 ps at TT | 41.2 ps | sign-off, d2f4a64 |
-| port-register skew | 5% of the period (55.6 ps) | 43.9 ps at SS | sign-off, d2f4a64 |
-| electrical | Liberty slew and capacitance, buffered ports | worst slew 0.290 ns at SS (limit 0.32), worst load 17.15 fF at FF (limit 23.04) | sign-off, d2f4a64 |
-| throughput | at most 36,000 cycles per 4 KiB sector | 33,340 cycles | sign-off bench, d2f4a64 |
-| cells | about 50,000 placed (ceiling 100,000) | 56,012 synthesized; 58,058 placed; 7,974 um2 of cells | sign-off, d2f4a64 |
-| outline | goal: die at most 23,100 um2 | 23,091 um2 (the L's bounding square, side 151.9 um) | sign-off goals, d2f4a64 |
+| core clock | 1,111 ps at SS, 5% OCV | setup WNS +8.97 ps (extracted); +10.1 ps before the clock power ECO, +11.5 ps before the leakage recovery | sign-off, 63739a4 |
+| hold | non-negative at SS and FF | +4.92 ps at FF, +15.61 ps at SS (extracted) | sign-off, 63739a4 |
+| ring clock | 5 ns | met | sign-off, 63739a4 |
+| scan shift | 100 MHz, both corners | setup +912 ps | sign-off, 63739a4 |
+| clock slew | 60 ps at TT | 41.2 ps | sign-off, 63739a4 |
+| port-register skew | 5% of the period (55.6 ps) | 43.9 ps at SS | sign-off, 63739a4 |
+| electrical | Liberty slew and capacitance, buffered ports | worst slew 0.290 ns at SS (limit 0.32), worst load 17.15 fF at FF (limit 23.04) | sign-off, 63739a4 |
+| throughput | at most 36,000 cycles per 4 KiB sector | 33,340 cycles | sign-off bench, 63739a4 |
+| cells | about 50,000 placed (ceiling 100,000) | 56,012 synthesized; 58,058 placed; 7,974 um2 of cells | sign-off, 63739a4 |
+| outline | goal: die at most 23,100 um2 | 23,091 um2 (the L's bounding square, side 151.9 um) | sign-off goals, 63739a4 |
 | starting utilization | 53% of the L less SRAMs and halos | 53.3% | floorplan check, release 1.1 |
-| SLVT | at most 25% of cells | 0.3% | vt-share, d2f4a64 |
-| idle power | at most 15% of four reads, at SS | 6.1% (routed, extracted, propagated clocks) | make power, d2f4a64 |
-| two-read power | at most 65% of four reads, at SS | 64.9%: two reads 6.955 mW, four reads 10.715 mW; 65.3% before the clock power ECO, 66.6% before the leakage recovery | make power, d2f4a64 |
-| routing layers | signals M1 to M7, power M8 and M9 | M2 to M7 for signals, M8 and M9 straps | floorplan check, sign-off, d2f4a64 |
-| detailed route | no violation | 0: ten markers after seven router passes, none after the timing ECO's reroute and none after the clock power ECO's; 399,583 um of wire | sign-off, d2f4a64, runs/route.rst |
-| static IR drop | at most 3% per rail at SS, each SRAM at its Liberty power | 2.57% on VSS, 2.34% on VDD (16.2 and 14.8 mV of 0.63 V) | sign-off power and ir, d2f4a64 |
-| coverage | 90% of lines and branches | 100% and 100% (801 lines, 326 branches) | sign-off coverage, d2f4a64; the same on the new bench at ba8ad1a |
-| mutants | 85% of all, 70% of control | 96.7% and 95%; the two survivors are caught by `make lane-gating` | sign-off mutants, runs/function.rst; the same on the new bench at ba8ad1a |
-| sign-off | SIGNOFF PASS, and every target held | SIGNOFF PASS with 28 checks, every part of `make signoff` passed; release bars not run | sign-off and make signoff, d2f4a64 |
+| SLVT | at most 25% of cells | 0.3% | vt-share, 63739a4 |
+| idle power | at most 15% of four reads, at SS | 6.1% (routed, extracted, propagated clocks) | make power, 63739a4 |
+| two-read power | at most 65% of four reads, at SS | 64.9%: two reads 6.955 mW, four reads 10.715 mW; 65.3% before the clock power ECO, 66.6% before the leakage recovery | make power, 63739a4 |
+| routing layers | signals M1 to M7, power M8 and M9 | M2 to M7 for signals, M8 and M9 straps | floorplan check, sign-off, 63739a4 |
+| detailed route | no violation | 0: ten markers after seven router passes, none after the timing ECO's reroute and none after the clock power ECO's; 399,583 um of wire | sign-off, 63739a4, runs/route.rst |
+| static IR drop | at most 3% per rail at SS, each SRAM at its Liberty power | 2.57% on VSS, 2.34% on VDD (16.2 and 14.8 mV of 0.63 V) | sign-off power and ir, 63739a4 |
+| coverage | 90% of lines and branches | 100% and 100% (801 lines, 326 branches) | sign-off coverage, 63739a4 |
+| mutants | 85% of all, 70% of control | 96.7% and 95%; the two survivors are caught by `make lane-gating` | sign-off mutants, 63739a4, runs/function.rst |
+| sign-off | SIGNOFF PASS, and every target held | SIGNOFF PASS with 28 checks, every part of `make signoff` passed; release bars not run | sign-off and make signoff, 63739a4 |
 
 ## Release 1.1
 
@@ -152,7 +151,7 @@ In this order, each from the run records:
 
 * Two-read power at SS is 64.9% against 65%, 0.010 mW of two-read power under the limit: close enough that a placement change could cross it. The half-rate survivor columns on the branch `survivor-half-rate` (runs/power-route.rst, "Half-rate survivor columns at the tree stage") and the buffers below the clock gates that the clock power ECO leaves at BUFx12 are where more margin lies.
 * The clock power ECO does not hold the port-register clock offset, as the timing ECO does (43.9 ps at SS on its run, limit 55.6 ps), and does not take the wires off nets split inside their own pins before its route, so its router stopped once on a pin without access point and routed the whole die a second time (runs/power-route.rst). A second leakage-recovery pass in it was taken out, since it left the timer without the parasitics of the swapped cells' nets; it would need the SPEF read again after each round, as the threshold-voltage ECO does.
-* The release bars have not been run on d2f4a64, and sign-off has not been run in full with the bench of ba8ad1a: its gate-level runs on the final netlist wait for a final database (Status).
+* The release bars have not been run on the run at 63739a4, nor on that at d2f4a64, so no release is tagged from the current layout (Status).
 * A full run from an empty build folder takes about eight hours. The detailed route took 3.2 of them (d9d3411) and the timing ECO 2.6 (9bf6b4a), although that ECO reroutes only about 180 nets: its router passes over the whole die again, from 2,801 markers down to none. The clock power ECO's router does the same for 82 clock nets: 2 h 28 min from 1,231 markers to none on d2f4a64's run, after a first attempt stopped at 40 minutes. A reroute confined to the changed nets would shorten every later run by four to five hours.
 * The scan enable's fall before a capture edge is timed in neither signed-off mode, because the ring domain's 76 scan enables would need a `set_max_delay` above the specification's 1.111 ns bar in the shift mode (runs/signoff.rst, "Scan enable in the shift mode"). `make port-figures` times it on the views instead: +4,654.7 ps at SS to the last core pin and +4,491.7 ps to the last ring pin (doc/integration.rst).
 * Sign-off's mutant figures still count two survivors, which only `make lane-gating` catches, since sign-off's bench may not look inside the design; that check covers all 122 lane gates (runs/function.rst, "A third run for lanes 0 and 1").
