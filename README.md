@@ -84,7 +84,9 @@ a timing figure either. At 5ff29e5 it passed 8 of 8 from a clean checkout with a
 CI_JOBS=8 in 1,045 s (17.4 minutes) on an otherwise idle machine, under the 20-minute aim. At 61dc450, with the
 port-fault step's fourth and fifth faults, it passed 8 of 8 from a clean checkout with an empty HOME
 at CI_JOBS=8 in 4,202 s, at a lower priority beside the clock power ECO's route, which is not a
-timing figure.
+timing figure. At 768e943 it passed 8 of 8 the same way in 1,351 s (22.5 minutes) on an otherwise
+idle machine, over the 20-minute aim; the port-fault step now builds and runs five copies of the
+design where it built three, and how the time divides between the steps was not measured.
 
 Sign-off's DRC, on 20 further draws of its windows with `make drc-seeds`, passed every draw, and the
 draws together checked all 178 windows that hold a transistor (runs/signoff.rst, "DRC on further
@@ -156,7 +158,7 @@ In this order, each from the run records:
 * The scan enable's fall before a capture edge is timed in neither signed-off mode, because the ring domain's 76 scan enables would need a `set_max_delay` above the specification's 1.111 ns bar in the shift mode (runs/signoff.rst, "Scan enable in the shift mode"). `make port-figures` times it on the views instead: +4,654.7 ps at SS to the last core pin and +4,491.7 ps to the last ring pin (doc/integration.rst).
 * Sign-off's mutant figures still count two survivors, which only `make lane-gating` catches, since sign-off's bench may not look inside the design; that check covers all 122 lane gates (runs/function.rst, "A third run for lanes 0 and 1").
 * Sign-off's DRC windows are drawn at random (52 of 256). On release 1.1, 20 further draws with `make drc-seeds` all passed, and with the full run's draw they checked every one of the 178 windows that hold a transistor (179 of 256 in all) (runs/signoff.rst, "DRC on further draws of windows, on release 1.1"). The SRAM block's squares are outside every draw; the kit's deck on the SRAM block alone leaves 132 M4.S.2 markers, from the SRAM abstract's pin placement (runs/power-grid.rst). The deck on the whole GDS at once (`make drc-die`) did not finish: its latch-up rule ran two hours on one core and 18 GB before it was stopped.
-* CI took 20.5 minutes at CI_JOBS=4 on an idle machine here, just over the 20-minute aim; the CI service measured 1,158 s at commit 43fc0a2 and 2,304 s at fd02a9e. `make ci-flow` now runs its checks on the placed design side by side: on a placed build here they took 176 s, where one after another they had taken 12 minutes in the CI run at fd02a9e beside other work. With that change, CI took 1,840 s at cbe5ac4 on an otherwise idle machine here, over the aim: the flow through placement took 31 minutes, against about 20 at ece5fed, for a cause not yet found. At 5ff29e5 it took 1,045 s at CI_JOBS=8 on an otherwise idle machine here, under the aim; that run differs from the one at cbe5ac4 in CI_JOBS (8 against 4) and in the machine, and which of them made the difference was not examined.
+* CI took 20.5 minutes at CI_JOBS=4 on an idle machine here, just over the 20-minute aim; the CI service measured 1,158 s at commit 43fc0a2 and 2,304 s at fd02a9e. `make ci-flow` now runs its checks on the placed design side by side: on a placed build here they took 176 s, where one after another they had taken 12 minutes in the CI run at fd02a9e beside other work. With that change, CI took 1,840 s at cbe5ac4 on an otherwise idle machine here, over the aim: the flow through placement took 31 minutes, against about 20 at ece5fed, for a cause not yet found. At 5ff29e5 it took 1,045 s at CI_JOBS=8 on an otherwise idle machine here, under the aim; that run differs from the one at cbe5ac4 in CI_JOBS (8 against 4) and in the machine, and which of them made the difference was not examined. At 768e943, with five port faults, it took 1,351 s the same way, over the aim again.
 
 ## Layout of the repository
 
